@@ -1,0 +1,218 @@
+===========================
+Cachalote-IMT design review
+===========================
+
+1 Architecture review
+=====================
+
+The architecture was reviewed before any design work by working concrete
+cases through it and recomputing its budgets. Each finding in the table below
+is shown by a failing case. The fixes are part of the specification, and the
+last column names the test or run that covers each one. Bench runs carry
+descriptive names until the bench names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Pixel 5 was hit in the cycle before a close and in the close's next
+       cycle. The second event took the in-flight count of pair A through
+       the bypass and wrote it into the cleared pair B.
+     - high
+     - The pair bit travels with the event, and the write and the bypass
+       compare pair and pixel.
+     - Directed test sending events to one pixel in each cycle around a
+       close, next frame compared with the model.
+   * - R2
+     - An event taken two cycles before the close wrote its bank three cycles
+       after it, in the cycle in which pass 0 read that bank. A later write
+       was missed by pass 0 and seen by the other passes.
+     - high
+     - Pass 0 starts six cycles after the close, and the latency budget
+       carries the 6 cycles.
+     - Assertion of one access per bank per cycle. Bench run close crossing,
+       full-rate events across closes compared with the model.
+   * - R3
+     - The peak finder read a row before the test pipe had written it, and
+       the five words of a column sat in one bank and blocked it.
+     - high
+     - The peak finder waits for a count of rows written and takes columns
+       c and c + 1 in turn, alternating banks.
+     - Directed test with a sky that differs from row to row, every
+       timescale compared with the model.
+   * - R4
+     - With the export armed and trg_ready low for most of a window, the
+       clear of the frozen pair waited for the export, and the pair took
+       the next window on top of old counts.
+     - high
+     - The export streams during the first passes, and the clear starts
+       after the last pass whatever the export has reached. A cut export
+       ends with an abort word and is flagged in the next frame record.
+     - Bench run export stall, trg_ready held low across a close with the
+       export armed, next windows and the cut flag checked.
+   * - R5
+     - A stop during pass 9 and a mask write during the ring's rotation left
+       all later frames with a mixed mask.
+     - medium
+     - A busy bit, ERROR for configuration writes while enable or busy is
+       set, and a started frame runs to its end.
+     - Directed test stopping mid-frame, writing while busy (ERROR) and
+       after (OKAY), frames compared with the model.
+   * - R6
+     - A write in the first cycle after ahb_rst_n met address-phase flops
+       still held by a synchronized reset and was answered OKAY without
+       effect.
+     - medium
+     - ahb_rst_n is used directly, with its release timed as recovery and
+       removal.
+     - Bench run resets, an access in the first cycle after each reset ends.
+   * - R7
+     - A core reset with request and acknowledge both at 1 made the core
+       repeat the last write after release. A fabric reset during a toggle
+       created an access.
+     - high
+     - Each side clears its half of the bridge after seeing the other's
+       reset through a synchronizer, and the core acts only while both
+       domains are out of reset. An access the core accepted before it saw
+       the fabric reset takes effect whole, and one it had not accepted has
+       no effect.
+     - Bench run resets, each reset alone at minimum length in each cycle of
+       a register access, with read-back.
+   * - R8
+     - A front-end reset alone, with the read pointer at 8 and the write
+       pointer at 13, made the core pop 16 stale entries.
+     - high
+     - Each side clears its own pointer, and the other side clears its half
+       after seeing the reset and shows empty until both domains are out of
+       reset.
+     - Bench run resets, one-sided front-end reset in mid-traffic and in
+       each cycle of a crossing, counts compared with the model.
+   * - R9
+     - A frame overran while word 3 of a record waited at the port. Dropping
+       trg_valid broke the handshake, and stopping without trg_last merged
+       two records.
+     - high
+     - trg_valid stays high until the record ends, a cut record ends with
+       an abort word carrying trg_last, and the flags go in the next frame
+       record.
+     - Bench run long stalls, trg_ready held low across closes, with the
+       stream protocol checker.
+   * - R10
+     - The locked limits had no cell target of 31,000, no goals on insertion
+       delay, skew or write-back latency, and a report latency that included
+       the export.
+     - low
+     - Taken: the report latency ends at the frame record's last word, and
+       the export goes ahead of the records. Not taken: the cell limit is a
+       ceiling at twice the planned count, because synthesis settings alone move the
+       count by half, and the project holds 31,000 by its own count. The
+       clock script measures insertion delay and skew because the sign-off
+       command leaves out the macro clock pins. The write-back cannot be
+       seen at the ports, so an RTL assertion checks it.
+     - Validation of the locked limits, the clock script and the write-back
+       assertion.
+   * - R11
+     - At 160,000 events a window the 1.024 s state needed 81 bits.
+     - high
+     - One 64-bit layout with a 27-bit saturating stack, a 20-bit float
+       mean, a 16-bit float variance and the flag.
+     - Bench run saturation, model and bench at the highest event rate and
+       the longest stacks.
+   * - R12
+     - Two events to one bank four cycles apart collided, because the second
+       read fell in the cycle of the first write.
+     - high
+     - An event leaves the FIFO only when its bank has no write in its read
+       cycle, and an assertion checks one access per bank per cycle.
+     - Directed test with same-bank events at each spacing from 1 to 8
+       cycles.
+   * - R13
+     - A 0.4 ns lead on the macro clocks plus 0.3 ns of tree spread gave
+       0.7 ns of skew, and the input hold at the slow corner was still
+       0.27 ns short.
+     - medium
+     - No lead. The macros are balanced with the registers, their inputs
+       get hold delay cells, and skew is measured over every sink.
+     - Routed timing at the slow and fast corners, and the clock script.
+   * - R14
+     - The unit estimates summed to 21,100 cells at 32 lanes, because the
+       ring and the lanes were underestimated.
+     - low
+     - Taken: the estimate was rebuilt unit by unit. Not taken: fixing
+       LANES at 32, because LANES is the sizing parameter from 24 to 48 and
+       the latency budget holds over that range.
+     - The cell count per unit of the first synthesis, recorded in runs/.
+
+2 Second review
+===============
+
+A second review of resets, restarts, the mask port, the export and the
+disabled input found the cases in the table below. The resolutions are part
+of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - resolution
+     - covered by
+   * - 1
+     - A reset of one domain cleared at once signals that the running domain
+       was sampling. The held access of the register bridge was cleared
+       while the core captured it, the FIFO read pointer was cleared while
+       an event was captured, and evt_ready fell asynchronously, so the
+       front end could sample it metastable.
+     - high
+     - The state of each reset reaches the other domains through a 2-flop
+       synchronizer, two stages ahead of the pointer and toggle
+       synchronizers it guards. The far domain clears its side
+       synchronously, and the held access data and FIFO words are not
+       reset. evt_ready is an fe_clk flop that falls up to 3 fe_clk cycles
+       after core_rst_n falls, and events taken in that time are discarded.
+     - Bench run resets, each reset alone at minimum length, from a random
+       start state and in each cycle of a crossing.
+   * - 2
+     - A stop in the middle of a stack spoiled the 64 ms and 1.024 s
+       background after the restart, because a partial stack was treated
+       as closed or a stack mixed two configurations.
+     - high
+     - An enable clears all ten banks and restarts the stack counters.
+     - Directed test stopping in the middle of a 64 ms stack, changing
+       STACK and enabling again, every timescale compared with the model.
+   * - 3
+     - A read of the mask register moved the ring that the correlator used.
+       A read during a frame shifted the mask by 32 places, and a single
+       read while idle left it one word off.
+     - high
+     - A MASK access gets ERROR while enable or busy is set, and an enable
+       rotates the ring back to word 0.
+     - Directed test reading MASK while running (ERROR, frames unchanged)
+       and once while idle before an enable, frames compared with the
+       model.
+   * - 4
+     - An export cut short could not be told from valid data, because the
+       record had no header and no spare bit, and the cut flag went into
+       different records.
+     - high
+     - Every record starts with a header word of type and frame number, an
+       export ends with its own end word or with an abort word, and the cut
+       flag goes in the next frame's record.
+     - Bench run export stall, trg_ready held low across the last pass with
+       the export armed, record framing and cut flag checked.
+   * - 5
+     - The fate of events arriving while the block is disabled was not
+       defined.
+     - medium
+     - Events taken while disabled or during the clear sweeps of an enable
+       are drained and discarded, and are not counted as dropped.
+     - Directed test sending events while disabled and during the clear
+       sweeps, DROPPED and the first window compared with the model.

@@ -1,0 +1,780 @@
+===========================
+Cachalote-IMT specification
+===========================
+
+1 Design
+========
+
+Cachalote-IMT is the burst trigger of the coded-mask imager. It counts
+detector events into a shadowgram of 1,024 pixels, correlates the shadowgram
+with the mask pattern at the end of each window, keeps a background for each
+of the 1,024 sky pixels on three timescales, and reports significant local
+maxima on a trigger stream. The block is built in IHP SG13G2 for a core clock
+of 115 MHz and holds ten RM_IHPSG13_1P_512x64_c2_bm_bist macros, which replace
+the five 1024x64 memories of the earlier architecture. The latencies of that
+architecture are kept.
+
+The ports, the registers and the records of the trigger stream are specified
+in doc/interface.rst.
+
+1.1 Data flow
+-------------
+
+Events arrive on the event port in the front-end clock domain and cross into
+the core domain through an asynchronous FIFO. Each event selects one of four
+energy bands and increments the count of that band for its pixel in the
+accumulating shadowgram. Two shadowgrams alternate. At the close of a window
+the accumulating shadowgram is frozen, and the other one, already cleared,
+takes the next window with no gap.
+
+The frozen shadowgram is then correlated with the mask. The correlator reads
+one pixel a cycle, forms the sum of the selected bands and broadcasts it to
+LANES lanes. Each lane adds or subtracts the value according to its tap of a
+rotating 1,024-bit mask ring, so a pass of 1,024 cycles yields LANES sky
+pixels. Passes run back to back until all 1,024 sky pixels are done, and the
+frozen shadowgram is cleared after the last pass.
+
+Each sky value goes to the test pipe, which keeps for each timescale a
+stacked count, a rolling mean and a rolling variance, and sets an excess flag
+when a closed stack lies far enough above its mean. The correlation is
+linear, so the 64 ms and 1.024 s images are stacks of the 4 ms sky images and
+are not correlated again. The peak finder compares 3x3 sums with nine times
+the background over the 30 x 30 interior of the 32 x 32 sky and keeps flagged
+local maxima above a threshold. This follows the 3x3 mean filter and the
+comparison with nine times the reference in "Uma Arquitetura para Aplicações
+em Processamento de Imagens: um Estudo em Hardware/Software", sections 5.1.4,
+5.1.4.1 and 5.4.1.5. Its local-maximum test extends that of section 5.1.6 to
+the eight neighbours of a pixel.
+
+Trigger records, one frame record per frame and, on request, the frozen
+shadowgram leave on the trigger stream. Configuration and status are reached
+through an AHB-Lite slave in the fabric clock domain.
+
+1.2 Units
+---------
+
+The units are listed below in data-flow order. Each is one module in
+rtl/NAME.sv, and the top level rtl/cachalote.sv holds only wiring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - unit
+     - clock
+     - function
+   * - ``evt_fifo``
+     - fe_clk, core_clk
+     - asynchronous FIFO of 16 entries of 22 bits, Gray-coded pointers
+   * - ``shadow_acc``
+     - core_clk
+     - band lookup, read-modify-write of the accumulating pair, in-flight
+       bypass, dropped-event count
+   * - ``frame_ctrl``
+     - core_clk
+     - window timer, pair swap, clear sweeps, export sequencing, stack
+       counters, frame number, ``busy``
+   * - ``corr_ctrl``
+     - core_clk
+     - pass sequencing, frozen-pair reads, band-select sum, broadcast
+   * - ``mask_ring``
+     - core_clk, gated
+     - 1,024-bit mask ring with loads, reads and rewinds
+   * - ``corr_lane`` (x LANES)
+     - core_clk, gated
+     - 29-bit signed accumulator and result register
+   * - ``test_pipe``
+     - core_clk
+     - stack, mean, variance and excess flag of each timescale
+   * - ``peak_find``
+     - core_clk
+     - 3x3 sums, local maxima, trigger list
+   * - ``trg_out``
+     - core_clk
+     - record arbiter, export formatting, abort words, output register
+   * - ``ahb_slave``
+     - ahb_clk
+     - AHB-Lite front end and the checks that need no core state
+   * - ``reg_bridge``
+     - ahb_clk, core_clk
+     - toggle request and acknowledge, held access
+   * - ``regfile``
+     - core_clk
+     - registers, counters, mask data port
+   * - ``sram_if`` (x10)
+     - core_clk
+     - one macro with its capture flops and tied pins
+   * - ``sram_512x64`` (x10)
+     - core_clk
+     - wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - ``sync_2ff``, ``rst_sync``, ``clk_gate``
+     - any
+     - synchronizer, reset synchronizer and clock gate wrappers
+
+2 Memories
+==========
+
+2.1 Banks
+---------
+
+Each withdrawn 1024x64 instance becomes a pair of 512x64 banks split on the
+lowest pixel bit. Bank k0 holds the even pixels and bank k1 the odd ones, at
+address pixel >> 1, so a stream in pixel order alternates between the two
+banks and each bank is free every other cycle. The mapping is given in this
+table, with the instance names of the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - withdrawn instance
+     - banks (even, odd)
+     - word
+   * - shadowgram A
+     - ``sg_a0``, ``sg_a1``
+     - shadowgram word, section 2.3
+   * - shadowgram B
+     - ``sg_b0``, ``sg_b1``
+     - shadowgram word, section 2.3
+   * - sky state 4 ms
+     - ``sky0_0``, ``sky0_1``
+     - sky state word, section 2.4
+   * - sky state 64 ms
+     - ``sky1_0``, ``sky1_1``
+     - sky state word, section 2.4
+   * - sky state 1.024 s
+     - ``sky2_0``, ``sky2_1``
+     - sky state word, section 2.4
+
+Each bank sits in an ``sram_if`` of the same name, and the macro inside is
+``u_macro``. The pins are tied as follows: A_BM all ones, A_DLY 1, A_BIST_EN
+and the other BIST inputs 0. A_MEN is the request's enable, A_WEN its write
+enable, and A_REN is enable and not write.
+
+2.2 Access and latency
+----------------------
+
+A request is a registered ``sram_req_t`` (enable, write, 9-bit address, 64-bit
+data). A request presented in cycle n is clocked into the macro at the end of
+cycle n. Read data is captured in the capture flop of ``sram_if`` at the end
+of cycle n+1 and is valid in cycle n+2, where it holds until the next read of
+that bank. A bank takes at most one access a cycle, and an assertion checks
+this for each bank.
+
+The accumulating pair is used by the events and, after an enable, by the
+clear sweep. The accumulate loop keeps the latency of the earlier
+architecture. An event leaves the FIFO in cycle 0, the read of its bank is
+presented in cycle 1, the count is incremented in cycle 3 with the bypass and
+the bank select, and the write is presented by cycle 5. A count is therefore
+written back within six cycles of its event leaving the FIFO, and an RTL
+assertion checks this on each event. An event leaves the FIFO only when its
+bank has no write in the cycle of its read. A later event to the same pixel
+takes the in-flight count from the bypass, and the bypass compares the pair
+bit as well as the pixel, so an event just before a close never feeds one
+just after it.
+
+The frozen pair is read by the correlator, which alternates between its two
+banks, and by the export, which uses the cycles that the correlator leaves
+free in each bank. It is cleared in 512 cycles after the last pass. The sky
+banks are read and written by the test pipe and read by the peak finder,
+which arbitrate them between themselves.
+
+After a core reset the macros hold unknown data. An enable clears all ten
+banks before the first window opens (section 4.1).
+
+2.3 Shadowgram word
+-------------------
+
+A shadowgram word holds the four band counts of one pixel. Each count is
+unsigned and saturates at 65,535, which sets the sticky flag ``shadow_sat``.
+The fields are listed in this table.
+
+======== ======== ========================
+bits     field    code
+======== ======== ========================
+15:0     band 0   unsigned, saturating
+31:16    band 1   unsigned, saturating
+47:32    band 2   unsigned, saturating
+63:48    band 3   unsigned, saturating
+======== ======== ========================
+
+2.4 Sky state word
+------------------
+
+The sky state word has the same layout for the three timescales, as this
+table gives. After a clear all fields are 0.
+
+======== ============ ==================================================
+bits     field        code
+======== ============ ==================================================
+26:0     stack        signed, saturating at -2^26 and 2^26-1
+46:27    mean         mean code, signed float in 1/16 counts
+62:47    variance     variance code, unsigned float in counts^2
+63       flag         excess flag
+======== ============ ==================================================
+
+The mean code has a sign, a 4-bit exponent and a 15-bit mantissa, as below.
+
+======== ========== =====================================================
+bits     field      meaning
+======== ========== =====================================================
+46       sign       1 for a negative value, never set for zero
+45:42    e          exponent, 0 to 15
+41:27    m          mantissa, 15 bits
+======== ========== =====================================================
+
+Its value is (-1)^sign x (m << e) in units of 1/16 count. An integer v in
+1/16-count units is encoded as follows, and decode gives back the value above.
+
+::
+
+   a = |v|
+   if a < 2^15:  e = 0,  m = a
+   else:         e = bitlen(a) - 15,  m = a >> e       (truncated)
+   if e > 15:    e = 15, m = 2^15 - 1, sky_sat is set
+   sign = 1 only if v < 0
+
+The variance code has a 5-bit exponent and an 11-bit mantissa, as below. The
+VFLOOR registers hold the same code in their bits 15:0.
+
+======== ========== =====================================================
+bits     field      meaning
+======== ========== =====================================================
+62:58    e          exponent, 0 to 31
+57:47    m          mantissa, 11 bits
+======== ========== =====================================================
+
+Its value is m << e counts^2. An unsigned integer v is encoded as follows.
+
+::
+
+   if v < 2^11:  e = 0,  m = v
+   else:         e = bitlen(v) - 11,  m = v >> e       (truncated)
+   if e > 31:    e = 31, m = 2047, sky_sat is set
+
+3 Arithmetic
+============
+
+The arithmetic below is bit exact, and the reference model computes the same
+values. Intermediate values are wide enough never to wrap (the model uses 64
+bits or more). Shifts written >>> are arithmetic, so they round towards minus
+infinity.
+
+3.1 Band lookup and accumulation
+--------------------------------
+
+An event carries the pixel in bits 9:0 and the channel c in bits 21:10. Its
+band is the highest b in 0 to 3 with c >= EDGE[b]. If c < EDGE[b] for every
+b, the event is dropped and counted in DROPPED and in the dropped count of the
+window, both saturating at 2^32-1. Otherwise the count of that band for that
+pixel is incremented in the accumulating shadowgram.
+
+An event is counted only if it leaves the FIFO while a window is open. It
+belongs to the window that is open in the cycle it leaves the FIFO, and the
+close cycle still belongs to the closing window. An event that leaves the FIFO
+while no window is open is discarded and not counted.
+
+3.2 Correlation
+---------------
+
+For pixel j, D(j) is the sum of the bands b of pixel j with BANDSEL[b] = 1,
+an 18-bit unsigned value. Mask bit i is bit (i mod 32) of mask word (i div
+32). For each sky pixel s in 0 to 1023:
+
+::
+
+   sky(s) = sum over j = 0..1023 of  D(j) * (mask[(j + s) mod 1024] ? +1 : -1)
+
+sky(s) is computed exactly in 29 bits signed. The value passed to the test
+pipe is x = sat27(sky(s)), saturated to 27 bits signed, which sets
+``sky_sat`` when it saturates.
+
+In pass p, lane l produces sky pixel s = p x LANES + l. The shadowgram read
+address of the pass starts at pixel (-p x LANES) mod 1024 and steps by one
+pixel a cycle. The ring rotates one place a cycle, so that lane l, which taps
+ring position l, sees mask bit (k + l) mod 1024 in cycle k of the pass, and
+the ring is back at its start after each pass. Lanes with s of 1,024 or more
+stay idle in the last pass.
+
+3.3 Test pipe
+-------------
+
+For each sky pixel s and each timescale t in 0 to 2, the test pipe reads the
+stored word W, takes the frame's flags first[t] and closing[t] from section
+3.4, and writes a new word. B16 is the decoded mean in 1/16 counts (signed)
+and V the decoded variance. M2[t] and VFLOOR[t] are registers.
+
+::
+
+   if first[t]:
+       X16   = W.stack << 4
+       d16   = X16 - B16
+       B16n  = B16 + (d16 >>> 4)
+       dc    = d16 >>> 4
+       sq    = dc * dc
+       Vn    = V + ((sq - V) >>> 4)             (never below 0)
+       mean' = encode(B16n)
+       var'  = encode(Vn)
+       stack' = x
+   else:
+       mean', var' unchanged
+       stack' = sat27(W.stack + x)
+
+   if closing[t]:
+       Bt16  = decode(mean')
+       Vt    = decode(var')
+       e16   = (stack' << 4) - Bt16
+       ec    = e16 >>> 4
+       sq2   = ec * ec
+       Vsel  = max(Vt, decode(VFLOOR[t]))
+       flag' = (e16 > 0) and ((sq2 << 4) > M2[t] * Vsel)
+   else:
+       flag' = 0
+
+   write {flag', var', mean', stack'}
+
+M2[t] is m^2 in units of 1/16, so the test is (S - B)^2 > m^2 x max(V,
+VFLOOR) for a closed stack S above its mean B. A saturation in sat27 or in either encode sets ``sky_sat``. On a
+first frame the mean and variance are updated from the stack that closed in
+the previous frame, which the closing frame left in memory. On the first
+frame after an enable this updates them from the cleared stack, so they stay
+0.
+
+3.4 Stack counters
+------------------
+
+The frame index n counts the frames since the enable, from 0. F1 is
+STACK[7:0] and F2 is STACK[15:8], each 1 to 255. The flags of frame n are
+given in this table.
+
+========= ============================ ==================================
+timescale first[t]                     closing[t]
+========= ============================ ==================================
+0         1                            1
+1         n mod F1 = 0                 n mod F1 = F1 - 1
+2         n mod (F1 x F2) = 0          n mod (F1 x F2) = F1 x F2 - 1
+========= ============================ ==================================
+
+With the reset values F1 = F2 = 16 and a 4 ms window, the timescales are
+4 ms, 64 ms and 1.024 s.
+
+3.5 Peak finder
+---------------
+
+For each timescale t with closing[t], the peak finder works over the interior
+pixels (r, c) with r and c in 1 to 30, where s = 32 r + c. Using the words
+just written for this frame:
+
+::
+
+   S9(r,c) = sum of stack' over the 3x3 block centred on (r,c)
+   E(r,c)  = (S9 << 4) - 9 * B16(r,c)      (B16 from the centre's mean')
+
+(r, c) is a trigger if all of these hold:
+
+* flag'(r, c) = 1,
+* E(r, c) > THRESH[t], compared as signed values at full width,
+* E(r, c) > E(r', c') for each interior neighbour (r', c') that precedes
+  (r, c) in raster order, and E(r, c) >= E(r', c') for each one that follows
+  it. Neighbours are the eight pixels around (r, c), and those outside the
+  interior take no part.
+
+Triggers are reported per timescale in raster order. Only the first 160 of a
+timescale are reported, and the rest are counted. The peak finder works on
+row r only after the test pipe has written rows up to r + 2 for this frame,
+and it takes columns c and c + 1 in turn so that its reads alternate between
+the two banks.
+
+3.6 Ranges
+----------
+
+The window is at most 2^19 core cycles, and the event port takes at most one
+event per fe_clk cycle, so one window holds at most 524,288 x 40 / 115 =
+182,361 events. Each event counts in one band, so the magnitude of sky(s)
+is at most 182,361 < 2^18 and fits 19 bits signed, and a stack stays below
+2^26 for up to 2^26 / 182,361 = 368 windows. The reset values make the
+1.024 s stack 256 windows long, within that bound. A longer stack, which
+STACK allows up to 255 x 255 windows, can saturate and then sets
+``sky_sat``. The lanes keep 29 bits because the largest sum that the word
+format allows is 1,024 x 4 x 65,535 = 268,431,360 < 2^28.
+
+4 Frame schedule
+================
+
+All cycles in this section are core_clk cycles.
+
+4.1 Enable and windows
+----------------------
+
+Setting CTRL.enable is accepted only while ``busy`` is 0. In the cycle it
+takes effect, ``busy`` rises, the stack counters, the frame number, DROPPED,
+OVERRUN and the sticky flags are reset, and three jobs start together: the
+clear sweep of the four shadowgram banks (512 cycles), the clear sweep of the
+six sky banks (512 cycles), and the rewind of the mask ring to word 0. The
+rewind takes ((32 - MASKPTR) mod 32) x 32 cycles, at most 992. The first
+window opens in the cycle after the last of the three ends.
+
+Window n is open for WINDOW cycles. Its last cycle is the close cycle C(n).
+At the close the pair swaps, and window n+1 opens in cycle C(n) + 1.
+
+4.2 Frames
+----------
+
+Frame n starts at close n. Its passes run back to back from cycle C(n) + 6,
+by which time all events that left the FIFO up to the close have been
+written. The number
+of passes is P = ceil(1024 / LANES), and pass p runs from C(n) + 6 + 1,024 p
+for 1,024 cycles. The values of a pass go to the test pipe during the next
+pass, at most one every 4 cycles, which takes at most 48 x 4 = 192 cycles of
+the 1,024. The values of the last pass follow it. The frozen pair is cleared
+in the 512 cycles after the last pass, whatever the export has reached.
+
+When the export is armed at the close, the frozen shadowgram is sent ahead of
+the frame's trigger records. It reads one pixel every two cycles from the
+bank that the correlator leaves free, and so sends one word a cycle. With
+trg_ready high it ends about 2,050 cycles after the passes start, far inside
+the correlation, and it adds nothing to the latency of section 4.4.
+
+4.3 Disable and busy
+--------------------
+
+Clearing CTRL.enable stops accumulation from the next cycle. The open window
+is discarded and does not close, so FRAME does not advance. A frame already
+started runs to its frame record, with its export and its clear. ``busy``
+falls when no frame is in progress, no clear sweep is running and the mask
+ring is back at word 0. With trg_ready held low a started frame never ends,
+so ``busy`` stays at 1.
+
+4.4 Latency budget
+------------------
+
+The time from a window close to the last word of the frame's frame record
+must be under 48,000 core cycles with trg_ready held high. This is the
+specification's limit, and the bench measures it as
+bench_report_latency_cycles. The budget is the sum of these parts.
+
+* The drain of 6 cycles before pass 0.
+* The correlation, P x 1,024 cycles. This equals 1,048,576 / LANES when LANES
+  divides 1,024, and is rounded up to whole passes otherwise.
+* The tail of 800 cycles, for the test pipe to take the values of the last
+  pass (at most 48 x 4 = 192 cycles) and for the peak finder to finish the
+  last rows of the three timescales.
+* The records, 2,000 cycles. At most 3 x 160 trigger records of 4 words and
+  one frame record of 4 words make 1,924 words, sent one a cycle.
+
+The table below gives the budget over the accepted range of LANES. The last
+column is the end of the frozen pair's clear, which must come before the
+earliest next close at 65,536 cycles.
+
+====== ====== ====== =========== ====== ======= ======== ======== ===========
+LANES  drain  passes correlation tail   records total    margin   clear ends
+====== ====== ====== =========== ====== ======= ======== ======== ===========
+24     6      43     44,032      800    2,000   46,838   1,162    44,550
+32     6      32     32,768      800    2,000   35,574   12,426   33,286
+48     6      22     22,528      800    2,000   25,334   22,666   23,046
+====== ====== ====== =========== ====== ======= ======== ======== ===========
+
+A frame can overrun only while trg_ready is held low, because with trg_ready
+high a frame ends long before the shortest window closes.
+
+4.5 Event rate
+--------------
+
+The event port must accept one event every fe_clk cycle, sustained. The bench
+measures this as bench_fe_cycles_per_event. A bank takes one event every two
+cycles (a read and a write), which is 57.5 million events a second, so 40
+million a second use at most 70% of one bank even when all events fall in
+the same bank.
+
+The FIFO depth is set by the round trip of its pointers. A slot written at
+an fe_clk edge is seen by the core after at most 5 core cycles (4
+synchronizer stages and one sample lost at the edge). The event leaves the
+FIFO one cycle later if its bank is free, and the front end sees the freed
+slot after at most 5 fe_clk cycles more. At the nominal clocks this is 25 + 6
+x 8.695 + 5 x 25 = 202 ns, or about 8 fe_clk cycles. Eight entries would
+leave no room for bank stalls or for the register that drives evt_ready, so
+the FIFO holds 16 entries.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The three clocks are asynchronous to one another. Their frequencies are given
+in this table.
+
+============ ============ ============= ==========================
+clock        func         shift         domain
+============ ============ ============= ==========================
+core_clk     115 MHz      25 MHz        core
+fe_clk       40 MHz       25 MHz        front end of ``evt_fifo``
+ahb_clk      50 MHz       25 MHz        ``ahb_slave``, bridge side
+============ ============ ============= ==========================
+
+The correlator lanes and the mask ring are clocked through ``clk_gate``,
+which instantiates sg13g2_slgcp_1 with its test enable driven by scan_en. The
+gate is enabled only during passes and during mask loads, reads and rewinds.
+At a 4 ms window this is 32,768 / 460,000 = 7.1% of the time at 32 lanes.
+
+5.2 Crossings
+-------------
+
+Data crosses between domains in two places. Events cross in ``evt_fifo`` by
+Gray-coded pointers, and register accesses cross in ``reg_bridge`` by a
+toggle request and acknowledge, with the access data held stable in the
+sending domain until it is acknowledged.
+
+The state of each reset is passed to each other domain through a 2-flop
+synchronizer. The pointer and toggle synchronizers that a reset guards have
+two stages more, four in all, so the far domain always sees a reset before
+any pointer or toggle change that the reset causes. On seeing the far reset a
+domain clears its own side of the crossing synchronously, and it shows empty
+or idle until both domains are out of reset. The held access data and the
+FIFO words are never reset.
+
+5.3 Resets
+----------
+
+Each reset asserts asynchronously and is released through ``rst_sync`` in its
+own domain. The fabric reset ahb_rst_n is taken to be released synchronously
+to ahb_clk by the fabric, so ``ahb_slave`` uses it directly, and its release
+is timed as recovery and removal. In test_mode the raw reset pins bypass the
+synchronizers. What a reset of one domain alone does is given in this table.
+The behaviour at the ports, with its cycle bounds, is in doc/interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - cleared
+     - kept
+   * - core_rst_n
+     - Every core flop, so CTRL is 0 and the block is disabled, the
+       configuration returns to its reset values, the counters and MASKPTR
+       are 0, and any frame in progress is lost. The front end and the AHB
+       side clear their half of the crossings once they see it. The FIFO
+       content is discarded.
+     - The macros, whose data becomes unknown, and the mask ring, whose
+       content and position become unknown. The fe and fabric domains go on.
+   * - fe_rst_n
+     - The front end of ``evt_fifo``. The core clears its read side once it
+       sees the reset, and events not yet taken are discarded without being
+       counted.
+     - Everything in the core. Windows and frames go on and simply receive
+       no events.
+   * - ahb_rst_n
+     - ``ahb_slave`` and the fabric side of ``reg_bridge``. The core clears
+       its side once it sees the reset. An access that the core had accepted
+       by then takes effect whole, and one it had not accepted has no effect.
+     - The registers, the configuration and the running frames.
+
+5.4 Minimum reset lengths
+-------------------------
+
+A reset must last long enough for each domain that it reaches to see it
+and clear its side of the crossings. A domain that sees a far reset needs 4
+of its own cycles: two synchronizer stages, one cycle for a first sample lost
+at the edge, and one to clear its side. The core needs 8 cycles for an fe
+or fabric reset, 4 to see it and clear, and 4 more for its 4-stage pointer
+or toggle synchronizer to hold only values launched after the far side was
+reset. The core's flops clear at once on core_rst_n, and the same
+8-cycle term is kept there so that one core term holds for the three resets.
+
+The terms partly overlap in time. They are added, so that the length holds
+for any phase of the clocks. The table gives the minimum lengths, and the
+time at the functional clocks. When a clock runs slower, its term grows with
+its period.
+
+=========== ===================================== ==================
+reset       minimum length                        at func clocks
+=========== ===================================== ==================
+core_rst_n  8 core_clk + 4 fe_clk + 4 ahb_clk     249.6 ns
+fe_rst_n    4 fe_clk + 8 core_clk                 169.6 ns
+ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
+=========== ===================================== ==================
+
+5.5 Modes
+---------
+
+The block has two modes. In func, scan_en and test_mode are 0 and the clocks
+run at their functional frequencies. In shift, scan_en and test_mode are held
+at 1 by case analysis, and the three clocks run at 25 MHz. All flops are
+scan flops, and the clock gates are transparent while scan_en is 1.
+
+There are eight scan chains, each within one clock domain, so no chain needs
+a lockup latch. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 5
+are in the core domain, chain 6 in the front-end domain and chain 7 in the
+fabric domain. No chain ends on the first stage of a synchronizer. The RTL
+ties scan_out to 0, and the flow stitches the chains after placement.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is a 3:2 rectangle, wider than tall, at 53% starting utilization of
+macros and cells. The macros take 10 x 784.48 x 191.34 um = 1.501 mm2, and
+the cells are estimated at 0.60 mm2. The core area is then (1.501 + 0.60) /
+0.53 = 3.964 mm2, and a width of (1.5 x 3.964 mm2)^0.5 = 2,438 um gives a
+core of 2,440 x 1,625 um. The die adds a margin on each side for the pins,
+which the floorplan script sets and which does not count towards the
+utilization. The outline is fixed at RTL freeze from the measured cell area
+by the same rule, and it then joins the locked limits.
+
+6.2 Macros
+----------
+
+The macros stand in two columns of five, along the west and east core edges,
+with the logic in a spine between them. A macro's signal pins lie on one of
+its long edges, which faces south in orientation R0 and north in MX. Each pin
+edge faces a channel that opens into the spine, and the capture flops of its
+``sram_if`` are placed in that channel under the pins. Each macro keeps a
+halo of 20 um.
+
+The west column is in R0, and its top macro keeps only its 20 um halo to the
+north core edge. The east column is in MX, and its bottom macro keeps 20 um
+to the south core edge. Each column thus has five channels, one at the pin
+edge of each macro, sharing the height left by the macros and the one halo.
+
+::
+
+   channel = (1,625 - 20 - 5 x 191.34) / 5     = 129.66 um
+   spine   = 2,440 - 2 x 784.48 - 2 x 20        = 831.04 um
+
+Between two macros a channel keeps 89.66 um for cells after both halos. The
+spine and the channels leave about 2.09 mm2 for cells, which the estimated
+cells fill to about 29%. The macro positions are given in this table as the
+lower left corner of each macro, before snapping to the placement grid, with
+the core origin at its lower left corner.
+
+========== ====== ====== =========== ============ ==========
+macro      column orient x (um)      y (um)       pins face
+========== ====== ====== =========== ============ ==========
+``sg_a0``  west   R0     0           1,413.66     south
+``sg_a1``  west   R0     0           1,092.66     south
+``sg_b0``  west   R0     0           771.66       south
+``sg_b1``  west   R0     0           450.66       south
+``sky2_0`` west   R0     0           129.66       south
+``sky0_0`` east   MX     1,655.52    1,304.00     north
+``sky0_1`` east   MX     1,655.52    983.00       north
+``sky1_0`` east   MX     1,655.52    662.00       north
+``sky1_1`` east   MX     1,655.52    341.00       north
+``sky2_1`` east   MX     1,655.52    20.00        north
+========== ====== ====== =========== ============ ==========
+
+Across the spine the flow runs from west to east. The event FIFO and
+``shadow_acc`` sit beside the shadowgram channels, ``corr_ctrl``, the lanes
+and ``mask_ring`` in the western spine, and ``test_pipe``, ``peak_find`` and
+``trg_out`` in the eastern spine beside the sky channels. The floorplan script
+finds the macros and pins by query and derives the coordinates from the
+macro size, the halo and the outline.
+
+6.3 Pins
+--------
+
+The pins are placed by interface, as this table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - pins
+     - edge and place
+   * - ``evt_*``, fe_clk, fe_rst_n
+     - west edge, at the mouth of the channel between ``sg_a1`` and ``sg_b0``
+   * - ``h*``, ahb_clk, ahb_rst_n
+     - north edge, over the spine
+   * - core_clk
+     - north edge at the northeast corner, over the east column's top channel
+   * - core_rst_n
+     - north edge, beside core_clk
+   * - ``trg_*``
+     - east edge, at the mouth of the channel between ``sky0_1`` and
+       ``sky1_0``
+   * - scan_en, test_mode, scan_in, scan_out
+     - south edge, under the spine
+
+The channel mouths get soft placement blockages if global routing overflows
+there.
+
+7 Clock tree
+============
+
+The core clock enters at the northeast corner because the chip's clock
+buffer is there, and the neighbouring blocks balance to the same insertion
+delay. A double-width trunk on Metal5 and Metal4 runs from the pin to a tap
+at the centre of the spine. An H-tree then feeds a tap at each channel mouth
+and in each spine region, and the tree builder works below those taps. The
+clock gates of the lanes and the ring sit at the taps of the western spine.
+
+Insertion delay must be at most 3.0 ns at the slow corner, and skew within
+0.6 ns over every core_clk sink, macro clock pins included. Both are measured
+by the project's clock script, because the sign-off command's figures leave
+out the macro clock pins. The macro clock pins are balanced with the
+registers and get no deliberate lead. The fe_clk and ahb_clk trees are
+small and stay near the west and north edges.
+
+8 Power grid and routing layers
+===============================
+
+The grid uses Metal1 rails along the rows, horizontal Metal5 straps and
+vertical TopMetal1 straps. The block's VDD and VSS pins are on TopMetal1.
+The macros' supply pins are vertical Metal4 stripes, and over each macro the
+Metal5 straps cross and connect to them. Most VDD! stripes cover only the
+38.8 um next to the pin edge, and the VDDARRAY! stripes cover the height from
+45.5 um on, so the strap pitch must put at least one VDD strap over each of
+the two bands. VDD! and VDDARRAY! both connect to VDD.
+
+Static IR drop must stay within 3% of the supply on each rail. Signals are
+routed on Metal1 to Metal5, TopMetal1 carries only the grid, and TopMetal2 is
+left to the chip.
+
+9 Timing plan
+=============
+
+Timing is checked in both modes at the slow corner (1.08 V, 125 C) and the
+fast corner (1.32 V), with extracted parasitics and 5% OCV derate. The slow
+corner sets the 115 MHz target, and hold must also be met at the fast one.
+Clock uncertainty is 3% of the period for setup and 50 ps for hold. The port
+budgets below apply in func mode, as maximum delays outside the block, with
+a minimum of 0 ns for hold. Each port is driven by sg13g2_buf_2 and loaded with 20 fF.
+
+============== ========= ========== ====== =========== ============
+interface      ports     clock      edge   input delay output delay
+============== ========= ========== ====== =========== ============
+event stream   ``evt_*`` fe_clk     west   11.0 ns     10.0 ns
+AHB-Lite       ``h*``    ahb_clk    north  10.0 ns     9.0 ns
+trigger stream ``trg_*`` core_clk   east   3.9 ns      4.3 ns
+============== ========= ========== ====== =========== ============
+
+Every output of these interfaces comes straight from a flop. trg_ready, whose
+budget is the shortest, goes only to the output stage of ``trg_out``.
+
+The read path of the macros binds. The kit's slow Liberty gives about 6.5 ns
+from A_CLK to A_DOUT. With 5% derate and 3% uncertainty, 8.695 - 0.261 - 6.5
+x 1.05 = 1.61 ns remain for the wire, the setup of the capture flop and the
+skew between the macro and that flop. A_DOUT therefore goes straight into a
+flop in the channel under its pin, with no logic between. The hold times of
+the macro inputs in the kit's Liberty exceed the clock-to-output of a flop,
+so the data, address and enable inputs of the ten macros get hold delay
+cells. Every other path is registered for about 20 gate levels, so that
+placed timing at the slow corner, with scan flops, clock gates, derate and
+uncertainty, is within 5% of the period before the first full pass.
+
+Paths between the clock domains run only through the synchronizers of
+section 5.2. They are constrained by a maximum delay of one period of the
+faster clock, data path only, instead of being cut, so that a Gray pointer
+changes one bit at a time at its receiver and the held access data settle
+before the toggle arrives.
+
+10 Size parameter LANES
+=======================
+
+LANES sets the size of the block and the length of a frame. It is planned at
+32 and accepted from 24 to 48, over which the latency budget of section 4.4
+holds. The first synthesis sets it to come nearest 31,000 cells. If the
+design is still off with the parameter set, the planned size is corrected in
+this specification, and the design is neither padded nor cut.
