@@ -1,0 +1,36 @@
+// -----------------------------------------------------------------------------
+// sram_if.sv                one memory bank with its read capture
+// -----------------------------------------------------------------------------
+module sram_if
+  import cachalote_pkg::sram_req_t;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  sram_req_t   req,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+
+  sram_512x64 u_macro (
+    .clk  (clk),
+    .men  (req.en),
+    .wen  (req.we),
+    .ren  (req.en & ~req.we),
+    .addr (req.addr),
+    .din  (req.wdata),
+    .dout (dout)
+  );
+
+  // read capture, placed under the macro pins
+  // The macro output leaves only about 1.2 ns of the period, so no logic may
+  // stand between DOUT and this register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
