@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------------------
+# tools.mk                  commands of synthesis, router, simulator, checker
+# ------------------------------------------------------------------------------
+# Thread counts are pinned, so that runs repeat and share the machine.
+SYNTHESIS_THREADS   := 4
+ROUTER_THREADS      := 4
+SIMULATOR_THREADS   := 1
+EQUIVALENCE_THREADS := 4
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# SYNTHESIS takes out= top= sdc= macros= resets= words and the RTL files.
+# SYNTHESIS_LINT takes top= macros= out= words and the RTL files.
+# LINK_REFUSED takes top= module= macros= log= words and the RTL files.
+SYNTHESIS      := gatesyn tools/synth.tcl threads=$(SYNTHESIS_THREADS)
+SYNTHESIS_LINT := tools/lint.sh threads=$(SYNTHESIS_THREADS)
+LINK_REFUSED   := tools/link_refused.sh
+
+# ------------------------------------------------------------------------------
+# Router
+# ------------------------------------------------------------------------------
+# ROUTER_RUN takes one Tcl script in OpenROAD's commands.
+ROUTER_RUN := laypnr -threads $(ROUTER_THREADS) -no_init -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# Simulator
+# ------------------------------------------------------------------------------
+# SIMULATOR takes -f FILELIST, --top NAME, --seed N and plusargs.
+SIMULATOR := poppy sim --threads $(SIMULATOR_THREADS)
+
+# ------------------------------------------------------------------------------
+# Equivalence checker
+# ------------------------------------------------------------------------------
+# EQUIVALENCE takes out= netlist= top= stages= macros= budget= clocks= hold=
+# removed= words and the RTL files.
+EQUIVALENCE := tools/equiv.sh threads=$(EQUIVALENCE_THREADS)
