@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------------------
+# layout.mk                    floorplan to global route of the block
+# ------------------------------------------------------------------------------
+# ROUTER_RUN, the router's command line that runs one Tcl script, comes from
+# tools/tools.mk.
+
+LAYOUT_DIR ?= build/pnr
+NETLIST    ?= build/synth/cachalote.v
+MACRO_DIR  ?= build/macros
+FUNC_SDC   ?= constraints/cachalote.sdc
+IMAGE_RUN  ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+export LAYOUT_DIR NETLIST MACRO_DIR FUNC_SDC
+
+LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
+LAYOUT_COMMON := flow/settings.tcl flow/layout.mk
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+# Runs flow/$(1).tcl, logs it and appends its wall time to times.txt
+define layout_stage
+	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "layout: $(1)"
+	@start=$$(date +%s.%N); status=0; \
+	$(ROUTER_RUN) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 || status=$$?; \
+	echo "$(1) $$(echo "$$(date +%s.%N) - $$start" | bc) s" >> $(LAYOUT_LOGS)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -25 $(LAYOUT_LOGS)/$(1).log; exit $$status; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/scan.odb: flow/scan_insert.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb
+	$(call layout_stage,scan_insert)
+
+$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/scan.odb
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl \
+                                                  $(LAYOUT_COMMON) $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
+	$(call layout_stage,place)
+
+$(LAYOUT_DIR)/groute.odb: flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+	$(call layout_stage,groute)
+
+$(LAYOUT_DIR)/check_floorplan.ok: flow/check_floorplan.tcl flow/trace.tcl $(LAYOUT_COMMON) \
+                                  $(LAYOUT_DIR)/place.odb
+	$(call layout_stage,check_floorplan)
+	@touch $@
+
+$(LAYOUT_DIR)/layout.png: flow/layout_image.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.def
+	@mkdir -p $(LAYOUT_LOGS)
+	$(IMAGE_RUN) flow/layout_image.tcl > $(LAYOUT_LOGS)/layout_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+.PHONY: floorplan scan_insert pdn place groute check_floorplan check_floorplan_fault \
+        layout_image layout
+
+floorplan:       $(LAYOUT_DIR)/floorplan.odb
+scan_insert:     $(LAYOUT_DIR)/scan.odb
+pdn:             $(LAYOUT_DIR)/pdn.odb
+place:           $(LAYOUT_DIR)/place.odb
+groute:          $(LAYOUT_DIR)/groute.odb
+check_floorplan: $(LAYOUT_DIR)/check_floorplan.ok
+layout_image:    $(LAYOUT_DIR)/layout.png
+layout:          groute check_floorplan layout_image
+
+# The check must fail on a copy of the placed design with sky1_0 turned to R0.
+check_floorplan_fault: $(LAYOUT_DIR)/place.odb
+	$(call layout_stage,fault_rotated_macro)
+	@if CHECK_DB=$(LAYOUT_DIR)/place_rotated.odb $(ROUTER_RUN) flow/check_floorplan.tcl \
+	    > $(LAYOUT_LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "check_floorplan passed a rotated bank"; exit 1; \
+	fi
+	@grep -q '^FAIL  sky1_0 is in MX (R0)' $(LAYOUT_LOGS)/check_floorplan_fault.log
+	@grep '^FAIL' $(LAYOUT_LOGS)/check_floorplan_fault.log
+	@echo "check_floorplan failed on the rotated bank, as it must"

@@ -1,0 +1,183 @@
+# ------------------------------------------------------------------------------
+# settings.tcl                 layout settings shared by every stage
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design_name   cachalote
+set platform_dir  [setting_from_env PLATFORM_DIR [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
+set layout_dir    [setting_from_env LAYOUT_DIR build/pnr]
+set netlist_file  [setting_from_env NETLIST     build/synth/cachalote.v]
+set macro_dir     [setting_from_env MACRO_DIR   build/macros]
+set func_sdc      [setting_from_env FUNC_SDC    constraints/cachalote.sdc]
+
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set slow_lib      $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rc_script     $platform_dir/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set target_utilization     0.53
+set aspect_ratio           1.5
+set row_site               CoreSite
+
+# Cell area in um2, fixed at RTL freeze. While it is empty the netlist is measured.
+set frozen_cell_area       ""
+
+# Core inset of 21 vertical track pitches (0.48) and three rows (27 horizontal
+# track pitches of 0.42), so the core corner lies on the row and track grids.
+set core_inset_x           10.08
+set core_inset_y           11.34
+set track_pitch_x          0.48
+set track_pitch_y          0.42
+
+set macro_master           RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_halo             20.0
+set channel_min            100.0
+set west_column            {sg_a0 sg_a1 sg_b0 sg_b1 sky2_0}
+set east_column            {sky0_0 sky0_1 sky1_0 sky1_1 sky2_1}
+set west_orientation       R0
+set east_orientation       MX
+
+# ------------------------------------------------------------------------------
+# Pins and routing layers
+# ------------------------------------------------------------------------------
+set pin_layer_west_east    Metal3
+set pin_layer_north_south  Metal4
+set pin_length             1.0
+set min_signal_layer       Metal2
+set max_signal_layer       Metal5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Chains 0 to 5 shift in core_clk, chain 6 in fe_clk and chain 7 in ahb_clk.
+set scan_domains           {core_clk core_clk core_clk core_clk core_clk core_clk fe_clk ahb_clk}
+set scan_enable_port       scan_en
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+set scan_cell_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+# Synchronizer instances come from the hierarchical netlist beside the flat one
+set hier_netlist_file      [file rootname $netlist_file].hier.v
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density          0.60
+set dont_use_cells         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set layer_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ------------------------------------------------------------------------------
+# Shared procedures
+# ------------------------------------------------------------------------------
+proc read_libraries {} {
+  read_liberty $::slow_lib
+  read_liberty $::macro_dir/${::macro_master}_slow_1p08V_125C.lib
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::macro_dir/$::macro_master.lef
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::layout_dir/$stage.odb
+}
+
+proc load_timing {} {
+  read_sdc $::func_sdc
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+}
+
+proc report_stage_timing {stage} {
+  file mkdir $::layout_dir/reports
+  set file $::layout_dir/reports/$stage.timing.rpt
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_checks -path_delay max -group_path_count 10 -format summary >> $file
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+  puts [exec head -4 $file]
+}
+
+proc save_stage {stage {with_def 0}} {
+  file mkdir $::layout_dir
+  write_db $::layout_dir/$stage.odb
+  if {$with_def} {
+    write_def $::layout_dir/$stage.def
+  }
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Macro of a bank, by master and by a path level named as the bank
+proc find_macro {block bank} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::macro_master} {
+      continue
+    }
+    set levels [split [plain_name [$inst getName]] "./"]
+    if {[lindex $levels end] eq "u_macro" && [lsearch -exact $levels $bank] >= 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "found [llength $found] macros of bank $bank"
+  }
+  return [lindex $found 0]
+}
+
+# Edge group of a port: the floorplan places it and the check holds it there
+proc port_edge {name} {
+  if {[regexp {^evt_} $name] || $name in {fe_clk fe_rst_n}} {
+    return west
+  } elseif {[regexp {^h} $name] || $name in {ahb_clk ahb_rst_n}} {
+    return north
+  } elseif {$name in {core_clk core_rst_n}} {
+    return corner
+  } elseif {[regexp {^trg_} $name]} {
+    return east
+  } elseif {[regexp {^scan_} $name] || $name eq "test_mode"} {
+    return south
+  }
+  return ""
+}
+
+proc microns {block value} {
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+proc dbu {block value} {
+  return [expr {round($value * [$block getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
