@@ -616,13 +616,21 @@ ties scan_out to 0, and the flow stitches the chains after placement.
 -----------
 
 The core is a 3:2 rectangle, wider than tall, at 53% starting utilization of
-macros and cells. The macros take 10 x 784.48 x 191.34 um = 1.501 mm2, and
-the cells are estimated at 0.60 mm2. The core area is then (1.501 + 0.60) /
-0.53 = 3.964 mm2, and a width of (1.5 x 3.964 mm2)^0.5 = 2,438 um gives a
-core of 2,440 x 1,625 um. The die adds a margin on each side for the pins,
-which the floorplan script sets and which does not count towards the
-utilization. The outline is fixed at RTL freeze from the measured cell area
-by the same rule, and it then joins the locked limits.
+macros and cells. The macros take 10 x 784.48 x 191.34 um = 1.501 mm2. The
+cells were first estimated at 0.60 mm2, which gave a core of (1.501 + 0.60) /
+0.53 = 3.964 mm2, or 2,440 x 1,625 um. The first synthesis at 24 lanes
+measured 0.730 mm2 of cells (section 10), so the floorplan script now derives
+the core from that figure by the same rule.
+
+::
+
+   core area = (1.501 + 0.730) / 0.53            = 4.210 mm2
+   core      = 2,520.00 x 1,670.76 um              (rounded to the row and track grid)
+   die       = 2,540.16 x 1,693.44 um              (10.08 um and 11.34 um margins)
+
+The die margin holds the pins and does not count towards the utilization.
+The outline is fixed at RTL freeze from the cell area measured then, and it
+then joins the locked limits.
 
 6.2 Macros
 ----------
@@ -634,35 +642,35 @@ edge faces a channel that opens into the spine, and the capture flops of its
 ``sram_if`` are placed in that channel under the pins. Each macro keeps a
 halo of 20 um.
 
-The west column is in R0, and its top macro keeps only its 20 um halo to the
-north core edge. The east column is in MX, and its bottom macro keeps 20 um
-to the south core edge. Each column thus has five channels, one at the pin
-edge of each macro, sharing the height left by the macros and the one halo.
+Each column divides the core height into five slots of equal pitch, rounded
+down to the row height. A west macro (R0) sits at the top of its slot with
+its channel below it, and an east macro (MX) at the bottom of its slot with
+its channel above it, so each pin edge faces its own channel. With the core
+of section 6.1 this gives the following sizes.
 
 ::
 
-   channel = (1,625 - 20 - 5 x 191.34) / 5     = 129.66 um
-   spine   = 2,440 - 2 x 784.48 - 2 x 20        = 831.04 um
+   slot    = 1,670.76 / 5 = 334.15, rounded to the 3.78 um row   = 332.64 um
+   channel = 332.64 - 191.34, rounded to the row                  = 139.86 um
+   spine   = 2,520.00 - 2 x 784.48 - 2 x 20 (halos)               = 911.04 um
 
-Between two macros a channel keeps 89.66 um for cells after both halos. The
-spine and the channels leave about 2.09 mm2 for cells, which the estimated
-cells fill to about 29%. The macro positions are given in this table as the
-lower left corner of each macro, before snapping to the placement grid, with
-the core origin at its lower left corner.
+Between two macros a channel keeps about 100 um for cells after both halos.
+The macro positions are given in this table as the lower left corner of each
+macro in die coordinates, as the floorplan script of run r02 placed them.
 
 ========== ====== ====== =========== ============ ==========
 macro      column orient x (um)      y (um)       pins face
 ========== ====== ====== =========== ============ ==========
-``sg_a0``  west   R0     0           1,413.66     south
-``sg_a1``  west   R0     0           1,092.66     south
-``sg_b0``  west   R0     0           771.66       south
-``sg_b1``  west   R0     0           450.66       south
-``sky2_0`` west   R0     0           129.66       south
-``sky0_0`` east   MX     1,655.52    1,304.00     north
-``sky0_1`` east   MX     1,655.52    983.00       north
-``sky1_0`` east   MX     1,655.52    662.00       north
-``sky1_1`` east   MX     1,655.52    341.00       north
-``sky2_1`` east   MX     1,655.52    20.00        north
+``sg_a0``  west   R0     10.08       1,481.76     south
+``sg_a1``  west   R0     10.08       1,149.12     south
+``sg_b0``  west   R0     10.08       816.48       south
+``sg_b1``  west   R0     10.08       483.84       south
+``sky2_0`` west   R0     10.08       151.20       south
+``sky0_0`` east   MX     1,745.28    1,341.90     north
+``sky0_1`` east   MX     1,745.28    1,009.26     north
+``sky1_0`` east   MX     1,745.28    676.62       north
+``sky1_1`` east   MX     1,745.28    343.98       north
+``sky2_1`` east   MX     1,745.28    11.34        north
 ========== ====== ====== =========== ============ ==========
 
 Across the spine the flow runs from west to east. The event FIFO and
@@ -775,6 +783,15 @@ before the toggle arrives.
 
 LANES sets the size of the block and the length of a frame. It is planned at
 32 and accepted from 24 to 48, over which the latency budget of section 4.4
-holds. The first synthesis sets it to come nearest 31,000 cells. If the
-design is still off with the parameter set, the planned size is corrected in
-this specification, and the design is neither padded nor cut.
+holds. The first synthesis sets it to come nearest the planned 31,000 cells,
+and the design is neither padded nor cut to reach a size.
+
+The first synthesis counted 44,456 cells at 32 lanes and 43,034 at 24, so no
+lane count within the accepted range comes near 31,000. LANES is therefore
+24, and the planned size is corrected to about 42,500 cells (42,493 at the
+synthesis recorded as run r02 in runs/), with 0.730 mm2 of cells. The units
+that exceed their first estimates are the peak finder (13,379 cells against
+3,000), which replays the rows that hold triggers so that records leave in
+raster order without a record store, and the test pipe (7,848 against 5,000),
+whose variance update and excess test need wide products. The locked ceiling
+of 62,000 cells is not affected.

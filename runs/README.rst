@@ -1,0 +1,29 @@
+.. ----------------------------------------------------------------------------
+.. README.rst               table of runs of the cachalote block
+.. ----------------------------------------------------------------------------
+
+================
+Runs
+================
+
+Each row is one run of the flow on a committed RTL, with the stage it reached
+and its figures. Slacks are at the slow corner (1.08 V, 125 C) with 5% derate
+and 3% setup uncertainty, estimated from placement with ideal clocks unless
+the stage says otherwise. A record of each run that decided something is in
+the file named in the last column.
+
+===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
+run   RTL      stage reached    WNS (ns)  TNS (ns) hold     ovfl   DRC        cells area (mm2)  record
+===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
+r01   a6816bb  synthesis, 32    -1.43 (1) -260.8   n/a      n/a    n/a        44456 2.270 (2)    r01_synthesis
+r02   a6816bb  global route     +0.35     0.00     n/a      2209   not run    42493 2.232 (2)    r02_placement
+===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
+
+(1) Synthesis estimate with wires by fan-out, before any repair.
+(2) Synthesized cells and macros. The die of r02 is 2,540.16 x 1,693.44 um
+(4.302 mm2), and placement ends at 57.5% utilization of the core.
+
+"ovfl" counts global-route gcells over capacity. Hold is judged only after
+the clock tree, which no run has built yet. Run r01 was made with the lane
+count at 32 on the RTL that became commit a6816bb, whose only change is the
+lane count.
