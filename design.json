@@ -47,7 +47,7 @@
       "+test=bridge",
       "+test=fifo",
       "+test=saturation",
-      "+test=long"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
