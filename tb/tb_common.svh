@@ -125,8 +125,11 @@
       ahb_rise = -1.0;
     end
     pending = '{core, fe, ahb};
-    due = '{start + core_reset_min() + extra + 0.01, start + fe_reset_min() + extra + 0.01,
-            start + ahb_reset_min() + extra};
+    // One assignment an element: Verilator 5.046 returned 0 from the function
+    // calls after the first in an assignment pattern, which cut the resets short.
+    due[0] = start + core_reset_min() + extra + 0.01;
+    due[1] = start + fe_reset_min() + extra + 0.01;
+    due[2] = start + ahb_reset_min() + extra;
 
     // releases in order of their due times
     repeat (3) begin
@@ -156,6 +159,14 @@
       endcase
       pending[pick] = 1'b0;
     end
+
+    // each reset held at least its minimum length
+    if (core && core_rise - core_fall < core_reset_min())
+      fail($sformatf("core reset lasted %0.3f ns, under its minimum", core_rise - core_fall));
+    if (fe && fe_rise - fe_fall < fe_reset_min())
+      fail($sformatf("front-end reset lasted %0.3f ns, under its minimum", fe_rise - fe_fall));
+    if (ahb && ahb_rise - ahb_fall < ahb_reset_min())
+      fail($sformatf("fabric reset lasted %0.3f ns, under its minimum", ahb_rise - ahb_fall));
   endtask
 
   // Resets asserted by a process of their own while a test thread goes on,
