@@ -9,9 +9,12 @@ NETLIST    ?= build/synth/cachalote.v
 MACRO_DIR  ?= build/macros
 FUNC_SDC   ?= constraints/cachalote.sdc
 IMAGE_RUN  ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+GDS_RUN    ?= klayout -b
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export LAYOUT_DIR NETLIST MACRO_DIR FUNC_SDC
 
 LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
+FINAL_TARGET  := final
 LAYOUT_COMMON := flow/settings.tcl flow/layout.mk
 
 # ------------------------------------------------------------------------------
@@ -47,6 +50,22 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: flow/place.tcl flow/scan_stit
 $(LAYOUT_DIR)/groute.odb: flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
 	$(call layout_stage,groute)
 
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: flow/cts.tcl flow/trace.tcl $(LAYOUT_COMMON) \
+                                              $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
+	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+	$(call layout_stage,final)
+
+$(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def
+	@mkdir -p $(LAYOUT_LOGS)
+	$(GDS_RUN) -rd design=$(LAYOUT_DIR)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd macros=$(MACRO_DIR) -r flow/merge_gds.py > $(LAYOUT_LOGS)/merge_gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/merge_gds.log; exit 1; }
+
 $(LAYOUT_DIR)/check_floorplan.ok: flow/check_floorplan.tcl flow/trace.tcl $(LAYOUT_COMMON) \
                                   $(LAYOUT_DIR)/place.odb
 	$(call layout_stage,check_floorplan)
@@ -60,7 +79,7 @@ $(LAYOUT_DIR)/layout.png: flow/layout_image.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/p
 # Targets
 # ------------------------------------------------------------------------------
 .PHONY: floorplan scan_insert pdn place groute check_floorplan check_floorplan_fault \
-        layout_image layout
+        layout_image layout cts route final clock_report clock_report_fault
 
 floorplan:       $(LAYOUT_DIR)/floorplan.odb
 scan_insert:     $(LAYOUT_DIR)/scan.odb
@@ -70,6 +89,31 @@ groute:          $(LAYOUT_DIR)/groute.odb
 check_floorplan: $(LAYOUT_DIR)/check_floorplan.ok
 layout_image:    $(LAYOUT_DIR)/layout.png
 layout:          groute check_floorplan layout_image
+cts:             $(LAYOUT_DIR)/cts.odb
+route:           $(LAYOUT_DIR)/route.odb
+final:           $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+
+# ------------------------------------------------------------------------------
+# Clock tree check
+# ------------------------------------------------------------------------------
+# Insertion delay and skew of core_clk on CLOCK_STAGE's database, against
+# the limits of the specification unless CLOCK_*_LIMIT say otherwise.
+CLOCK_STAGE ?= route
+export CLOCK_STAGE
+
+clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
+	$(call layout_stage,clock_report)
+	@grep -E '^(ok|FAIL) ' $(LAYOUT_LOGS)/clock_report.log
+
+# The check must fail on the same tree against a skew limit of 50 ps
+clock_report_fault: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
+	@if CLOCK_SKEW_LIMIT=0.05 $(ROUTER_RUN) flow/clock_report.tcl \
+	    > $(LAYOUT_LOGS)/clock_report_fault.log 2>&1; then \
+	  echo "clock_report passed a skew limit of 50 ps"; exit 1; \
+	fi
+	@grep -q '^FAIL  skew .* is over 0.050 ns' $(LAYOUT_LOGS)/clock_report_fault.log
+	@grep '^FAIL' $(LAYOUT_LOGS)/clock_report_fault.log
+	@echo "clock_report failed on the 50 ps limit, as it must"
 
 # The check must fail on a copy of the placed design with sky1_0 turned to R0.
 check_floorplan_fault: $(LAYOUT_DIR)/place.odb

@@ -2,9 +2,115 @@
 # place.tcl                    global placement, repair, scan stitch, legalization
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
+source flow/trace.tcl
 
 load_stage pdn
 load_timing
+
+# ------------------------------------------------------------------------------
+# Capture flops under the pins
+# ------------------------------------------------------------------------------
+# The read path leaves about 1.6 ns after A_DOUT for wire, setup and skew, so
+# each capture flop is fixed in its channel right under its pin. The flops are
+# wider than the pin pitch, so the bits alternate between the rows next to the
+# halo.
+set block  [ord::get_db_block]
+set site_w [microns $block [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+# Lower edge in um of row k under a bank's pins, counted from the halo
+proc capture_row {block bank k} {
+  set row_h [microns $block [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set core_lly [microns $block [[$block getCoreArea] yMin]]
+  set box [[find_macro $block $bank] getBBox]
+  if {$bank in $::west_column} {
+    set edge [expr {[microns $block [$box yMin]] - $::macro_halo}]
+    return [expr {$core_lly + (floor(($edge - $core_lly) / $row_h + 1e-6) - 1 - $k) * $row_h}]
+  }
+  set edge [expr {[microns $block [$box yMax]] + $::macro_halo}]
+  return [expr {$core_lly + (ceil(($edge - $core_lly) / $row_h - 1e-6) + $k) * $row_h}]
+}
+
+proc row_orient {block y} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at y [microns $block $y] um"
+}
+
+set fixed 0
+foreach bank [concat $west_column $east_column] {
+  set macro [find_macro $block $bank]
+  foreach pin [$macro getITerms] {
+    if {![regexp {^A_DOUT\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} {
+      continue
+    }
+    set flop ""
+    foreach load [[$pin getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [is_scan_flop [[$load getInst] getMaster]]} {
+        set flop [$load getInst]
+      }
+    }
+    if {$flop eq ""} {
+      error "$bank A_DOUT\[$bit\] drives no flop"
+    }
+    set pin_box [$pin getBBox]
+    set pin_x [microns $block [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set width [microns $block [[$flop getMaster] getWidth]]
+    set x [expr {round(($pin_x - $width / 2.0) / $site_w) * $site_w}]
+    set y [dbu $block [capture_row $block $bank [expr {$bit % $capture_rows}]]]
+    $flop setOrient [row_orient $block $y]
+    $flop setLocation [dbu $block $x] $y
+    $flop setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "$fixed capture flops fixed under their pins"
+
+# ------------------------------------------------------------------------------
+# Channel blockages
+# ------------------------------------------------------------------------------
+# The banks block Metal1 to Metal4, so a cell in a channel reaches the spine
+# and the other channels only through the channel's mouth, where such wires
+# overflowed. A soft blockage over each channel, and over a strip of the spine
+# before its mouth, keeps global placement out. The capture flops stay, and
+# tie cells and later buffers are still legalized there.
+
+# Channel that a bank's pins face, {llx lly urx ury} in um, between the bank's
+# pin edge and the next bank of its column or the core edge
+proc bank_channel {block bank} {
+  set core  [$block getCoreArea]
+  set macro [find_macro $block $bank]
+  set box   [$macro getBBox]
+  set west  [expr {$bank in $::west_column}]
+  set column [expr {$west ? $::west_column : $::east_column}]
+  set facing [expr {$west ? [$core yMin] : [$core yMax]}]
+  foreach other $column {
+    set other_box [[find_macro $block $other] getBBox]
+    if {$west && [$other_box yMax] <= [$box yMin]} {
+      set facing [expr {max($facing, [$other_box yMax])}]
+    } elseif {!$west && [$other_box yMin] >= [$box yMax]} {
+      set facing [expr {min($facing, [$other_box yMin])}]
+    }
+  }
+  if {$west} {
+    set channel [list [$core xMin] $facing [$box xMax] [$box yMin]]
+  } else {
+    set channel [list [$box xMin] [$box yMax] [$core xMax] $facing]
+  }
+  return [lmap value $channel {microns $block $value}]
+}
+
+foreach bank [concat $west_column $east_column] {
+  lassign [bank_channel $block $bank] llx lly urx ury
+  if {$bank in $west_column} {
+    set urx [expr {$urx + $mouth_depth_spine}]
+  } else {
+    set llx [expr {$llx - $mouth_depth_spine}]
+  }
+  create_blockage -region [list $llx $lly $urx $ury] -soft
+}
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -25,6 +131,10 @@ save_stage place_repair
 # The chain heads and tails reach the scan ports over long wires, so the
 # stitched nets get a second repair.
 source flow/scan_stitch.tcl
+
+# Every switching port gets a buffer of its own, the scan outputs too, which
+# reach their chains only now
+buffer_ports
 estimate_parasitics -placement
 repair_design
 save_stage place_stitch

@@ -22,7 +22,9 @@ set func_sdc      [setting_from_env FUNC_SDC    constraints/cachalote.sdc]
 set tech_lef      $platform_dir/lef/sg13g2_tech.lef
 set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
 set slow_lib      $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_lib      $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script     $platform_dir/setRC.tcl
+set rcx_rules     $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -81,10 +83,57 @@ set hier_netlist_file      [file rootname $netlist_file].hier.v
 set place_density          0.60
 set dont_use_cells         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Read capture flops stand in this many rows under each bank's pins
+set capture_rows           2
+
+# Soft blockage over each channel, reaching this far into the spine (um)
+set mouth_depth_spine      40.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Trunk from the clock pin to the tap at the spine's centre, buffered every
+# trunk_step um, on Metal4 and Metal5 at double width and spacing
+set clock_port             core_clk
+set clock_layers           Metal4-Metal5
+set trunk_buffer           sg13g2_buf_16
+set trunk_step             1100.0
+
+# The kit's fanout limit of 8 holds on clock nets too. With tree buffers
+# at most 250 um apart, a tree from the pin reached 2.9 ns of insertion delay.
+set cts_cluster_size       8
+set cts_buffer_distance    500.0
+set cts_max_skew           0.3
+set cts_max_slew           0.3
+set cts_buffers            {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer        sg13g2_buf_16
+
+# Stage that delays an early tree, its delay in ns before it is measured, and
+# the most stages ahead of one tree
+set gate_buffer            sg13g2_buf_4
+set gate_buffer_delay      0.1
+set balance_stages         32
+
+# Repair margins. The banks' input hold at the slow corner is 1.05 ns, above
+# a flop's clock-to-output, so every bank input gets hold cells.
+set setup_margin           0.1
+set hold_margin            0.1
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 set layer_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set antenna_diode          sg13g2_antennanp
+set antenna_margin         10
+set route_threads          8
+set route_time_limit       5400
+
+# Decap cells break the kit's rule M1.b, so the rows get plain fill alone
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ------------------------------------------------------------------------------
 # Shared procedures
@@ -92,6 +141,38 @@ set layer_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 proc read_libraries {} {
   read_liberty $::slow_lib
   read_liberty $::macro_dir/${::macro_master}_slow_1p08V_125C.lib
+}
+
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both, in func and in shift mode. Each mode reads the one SDC.
+proc read_corner_libraries {} {
+  foreach corner {slow fast} {
+    read_liberty [set ::${corner}_lib]
+    read_liberty [corner_macro_lib $corner]
+  }
+}
+
+proc corner_macro_lib {corner} {
+  set name [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  return $::macro_dir/${::macro_master}_$name.lib
+}
+
+proc read_modes {} {
+  unset -nocomplain ::env(SIGNOFF_MODE)
+  read_sdc -mode func $::func_sdc
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc -mode shift $::func_sdc
+  unset ::env(SIGNOFF_MODE)
+}
+
+proc load_scenes {} {
+  read_modes
+  foreach {scene mode corner} {slow func slow fast func fast shift_slow shift slow shift_fast shift fast} {
+    define_scene $scene -mode $mode -liberty [list [set ::${corner}_lib] [corner_macro_lib $corner]]
+  }
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_layers
 }
 
 proc read_physical_libraries {} {
@@ -109,7 +190,7 @@ proc load_timing {} {
   read_sdc $::func_sdc
   source $::rc_script
   set_dont_use $::dont_use_cells
-  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_layers
 }
 
 proc report_stage_timing {stage} {
@@ -122,6 +203,26 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_design_area >> $file
   puts [exec head -4 $file]
+}
+
+# Setup at the slow corner and hold at each corner of both modes, by path group
+proc report_corner_timing {stage} {
+  file mkdir $::layout_dir/reports
+  set file $::layout_dir/reports/$stage.corners.rpt
+  set checks {slow max slow min fast min shift_slow min shift_fast min}
+  close [open $file w]
+  foreach {scene delay} $checks {
+    set channel [open $file a]
+    puts $channel "$scene $delay"
+    close $channel
+    report_checks -path_delay $delay -scenes $scene -format slack_only >> $file
+  }
+  report_tns -max >> $file
+  report_tns -min >> $file
+  foreach {scene delay} $checks {
+    report_checks -path_delay $delay -scenes $scene -group_path_count 5 -format summary >> $file
+  }
+  puts [exec head -60 $file]
 }
 
 proc save_stage {stage {with_def 0}} {

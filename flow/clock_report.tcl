@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------------------
+# clock_report.tcl             insertion delay and skew of core_clk
+# ------------------------------------------------------------------------------
+source flow/settings.tcl
+
+set stage          [setting_from_env CLOCK_STAGE route]
+set latency_limit  [setting_from_env CLOCK_LATENCY_LIMIT 3.0]
+set skew_limit     [setting_from_env CLOCK_SKEW_LIMIT 0.6]
+
+read_libraries
+read_db $layout_dir/$stage.odb
+set ::clock_tree_built 1
+load_timing
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# A routed database is extracted; a placed one gets the placement estimate.
+set block  [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+# Every register and bank clock pin on the rising edge of the clock. Both
+# figures use the late arrival at each pin, so the derate adds to the delay
+# but not to the skew.
+set failures 0
+set sinks [all_registers -rise_clock $clock_port -edge_triggered -clock_pins]
+set banks 0
+set arrivals {}
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    puts "FAIL  [get_full_name $pin] has no arrival of $clock_port"
+    incr failures
+    continue
+  }
+  set kind [expr {[get_property [get_property $pin instance] ref_name] eq $macro_master ? "bank" : "register"}]
+  if {$kind eq "bank"} {
+    incr banks
+  }
+  lappend arrivals [list $arrival $kind [get_full_name $pin]]
+}
+
+set bank_count [llength [concat $west_column $east_column]]
+if {$banks != $bank_count} {
+  puts "FAIL  $banks of the $bank_count bank clock pins are clocked by $clock_port"
+  incr failures
+}
+if {[llength $arrivals] == 0} {
+  puts "FAIL  $clock_port reaches no sink"
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+set arrivals [lsort -real -index 0 $arrivals]
+lassign [lindex $arrivals 0]   earliest earliest_kind earliest_pin
+lassign [lindex $arrivals end] latest   latest_kind   latest_pin
+set skew [expr {$latest - $earliest}]
+
+puts [format "%s on %s.odb, slow corner, %s" $clock_port $stage $parasitics]
+puts [format "  %-9s %6s %9s %9s" sinks count "min (ns)" "max (ns)"]
+foreach kind {register bank} {
+  set times [lmap item $arrivals {if {[lindex $item 1] ne $kind} continue; lindex $item 0}]
+  if {[llength $times] == 0} {
+    continue
+  }
+  puts [format "  %-9s %6d %9.3f %9.3f" $kind [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+puts [format "  earliest  %s (%s)" $earliest_pin $earliest_kind]
+puts [format "  latest    %s (%s)" $latest_pin $latest_kind]
+
+if {$latest <= $latency_limit} {
+  puts [format "ok    insertion delay %.3f ns is at most %.3f ns" $latest $latency_limit]
+} else {
+  puts [format "FAIL  insertion delay %.3f ns is over %.3f ns" $latest $latency_limit]
+  incr failures
+}
+if {$skew <= $skew_limit} {
+  puts [format "ok    skew %.3f ns is within %.3f ns" $skew $skew_limit]
+} else {
+  puts [format "FAIL  skew %.3f ns is over %.3f ns" $skew $skew_limit]
+  incr failures
+}
+
+if {$failures > 0} {
+  puts "$failures clock checks failed"
+  exit 1
+}

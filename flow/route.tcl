@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------------------
+# route.tcl                    global and detailed routing, antennas, fill
+# ------------------------------------------------------------------------------
+source flow/settings.tcl
+
+read_corner_libraries
+read_db $layout_dir/cts.odb
+set ::clock_tree_built 1
+load_scenes
+set_thread_count $route_threads
+
+file mkdir $layout_dir/reports
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose \
+  -congestion_report_file $layout_dir/reports/route_congestion.rpt
+
+set report [open $layout_dir/reports/route_congestion.rpt]
+set overflow [regexp -all {violation type} [read $report]]
+close $report
+puts "global route overflow: $overflow gcells over capacity"
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing on global routes
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_corner_timing groute_cts
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+save_stage route_global
+
+estimate_parasitics -global_routing
+report_corner_timing route_global
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+detailed_route -output_drc $layout_dir/reports/route_drc.rpt \
+  -droute_time_limit $route_time_limit -verbose 1
+save_stage route_detailed
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage route 1
+
+# ------------------------------------------------------------------------------
+# Checks and timing on extracted wires
+# ------------------------------------------------------------------------------
+detailed_route -check_only -output_drc $layout_dir/reports/route_check.rpt
+check_antennas -report_file $layout_dir/reports/antennas.rpt
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_timing route
+report_stage_timing route
