@@ -8,8 +8,8 @@ Cachalote-IMT design review
 The architecture was reviewed before any design work by working concrete
 cases through it and recomputing its budgets. Each finding in the table below
 is shown by a failing case. The fixes are part of the specification, and the
-last column names the test or run that covers each one. Bench runs carry
-descriptive names until the bench names them.
+last column names the test or run that covers each one. Bench runs are named
+by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ descriptive names until the bench names them.
      - high
      - The pair bit travels with the event, and the write and the bypass
        compare pair and pixel.
-     - Directed test sending events to one pixel in each cycle around a
-       close, next frame compared with the model.
+     - Bench run ``closes``: one pixel hit in every cycle around a close,
+       every frame exported and compared with the model.
    * - R2
      - An event taken two cycles before the close wrote its bank three cycles
        after it, in the cycle in which pass 0 read that bank. A later write
@@ -36,15 +36,16 @@ descriptive names until the bench names them.
      - high
      - Pass 0 starts six cycles after the close, and the latency budget
        carries the 6 cycles.
-     - Assertion of one access per bank per cycle. Bench run close crossing,
-       full-rate events across closes compared with the model.
+     - RTL assertion of one access per bank per cycle. Bench runs
+       ``closes`` and ``workload``, full-rate events across closes compared
+       with the model.
    * - R3
      - The peak finder read a row before the test pipe had written it, and
        the five words of a column sat in one bank and blocked it.
      - high
      - The peak finder waits for a count of rows written and takes columns
        c and c + 1 in turn, alternating banks.
-     - Directed test with a sky that differs from row to row, every
+     - Bench run ``pipeline``: sources that move every frame, every
        timescale compared with the model.
    * - R4
      - With the export armed and trg_ready low for most of a window, the
@@ -54,16 +55,16 @@ descriptive names until the bench names them.
      - The export streams during the first passes, and the clear starts
        after the last pass whatever the export has reached. A cut export
        ends with an abort word and is flagged in the next frame record.
-     - Bench run export stall, trg_ready held low across a close with the
-       export armed, next windows and the cut flag checked.
+     - Bench run ``stall``: export cut by a held trg_ready, next windows
+       and the cut flag checked.
    * - R5
      - A stop during pass 9 and a mask write during the ring's rotation left
        all later frames with a mixed mask.
      - medium
      - A busy bit, ERROR for configuration writes while enable or busy is
        set, and a started frame runs to its end.
-     - Directed test stopping mid-frame, writing while busy (ERROR) and
-       after (OKAY), frames compared with the model.
+     - Bench run ``config``: enable cleared in pass 9, writes while busy
+       (ERROR) and after (OKAY), frames compared with the model.
    * - R6
      - A write in the first cycle after ahb_rst_n met address-phase flops
        still held by a synchronized reset and was answered OKAY without
@@ -71,7 +72,8 @@ descriptive names until the bench names them.
      - medium
      - ahb_rst_n is used directly, with its release timed as recovery and
        removal.
-     - Bench run resets, an access in the first cycle after each reset ends.
+     - Bench run ``bridge``: an access in the first cycle after each reset
+       ends.
    * - R7
      - A core reset with request and acknowledge both at 1 made the core
        repeat the last write after release. A fabric reset during a toggle
@@ -82,8 +84,8 @@ descriptive names until the bench names them.
        domains are out of reset. An access the core accepted before it saw
        the fabric reset takes effect whole, and one it had not accepted has
        no effect.
-     - Bench run resets, each reset alone at minimum length in each cycle of
-       a register access, with read-back.
+     - Bench run ``bridge``: each reset alone and all three together at
+       every half cycle of a register access, with read-back.
    * - R8
      - A front-end reset alone, with the read pointer at 8 and the write
        pointer at 13, made the core pop 16 stale entries.
@@ -91,8 +93,8 @@ descriptive names until the bench names them.
      - Each side clears its own pointer, and the other side clears its half
        after seeing the reset and shows empty until both domains are out of
        reset.
-     - Bench run resets, one-sided front-end reset in mid-traffic and in
-       each cycle of a crossing, counts compared with the model.
+     - Bench run ``fifo``: a front-end reset at each event of a burst, the
+       other resets in traffic, counts compared with the model.
    * - R9
      - A frame overran while word 3 of a record waited at the port. Dropping
        trg_valid broke the handshake, and stopping without trg_last merged
@@ -101,8 +103,8 @@ descriptive names until the bench names them.
      - trg_valid stays high until the record ends, a cut record ends with
        an abort word carrying trg_last, and the flags go in the next frame
        record.
-     - Bench run long stalls, trg_ready held low across closes, with the
-       stream protocol checker.
+     - Bench runs ``stall`` and ``random``: overruns inside trigger and
+       frame records, with the stream protocol checker always on.
    * - R10
      - The locked limits had no cell target of 31,000, no goals on insertion
        delay, skew or write-back latency, and a report latency that included
@@ -122,16 +124,16 @@ descriptive names until the bench names them.
      - high
      - One 64-bit layout with a 27-bit saturating stack, a 20-bit float
        mean, a 16-bit float variance and the flag.
-     - Bench run saturation, model and bench at the highest event rate and
-       the longest stacks.
+     - Bench run ``saturation``: stack factors of 255 and 255 and one count
+       pushed past 65,535, compared with the model.
    * - R12
      - Two events to one bank four cycles apart collided, because the second
        read fell in the cycle of the first write.
      - high
      - An event leaves the FIFO only when its bank has no write in its read
        cycle, and an assertion checks one access per bank per cycle.
-     - Directed test with same-bank events at each spacing from 1 to 8
-       cycles.
+     - Bench run ``closes``: same-bank event sets across closes, and the
+       RTL assertions of the six-cycle write and one access per bank.
    * - R13
      - A 0.4 ns lead on the macro clocks plus 0.3 ns of tree spread gave
        0.7 ns of skew, and the input hold at the slow corner was still
@@ -178,16 +180,16 @@ of the specification.
        synchronously, and the held access data and FIFO words are not
        reset. evt_ready is an fe_clk flop that falls up to 3 fe_clk cycles
        after core_rst_n falls, and events taken in that time are discarded.
-     - Bench run resets, each reset alone at minimum length, from a random
-       start state and in each cycle of a crossing.
+     - Bench runs ``bridge`` and ``fifo``: each reset alone and together at
+       minimum length, in each cycle of a crossing.
    * - 2
      - A stop in the middle of a stack spoiled the 64 ms and 1.024 s
        background after the restart, because a partial stack was treated
        as closed or a stack mixed two configurations.
      - high
      - An enable clears all ten banks and restarts the stack counters.
-     - Directed test stopping in the middle of a 64 ms stack, changing
-       STACK and enabling again, every timescale compared with the model.
+     - Bench run ``config``: a restart in the middle of a stack, from a
+       cleared sky, compared with the model.
    * - 3
      - A read of the mask register moved the ring that the correlator used.
        A read during a frame shifted the mask by 32 places, and a single
@@ -195,9 +197,8 @@ of the specification.
      - high
      - A MASK access gets ERROR while enable or busy is set, and an enable
        rotates the ring back to word 0.
-     - Directed test reading MASK while running (ERROR, frames unchanged)
-       and once while idle before an enable, frames compared with the
-       model.
+     - Bench run ``config``: MASK read while running (ERROR, frames
+       unchanged) and once while idle before an enable.
    * - 4
      - An export cut short could not be told from valid data, because the
        record had no header and no spare bit, and the cut flag went into
@@ -206,13 +207,13 @@ of the specification.
      - Every record starts with a header word of type and frame number, an
        export ends with its own end word or with an abort word, and the cut
        flag goes in the next frame's record.
-     - Bench run export stall, trg_ready held low across the last pass with
-       the export armed, record framing and cut flag checked.
+     - Bench run ``stall``: export cut at the last pass, record framing and
+       cut flag checked.
    * - 5
      - The fate of events arriving while the block is disabled was not
        defined.
      - medium
      - Events taken while disabled or during the clear sweeps of an enable
        are drained and discarded, and are not counted as dropped.
-     - Directed test sending events while disabled and during the clear
-       sweeps, DROPPED and the first window compared with the model.
+     - Bench run ``config``: events while disabled, DROPPED and the first
+       window compared with the model.

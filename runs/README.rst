@@ -17,13 +17,17 @@ run   RTL      stage reached    WNS (ns)  TNS (ns) hold     ovfl   DRC        ce
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 r01   a6816bb  synthesis, 32    -1.43 (1) -260.8   n/a      n/a    n/a        44456 2.270 (2)    r01_synthesis
 r02   a6816bb  global route     +0.35     0.00     n/a      2209   not run    42493 2.232 (2)    r02_placement
+r03   a6816bb  routed, GDS      +0.54 (3) 0.00     +0.025   6      0          53486 2.449 (4)    r03_route
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 (1) Synthesis estimate with wires by fan-out, before any repair.
 (2) Synthesized cells and macros. The die of r02 is 2,540.16 x 1,693.44 um
 (4.302 mm2), and placement ends at 57.5% utilization of the core.
+(3) Sign-off groups slack, electrical and clocks on the routed DEF, with
+extracted parasitics. Hold is the worst of both modes at every corner.
+(4) Routed cells without fill, and macros, at 58.2% utilization of the core.
 
 "ovfl" counts global-route gcells over capacity. Hold is judged only after
-the clock tree, which no run has built yet. Run r01 was made with the lane
+the clock tree. Run r01 was made with the lane
 count at 32 on the RTL that became commit a6816bb, whose only change is the
 lane count.
