@@ -108,10 +108,7 @@ module ahb_slave
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
-    if (ahb_rst_n) begin
-      no_wait_without_request: assert (hresp | hreadyout | bus_request);
-    end
-  end
+  no_wait_without_request: assert property (
+    @(posedge ahb_clk) disable iff (!ahb_rst_n) hresp | hreadyout | bus_request);
 
 endmodule

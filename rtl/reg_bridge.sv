@@ -188,10 +188,7 @@ module reg_bridge (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (core_rst_n) begin
-      done_only_while_serving: assert (!access_done | serving);
-    end
-  end
+  done_only_while_serving: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n) !access_done | serving);
 
 endmodule

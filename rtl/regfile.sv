@@ -227,11 +227,10 @@ module regfile
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      one_access_at_a_time: assert (!(access_valid & mask_pending));
-      no_mask_pulse_while_busy: assert (!((mask_load | mask_read) & mask_busy));
-    end
-  end
+  one_access_at_a_time: assert property (
+    @(posedge clk) disable iff (!rst_n) !(access_valid & mask_pending));
+
+  no_mask_pulse_while_busy: assert property (
+    @(posedge clk) disable iff (!rst_n) !((mask_load | mask_read) & mask_busy));
 
 endmodule

@@ -251,6 +251,7 @@ module trg_out
       cut_seen      <= 1'b0;
       word_index    <= '0;
       hold_valid    <= 1'b0;
+      hold_high     <= 1'b0;
     end else begin
       if (push) begin
         if (push_last)
