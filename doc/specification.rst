@@ -638,8 +638,9 @@ then joins the locked limits.
 The macros stand in two columns of five, along the west and east core edges,
 with the logic in a spine between them. A macro's signal pins lie on one of
 its long edges, which faces south in orientation R0 and north in MX. Each pin
-edge faces a channel that opens into the spine, and the capture flops of its
-``sram_if`` are placed in that channel under the pins. Each macro keeps a
+edge faces a channel that opens into the spine, and the 64 capture flops of
+its ``sram_if`` are fixed in the two rows of that channel next to the halo,
+each under its A_DOUT pin. Each macro keeps a
 halo of 20 um.
 
 Each column divides the core height into five slots of equal pitch, rounded
@@ -705,18 +706,28 @@ The pins are placed by interface, as this table gives.
    * - scan_en, test_mode, scan_in, scan_out
      - south edge, under the spine
 
-The channel mouths get soft placement blockages if global routing overflows
-there.
+A soft placement blockage covers each channel and a 40 um strip of the spine
+in front of its mouth. Without it the placer filled the channels with test
+pipe and peak finder logic, whose nets could leave only through the mouths,
+and global routing overflowed there (run r03 in runs/). Tie cells, buffers
+and hold cells are still legalized in the channels beside the pins.
 
 7 Clock tree
 ============
 
 The core clock enters at the northeast corner because the chip's clock
 buffer is there, and the neighbouring blocks balance to the same insertion
-delay. A double-width trunk on Metal5 and Metal4 runs from the pin to a tap
-at the centre of the spine. An H-tree then feeds a tap at each channel mouth
-and in each spine region, and the tree builder works below those taps. The
-clock gates of the lanes and the ring sit at the taps of the western spine.
+delay. A trunk of two sg13g2_buf_16 stages, on Metal4 and Metal5 at double
+width and spacing, runs about 2,075 um from the pin through the top east
+channel to a tap at the centre of the spine (1,269.9, 846.7 um). The tree
+builder works below that tap and behind each clock gate, in clusters of at
+most 8 sinks for the kit's fanout limit. The bank clock pins are taken off
+the net before the tree is built, since the builder clocked them about 1 ns
+ahead of the registers, and each is then hung on the leaf buffer of its
+nearest capture flop. The three clock gates stand at the centre of their
+registers. The H-tree first intended, to a tap at each channel mouth, was not built
+because the tree builder reaches the whole core from the one tap within the
+limits below.
 
 Insertion delay must be at most 3.0 ns at the slow corner, and skew within
 0.6 ns over every core_clk sink, macro clock pins included. Both are measured

@@ -10,7 +10,7 @@ The first synthesis of the whole RTL ran at the planned 32 lanes, with the
 slow-corner Liberty, the technology LEF for wires and every register kept.
 It counted 44,456 cells, 8,973 registers and 2.270 mm2 with the macros,
 against a planned 31,000 cells. The count by unit is given in this table
-(from build/synth/cells_by_unit.rpt), next to the plan's estimate.
+(from build/synth/cells_by_unit.rpt), next to the first estimate of each unit.
 
 ============ ====== ======== ========
 unit         copies cells    estimate
@@ -34,7 +34,7 @@ total        -      44,456   26,000
 
 The lane count is the only size parameter, and each lane costs about 270
 cells. At the lowest accepted count, 24 lanes, the same RTL gave 43,034
-cells, still 39% above the plan. No lane count in the accepted range comes
+cells, still 39% above the planned size. No lane count in the accepted range comes
 near 31,000, so the rule of the specification applies: LANES is set to 24,
 which comes nearest, and the planned size is corrected in the specification
 (section 10) rather than the design being cut.

@@ -23,8 +23,8 @@ halos, orientations, pin edges, routing layers, eight balanced chains in
 their domains and no chain ending inside a synchronizer. Placement ended at
 57.5% utilization of the core.
 
-.. image:: ../doc/layout.png
-   :width: 600
+The placement picture of this run showed logic filling the east channels;
+doc/layout.png now shows the placement of run r03, which keeps them free.
 
 Timing
 ======

@@ -11,42 +11,48 @@ reports local maxima of the 3x3 excess on a 32-bit trigger stream. An
 AHB-Lite slave configures the block. Memory is ten RM_IHPSG13_1P_512x64
 macros, which replace the withdrawn 1024x64 two banks for one.
 
-![Placed layout, run r02](doc/layout.png)
+![Placed layout, run r03](doc/layout.png)
 
-The block is **not signed off**. It has been synthesized, placed on the
-designed floorplan and globally routed; the clock tree, detailed routing,
-GDS and the full sign-off run are the next work (see Status).
+The block is **not signed off**. It is synthesized, placed on the designed
+floorplan, clock-tree built, routed with no router violation and merged to
+GDS (run r03); the sign-off groups of layout, timing, DRC and LVS that were
+run on it passed. The whole sign-off run in one pass, power, IR drop and
+gate-level simulation are still open (see Status and signoff/pending).
 
 ## Targets
 
-Each figure names the run of runs/ that made it, on commit a6816bb of the RTL.
+Each figure names the run of runs/ that made it, all on RTL commit a6816bb
+except the bench figures, which come from the bench on the current RTL.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, setup | 115 MHz (8.695 ns), 3% uncertainty, 5% derate | +0.35 ns worst slack after placement, estimate | r02 |
-| placed slack before the first full pass | no worse than -0.435 ns (5% of the period) | +0.35 ns | r02 |
-| hold at the fast corner, 50 ps uncertainty | met | not measured (no clock tree yet) | - |
-| fabric clock 50 MHz, front-end clock 40 MHz | met | met at placement (no negative slack) | r02 |
-| scan shift at 25 MHz | met | not timed yet | - |
-| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | in the SDC from the mean clock arrival | sdc and constrained checks pass in `signoff --early` | r02 |
-| outline | 3:2 at 53% starting utilization | die 2,540.16 x 1,693.44 um (1.500), 53.01% | r02 |
-| clock tree | insertion at most 3.0 ns, skew within 0.6 ns | not built yet | - |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set in the flow; checked by the floorplan check | r02 |
+| core clock setup, slow corner 1.08 V 125 C | 8.695 ns, 3% uncertainty, 5% derate | +0.542 ns worst slack, extracted | r03 sign-off slack |
+| hold, slow and fast corners, both modes | 50 ps uncertainty, met | +0.025 ns (shift, fast), +0.049 ns (func, fast) | r03 sign-off slack |
+| placed slack before the first full pass | no worse than -0.435 ns | +0.35 ns | r02 |
+| fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in either mode | r03 sign-off slack |
+| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival | sdc, constrained and slack checks pass | r03 |
+| outline | 3:2 at 53% starting utilization | die 2,540.16 x 1,693.44 um (1.500), 53.01% at the floorplan | r02, r03 |
+| clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns | 2.154 ns, 0.416 ns (own script, extracted) | r03 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r03 |
 | static IR drop | 3% per rail | not measured | - |
-| size | planned 31,000 cells (ceiling 62,000) | 42,493 cells at 24 lanes; plan corrected | r02 |
-| sustained input | one event every fe_clk cycle | see the bench run below | bench |
-| window close to frame record | under 48,000 cycles | see the bench run below | bench |
+| DRC, LVS | clean | clean (banks as black boxes) | r03 |
+| size | planned 31,000 cells, ceiling 62,000 | 42,493 synthesized, 53,486 routed; plan corrected | r02, r03 |
+| sustained input | at most 1.0 fe_clk cycle per event | 1.000 | bench workload |
+| window close to frame record | under 48,000 cycles | 45,008 (upper bound) | bench workload |
 
 ## Status
 
-Closed: the RTL of every unit, the reference model and the self-checking
-testbench; synthesis at 24 lanes; the floorplan, power grid, scan chains and
-placement, with placed timing inside 5% of the period.
+Closed: the RTL of every unit at 24 lanes, the reference model and the
+self-checking testbench (ten runs, all passing in Verilator, as sign-off
+runs them); synthesis; the floorplan, grid, eight scan chains, placement,
+clock tree and routing to GDS.
 
-Open, listed in signoff/pending and tb/pending: the clock tree, routing, GDS,
-the whole sign-off run in both modes, hold, IR drop, DRC and LVS, and the
-planned size (42,493 against 31,000 cells, explained in section 10 of the
-specification). The global route of run r02 overflows at one channel mouth.
+Open: the whole sign-off in one pass (coverage, mutants, gate-level
+simulation, equivalence, crossings, power and IR drop were not yet run on
+the routed design), hold margin (25 ps at the fast corner in shift mode),
+and the planned size (42,493 against 31,000 cells, explained in section 10
+of the specification). Each open item is listed in signoff/pending or
+tb/pending with its figure.
 
 ## Building
 
@@ -61,7 +67,8 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make synth` | netlist and cell count by unit in build/synth/ |
 | `make place groute` | placed and globally routed database in build/pnr/ |
 | `make bench` | every bench run under the simulator |
-| `make signoff` | the whole sign-off; stops with a message until the routed stages exist |
+| `make place groute cts route final` | layout stages to the routed DEF, netlist and GDS in build/pnr/ |
+| `make signoff` | every stage to GDS, then the whole sign-off run |
 
 `build/` is a scratch folder; every stage redoes itself when the content of
 its inputs changes.
