@@ -92,7 +92,8 @@ for {set k 0} {$k <= $stages} {incr k} {
     -location [list [expr {$x - $width / 2}] [expr {$y - $height / 2}]]
   set buffer [$block findInst $name]
   [$buffer findITerm A] connect $input
-  set output [expr {$k == $stages ? $tap_net : [odb::dbNet_create $block $name]}]
+  # nets take another name than their buffers, which a netlist reader requires
+  set output [expr {$k == $stages ? $tap_net : [odb::dbNet_create $block ${name}_out]}]
   [$buffer findITerm X] connect $output
   lappend trunk_nets [$output getName]
   set input $output
