@@ -47,6 +47,28 @@ module peak_find
     return code[19] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
   endfunction
 
+  // word of sky bank {timescale, parity}, 0 for the idle timescale 3
+  function automatic logic [47:0] bank_word(input logic [63:0] rdata [6], input logic [2:0] bank);
+    case (bank)
+      3'd0:    return {rdata[0][63], rdata[0][46:0]};
+      3'd1:    return {rdata[1][63], rdata[1][46:0]};
+      3'd2:    return {rdata[2][63], rdata[2][46:0]};
+      3'd3:    return {rdata[3][63], rdata[3][46:0]};
+      3'd4:    return {rdata[4][63], rdata[4][46:0]};
+      3'd5:    return {rdata[5][63], rdata[5][46:0]};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] timescale_thresh(input logic [2:0][31:0] thresh, input logic [1:0] timescale);
+    case (timescale)
+      2'd0:    return thresh[0];
+      2'd1:    return thresh[1];
+      2'd2:    return thresh[2];
+      default: return '0;
+    endcase
+  endfunction
+
   function automatic logic [31:0] saturate32(input logic signed [35:0] value);
     if (value > 36'sh0_7fff_ffff)
       return 32'h7fff_ffff;
@@ -407,7 +429,7 @@ module peak_find
   logic               word_flag;
 
   always_comb begin
-    find_word = {sky_rdata[{job_timescale, find_tag_column[2][0]}][63], sky_rdata[{job_timescale, find_tag_column[2][0]}][46:0]};
+    find_word = bank_word(sky_rdata, {job_timescale, find_tag_column[2][0]});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -523,7 +545,7 @@ module peak_find
     if (excess_valid)
       window[excess_column[0]][excess_row] <= '{excess: excess_value,
                                      flag:   excess_flag,
-                                     above:  excess_value > 36'($signed(cfg.peak_thresh[job_timescale]))};
+                                     above:  excess_value > 36'($signed(timescale_thresh(cfg.peak_thresh, job_timescale)))};
   end
 
   always_comb begin
@@ -884,8 +906,8 @@ module peak_find
 
   always_comb begin
     scan_inflight = scan_tag[0] || scan_tag[1] || scan_tag[2];
-    replay_even   = {sky_rdata[{replay_timescale, 1'b0}][63], sky_rdata[{replay_timescale, 1'b0}][46:0]};
-    replay_odd    = {sky_rdata[{replay_timescale, 1'b1}][63], sky_rdata[{replay_timescale, 1'b1}][46:0]};
+    replay_even   = bank_word(sky_rdata, {replay_timescale, 1'b0});
+    replay_odd    = bank_word(sky_rdata, {replay_timescale, 1'b1});
     scan_even     = {replay_even[47], replay_even[26:0]};
     scan_odd      = {replay_odd[47], replay_odd[26:0]};
     mark_left     = scan_tag[2] && scan_tag_pair[2] != 4'd0 && prev_odd_mark;

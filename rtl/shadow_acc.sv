@@ -149,9 +149,14 @@ module shadow_acc
   assign count_full = &count;
   assign count_next = count_full ? count : count + 16'd1;
 
+  // Each band is written under its own select. A variable part-select write
+  // reads back from the netlist as a negative-index select, which simulates as 0.
   always_comb begin
     word_next = base_word;
-    word_next[16*s3.band +: 16] = count_next;
+    for (int b = 0; b < 4; b++) begin
+      if (s3.band == 2'(b))
+        word_next[16*b +: 16] = count_next;
+    end
   end
 
   // ---------------------------------------------------------------------------

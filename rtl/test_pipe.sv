@@ -38,6 +38,35 @@ module test_pipe
   // Code helpers
   // ---------------------------------------------------------------------------
 
+  // Timescale 3 marks an idle slot. These selects return 0 for it, so that no
+  // read of a per-timescale field or sky bank leaves its range.
+  function automatic logic timescale_bit(input logic [2:0] bits, input logic [1:0] timescale);
+    case (timescale)
+      2'd0:    return bits[0];
+      2'd1:    return bits[1];
+      2'd2:    return bits[2];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] floor_code(input logic [2:0][15:0] codes, input logic [1:0] timescale);
+    case (timescale)
+      2'd0:    return codes[0];
+      2'd1:    return codes[1];
+      2'd2:    return codes[2];
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] m2_code(input logic [2:0][11:0] codes, input logic [1:0] timescale);
+    case (timescale)
+      2'd0:    return codes[0];
+      2'd1:    return codes[1];
+      2'd2:    return codes[2];
+      default: return '0;
+    endcase
+  endfunction
+
   // mean code {sign, e[3:0], m[14:0]} of a magnitude below 2^31
   function automatic logic [19:0] mean_encode(input logic sign, input logic [30:0] mag);
     logic [3:0]  exponent;
@@ -218,7 +247,15 @@ module test_pipe
   logic [15:0]        a_variance;
 
   always_comb begin
-    read_word = sky_rdata[{tag_q[2].timescale, tag_q[2].parity}][62:0];
+    case ({tag_q[2].timescale, tag_q[2].parity})
+      3'd0:    read_word = sky_rdata[0][62:0];
+      3'd1:    read_word = sky_rdata[1][62:0];
+      3'd2:    read_word = sky_rdata[2][62:0];
+      3'd3:    read_word = sky_rdata[3][62:0];
+      3'd4:    read_word = sky_rdata[4][62:0];
+      3'd5:    read_word = sky_rdata[5][62:0];
+      default: read_word = '0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -245,7 +282,7 @@ module test_pipe
   logic               b_sat;
 
   always_comb begin
-    b_first      = frame_first[timescale_q[0]];
+    b_first      = timescale_bit(frame_first, timescale_q[0]);
     b_mean_magnitude   = 30'(a_mean[14:0]) << a_mean[18:15];
     b_stack_sum  = 28'(a_stack) + 28'(a_value);
     b_stack_over = (b_stack_sum[27] != b_stack_sum[26]);
@@ -276,7 +313,7 @@ module test_pipe
   logic signed [26:0] c_stack;
 
   always_comb begin
-    c_first      = frame_first[timescale_q[1]];
+    c_first      = timescale_bit(frame_first, timescale_q[1]);
     c_mean_floor = b_mean[30:4];
     c_mean_frac  = (b_mean[3:0] != '0);
     c_deviation_term   = 28'(b_old_stack) - 28'(c_mean_floor) - 28'(c_mean_frac);
@@ -311,7 +348,7 @@ module test_pipe
   logic signed [26:0] d_stack;
 
   always_comb begin
-    d_first      = frame_first[timescale_q[2]];
+    d_first      = timescale_bit(frame_first, timescale_q[2]);
     d_deviation_high   = c_deviation[23:12];
     d_deviation_low    = c_deviation[11:0];
     // 15 V on the first frame, else 16 V so that the new variance equals V
@@ -346,7 +383,7 @@ module test_pipe
   logic signed [26:0] e_stack;
 
   always_comb begin
-    e_first   = frame_first[timescale_q[3]];
+    e_first   = timescale_bit(frame_first, timescale_q[3]);
     e_variance_sum = 43'((47'(d_variance_term)
               + (e_first ? 47'((48'(d_square_hh) <<< 24) + (48'(d_square_hl) <<< 13) + 48'(d_square_ll)) : '0)) >> 4);
     // truncated mean magnitude: bits below exponent e cleared
@@ -382,7 +419,7 @@ module test_pipe
 
   always_comb begin
     f_variance_value = e_variance_big ? {1'b1, 42'h0} : e_variance_new;
-    f_floor_code    = cfg.var_floor[timescale_q[4]];
+    f_floor_code    = floor_code(cfg.var_floor, timescale_q[4]);
     f_excess    = e_test_sign ? (32'(e_stack) <<< 4) + 32'(e_test_magnitude)
                               : (32'(e_stack) <<< 4) - 32'(e_test_magnitude);
   end
@@ -402,6 +439,7 @@ module test_pipe
   // Stage g: threshold mantissa product
   // ---------------------------------------------------------------------------
 
+  logic [15:0]        g_floor_code;
   logic [10:0]        g_mantissa;
   logic [4:0]         g_exponent_sel;
   logic [11:0]        g_m2;
@@ -416,9 +454,10 @@ module test_pipe
   logic signed [26:0] g_stack;
 
   always_comb begin
-    g_mantissa     = f_use_variance ? f_variance_code[10:0]  : cfg.var_floor[timescale_q[5]][10:0];
-    g_exponent_sel = f_use_variance ? f_variance_code[15:11] : cfg.var_floor[timescale_q[5]][15:11];
-    g_m2           = cfg.excess_m2[timescale_q[5]];
+    g_floor_code   = floor_code(cfg.var_floor, timescale_q[5]);
+    g_mantissa     = f_use_variance ? f_variance_code[10:0]  : g_floor_code[10:0];
+    g_exponent_sel = f_use_variance ? f_variance_code[15:11] : g_floor_code[15:11];
+    g_m2           = m2_code(cfg.excess_m2, timescale_q[5]);
   end
 
   always_ff @(posedge clk) begin
@@ -468,7 +507,7 @@ module test_pipe
 
   always_comb begin
     write_margin = (56'(h_square_hh) << 28) + (56'(h_square_hl) << 17) + (56'(h_square_ll) << 4) - 56'(h_threshold);
-    write_flag   = frame_closing[timescale_q[7]] && h_positive && (h_huge || (write_margin > 0));
+    write_flag   = timescale_bit(frame_closing, timescale_q[7]) && h_positive && (h_huge || (write_margin > 0));
 
     write_valid = valid_q[7];
     write_bank  = {timescale_q[7], parity_q[7]};
@@ -501,8 +540,8 @@ module test_pipe
 
   always_comb begin
     slot_sat = (valid_q[1] && b_sat)
-            || (valid_q[4] && frame_first[timescale_q[4]] && e_mean_sat)
-            || (valid_q[5] && frame_first[timescale_q[5]] && f_variance_sat);
+            || (valid_q[4] && timescale_bit(frame_first, timescale_q[4]) && e_mean_sat)
+            || (valid_q[5] && timescale_bit(frame_first, timescale_q[5]) && f_variance_sat);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
