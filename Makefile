@@ -193,9 +193,9 @@ equiv: $(EQUIV_DIR)/passed
 # ------------------------------------------------------------------------------
 .PHONY: signoff-function early signoff
 
-# Locked files, design.json and the bench in the sign-off simulator
+# Locked files, design.json, the bench and its mutants in the sign-off simulator
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
 
 # Constraints and taps on the placed design
 early:
