@@ -15,9 +15,10 @@ macros, which replace the withdrawn 1024x64 two banks for one.
 
 The block is **not signed off**. It is synthesized, placed on the designed
 floorplan, clock-tree built, routed with no router violation and merged to
-GDS (run r03); the sign-off groups of layout, timing, DRC and LVS that were
-run on it passed. The whole sign-off run in one pass, power, IR drop and
-gate-level simulation are still open (see Status and signoff/pending).
+GDS (run r03). The first whole sign-off run (r04) passed 20 checks,
+DRC and LVS among them, and failed on a netlist name clash and a mutation
+baseline, both fixed since; the whole run on the fixed design is the next
+work (see Status and signoff/pending).
 
 ## Targets
 
@@ -34,8 +35,8 @@ except the bench figures, which come from the bench on the current RTL.
 | outline | 3:2 at 53% starting utilization | die 2,540.16 x 1,693.44 um (1.500), 53.01% at the floorplan | r02, r03 |
 | clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns | 2.154 ns, 0.416 ns (own script, extracted) | r03 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r03 |
-| static IR drop | 3% per rail | not measured | - |
-| DRC, LVS | clean | clean (banks as black boxes) | r03 |
+| static IR drop | 3% per rail | not measured yet (the r04 check could not read the netlist) | r04 |
+| DRC, LVS | clean | clean (banks as black boxes) | r03, r04 |
 | size | planned 31,000 cells, ceiling 62,000 | 42,493 synthesized, 53,486 routed; plan corrected | r02, r03 |
 | sustained input | at most 1.0 fe_clk cycle per event | 1.000 | bench workload |
 | window close to frame record | under 48,000 cycles | 45,008 (upper bound) | bench workload |
@@ -47,12 +48,13 @@ self-checking testbench (ten runs, all passing in Verilator, as sign-off
 runs them); synthesis; the floorplan, grid, eight scan chains, placement,
 clock tree and routing to GDS.
 
-Open: the whole sign-off in one pass (coverage, mutants, gate-level
-simulation, equivalence, crossings, power and IR drop were not yet run on
-the routed design), hold margin (25 ps at the fast corner in shift mode),
-and the planned size (42,493 against 31,000 cells, explained in section 10
-of the specification). Each open item is listed in signoff/pending or
-tb/pending with its figure.
+Open: a whole sign-off run that passes in one pass (r04 failed on causes
+now fixed, and the checks that read the routed netlist, power and IR drop
+have not passed yet), hold margin (24 ps at the fast corner in shift mode),
+eight surviving mutants that need better tests (runs/r04_signoff.rst), and
+the planned size (42,493 against 31,000 cells, explained in section 10 of
+the specification). Each open item is listed in signoff/pending with its
+figure.
 
 ## Building
 
