@@ -65,7 +65,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design and bench sign-off, synthesis, the layout through global placement, equivalence, the early sign-off and the floorplan check |
+| `make ci` | the test command: lock, design, bench and mutation sign-off, synthesis, the layout through global placement, equivalence, the early sign-off and the floorplan check |
 | `make synth` | netlist and cell count by unit in build/synth/ |
 | `make place groute` | placed and globally routed database in build/pnr/ |
 | `make bench` | every bench run under the simulator |
