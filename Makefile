@@ -141,6 +141,23 @@ $(BENCH_DIR)/passed: $(BUILD)/stamps/bench
 .PHONY: bench
 bench: $(BENCH_DIR)/passed
 
+# Default stack factors of 16 and 16, 257 windows: too long for CI
+.PHONY: bench-long
+bench-long: $(BENCH_DIR)/passed
+	$(SIMULATOR) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed 1 \
+	    +test=long +period_ns=$(MAIN_PERIOD_NS) > $(BENCH_DIR)/long.log 2>&1 || true
+	@tail -n 3 $(BENCH_DIR)/long.log
+	@grep -q '^BENCH PASS' $(BENCH_DIR)/long.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/long.log
+
+# Hand-computed cases of the reference model alone
+.PHONY: model-check
+model-check:
+	@mkdir -p $(BENCH_DIR)
+	$(SIMULATOR) model/cachalote_model.sv model/cachalote_model_check.sv \
+	    --top cachalote_model_check --seed 1 > $(BENCH_DIR)/model_check.log 2>&1 || true
+	@tail -n 3 $(BENCH_DIR)/model_check.log
+	@grep -q '^MODEL PASS' $(BENCH_DIR)/model_check.log
+
 # ------------------------------------------------------------------------------
 # Layout through global placement
 # ------------------------------------------------------------------------------
