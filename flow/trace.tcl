@@ -161,7 +161,11 @@ proc is_first_stage {inst} {
   return [expr {$group ne ""}]
 }
 
-# A chain end may not be a first stage nor any stage of a synchronizer
+# A chain end may not be a first stage nor any stage of a synchronizer. The
+# stage registers of sync_2ff and rst_sync are also caught by name, since a
+# synchronizer inside a generate loop is missed by the path lookup.
 proc unfit_chain_end {inst} {
-  return [expr {[is_first_stage $inst] || [sync_group $inst] ne ""}]
+  set name [plain_name [$inst getName]]
+  return [expr {[is_first_stage $inst] || [sync_group $inst] ne ""
+                || [regexp {(^|\.)stage\[[0-9]+\]} $name]}]
 }

@@ -134,3 +134,13 @@ scheme = "static"
 from   = ["core_rst_n", "fe_rst_n", "ahb_rst_n"]
 modes  = ["shift"]
 reason = "the tester holds every reset inactive while shifting, by case analysis, and test_mode routes the pins straight to the registers"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["evt_data[22]", "evt_data[23]", "evt_data[24]", "evt_data[25]", "evt_data[26]",
+          "evt_data[27]", "evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]",
+          "htrans[0]"]
+reason = "bits 31 to 22 of an event carry the front end's time tag, which the block does not use; htrans[0] only tells SEQ from NONSEQ, which the slave answers alike"
