@@ -45,7 +45,7 @@ except the bench figures, which come from the bench on the current RTL.
 
 Closed: the RTL of every unit at 24 lanes, the reference model and the
 self-checking testbench (ten runs, all passing in Verilator, as sign-off
-runs them); synthesis; the floorplan, grid, eight scan chains, placement,
+runs them, and in the four-state simulator); synthesis; the floorplan, grid, eight scan chains, placement,
 clock tree and routing to GDS.
 
 Open: a whole sign-off run that passes in one pass (r04 failed on causes
