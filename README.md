@@ -15,28 +15,28 @@ macros, which replace the withdrawn 1024x64 two banks for one.
 
 The block is **not signed off**. It is synthesized, placed on the designed
 floorplan, clock-tree built, routed with no router violation and merged to
-GDS (run r03). The first whole sign-off run (r04) passed 20 checks,
-DRC and LVS among them, and failed on a netlist name clash and a mutation
-baseline, both fixed since; the whole run on the fixed design is the next
-work (see Status and signoff/pending).
+GDS. The second whole sign-off run (r05) passed 26 checks, among them DRC,
+LVS, slack, IR drop, power, gate-level simulation and mutants, and failed
+structure, crossings and rtl; the first two are fixed since, and rtl stays
+pending (see Status and signoff/pending).
 
 ## Targets
 
-Each figure names the run of runs/ that made it, all on RTL commit a6816bb
-except the bench figures, which come from the bench on the current RTL.
+Each figure names the run of runs/ that made it; the table of runs gives each
+run's commit. The bench figures come from the bench on the current RTL.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner 1.08 V 125 C | 8.695 ns, 3% uncertainty, 5% derate | +0.542 ns worst slack, extracted | r03 sign-off slack |
-| hold, slow and fast corners, both modes | 50 ps uncertainty, met | +0.025 ns (shift, fast), +0.049 ns (func, fast) | r03 sign-off slack |
+| core clock setup, slow corner 1.08 V 125 C | 8.695 ns, 3% uncertainty, 5% derate | +0.413 ns worst slack, extracted | r05 |
+| hold, slow and fast corners, both modes | 50 ps uncertainty, met | +0.014 ns at worst | r05 |
 | placed slack before the first full pass | no worse than -0.435 ns | +0.35 ns | r02 |
 | fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in either mode | r03 sign-off slack |
 | port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival | sdc, constrained and slack checks pass | r03 |
 | outline | 3:2 at 53% starting utilization | die 2,540.16 x 1,693.44 um (1.500), 53.01% at the floorplan | r02, r03 |
 | clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns | 2.154 ns, 0.416 ns (own script, extracted) | r03 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r03 |
-| static IR drop | 3% per rail | not measured yet (the r04 check could not read the netlist) | r04 |
-| DRC, LVS | clean | clean (banks as black boxes) | r03, r04 |
+| static IR drop | 3% per rail | 0.147% (1.77 mV) | r05 |
+| DRC, LVS | clean | clean (banks as black boxes) | r04, r05 |
 | size | planned 31,000 cells, ceiling 62,000 | 42,493 synthesized, 53,486 routed; plan corrected | r02, r03 |
 | sustained input | at most 1.0 fe_clk cycle per event | 1.000 | bench workload |
 | window close to frame record | under 48,000 cycles | 45,008 (upper bound) | bench workload |
@@ -48,13 +48,12 @@ self-checking testbench (ten runs, all passing in Verilator, as sign-off
 runs them, and in the four-state simulator); synthesis; the floorplan, grid, eight scan chains, placement,
 clock tree and routing to GDS.
 
-Open: a whole sign-off run that passes in one pass (r04 failed on causes
-now fixed, and the checks that read the routed netlist, power and IR drop
-have not passed yet), hold margin (24 ps at the fast corner in shift mode),
-eight surviving mutants that need better tests (runs/r04_signoff.rst), and
-the planned size (42,493 against 31,000 cells, explained in section 10 of
-the specification). Each open item is listed in signoff/pending with its
-figure.
+Open: a whole sign-off run that passes (r05 failed structure and crossings,
+fixed since, and rtl on 270 restructured registers of the peak finder and
+test pipe), hold margin (14 ps at worst), eight surviving mutants that need
+better tests (runs/r04_signoff.rst), and the planned size (42,493 against
+31,000 cells, explained in section 10 of the specification). Each open item
+is listed in signoff/pending with its figure.
 
 ## Building
 
