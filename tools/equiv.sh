@@ -36,7 +36,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # Cells, and the macros that the netlist holds, at the slow corner
-libs=("$(realpath "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")")
+libs=("$(realpath "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")")
 for macro in $(grep -oE '^\s*RM_IHPSG13_\w+' "${setting[netlist]}" | sort -u); do
     libs+=("$(realpath "${setting[macros]}/${macro}_slow_1p08V_125C.lib")")
 done

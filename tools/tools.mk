@@ -35,3 +35,14 @@ SIMULATOR := poppy sim --threads $(SIMULATOR_THREADS)
 # EQUIVALENCE takes out= netlist= top= stages= macros= budget= clocks= hold=
 # removed= words and the RTL files.
 EQUIVALENCE := tools/equiv.sh threads=$(EQUIVALENCE_THREADS)
+
+# EQUIVALENCE_NETLISTS takes out= golden= netlist= top= macros= budget=
+# clocks= words.
+EQUIVALENCE_NETLISTS := tools/equiv_netlists.sh threads=$(EQUIVALENCE_THREADS)
+
+# ------------------------------------------------------------------------------
+# Simulator on a netlist
+# ------------------------------------------------------------------------------
+# SIMULATOR_GATES takes the words of SIMULATOR. The cells run from their
+# functional models with every specify block left out, so flops start at X.
+SIMULATOR_GATES := $(SIMULATOR) -nospecify

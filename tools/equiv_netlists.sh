@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# equiv_netlists.sh         eqcheck of one netlist against another
+# ------------------------------------------------------------------------------
+# tools/equiv_netlists.sh out=DIR golden=FILE netlist=FILE top=NAME macros=DIR
+#                         threads=N budget=SECONDS clocks=A,B,..
+#
+# Both netlists keep every port, scan included, and no input is held, so the
+# layout's changes are proved in every mode. Only eqcheck's exit 0 passes.
+set -euo pipefail
+
+declare -A setting
+for word in "$@"; do
+    if [[ $word =~ ^([a-z]+)=(.*)$ ]]; then
+        setting[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
+    else
+        echo "equiv_netlists.sh: unknown word $word" >&2
+        exit 2
+    fi
+done
+for key in out golden netlist top macros threads budget clocks; do
+    if [[ -z ${setting[$key]+set} ]]; then
+        echo "equiv_netlists.sh: $key=... is missing" >&2
+        exit 2
+    fi
+done
+for file in "${setting[golden]}" "${setting[netlist]}"; do
+    [[ -f $file ]] || { echo "equiv_netlists.sh: $file is missing" >&2; exit 2; }
+done
+
+# eqcheck refuses paths through a link and inputs in its own folder
+work=$(realpath -m "${setting[out]}")
+rm -rf "$work"
+mkdir -p "$work/in"
+cp "${setting[golden]}" "$work/in/golden.v"
+cp "${setting[netlist]}" "$work/in/net.v"
+
+libs=("$(realpath "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")")
+for macro in $(grep -ohE '^\s*RM_IHPSG13_\w+' "$work/in/golden.v" "$work/in/net.v" | sort -u); do
+    libs+=("$(realpath "${setting[macros]}/${macro}_slow_1p08V_125C.lib")")
+done
+
+quoted() {
+    local list=() item
+    for item in "$@"; do
+        list+=("'$item'")
+    done
+    local IFS=,
+    echo "[${list[*]}]"
+}
+IFS=, read -r -a clocks <<< "${setting[clocks]}"
+
+{
+    echo "input_paths:"
+    echo "  - ['in/golden.v']"
+    echo "  - ['in/net.v']"
+    echo "verilog_design1_top: '${setting[top]}'"
+    echo "verilog_design2_top: '${setting[top]}'"
+    echo "liberty_files: $(quoted "${libs[@]}")"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: $(quoted "${clocks[@]}")"
+    echo "control_rule: off"
+    echo "budget_wall_s: ${setting[budget]}"
+    echo "threads: ${setting[threads]}"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -E 'Verdict|error|ERROR' run.log | tail -5 || true
+case $status in
+    0) echo "equiv_netlists.sh: ${setting[netlist]} equals ${setting[golden]}" ;;
+    1) echo "equiv_netlists.sh: ${setting[netlist]} differs from ${setting[golden]} (see $work/run.log)" ;;
+    *) echo "equiv_netlists.sh: no answer, exit $status (see $work/run.log)" ;;
+esac
+exit "$status"
