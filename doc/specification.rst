@@ -719,15 +719,21 @@ The core clock enters at the northeast corner because the chip's clock
 buffer is there, and the neighbouring blocks balance to the same insertion
 delay. A trunk of two sg13g2_buf_16 stages, on Metal4 and Metal5 at double
 width and spacing, runs about 2,075 um from the pin through the top east
-channel to a tap at the centre of the spine (1,269.9, 846.7 um). The tree
-builder works below that tap and behind each clock gate, in clusters of at
-most 8 sinks for the kit's fanout limit. The bank clock pins are taken off
-the net before the tree is built, since the builder clocked them about 1 ns
-ahead of the registers, and each is then hung on the leaf buffer of its
-nearest capture flop. The three clock gates stand at the centre of their
-registers. The H-tree first intended, to a tap at each channel mouth, was not built
-because the tree builder reaches the whole core from the one tap within the
-limits below.
+channel to a hub at the centre of the spine (1,269.9, 846.7 um). From the hub
+an H-tree of sg13g2_buf_16 stages on the same layers and rule runs west and
+east along the spine's middle to an arm buffer at each edge of the spine,
+and from each arm along the edge to a tap at the mouth of each channel of
+its column, at the channel's middle height. The flow finds the edges and
+channels from the macro placement. Each register is clocked from its
+nearest tap, so a tap serves its channel and the part of the spine in front
+of it. The tree builder works below the ten taps and behind each clock
+gate, in clusters of at most 8 sinks for the kit's fanout limit. The three
+clock gates stand at the centre of their registers and are fed by a branch
+from the last trunk stage. A tree that ends early against the latest one
+gets buffers ahead of its tap or gate, each sized to bring it nearest the
+latest tree. The bank clock pins are taken off the net before the tree is
+built, since the builder clocked them about 1 ns ahead of the registers,
+and each is then hung on the leaf buffer of its nearest capture flop.
 
 Insertion delay must be at most 3.0 ns at the slow corner, and skew within
 0.6 ns over every core_clk sink, macro clock pins included. Both are measured
@@ -779,7 +785,9 @@ skew between the macro and that flop. A_DOUT therefore goes straight into a
 flop in the channel under its pin, with no logic between. The hold times of
 the macro inputs in the kit's Liberty exceed the clock-to-output of a flop,
 so the data, address and enable inputs of the ten macros get hold delay
-cells. Every other path is registered for about 20 gate levels, so that
+cells. Hold is repaired last on the extracted wires, with their capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off scales
+it, and a margin of 0.1 ns. Every other path is registered for about 20 gate levels, so that
 placed timing at the slow corner, with scan flops, clock gates, derate and
 uncertainty, is within 5% of the period before the first full pass.
 

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # Trunk
 # ------------------------------------------------------------------------------
 # The trunk runs from the pin south into the east column's top channel, west
-# along the channel's middle to the spine's centre line, and south to the tap
+# along the channel's middle to the spine's centre line, and south to the hub
 # at the centre of the spine. Its buffers stand every trunk_step um.
 set core       [$block getCoreArea]
 set pin_box    [[$block findBTerm $clock_port] getBBox]
@@ -32,10 +32,10 @@ foreach bank $east_column {
   set east_edge [expr {min($east_edge, [microns $block [$box xMin]])}]
   set east_top  [expr {max($east_top, [microns $block [$box yMax]])}]
 }
-set tap_x   [expr {($west_edge + $east_edge) / 2}]
-set tap_y   [microns $block [expr {([$core yMin] + [$core yMax]) / 2}]]
+set hub_x   [expr {($west_edge + $east_edge) / 2}]
+set hub_y   [microns $block [expr {([$core yMin] + [$core yMax]) / 2}]]
 set run_y   [expr {($east_top + $core_top) / 2}]
-set corners [list $pin_x $core_top $pin_x $run_y $tap_x $run_y $tap_x $tap_y]
+set corners [list $pin_x $core_top $pin_x $run_y $hub_x $run_y $hub_x $hub_y]
 
 proc point_along {corners distance} {
   foreach {x0 y0} [lrange $corners 0 1] break
@@ -58,14 +58,29 @@ foreach {x0 y0 x1 y1} [list {*}[lrange $corners 0 3] {*}[lrange $corners 2 5] {*
 }
 set stages [expr {int(ceil($length / $trunk_step))}]
 
-# Sinks move to the tap. The banks' clock pins are taken off the tree here
-# and joined to the register tree after it, because the tree builder clocks
-# macros apart from the registers, about 1 ns early.
+set master  [$db findMaster $trunk_buffer]
+set width   [microns $block [$master getWidth]]
+set height  [microns $block [$master getHeight]]
+
+# Buffer of the trunk or H-tree centred on a point, from input to output net
+proc place_clock_buffer {name x y input output} {
+  set block [ord::get_db_block]
+  place_inst -name $name -cell $::trunk_buffer -status PLACED \
+    -location [list [expr {$x - $::width / 2}] [expr {$y - $::height / 2}]]
+  set buffer [$block findInst $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+# Sinks come off the pin's net. The banks' clock pins are joined to the
+# register tree after it, because the tree builder clocks macros apart from
+# the registers, about 1 ns early.
 set clock_net [[$block findBTerm $clock_port] getNet]
-set tap_net   [odb::dbNet_create $block clock_tap]
-set gate_net  [odb::dbNet_create $block clock_gates]
+set sinks     {}
 set bank_pins {}
 set gates     {}
+set gate_net  [odb::dbNet_create $block clock_gates]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
   set inst [$iterm getInst]
@@ -75,46 +90,85 @@ foreach iterm [$clock_net getITerms] {
     lappend gates $inst
     $iterm connect $gate_net
   } else {
-    $iterm connect $tap_net
+    lappend sinks $iterm
   }
 }
 
-set master  [$db findMaster $trunk_buffer]
-set width   [microns $block [$master getWidth]]
-set height  [microns $block [$master getHeight]]
+# Nets take another name than their buffers, which a netlist reader requires
+set hub_net [odb::dbNet_create $block clock_hub]
 set input   $clock_net
 set trunk_nets {}
 for {set k 0} {$k <= $stages} {incr k} {
   lassign [point_along $corners [expr {$k * $length / $stages}]] x y
   set y [expr {min($y, $core_top - $height)}]
-  set name clock_trunk_$k
-  place_inst -name $name -cell $trunk_buffer -status PLACED \
-    -location [list [expr {$x - $width / 2}] [expr {$y - $height / 2}]]
-  set buffer [$block findInst $name]
-  [$buffer findITerm A] connect $input
-  # nets take another name than their buffers, which a netlist reader requires
-  set output [expr {$k == $stages ? $tap_net : [odb::dbNet_create $block ${name}_out]}]
-  [$buffer findITerm X] connect $output
+  set output [expr {$k == $stages ? $hub_net : [odb::dbNet_create $block clock_trunk_${k}_out]}]
+  place_clock_buffer clock_trunk_$k $x $y $input $output
   lappend trunk_nets [$output getName]
   set input $output
 }
 lappend trunk_nets [$clock_net getName]
+puts [format "trunk of %.0f um in %d stages to the hub at (%.1f, %.1f) um" $length $stages $hub_x $hub_y]
+
+# ------------------------------------------------------------------------------
+# H-tree
+# ------------------------------------------------------------------------------
+# From the hub one arm runs west and one east along the spine's middle to the
+# spine's edges, and from each arm a bar runs north and south along the edge
+# to a tap at the mouth of every channel of its column. Each register goes to
+# its nearest tap, so a tap serves its channel and the spine in front of it.
+set taps {}
+foreach side {west east} {
+  set arm_x [expr {$side eq "west" ? $west_edge + $macro_halo : $east_edge - $macro_halo}]
+  set arm_net [odb::dbNet_create $block clock_arm_${side}_out]
+  place_clock_buffer clock_arm_$side $arm_x $hub_y $hub_net $arm_net
+  lappend trunk_nets [$arm_net getName]
+  foreach bank [set ${side}_column] {
+    lassign [bank_channel $block $bank] llx lly urx ury
+    set tap_y [expr {($lly + $ury) / 2}]
+    set tap_net [odb::dbNet_create $block clock_tap_${bank}_out]
+    place_clock_buffer clock_tap_$bank $arm_x $tap_y $arm_net $tap_net
+    lappend taps [list $bank $arm_x $tap_y $tap_net]
+  }
+}
+
+set tap_load [dict create]
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [microns $block [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns $block [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest ""
+  foreach tap $taps {
+    lassign $tap bank tap_x tap_y tap_net
+    set gap [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $tap
+      set best $gap
+    }
+  }
+  $iterm connect [lindex $nearest 3]
+  dict incr tap_load [lindex $nearest 0]
+}
+foreach tap $taps {
+  lassign $tap bank tap_x tap_y tap_net
+  if {![dict exists $tap_load $bank]} {
+    error "the tap of $bank is nearest to no register"
+  }
+  puts [format "tap of %s at (%.1f, %.1f) um with %d registers" $bank $tap_x $tap_y [dict get $tap_load $bank]]
+}
+set tap_nets [lmap tap $taps {[lindex $tap 3] getName}]
 
 # ------------------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------------------
 # The tree builder times each gated net as a tree of its own. Each gate
 # therefore stands at the centre of its registers and is clocked from the end
-# of the trunk by a branch ahead of the tap's tree, so that its tree below
-# ends about when the tap's does.
-set branch clock_trunk_gates
-place_inst -name $branch -cell $trunk_buffer -status PLACED \
-  -location [list [expr {$tap_x - $width / 2}] [expr {$tap_y + $height / 2}]]
-[[$block findInst $branch] findITerm A] connect [[[$block findInst clock_trunk_[expr {$stages - 1}]] findITerm X] getNet]
-[[$block findInst $branch] findITerm X] connect $gate_net
+# of the trunk by a branch beside the H-tree, so that its tree below ends
+# about when the taps' trees do.
+place_clock_buffer clock_trunk_gates $hub_x [expr {$hub_y + $height}] \
+  [[[$block findInst clock_trunk_[expr {$stages - 1}]] findITerm X] getNet] $gate_net
 lappend trunk_nets clock_gates
 
-set tree_nets [list clock_tap fe_clk ahb_clk]
+set tree_nets [list {*}$tap_nets fe_clk ahb_clk]
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   lappend tree_nets [$gated getName]
@@ -137,25 +191,25 @@ foreach gate $gates {
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clock_trunk_* [$inst getName]] || $inst in $gates} {
+  if {[regexp {^clock_(trunk|arm|tap)_} [$inst getName]] || $inst in $gates} {
     $inst setPlacementStatus FIRM
   }
 }
-puts [format "trunk of %.0f um in %d stages to the tap at (%.1f, %.1f) um" $length $stages $tap_x $tap_y]
 
-# The tap and gate nets stay free for the tree builder and the balancing
+# Trunk, arms and taps get double width and spacing. The tap and gate nets
+# stay free for the tree builder and the balancing.
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach name $trunk_nets {
+foreach name [concat $trunk_nets $tap_nets] {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_dont_touch [get_nets [lsearch -all -inline -not -regexp $trunk_nets {^clock_(tap|gates)$}]]
-set_dont_touch [get_cells clock_trunk_*]
+set_dont_touch [get_nets [lsearch -all -inline -not -exact $trunk_nets clock_gates]]
+set_dont_touch [get_cells -regexp {clock_(trunk|arm|tap)_.*}]
 
 # ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
-# The tree builder works below the tap and behind the clock gates, and builds
-# the trees of the two slower clocks from their pins. No tree is made to end
+# The tree builder works below the taps and behind the clock gates, and
+# builds the trees of the two slower clocks from their pins. No tree is made to end
 # late to spare hold buffers, because the groups are balanced below and hold
 # is repaired after.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -200,10 +254,10 @@ foreach pin $bank_pins {
 # ------------------------------------------------------------------------------
 # Balance of the trees
 # ------------------------------------------------------------------------------
-# The builder balances the tap's tree and each gated net's tree on its own,
+# The builder balances each tap's tree and each gated net's tree on its own,
 # not against each other. Each group of registers that is clocked early by
 # more than half a stage against the latest group therefore gets buffers
-# ahead of it, one at a time: ahead of the tap's tree or a gate's clock pin.
+# ahead of it, one at a time: ahead of a tap's tree or a gate's clock pin.
 # The fe_clk and ahb_clk trees join in too, because in shift mode the tester
 # drives the three clocks in phase and the crossings are timed for hold.
 proc tree_sinks {net} {
@@ -241,7 +295,7 @@ proc box_center {box} {
 # Group name, the net or clock gate that new buffers go ahead of, its place
 # in um, and its registers
 set groups {}
-foreach name [list clock_tap {*}[lmap port {fe_clk ahb_clk} {[[$block findBTerm $port] getNet] getName}]] {
+foreach name [list {*}$tap_nets {*}[lmap port {fe_clk ahb_clk} {[[$block findBTerm $port] getNet] getName}]] {
   set net [$block findNet $name]
   set driver [net_driver $net]
   set box [expr {$driver eq "NULL" ? [[lindex [$net getBTerms] 0] getBBox] : [$driver getBBox]}]
@@ -275,9 +329,21 @@ foreach group $groups {
     } else {
       set loads [get_pins "$target/CLK"]
     }
-    insert_buffer -buffer_cell $gate_buffer -load_pins $loads -location $place \
-      -buffer_name ${name}_delay -net_name ${name}_delay
+    set buffer [insert_buffer -buffer_cell $gate_buffer -load_pins $loads -location $place \
+      -buffer_name ${name}_delay -net_name ${name}_delay]
     estimate_parasitics -placement
+
+    # The size that brings the group nearest the latest one stays
+    set nearest ""
+    foreach cell $balance_buffers {
+      replace_cell $buffer $cell
+      set gap [expr {abs($latest - [mean_arrival $registers])}]
+      if {$nearest eq "" || $gap < $best} {
+        set nearest $cell
+        set best $gap
+      }
+    }
+    replace_cell $buffer $nearest
     set stage_delay [expr {[mean_arrival $registers] - $before}]
   }
   puts [format "clock group %s: %d buffers, registers at %.3f ns against %.3f ns" \

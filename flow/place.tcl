@@ -77,31 +77,6 @@ puts "$fixed capture flops fixed under their pins"
 # before its mouth, keeps global placement out. The capture flops stay, and
 # tie cells and later buffers are still legalized there.
 
-# Channel that a bank's pins face, {llx lly urx ury} in um, between the bank's
-# pin edge and the next bank of its column or the core edge
-proc bank_channel {block bank} {
-  set core  [$block getCoreArea]
-  set macro [find_macro $block $bank]
-  set box   [$macro getBBox]
-  set west  [expr {$bank in $::west_column}]
-  set column [expr {$west ? $::west_column : $::east_column}]
-  set facing [expr {$west ? [$core yMin] : [$core yMax]}]
-  foreach other $column {
-    set other_box [[find_macro $block $other] getBBox]
-    if {$west && [$other_box yMax] <= [$box yMin]} {
-      set facing [expr {max($facing, [$other_box yMax])}]
-    } elseif {!$west && [$other_box yMin] >= [$box yMax]} {
-      set facing [expr {min($facing, [$other_box yMin])}]
-    }
-  }
-  if {$west} {
-    set channel [list [$core xMin] $facing [$box xMax] [$box yMin]]
-  } else {
-    set channel [list [$box xMin] [$box yMax] [$core xMax] $facing]
-  }
-  return [lmap value $channel {microns $block $value}]
-}
-
 foreach bank [concat $west_column $east_column] {
   lassign [bank_channel $block $bank] llx lly urx ury
   if {$bank in $west_column} {

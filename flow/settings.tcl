@@ -108,15 +108,18 @@ set cts_max_slew           0.3
 set cts_buffers            {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer        sg13g2_buf_16
 
-# Stage that delays an early tree, its delay in ns before it is measured, and
-# the most stages ahead of one tree
+# Stage that delays an early tree, its delay in ns before it is measured, the
+# sizes tried for it, and the most stages ahead of one tree
 set gate_buffer            sg13g2_buf_4
 set gate_buffer_delay      0.1
+set balance_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_stages         32
 
 # Repair margins. The banks' input hold at the slow corner is 1.05 ns, above
-# a flop's clock-to-output, so every bank input gets hold cells.
-set setup_margin           0.1
+# a flop's clock-to-output, so every bank input gets hold cells. The repair
+# leaves a path alone once it has the setup margin: at 0.1 ns the test pipe's
+# adders stayed 0.4 to 0.5 ns short of the banks' read path, which binds.
+set setup_margin           0.4
 set hold_margin            0.1
 
 # ------------------------------------------------------------------------------
@@ -127,9 +130,13 @@ set layer_adjustments      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# Capacitance of the extracted wires at each corner against the nominal
+# extraction, as sign-off takes it
+set corner_capacitance     {slow 1.12 fast 0.88}
+
 set antenna_diode          sg13g2_antennanp
 set antenna_margin         10
-set route_threads          8
+set route_threads          4
 set route_time_limit       5400
 
 # Decap cells break the kit's rule M1.b, so the rows get plain fill alone
@@ -165,9 +172,16 @@ proc read_modes {} {
   unset ::env(SIGNOFF_MODE)
 }
 
+set scenes {
+  slow        func   slow
+  fast        func   fast
+  shift_slow  shift  slow
+  shift_fast  shift  fast
+}
+
 proc load_scenes {} {
   read_modes
-  foreach {scene mode corner} {slow func slow fast func fast shift_slow shift slow shift_fast shift fast} {
+  foreach {scene mode corner} $::scenes {
     define_scene $scene -mode $mode -liberty [list [set ::${corner}_lib] [corner_macro_lib $corner]]
   }
   source $::rc_script
@@ -191,6 +205,33 @@ proc load_timing {} {
   source $::rc_script
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_layers
+}
+
+# Sign-off extracts the routed wires once and scales their capacitance by
+# corner. The flow's extraction is scaled alike, and each scene gets the
+# wires of its corner.
+proc read_corner_parasitics {stage} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  set nominal $::layout_dir/$stage.spef
+  write_spef $nominal
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} $::corner_capacitance {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "$nominal has no capacitance unit of 1 PF to scale"
+    }
+    set file $::layout_dir/${stage}_$corner.spef
+    set channel [open $file w]
+    puts -nonewline $channel $scaled
+    close $channel
+    foreach {scene mode scene_corner} $::scenes {
+      if {$scene_corner eq $corner} {
+        read_spef -corner $scene $file
+      }
+    }
+    file delete $file
+  }
 }
 
 proc report_stage_timing {stage} {
@@ -253,6 +294,31 @@ proc find_macro {block bank} {
     error "found [llength $found] macros of bank $bank"
   }
   return [lindex $found 0]
+}
+
+# Channel that a bank's pins face, {llx lly urx ury} in um, between the bank's
+# pin edge and the next bank of its column or the core edge
+proc bank_channel {block bank} {
+  set core  [$block getCoreArea]
+  set macro [find_macro $block $bank]
+  set box   [$macro getBBox]
+  set west  [expr {$bank in $::west_column}]
+  set column [expr {$west ? $::west_column : $::east_column}]
+  set facing [expr {$west ? [$core yMin] : [$core yMax]}]
+  foreach other $column {
+    set other_box [[find_macro $block $other] getBBox]
+    if {$west && [$other_box yMax] <= [$box yMin]} {
+      set facing [expr {max($facing, [$other_box yMax])}]
+    } elseif {!$west && [$other_box yMin] >= [$box yMax]} {
+      set facing [expr {min($facing, [$other_box yMin])}]
+    }
+  }
+  if {$west} {
+    set channel [list [$core xMin] $facing [$box xMax] [$box yMin]]
+  } else {
+    set channel [list [$box xMin] [$box yMax] [$core xMax] $facing]
+  }
+  return [lmap value $channel {microns $block $value}]
 }
 
 # Edge group of a port: the floorplan places it and the check holds it there

@@ -167,5 +167,32 @@ proc is_first_stage {inst} {
 proc unfit_chain_end {inst} {
   set name [plain_name [$inst getName]]
   return [expr {[is_first_stage $inst] || [sync_group $inst] ne ""
-                || [regexp {(^|\.)stage\[[0-9]+\]} $name]}]
+                || [regexp {(^|\.)stage\[[0-9]+\]} $name] || ![has_reset $inst]}]
+}
+
+# A register has a reset unless its reset pin is missing or tied, through
+# buffers and inverters, to a tie cell. A chain ends on a register with a
+# reset, so that scan_out is known after reset in func mode.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  # Repair strings long buffer trees on the tied nets, so the walk is long
+  for {set step 0} {$step < 400 && $net ne "NULL"} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^sg13g2_tie} [$master getName]]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "reset pin of [$inst getName] was not traced to its source"
 }
