@@ -206,6 +206,165 @@ $(EQUIV_DIR)/passed: $(BUILD)/stamps/equiv
 equiv: $(EQUIV_DIR)/passed
 
 # ------------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ------------------------------------------------------------------------------
+# Proved in two steps: the placed netlist equals the RTL with scan held off
+# (equiv above), and the routed netlist equals the placed one with no input
+# held. The tree, repair, antenna and fill cells come after placement, and a
+# direct proof against the RTL loses synthesis's hints on the datapath.
+FINAL_NETLIST      := $(LAYOUT_DIR)/final.v
+EQUIV_FINAL_DIR    := $(BUILD)/equiv-final
+EQUIV_FINAL_INPUTS := $(FINAL_NETLIST) $(PLACED_NETLIST) tools/equiv_netlists.sh tools/tools.mk
+
+$(eval $(call content_stamp,equiv-final,$(EQUIV_FINAL_INPUTS),$(EQUIV_BUDGET),$(FINAL_NETLIST) $(PLACED_NETLIST)))
+
+$(EQUIV_FINAL_DIR)/passed: $(BUILD)/stamps/equiv-final $(EQUIV_DIR)/passed
+	$(EQUIVALENCE_NETLISTS) out=$(EQUIV_FINAL_DIR) golden=$(PLACED_NETLIST) netlist=$(FINAL_NETLIST) \
+	    top=$(TOP) macros=$(MACRO_DIR) budget=$(EQUIV_BUDGET) clocks=$(subst $(space),$(comma),$(CLOCK_PORTS))
+	touch $@
+
+.PHONY: equiv-final equiv-final-fault
+equiv-final: $(EQUIV_FINAL_DIR)/passed
+
+# A copy of the routed netlist with one NAND turned into a NOR must fail
+equiv-final-fault: $(FINAL_NETLIST) $(PLACED_NETLIST)
+	@mkdir -p $(BUILD)/equiv-final-fault
+	awk '/^ sg13g2_nand2_1 / && !done { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+	    $(FINAL_NETLIST) > $(BUILD)/equiv-final-fault/damaged.v
+	@! cmp -s $(FINAL_NETLIST) $(BUILD)/equiv-final-fault/damaged.v
+	@if $(EQUIVALENCE_NETLISTS) out=$(BUILD)/equiv-final-fault/run golden=$(PLACED_NETLIST) \
+	    netlist=$(BUILD)/equiv-final-fault/damaged.v top=$(TOP) macros=$(MACRO_DIR) budget=$(EQUIV_BUDGET) \
+	    clocks=$(subst $(space),$(comma),$(CLOCK_PORTS)) > $(BUILD)/equiv-final-fault/run.log 2>&1; then \
+	  echo "equiv-final passed a netlist with a NOR for a NAND"; exit 1; \
+	fi
+	@grep -q 'differs from' $(BUILD)/equiv-final-fault/run.log
+	@tail -1 $(BUILD)/equiv-final-fault/run.log
+	@echo "equiv-final failed on the damaged netlist, as it must"
+
+# ------------------------------------------------------------------------------
+# Store port latencies
+# ------------------------------------------------------------------------------
+# The workload run of the bench drives the block while tb/latency checks every
+# bank access against the figures of the reference model.
+LATENCY_DIR   := $(BUILD)/latency
+LATENCY_TOP   := latency_tb
+LATENCY_ARGS  := +test=workload +period_ns=$(MAIN_PERIOD_NS)
+LATENCY_FILES := $(BENCH_FILES) tb/latency/latency_tb.sv
+LATENCY_CELLS := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+LATENCY_SHOW  := grep -E '^LATENCY ([a-z0-9]|PASS|FAIL)'
+
+# $(call latency_list,RTL FILES,LIST)
+define latency_list
+printf '%s\n' -DFUNCTIONAL $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_MODELS) $(LATENCY_CELLS) \
+    $(1) $(LATENCY_FILES) > $(2)
+endef
+
+.PHONY: latency latency-verilator latency-fault
+latency: $(MACRO_SET)
+	@mkdir -p $(LATENCY_DIR)
+	@$(call latency_list,$(RTL_FILES),$(LATENCY_DIR)/files.f)
+	$(SIMULATOR) -f $(LATENCY_DIR)/files.f --top $(LATENCY_TOP) --seed 1 $(LATENCY_ARGS) \
+	    > $(LATENCY_DIR)/latency.log 2>&1 || true
+	@$(LATENCY_SHOW) $(LATENCY_DIR)/latency.log || true
+	@grep -q '^LATENCY PASS' $(LATENCY_DIR)/latency.log
+
+# The same bench built by Verilator, as sign-off builds benches
+latency-verilator: $(MACRO_SET)
+	rm -rf $(LATENCY_DIR)/verilator
+	mkdir -p $(LATENCY_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -j 2 --top-module $(LATENCY_TOP) -DFUNCTIONAL \
+	    $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_MODELS) $(LATENCY_CELLS) $(RTL_FILES) $(LATENCY_FILES) \
+	    --Mdir $(LATENCY_DIR)/verilator -o $(LATENCY_TOP) > $(LATENCY_DIR)/verilator/build.log 2>&1 \
+	    || { tail -n 20 $(LATENCY_DIR)/verilator/build.log; exit 1; }
+	$(LATENCY_DIR)/verilator/$(LATENCY_TOP) $(LATENCY_ARGS) > $(LATENCY_DIR)/latency_verilator.log 2>&1 || true
+	@$(LATENCY_SHOW) $(LATENCY_DIR)/latency_verilator.log || true
+	@grep -q '^LATENCY PASS' $(LATENCY_DIR)/latency_verilator.log
+
+# Each fault must fail the port it touches: +latency_fault=1 expects the event
+# writes of sg_a1 a cycle late, and the retimed wrapper delays every bank.
+LATENCY_RETIMED := $(patsubst rtl/sram_512x64.sv,tests/cases/sram_512x64_retimed.sv,$(RTL_FILES))
+
+latency-fault: $(MACRO_SET)
+	@mkdir -p $(LATENCY_DIR)
+	@$(call latency_list,$(RTL_FILES),$(LATENCY_DIR)/files.f)
+	@$(call latency_list,$(LATENCY_RETIMED),$(LATENCY_DIR)/files_retimed.f)
+	$(SIMULATOR) -f $(LATENCY_DIR)/files.f --top $(LATENCY_TOP) --seed 1 $(LATENCY_ARGS) +latency_fault=1 \
+	    > $(LATENCY_DIR)/fault_expected.log 2>&1 || true
+	$(SIMULATOR) -f $(LATENCY_DIR)/files_retimed.f --top $(LATENCY_TOP) --seed 1 $(LATENCY_ARGS) \
+	    > $(LATENCY_DIR)/fault_retimed.log 2>&1 || true
+	@grep -E '^LATENCY (sg_a1 +write +fifo-pop|FAIL)' $(LATENCY_DIR)/fault_expected.log
+	@grep -Eq '^LATENCY sg_a1 +write +fifo-pop +5 +expected 6 +checked [1-9][0-9]* failed [1-9]' $(LATENCY_DIR)/fault_expected.log
+	@grep -q '^LATENCY FAIL' $(LATENCY_DIR)/fault_expected.log
+	@grep -E '^LATENCY (sg_a0 +(read|write) +fifo-pop|FAIL)' $(LATENCY_DIR)/fault_retimed.log
+	@grep -Eq '^LATENCY sg_a0 +read +fifo-pop +2 +expected 1 +checked [1-9][0-9]* failed [1-9]' $(LATENCY_DIR)/fault_retimed.log
+	@grep -Eq '^LATENCY sg_a0 +write +fifo-pop +6 +expected 5 +checked [1-9][0-9]* failed [1-9]' $(LATENCY_DIR)/fault_retimed.log
+	@grep -q '^LATENCY FAIL' $(LATENCY_DIR)/fault_retimed.log
+	@echo "latency-fault: both faults fail the bench"
+
+# ------------------------------------------------------------------------------
+# Scan shift of a netlist
+# ------------------------------------------------------------------------------
+# Every chain shifts a pattern in shift mode, from X, with the kit's cell
+# models. The routed netlist is the default; SCAN_NETLIST picks another.
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_CHAINS  ?= $(dir $(SCAN_NETLIST))scan_chains.txt
+SCAN_DIR     := $(BUILD)/scan
+SCAN_SEED    ?= 1
+SCAN_MODELS  := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(MACRO_MODELS)
+SCAN_RUN      = python3 scripts/scan_shift.py --simulator '$(SIMULATOR_GATES)' \
+                --harness tb/scan/scan_shift_tb.sv --seed $(SCAN_SEED) $(addprefix --model ,$(SCAN_MODELS))
+
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(MACRO_SET)
+	@mkdir -p $(SCAN_DIR)/shift
+	$(SCAN_RUN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/shift \
+	    | tee $(SCAN_DIR)/shift/result.txt
+
+# A copy of the netlist with chain 3 one flop short and chain 6 cut at a
+# flop's D net must fail the shift on those two chains and on no other.
+scan-shift-fault: $(MACRO_SET)
+	@mkdir -p $(SCAN_DIR)/fault
+	python3 scripts/scan_netlist.py damage --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/fault/damaged.v \
+	    --skip 3 --cut 6 $(addprefix --model ,$(SCAN_MODELS))
+	@if $(SCAN_RUN) --netlist $(SCAN_DIR)/fault/damaged.v --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/fault \
+	    > $(SCAN_DIR)/fault/result.txt 2>&1; then \
+	  cat $(SCAN_DIR)/fault/result.txt; echo "scan-shift passed a damaged netlist"; exit 1; \
+	fi
+	@cat $(SCAN_DIR)/fault/result.txt
+	@grep -q '^SCAN FAIL' $(SCAN_DIR)/fault/result.txt
+	@grep -q '^chain 3 .* shift FAIL, .* FAIL$$' $(SCAN_DIR)/fault/result.txt
+	@grep -q '^chain 6 .* shift FAIL, .* FAIL$$' $(SCAN_DIR)/fault/result.txt
+	@[[ "$$(grep -E '^chain [0-9]+ .* FAIL$$' $(SCAN_DIR)/fault/result.txt | cut -d' ' -f2 | xargs)" == "3 6" ]] \
+	    || { echo "scan-shift-fault: other chains than 3 and 6 failed"; exit 1; }
+	@echo "scan-shift failed on chains 3 and 6 of the damaged netlist, as it must"
+
+# ------------------------------------------------------------------------------
+# Unknown outputs after reset, four-state
+# ------------------------------------------------------------------------------
+# Every control output must be known from the first cycle of its clock after
+# the resets assert at power-on, on the RTL and on the routed netlist.
+# xcheck-fault never asserts core_rst_n and passes only if the check fails.
+XCHECK_DIR     := $(BUILD)/xcheck
+XCHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+XCHECK_MODELS  := $(MACRO_MODELS) $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+XCHECK_RUN     := tb/xcheck/run_xcheck.sh
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-fault
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(MACRO_SET)
+	XCHECK_SIMULATOR="$(SIMULATOR)" $(XCHECK_RUN) out=$(XCHECK_DIR)/rtl $(XCHECK_MODELS) $(RTL_FILES)
+
+xcheck-netlist: $(MACRO_SET)
+	XCHECK_SIMULATOR="$(SIMULATOR_GATES)" $(XCHECK_RUN) out=$(XCHECK_DIR)/netlist $(XCHECK_MODELS) $(XCHECK_NETLIST)
+
+xcheck-fault: $(MACRO_SET)
+	XCHECK_SIMULATOR="$(SIMULATOR)" $(XCHECK_RUN) out=$(XCHECK_DIR)/fault-rtl fault=core_reset runs=together \
+	    $(XCHECK_MODELS) $(RTL_FILES)
+	XCHECK_SIMULATOR="$(SIMULATOR_GATES)" $(XCHECK_RUN) out=$(XCHECK_DIR)/fault-netlist fault=core_reset runs=together \
+	    $(XCHECK_MODELS) $(XCHECK_NETLIST)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: signoff-function early signoff

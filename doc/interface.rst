@@ -185,8 +185,10 @@ listed in this table.
      - south
      - chain outputs, as scan_in
 
-In func mode scan_en and test_mode must be 0. The shift mode and the chains
-are described in section 5.5 of the specification.
+In func mode scan_en and test_mode must be 0. Each scan_out then shows the
+last register of its chain, which has a reset, so it is known from reset on
+but carries no meaning. The shift mode and the chains are described in
+section 5.5 of the specification.
 
 2 Event stream
 ==============
@@ -473,9 +475,10 @@ are both 1. trg_valid does not depend on trg_ready. Once trg_valid rises in a
 record it stays at 1 until the record's last word is taken, and trg_data and
 trg_last hold their value while trg_valid is 1 and trg_ready is 0. trg_last
 is 1 on the last word of each record. Between records trg_valid may fall, or
-the next record may follow at once. trg_valid and trg_last are 0 while the
-core domain is in reset, and a record in progress at a core reset is lost
-without its last word, so the receiver must be reset with core_rst_n.
+the next record may follow at once. trg_data and trg_last carry meaning only
+while trg_valid is 1. trg_valid is 0 while the core domain is in reset, and a
+record in progress at a core reset is lost without its last word, so the
+receiver must be reset with core_rst_n.
 
 5.2 Records of a frame
 ----------------------

@@ -44,6 +44,38 @@ package cachalote_model;
   typedef bit [63:0] word_t;
 
   // ---------------------------------------------------------------------------
+  // Store ports, in core cycles at the bank pins
+  // ---------------------------------------------------------------------------
+  // A read presented in cycle n is valid in the capture flop in n + 2.
+  localparam int BANK_READ_DELAY = 2;
+
+  // Both clear sweeps write address a in cycle e + 3 + a, where e is the
+  // cycle in which the enable takes effect. The frozen pair is cleared from
+  // the cycle after the last read of the last pass.
+  localparam int CLEAR_START_DELAY  = 3;
+  localparam int FROZEN_CLEAR_DELAY = 1;
+
+  // The export reads pixel j at most 2 j + 1 cycles after the first read of
+  // pass 0 while trg_ready stays high.
+  localparam int EXPORT_PIXEL_CYCLES = 2;
+  localparam int EXPORT_LAG_MAX      = 1;
+
+  // A sky value out of the correlator in cycle v is read from the bank of
+  // timescale t in v + 2 + t, and the new word is written 11 cycles after
+  // its read. The peak finder reads a row at least one cycle after the test
+  // pipe wrote the row's last word, and a marker clear writes its word
+  // 3 cycles after reading it.
+  localparam int SKY_READ_CYCLE     = 2;
+  localparam int SKY_WRITE_DELAY    = 11;
+  localparam int PEAK_READ_MIN      = 1;
+  localparam int MARKER_WRITE_DELAY = 3;
+
+  // cycle after the close in which pass p presents its read number k
+  function automatic longint pass_read_cycle(int pass, int step);
+    return longint'(PASS_START_DELAY) + longint'(PASS_CYCLES) * longint'(pass) + longint'(step);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Scalar arithmetic
   // ---------------------------------------------------------------------------
   function automatic int bit_length(longint unsigned value);
