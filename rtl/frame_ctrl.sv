@@ -58,10 +58,12 @@ module frame_ctrl (
   // ---------------------------------------------------------------------------
   // Frame sequence after a close, cycle 0 being the first cycle of the next
   // window: overrun check in cycle 0 and abort in cycle 1, pass start in
-  // cycle 3 so that pass 0 presents its first read in cycle 6, frame info in
+  // cycle 2 so that pass 0 presents its first read in cycle 5, frame info in
   // cycle 4 once the flags of the last event have landed, frame start in 5.
+  // Cycle 5 is six cycles after the close cycle C, the last of the window,
+  // and the first free cycle after the last event's write at C+5.
   // ---------------------------------------------------------------------------
-  localparam int PASS_CYCLE  = 3;
+  localparam int PASS_CYCLE  = 2;
   localparam int START_CYCLE = 5;
 
   logic       enable_q;
