@@ -70,6 +70,7 @@ package cachalote_tb_pkg;
     bit [31:0] rdata  = '0;
     realtime   t_addr = 0.0;
     realtime   t_done = 0.0;
+    int        wait_states = 0;
 
     // what the bench asks of the outcome
     int        expected = -1;

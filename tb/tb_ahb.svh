@@ -212,12 +212,16 @@
             fail($sformatf("AHB read of 0x%03h returned unknown data", list[data].addr));
           data = -1;
           waits = 0;
-        end else if (++waits > 2000) begin
-          fail($sformatf("AHB transfer to 0x%03h never completed", list[data].addr));
-          list[data].cut = 1'b1;
-          @(negedge ahb_clk);
-          ahb_drive_idle();
-          return;
+        end else begin
+          if (hresp === 1'b0)
+            list[data].wait_states++;
+          if (++waits > 2000) begin
+            fail($sformatf("AHB transfer to 0x%03h never completed", list[data].addr));
+            list[data].cut = 1'b1;
+            @(negedge ahb_clk);
+            ahb_drive_idle();
+            return;
+          end
         end
       end
       if (ready && next < list.size()) begin
@@ -392,6 +396,15 @@
     ahb_transfer t;
     access(1'b0, addr, '0, t, expected);
     value = t.rdata;
+  endtask
+
+  // the slave's own refusals answer ERROR with no wait state
+  task automatic prompt_error(bit write, bit [11:0] addr, bit [31:0] value, bit [2:0] size = 3'd2);
+    ahb_transfer t;
+    access(write, addr, value, t, EXPECT_ERROR, size);
+    if (!t.cut && t.error && t.wait_states != 0)
+      fail($sformatf("%s of 0x%03h size %0d: ERROR after %0d wait states, expected none",
+                     write ? "write" : "read", addr, size, t.wait_states));
   endtask
 
   // read and compare the bits in `care`

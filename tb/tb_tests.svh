@@ -333,7 +333,18 @@
     wait_stall();
     wait_close(4);
     wait_ns(3000.0 * core_period);
+
+    // frame 4: export held at words 2036 and 2038, so that the reads running
+    // ahead of the port reach the last pixel while the words before it wait
     ready_percent = 50;
+    ready_mode = READY_RANDOM;
+    stall_at(4, 1 << REC_EXPORT, 2036);
+    wait_stall();
+    wait_ns(60.0 * core_period);
+    stall_at(4, 1 << REC_EXPORT, 2038);
+    ready_mode = READY_HIGH;
+    wait_stall();
+    wait_ns(60.0 * core_period);
     ready_mode = READY_RANDOM;
 
     // frame 5: its frame record held across the next close
@@ -452,13 +463,13 @@
   endtask
 
   task automatic check_registers();
-    ahb_transfer t;
     ahb_transfer list [$];
     bit [11:0] unmapped [$] = '{12'h018, 12'h01C, 12'h02C, 12'h04C, 12'h05C, 12'h06C, 12'h070,
                                12'h07C, 12'h084, 12'h0FC, 12'h400, 12'hFFC};
     bit [11:0] config_addresses [$] = '{A_WINDOW, A_STACK, A_BANDSEL, 12'h030, 12'h034, 12'h038,
                                        12'h03C, 12'h040, 12'h044, 12'h048, 12'h050, 12'h054,
                                        12'h058, 12'h060, 12'h064, 12'h068};
+    bit [11:0] mapped [$] = '{A_CTRL, A_STATUS, A_FRAME, A_DROPPED, A_OVERRUN, A_MASKPTR, A_MASK};
 
     // every configuration register, with junk above its fields
     foreach (config_addresses[i]) begin
@@ -484,21 +495,33 @@
 
     // read-only, unmapped and sizes
     foreach (unmapped[i]) begin
-      access(1'b1, unmapped[i], $urandom, t, EXPECT_ERROR);
-      access(1'b0, unmapped[i], '0, t, EXPECT_ERROR);
+      prompt_error(1'b1, unmapped[i], $urandom);
+      prompt_error(1'b0, unmapped[i], '0);
     end
-    reg_write(A_STATUS, 32'hFFFF_FFFF, EXPECT_ERROR);
-    reg_write(A_FRAME, 32'hFFFF_FFFF, EXPECT_ERROR);
-    reg_write(A_DROPPED, 32'hFFFF_FFFF, EXPECT_ERROR);
-    reg_write(A_OVERRUN, 32'hFFFF_FFFF, EXPECT_ERROR);
-    reg_write(A_MASKPTR, 32'h1F, EXPECT_ERROR);
+    prompt_error(1'b1, A_STATUS, 32'hFFFF_FFFF);
+    prompt_error(1'b1, A_FRAME, 32'hFFFF_FFFF);
+    prompt_error(1'b1, A_DROPPED, 32'hFFFF_FFFF);
+    prompt_error(1'b1, A_OVERRUN, 32'hFFFF_FFFF);
+    prompt_error(1'b1, A_MASKPTR, 32'h1F);
     for (int size = 0; size < 8; size++)
       if (size != 2) begin
-        access(1'b1, A_THRESH_1, $urandom, t, EXPECT_ERROR, 3'(size));
-        access(1'b0, A_THRESH_2, '0, t, EXPECT_ERROR, 3'(size));
-        access(1'b1, A_MASK, $urandom, t, EXPECT_ERROR, 3'(size));
-        access(1'b1, A_CTRL, 32'h1, t, EXPECT_ERROR, 3'(size));
+        prompt_error(1'b1, A_THRESH_1, $urandom, 3'(size));
+        prompt_error(1'b0, A_THRESH_2, '0, 3'(size));
+        prompt_error(1'b1, A_MASK, $urandom, 3'(size));
+        prompt_error(1'b1, A_CTRL, 32'h1, 3'(size));
       end
+
+    // every address one bit away from a register, unless it is one too
+    mapped = {mapped, config_addresses};
+    foreach (mapped[i])
+      for (int b = 0; b < 12; b++) begin
+        bit [11:0] near = mapped[i] ^ 12'(1 << b);
+        if (register_class(near) == R_UNMAPPED) begin
+          prompt_error(1'b1, near, $urandom);
+          prompt_error(1'b0, near, '0);
+        end
+      end
+
     check_config_registers("after refused writes");
     reg_check(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after refused writes");
     reg_write(A_CTRL, 32'h2, EXPECT_OKAY);
@@ -777,6 +800,7 @@
   // ---------------------------------------------------------------------------
   task automatic run_saturation();
     model_config c = base_config(196608, 255, 255, 4'hF);
+    epoch_info e;
     longint start;
     c.thresh = {32'd20000, 32'd20000, 32'd20000};
     watchdog_ns = 6.0e6;
@@ -800,13 +824,26 @@
     reg_check(A_STATUS, 32'h0000_0015, 32'h0000_001F, "STATUS after saturation");
     finish_enable(0);
 
-    // the stickies clear at the next enable
+    // the stickies clear at the next enable, whose first window drops more
+    // events than 15 bits can count
     export_plan.delete();
+    reg_write(A_WINDOW, 32'd110000, EXPECT_OKAY);
+    dropped_share = 1000;
+    traffic_rate = 1000;
     enable_block();
     reg_check(A_STATUS, 32'h0000_0003, 32'h0000_001F, "STATUS after enable");
-    wait_in_window(0, 0.02);
+    wait_in_window(0, 0.002);
+    traffic_on = 1'b1;
+    wait_close(0);
+    traffic_on = 1'b0;
+    wait_frame(0);
+    e = current_epoch();
+    if (e.dropped_min.size() == 0 || e.dropped_min[0] < 32768)
+      fail("bench: window 0 of the second enable dropped fewer than 32768 events");
     disable_block();
     wait_idle();
+    check_frames_complete();
+    check_idle();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -833,8 +870,9 @@
       c.mask_word[w] = $urandom;
     power_up();
     load_config(c);
+    // frame 1 carries the same-bank burst, so its export is always taken
     for (int k = 0; k < 4; k++)
-      if ($urandom_range(1))
+      if (k == 1 || $urandom_range(1))
         frames.push_back(k);
     plan_exports(frames);
     planned_closes = 5;
@@ -856,8 +894,34 @@
     for (int k = 1; k < 4; k++) begin
       wait_in_window(k, 0.05);
       random_sources($urandom_range(4));
+      if (k == 1)
+        same_bank_burst(1, 3000);
     end
     finish_enable(3);
+  endtask
+
+  // Mostly even pixels, so that most events wait for their bank, with fe_clk
+  // above the core clock, so that the FIFO stays full and is refilled as soon
+  // as the front end sees a pop. The window must be exported, so that an
+  // event lost or counted twice shows.
+  task automatic same_bank_burst(int k, int count);
+    int refused = 0;
+    wait_in_window(k, 0.3);
+    fe_period = 6.0;
+    for (int i = 0; i < count; i++) begin
+      int channel = channel_with_band(-2);
+      int pixel = 2 * $urandom_range(511) + ($urandom_range(9) == 0);
+      if (channel >= 0)
+        directed.push_back({12'(channel), 10'(pixel)});
+    end
+    while (directed.size() > 0) begin
+      @(posedge fe_clk);
+      if (evt_valid === 1'b1 && evt_ready === 1'b0)
+        refused++;
+    end
+    fe_period = 9.5;
+    if (refused == 0)
+      fail("bench: the same-bank burst never found the FIFO full");
   endtask
 
   // ---------------------------------------------------------------------------
