@@ -90,7 +90,7 @@ module peak_find
   logic [4:0]        rows_found [3];
   logic [30:1]       row_marked [3];
   logic [7:0]        found      [3];
-  logic [7:0]        reported   [3];
+  logic [2:0][7:0]   reported;
 
   logic              frame_reset;
 
@@ -105,6 +105,23 @@ module peak_find
   // ---------------------------------------------------------------------------
   // Bank access requests
   // ---------------------------------------------------------------------------
+
+  // Indexes into the six banks and the three timescales. Codes that the
+  // state never takes fold onto the last entry, so that every read is
+  // defined and the RTL and the netlist agree in every state.
+  function automatic logic [2:0] bank_slot(input logic [2:0] bank);
+    case (bank)
+      3'd0, 3'd1, 3'd2, 3'd3, 3'd4: return bank;
+      default:                      return 3'd5;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] timescale_slot(input logic [1:0] timescale);
+    case (timescale)
+      2'd0, 2'd1: return timescale;
+      default:    return 2'd2;
+    endcase
+  endfunction
 
   // priority on each bank: test pipe, marker write, replay, marker read, find
   localparam int MARK_DEPTH = 12;
@@ -168,7 +185,7 @@ module peak_find
     if (pipe_writing)
       write_data <= tp_wdata;
     else if (mark_wr_use != '0)
-      write_data <= {1'b0, sky_rdata[mark_bank][62:0]};
+      write_data <= {1'b0, sky_rdata[bank_slot(mark_bank)][62:0]};
   end
 
   // one write data register serves all banks, at most one write a cycle
@@ -202,7 +219,7 @@ module peak_find
 
   always_comb begin
     mark_bank     = mark_queue[0][11:9];
-    mark_wr_grant = mark_flight[2] && !pipe_use[mark_bank] && !pipe_writing;
+    mark_wr_grant = mark_flight[2] && !pipe_use[bank_slot(mark_bank)] && !pipe_writing;
     mark_cancel   = mark_flight[2] && !mark_wr_grant;
     mark_pop      = mark_wr_grant;
     mark_wr_use   = '0;
@@ -216,8 +233,9 @@ module peak_find
     mark_read_bank  = mark_queue[mark_read_index][11:9];
     mark_read_addr  = mark_queue[mark_read_index][8:0];
     // a read leaves the bank to the find, which alternates banks every slot
-    mark_rd_grant   = (mark_count > mark_read_index) && !pipe_use[mark_read_bank]
-                   && !(mark_wr_grant && mark_read_bank == mark_bank) && !replay_use[mark_read_bank]
+    mark_rd_grant   = (mark_count > mark_read_index) && !pipe_use[bank_slot(mark_read_bank)]
+                   && !(mark_wr_grant && mark_read_bank == mark_bank)
+                   && !replay_use[bank_slot(mark_read_bank)]
                    && !(find_want && find_bank == mark_read_bank);
 
     mark_rd_use = '0;
@@ -326,8 +344,8 @@ module peak_find
   end
 
   always_comb begin
-    find_grant   = find_want && !pipe_use[find_bank] && !mark_wr_use[find_bank] && !mark_rd_use[find_bank]
-                && !replay_use[find_bank];
+    find_grant   = find_want && !pipe_use[bank_slot(find_bank)] && !mark_wr_use[bank_slot(find_bank)]
+                && !mark_rd_use[bank_slot(find_bank)] && !replay_use[bank_slot(find_bank)];
     find_use     = '0;
     if (find_grant)
       find_use[find_bank] = 1'b1;
@@ -355,7 +373,7 @@ module peak_find
       job_active  <= 1'b1;
       job_issuing <= 1'b1;
       job_timescale      <= start_timescale;
-      job_base    <= next_job[start_timescale];
+      job_base    <= next_job[timescale_slot(start_timescale)];
       slot_odd    <= 1'b0;
       even_column    <= '0;
       even_row    <= '0;
@@ -508,14 +526,15 @@ module peak_find
 
   always_ff @(posedge clk) begin
     if (vertical_valid) begin
-      partial[vertical_row]   <= ((36'(last_sum[vertical_row]) + 36'(vertical_sum)) <<< 4) - 36'(vertical_nine);
+      partial[vertical_row]   <= ((36'(last_sum[timescale_slot(vertical_row)]) + 36'(vertical_sum)) <<< 4)
+                                 - 36'(vertical_nine);
       last_sum[vertical_row]  <= vertical_sum;
       part_flag[vertical_row] <= vertical_flag;
     end
     excess_row    <= vertical_row;
     excess_column    <= vertical_column - 5'd1;
-    excess_value <= partial[vertical_row] + (36'(vertical_sum) <<< 4);
-    excess_flag   <= part_flag[vertical_row];
+    excess_value <= partial[timescale_slot(vertical_row)] + (36'(vertical_sum) <<< 4);
+    excess_flag   <= part_flag[timescale_slot(vertical_row)];
   end
 
   // ---------------------------------------------------------------------------
@@ -727,8 +746,8 @@ module peak_find
   logic [1:0] next_timescale;
 
   always_comb begin
-    cap_reached = (reported[replay_timescale] == 8'(TRIGGER_CAP));
-    row_ready   = (rows_found[replay_timescale] >= replay_row) && !mark_on_row;
+    cap_reached = (reported[timescale_slot(replay_timescale)] == 8'(TRIGGER_CAP));
+    row_ready   = (rows_found[timescale_slot(replay_timescale)] >= replay_row) && !mark_on_row;
     // recomputes carry their row, so the next row may start once none waits
     row_end     = scan_done && !scan_inflight && marked_count == '0 && !marker_seen;
 
@@ -779,7 +798,7 @@ module peak_find
             replay_active <= 1'b0;
         end
       end else if (row_ready) begin
-        if (row_marked[replay_timescale][replay_row]) begin
+        if (row_marked[timescale_slot(replay_timescale)][replay_row]) begin
           replay_scanning <= 1'b1;
           scan_pair       <= '0;
           scan_done       <= 1'b0;
@@ -1123,15 +1142,15 @@ module peak_find
       peak_done    <= 1'b1;
     end else begin
       if (job_start)
-        next_job[start_timescale] <= next_job[start_timescale] + 5'd1;
+        next_job[start_timescale] <= next_job[timescale_slot(start_timescale)] + 5'd1;
       if (job_finish)
         rows_found[job_timescale] <= (job_base == 5'd27) ? 5'd30 : job_base + 5'd2;
       if (decide_trigger) begin
         row_marked[job_timescale][decide_pixel_row] <= 1'b1;
-        found[job_timescale] <= found[job_timescale] + 8'd1;
+        found[job_timescale] <= found[timescale_slot(job_timescale)] + 8'd1;
       end
       if (recompute_begin)
-        reported[replay_timescale] <= reported[replay_timescale] + 8'd1;
+        reported[replay_timescale] <= reported[timescale_slot(replay_timescale)] + 8'd1;
       if (frame_active && !replay_active && !job_active && !mark_busy
           && recompute_credit == '0 && !rec_valid && !frame_reset
           && rows_found[0] == 5'd30 && rows_found[1] == 5'd30 && rows_found[2] == 5'd30) begin

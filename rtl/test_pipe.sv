@@ -475,7 +475,7 @@ module test_pipe
   // Stage h: threshold shift, excess square partial products
   // ---------------------------------------------------------------------------
 
-  logic [53:0]        h_threshold;
+  logic [49:0]        h_threshold;
   logic [25:0]        h_square_hh;
   logic [24:0]        h_square_hl;
   logic [23:0]        h_square_ll;
@@ -486,7 +486,7 @@ module test_pipe
   logic signed [26:0] h_stack;
 
   always_ff @(posedge clk) begin
-    h_threshold <= 54'(g_product) << g_exponent;
+    h_threshold <= 50'((54'(g_product) << g_exponent) >> 4);
     h_square_hh     <= g_excess[24:12] * g_excess[24:12];
     h_square_hl     <= g_excess[24:12] * g_excess[11:0];
     h_square_ll     <= g_excess[11:0] * g_excess[11:0];
@@ -501,12 +501,14 @@ module test_pipe
   // Write
   // ---------------------------------------------------------------------------
 
-  // flag when 16 ec^2 > M2 * Vsel, the square taken from its partial products
-  logic signed [55:0] write_margin;
+  // flag when 16 ec^2 > M2 * Vsel, the square taken from its partial products.
+  // That holds exactly when ec^2 > (M2 * Vsel) >> 4, so the threshold's four
+  // low bits are not kept.
+  logic signed [51:0] write_margin;
   logic               write_flag;
 
   always_comb begin
-    write_margin = (56'(h_square_hh) << 28) + (56'(h_square_hl) << 17) + (56'(h_square_ll) << 4) - 56'(h_threshold);
+    write_margin = (52'(h_square_hh) << 24) + (52'(h_square_hl) << 13) + 52'(h_square_ll) - 52'(h_threshold);
     write_flag   = timescale_bit(frame_closing, timescale_q[7]) && h_positive && (h_huge || (write_margin > 0));
 
     write_valid = valid_q[7];
