@@ -17,7 +17,8 @@ module evt_fifo (
   input  logic        pop
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
+  localparam int BITS  = $clog2(DEPTH);
 
   // ---------------------------------------------------------------------------
   // Storage
@@ -25,18 +26,18 @@ module evt_fifo (
   // Words are never reset. Only the pointers say which of them are valid.
   logic [21:0] word [DEPTH];
 
-  logic [3:0] write_bin;
-  logic [3:0] write_gray;
-  logic [3:0] read_bin;
-  logic [3:0] read_gray;
+  logic [BITS:0] write_bin;
+  logic [BITS:0] write_gray;
+  logic [BITS:0] read_bin;
+  logic [BITS:0] read_gray;
 
   always_ff @(posedge fe_clk) begin
     if (evt_valid && evt_ready) begin
-      word[write_bin[2:0]] <= evt_data;
+      word[write_bin[BITS-1:0]] <= evt_data;
     end
   end
 
-  assign head_data = word[read_bin[2:0]];
+  assign head_data = word[read_bin[BITS-1:0]];
 
   // ---------------------------------------------------------------------------
   // Reset state of each side, sent across from a register
@@ -64,10 +65,10 @@ module evt_fifo (
   // Front-end side
   // ---------------------------------------------------------------------------
   logic       core_alive;
-  logic [3:0] read_gray_fe;
-  logic [3:0] read_bin_fe;
-  logic [3:0] write_bin_next;
-  logic [3:0] write_gray_next;
+  logic [BITS:0] read_gray_fe;
+  logic [BITS:0] read_bin_fe;
+  logic [BITS:0] write_bin_next;
+  logic [BITS:0] write_gray_next;
   logic       full_next;
 
   // core reset state, then the read pointer two stages later
@@ -78,7 +79,7 @@ module evt_fifo (
     .q     (core_alive)
   );
 
-  for (genvar i = 0; i < 4; i++) begin : g_read_sync
+  for (genvar i = 0; i <= BITS; i++) begin : g_read_sync
     sync_2ff #(.STAGES(4)) u_sync (
       .clk   (fe_clk),
       .rst_n (fe_rst_n),
@@ -87,12 +88,15 @@ module evt_fifo (
     );
   end
 
-  assign read_bin_fe = read_gray_fe ^ (read_gray_fe >> 1) ^ (read_gray_fe >> 2) ^ (read_gray_fe >> 3);
+  always_comb begin
+    for (int i = 0; i <= BITS; i++)
+      read_bin_fe[i] = ^(read_gray_fe >> i);
+  end
 
-  assign write_bin_next  = write_bin + {3'd0, evt_valid && evt_ready};
+  assign write_bin_next  = write_bin + (BITS+1)'(evt_valid && evt_ready);
   assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
-  assign full_next       = (write_bin_next[2:0] == read_bin_fe[2:0]) &&
-                           (write_bin_next[3] != read_bin_fe[3]);
+  assign full_next       = (write_bin_next[BITS-1:0] == read_bin_fe[BITS-1:0]) &&
+                           (write_bin_next[BITS] != read_bin_fe[BITS]);
 
   // while the core is in reset the queue restarts empty and takes nothing
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
@@ -115,8 +119,8 @@ module evt_fifo (
   // Core side
   // ---------------------------------------------------------------------------
   logic       fe_alive;
-  logic [3:0] write_gray_core;
-  logic [3:0] read_bin_next;
+  logic [BITS:0] write_gray_core;
+  logic [BITS:0] read_bin_next;
 
   // front-end reset state, then the write pointer two stages later
   sync_2ff #(.STAGES(2)) u_fe_alive (
@@ -126,7 +130,7 @@ module evt_fifo (
     .q     (fe_alive)
   );
 
-  for (genvar i = 0; i < 4; i++) begin : g_write_sync
+  for (genvar i = 0; i <= BITS; i++) begin : g_write_sync
     sync_2ff #(.STAGES(4)) u_sync (
       .clk   (core_clk),
       .rst_n (core_rst_n),
@@ -136,7 +140,7 @@ module evt_fifo (
   end
 
   assign head_valid    = fe_alive && (read_gray != write_gray_core);
-  assign read_bin_next = read_bin + 4'd1;
+  assign read_bin_next = read_bin + 1'b1;
 
   // while the front end is in reset the queue restarts empty
   always_ff @(posedge core_clk or negedge core_rst_n) begin
