@@ -32,46 +32,87 @@ define layout_stage
 endef
 
 # ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# $(LAYOUT_DIR)/stamps/STAGE holds the sums of a stage's inputs and moves only
+# when one of them changes in content, so that a checkout or a touched file
+# redoes nothing. The inputs named after | are built first.
+# $(call layout_stamp,STAGE,FILES,BUILT FIRST)
+define layout_stamp
+$(LAYOUT_DIR)/stamps/$(1): FORCE | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
+SCAN_INPUTS      := flow/scan_insert.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb
+PDN_INPUTS       := flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/scan.odb
+PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(LAYOUT_COMMON) \
+                    $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
+GROUTE_INPUTS    := flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+CTS_INPUTS       := flow/cts.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+ROUTE_INPUTS     := flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
+FINAL_INPUTS     := flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+GDS_INPUTS       := flow/merge_gds.py $(LAYOUT_DIR)/final.def
+
+$(eval $(call layout_stamp,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST)))
+$(eval $(call layout_stamp,scan_insert,$(SCAN_INPUTS),$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call layout_stamp,pdn,$(PDN_INPUTS),$(LAYOUT_DIR)/scan.odb))
+$(eval $(call layout_stamp,place,$(PLACE_INPUTS),$(LAYOUT_DIR)/pdn.odb))
+$(eval $(call layout_stamp,groute,$(GROUTE_INPUTS),$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stamp,cts,$(CTS_INPUTS),$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stamp,route,$(ROUTE_INPUTS),$(LAYOUT_DIR)/cts.odb))
+$(eval $(call layout_stamp,final,$(FINAL_INPUTS),$(LAYOUT_DIR)/route.odb))
+$(eval $(call layout_stamp,gds,$(GDS_INPUTS),$(LAYOUT_DIR)/final.def))
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/stamps/floorplan
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/scan.odb: flow/scan_insert.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/stamps/scan_insert
 	$(call layout_stage,scan_insert)
 
-$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/stamps/pdn
 	$(call layout_stage,pdn)
 
-$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl \
-                                                  $(LAYOUT_COMMON) $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
+$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: $(LAYOUT_DIR)/stamps/place
 	$(call layout_stage,place)
 
-$(LAYOUT_DIR)/groute.odb: flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+$(LAYOUT_DIR)/groute.odb: $(LAYOUT_DIR)/stamps/groute
 	$(call layout_stage,groute)
 
-$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: flow/cts.tcl flow/trace.tcl $(LAYOUT_COMMON) \
-                                              $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/stamps/cts
 	$(call layout_stage,cts)
 
-$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: $(LAYOUT_DIR)/stamps/route
 	$(call layout_stage,route)
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/stamps/final
 	$(call layout_stage,final)
 
-$(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/stamps/gds
 	@mkdir -p $(LAYOUT_LOGS)
 	$(GDS_RUN) -rd design=$(LAYOUT_DIR)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	    -rd macros=$(MACRO_DIR) -r flow/merge_gds.py > $(LAYOUT_LOGS)/merge_gds.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/merge_gds.log; exit 1; }
 
-$(LAYOUT_DIR)/check_floorplan.ok: flow/check_floorplan.tcl flow/trace.tcl $(LAYOUT_COMMON) \
-                                  $(LAYOUT_DIR)/place.odb
+CHECK_INPUTS := flow/check_floorplan.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+IMAGE_INPUTS := flow/layout_image.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.def
+
+$(eval $(call layout_stamp,check_floorplan,$(CHECK_INPUTS),$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stamp,layout_image,$(IMAGE_INPUTS),$(LAYOUT_DIR)/place.def))
+
+$(LAYOUT_DIR)/check_floorplan.ok: $(LAYOUT_DIR)/stamps/check_floorplan
 	$(call layout_stage,check_floorplan)
 	@touch $@
 
-$(LAYOUT_DIR)/layout.png: flow/layout_image.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.def
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/stamps/layout_image
 	@mkdir -p $(LAYOUT_LOGS)
 	$(IMAGE_RUN) flow/layout_image.tcl > $(LAYOUT_LOGS)/layout_image.log 2>&1
 

@@ -167,7 +167,15 @@ proc is_first_stage {inst} {
 proc unfit_chain_end {inst} {
   set name [plain_name [$inst getName]]
   return [expr {[is_first_stage $inst] || [sync_group $inst] ne ""
-                || [regexp {(^|\.)stage\[[0-9]+\]} $name] || ![has_reset $inst]}]
+                || [regexp {(^|\.)stage\[[0-9]+\]} $name] || ![has_reset $inst]
+                || [captures_bank $inst]}]
+}
+
+# A capture flop under a bank's read data holds the bank's unknown contents
+# until the bank is cleared, so it too stays off the end of a chain.
+proc captures_bank {inst} {
+  set source [source_inst [[$inst findITerm D] getNet]]
+  return [expr {$source ne "NULL" && [[$source getMaster] isBlock]}]
 }
 
 # A register has a reset unless its reset pin is missing or tied, through
