@@ -382,13 +382,28 @@ early:
 # this target stops here, never with a pass.
 SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("files", {}); print(" ".join(files.values()))' 2>/dev/null)
 
+# The project's own checks follow the command's run, and every one of them
+# runs whatever the others gave. SIGNOFF_FLAGS may add --record.
+OWN_CHECKS    := latency latency-fault scan-shift scan-shift-fault xcheck xcheck-fault \
+                 equiv-final equiv-final-fault clock_report clock_report_fault \
+                 floorplan-check check_floorplan_fault
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(call require,FINAL_TARGET)
 	$(MAKE) --no-print-directory $(FINAL_TARGET)
 	@for file in $(SIGNOFF_FILES); do \
 	    [[ -f $$file ]] || { echo "signoff: $$file is missing"; exit 1; }; \
 	done
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: the command exited $$status; own checks failed:$${failed:- none}"; \
+	(( status == 0 )) && [[ -z $$failed ]]
 
 # ------------------------------------------------------------------------------
 # Continuous integration
