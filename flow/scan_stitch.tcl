@@ -172,11 +172,21 @@ foreach index [lsort -integer [dict keys $chains]] {
     $scan_data connect $previous
     set previous [output_net $block $inst]
   }
+  # In func mode the output is held low by test_mode, so that it never shows
+  # the unknown contents of a bank through the chain's last register
   set out [$block findBTerm "$scan_out_port\[$index\]"]
   set tied [$out getNet]
   $out disconnect
   remove_lone_driver $tied
-  $out connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net $block $test_mode_port]
+  [$gate findITerm X] connect $gated
+  $out connect $gated
+  lassign [inst_center [lindex $order end]] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
   puts $report [format "%-6d %-9s %7d %8.1f  %s / %s" $index [lindex $scan_domains $index] \
     [llength $order] [expr {[microns $block [chain_wire $order]] / 1000.0}] \
     [plain_name [[lindex $order 0] getName]] [plain_name [[lindex $order end] getName]]]

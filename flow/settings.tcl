@@ -68,6 +68,8 @@ set scan_domains           {core_clk core_clk core_clk core_clk core_clk core_cl
 set scan_enable_port       scan_en
 set scan_in_port           scan_in
 set scan_out_port          scan_out
+set test_mode_port         test_mode
+set scan_out_gate          sg13g2_and2_1
 set scan_cell_map {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2

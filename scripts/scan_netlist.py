@@ -17,6 +17,7 @@ TOKEN = re.compile(r"""
 
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+AND_GATE = re.compile(r"^sg13g2_and2_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 
 
@@ -297,6 +298,22 @@ def trace_chain(netlist, index, in_port="scan_in", out_port="scan_out"):
     net = f"{out_port}[{index}]"
     target = f"{in_port}[{index}]"
     seen = set()
+
+    # The chain's output is gated by test_mode, which the shift holds at 1
+    kind, what, inversions = netlist.source(net)
+    if kind == "pin" and AND_GATE.match(what[1].cell):
+        gate = what[1]
+        through = None
+        for enable, data in (("B", "A"), ("A", "B")):
+            source = netlist.source(netlist.net(gate, enable))
+            if source[0] == "port" and source[1] == "test_mode" and source[2] % 2 == 0:
+                through = data
+        if through is None:
+            chain.problems.append(f"output gate {gate.plain} is not enabled by test_mode")
+            return chain
+        chain.inversions += inversions
+        net = netlist.net(gate, through)
+
     while True:
         kind, what, inversions = netlist.source(net)
         chain.inversions += inversions
