@@ -185,9 +185,7 @@ listed in this table.
      - south
      - chain outputs, as scan_in
 
-In func mode scan_en and test_mode must be 0. Each scan_out then shows the
-last register of its chain, which has a reset, so it is known from reset on
-but carries no meaning. The shift mode and the chains are described in
+In func mode scan_en and test_mode must be 0, and every scan_out is then 0. The shift mode and the chains are described in
 section 5.5 of the specification.
 
 2 Event stream

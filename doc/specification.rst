@@ -751,8 +751,11 @@ scan flops, and the clock gates are transparent while scan_en is 1.
 There are eight scan chains, each within one clock domain, so no chain needs
 a lockup latch. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 5
 are in the core domain, chain 6 in the front-end domain and chain 7 in the
-fabric domain. No chain ends on the first stage of a synchronizer. The RTL
-ties scan_out to 0, and the flow stitches the chains after placement.
+fabric domain. No chain ends on any stage of a synchronizer, on a register
+without a reset or on a bank's capture flop. The RTL ties scan_out to 0, and
+the flow stitches the chains after placement. Each scan_out then leaves
+through an AND gate with test_mode, so that it reads 0 in func mode and never
+shows a register that holds a bank's unknown contents.
 
 6 Floorplan
 ===========
@@ -763,19 +766,20 @@ ties scan_out to 0, and the flow stitches the chains after placement.
 The core is a 3:2 rectangle, wider than tall, at 53% starting utilization of
 macros and cells. The macros take 10 x 784.48 x 191.34 um = 1.501 mm2. The
 cells were first estimated at 0.60 mm2, which gave a core of (1.501 + 0.60) /
-0.53 = 3.964 mm2, or 2,440 x 1,625 um. The first synthesis at 24 lanes
-measured 0.730 mm2 of cells (section 10), so the floorplan script now derives
-the core from that figure by the same rule.
+0.53 = 3.964 mm2, or 2,440 x 1,625 um. The floorplan script derives the core
+from the cell area that synthesis measures, by the same rule. At RTL freeze
+the synthesis of the frozen RTL measured 0.744 mm2 of cells (43,502 cells,
+run r09 in runs/), which gives the outline below.
 
 ::
 
-   core area = (1.501 + 0.730) / 0.53            = 4.210 mm2
-   core      = 2,520.00 x 1,670.76 um              (rounded to the row and track grid)
-   die       = 2,540.16 x 1,693.44 um              (10.08 um and 11.34 um margins)
+   core area = (1.501 + 0.744) / 0.53            = 4.236 mm2
+   core      = 2,531.04 x 1,678.32 um = 4.248 mm2  (rounded to the row and track grid)
+   die       = 2,551.50 x 1,701.00 um = 4.340 mm2  (10.08 um and 11.34 um margins)
 
-The die margin holds the pins and does not count towards the utilization.
-The outline is fixed at RTL freeze from the cell area measured then, and it
-then joins the locked limits.
+The rounding leaves the utilization at the floorplan at 52.92%. The die
+margin holds the pins and does not count towards the utilization. This
+outline is fixed from RTL freeze on, and it can join the locked limits.
 
 6.2 Macros
 ----------
@@ -796,13 +800,13 @@ of section 6.1 this gives the following sizes.
 
 ::
 
-   slot    = 1,670.76 / 5 = 334.15, rounded to the 3.78 um row   = 332.64 um
+   slot    = 1,678.32 / 5 = 335.66, rounded to the 3.78 um row   = 332.64 um
    channel = 332.64 - 191.34, rounded to the row                  = 139.86 um
-   spine   = 2,520.00 - 2 x 784.48 - 2 x 20 (halos)               = 911.04 um
+   spine   = 2,531.04 - 2 x 784.48 - 2 x 20 (halos)               = 922.08 um
 
 Between two macros a channel keeps about 100 um for cells after both halos.
 The macro positions are given in this table as the lower left corner of each
-macro in die coordinates, as the floorplan script of run r02 placed them.
+macro in die coordinates, as the floorplan script of run r09 placed them.
 
 ========== ====== ====== =========== ============ ==========
 macro      column orient x (um)      y (um)       pins face
@@ -812,11 +816,11 @@ macro      column orient x (um)      y (um)       pins face
 ``sg_b0``  west   R0     10.08       816.48       south
 ``sg_b1``  west   R0     10.08       483.84       south
 ``sky2_0`` west   R0     10.08       151.20       south
-``sky0_0`` east   MX     1,745.28    1,341.90     north
-``sky0_1`` east   MX     1,745.28    1,009.26     north
-``sky1_0`` east   MX     1,745.28    676.62       north
-``sky1_1`` east   MX     1,745.28    343.98       north
-``sky2_1`` east   MX     1,745.28    11.34        north
+``sky0_0`` east   MX     1,756.32    1,341.90     north
+``sky0_1`` east   MX     1,756.32    1,009.26     north
+``sky1_0`` east   MX     1,756.32    676.62       north
+``sky1_1`` east   MX     1,756.32    343.98       north
+``sky2_1`` east   MX     1,756.32    11.34        north
 ========== ====== ====== =========== ============ ==========
 
 Across the spine the flow runs from west to east. The event FIFO and
@@ -953,7 +957,9 @@ and the design is neither padded nor cut to reach a size.
 The first synthesis counted 44,456 cells at 32 lanes and 43,034 at 24, so no
 lane count within the accepted range comes near 31,000. LANES is therefore
 24, and the planned size is corrected to about 42,500 cells (42,493 at the
-synthesis recorded as run r02 in runs/), with 0.730 mm2 of cells. The units
+synthesis recorded as run r02 in runs/), with 0.730 mm2 of cells. The RTL
+changes up to RTL freeze (a 16-entry event FIFO among them) brought the count
+to 43,502 cells and 0.744 mm2 (run r09). The units
 that exceed their first estimates are the peak finder (13,379 cells against
 3,000), which replays the rows that hold triggers so that records leave in
 raster order without a record store, and the test pipe (7,848 against 5,000),

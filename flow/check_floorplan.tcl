@@ -249,6 +249,8 @@ proc chain_loads {net} {
         lappend loads $iterm
       } elseif {[is_buffer [$inst getMaster]]} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$inst getMaster] getName] eq $::scan_out_gate && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm X] getNet]
       }
     }
   }
@@ -303,6 +305,10 @@ for {set index 0} {$index < [llength $scan_domains]} {incr index} {
   check {$end eq "$scan_out_port\[$index\]"} "chain $index runs from $scan_in_port\[$index\] to $end through $length flops"
   check {[lsort -unique $domains] eq [list $domain]} "chain $index shifts in $domain only ([lsort -unique $domains])"
   check {$last ne "" && ![unfit_chain_end $last]} "chain $index does not end inside a synchronizer"
+
+  set gate [$block findInst "scan_out_gate_$index"]
+  set enable [expr {$gate eq "NULL" ? "" : [source_port [$gate findITerm B]]}]
+  check {$enable eq $test_mode_port} "scan_out\[$index\] is gated by $test_mode_port ($enable)"
 }
 check {[dict size $on_chain] == [llength $scan_flops]} \
   "every scan flop is on a chain ([dict size $on_chain] of [llength $scan_flops])"
