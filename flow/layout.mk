@@ -15,7 +15,7 @@ export LAYOUT_DIR NETLIST MACRO_DIR FUNC_SDC
 
 LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
 FINAL_TARGET  := final
-LAYOUT_COMMON := flow/settings.tcl flow/layout.mk
+LAYOUT_COMMON := flow/settings.tcl
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -116,11 +116,20 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/stamps/layout_image
 	@mkdir -p $(LAYOUT_LOGS)
 	$(IMAGE_RUN) flow/layout_image.tcl > $(LAYOUT_LOGS)/layout_image.log 2>&1
 
+FINAL_IMAGE_INPUTS := flow/layout_image.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.def
+$(eval $(call layout_stamp,layout_image_final,$(FINAL_IMAGE_INPUTS),$(LAYOUT_DIR)/final.def))
+
+$(LAYOUT_DIR)/layout_final.png: $(LAYOUT_DIR)/stamps/layout_image_final
+	@mkdir -p $(LAYOUT_LOGS)
+	IMAGE_STAGE=final $(IMAGE_RUN) flow/layout_image.tcl > $(LAYOUT_LOGS)/layout_image_final.log 2>&1
+
+layout_image_final: $(LAYOUT_DIR)/layout_final.png
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 .PHONY: floorplan scan_insert pdn place groute check_floorplan check_floorplan_fault \
-        layout_image layout cts route final clock_report clock_report_fault
+        layout_image layout_image_final layout cts route final clock_report clock_report_fault
 
 floorplan:       $(LAYOUT_DIR)/floorplan.odb
 scan_insert:     $(LAYOUT_DIR)/scan.odb
