@@ -175,13 +175,12 @@ if {$mode eq "shift"} {
 }
 
 # In func the scan cells still time their scan data pins, since the timer does
-# not see their muxes held by scan_en. The scan ports are then bounded like
-# asynchronous ports to one core period.
+# not see their muxes held by scan_en. The scan inputs are then bounded like
+# asynchronous ports to one core period. The scan outputs are gated by
+# test_mode, which holds them at 0 in func, so they have no path to bound.
 if {$mode eq "func"} {
     set_max_delay -ignore_clock_latency $period_of(core_clk) -from [get_ports scan_in[*]]
-    set_max_delay -ignore_clock_latency $period_of(core_clk) -to [get_ports scan_out[*]]
 
-    # Nothing shifts in func, so the scan ports have no hold check
+    # Nothing shifts in func, so the scan inputs have no hold check
     set_false_path -hold -from [get_ports scan_in[*]]
-    set_false_path -hold -to [get_ports scan_out[*]]
 }

@@ -183,10 +183,20 @@ foreach index [lsort -integer [dict keys $chains]] {
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [port_net $block $test_mode_port]
   [$gate findITerm X] connect $gated
-  $out connect $gated
   lassign [inst_center [lindex $order end]] gate_x gate_y
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
+
+  # The port buffer is placed here, since buffer_ports passes over an output
+  # that case analysis holds constant
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
+  set driven [odb::dbNet_create $block "scan_out_driven_$index"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $driven
+  $out connect $driven
+  lassign [inst_center $out] port_x port_y
+  $buffer setLocation $port_x [expr {max($port_y, [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
   puts $report [format "%-6d %-9s %7d %8.1f  %s / %s" $index [lindex $scan_domains $index] \
     [llength $order] [expr {[microns $block [chain_wire $order]] / 1000.0}] \
     [plain_name [[lindex $order 0] getName]] [plain_name [[lindex $order end] getName]]]

@@ -70,6 +70,7 @@ set scan_in_port           scan_in
 set scan_out_port          scan_out
 set test_mode_port         test_mode
 set scan_out_gate          sg13g2_and2_1
+set scan_out_buffer        sg13g2_buf_1
 set scan_cell_map {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
