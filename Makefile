@@ -314,11 +314,15 @@ SCAN_MODELS  := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcel
 SCAN_RUN      = python3 scripts/scan_shift.py --simulator '$(SIMULATOR_GATES)' \
                 --harness tb/scan/scan_shift_tb.sv --seed $(SCAN_SEED) $(addprefix --model ,$(SCAN_MODELS))
 
-.PHONY: scan-shift scan-shift-fault
+.PHONY: scan-shift scan-shift-fault scan-shift-placed
 scan-shift: $(MACRO_SET)
 	@mkdir -p $(SCAN_DIR)/shift
 	$(SCAN_RUN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/shift \
 	    | tee $(SCAN_DIR)/shift/result.txt
+
+# The placed netlist, as far as CI takes the layout
+scan-shift-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
 
 # A copy of the netlist with chain 3 one flop short and chain 6 cut at a
 # flop's D net must fail the shift on those two chains and on no other.
@@ -408,7 +412,8 @@ signoff:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := signoff-function withdrawn synth $(PLACE_TARGET) equiv early floorplan-check
+CI_STEPS := signoff-function withdrawn latency latency-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
+            floorplan-check scan-shift-placed
 
 .PHONY: ci
 ci:

@@ -38,7 +38,9 @@ by their ``+test=`` argument.
        carries the 6 cycles.
      - RTL assertion of one access per bank per cycle. Bench runs
        ``closes`` and ``workload``, full-rate events across closes compared
-       with the model.
+       with the model. ``make latency`` checks that every pass presents its
+       first read at C+6 (run r08, which found it at C+7 and led to the
+       fix).
    * - R3
      - The peak finder read a row before the test pipe had written it, and
        the five words of a column sat in one bank and blocked it.
