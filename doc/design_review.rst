@@ -119,9 +119,12 @@ by their ``+test=`` argument.
        clock script measures insertion delay and skew because the sign-off
        command leaves out the macro clock pins. The write-back cannot be
        seen at the ports, so an RTL assertion checks it.
-     - signoff lock and validate on the limits, the clock script (run
-       r03), and the RTL assertion of the write-back in cycle 5 on every
-       event in every bench run.
+     - signoff lock and validate on the limits, the clock script on the
+       routed database of run r09 (1.915 ns of insertion and 0.367 ns of
+       skew over every core_clk sink with the macro clock pins, at the slow
+       corner), the RTL assertion of the write-back in cycle 5 on every
+       event in every bench run, and ``make latency``, which measures the
+       write at each store port against the model (runs r08, r09).
    * - R11
      - At 160,000 events a window the 1.024 s state needed 81 bits.
      - high
@@ -144,9 +147,11 @@ by their ``+test=`` argument.
      - medium
      - No lead. The macros are balanced with the registers, their inputs
        get hold delay cells, and skew is measured over every sink.
-     - Run r03: routed timing at the slow and fast corners in sign-off
-       (hold +0.025 ns at worst) and the clock script, 0.416 ns of skew
-       over every sink with the macro clock pins.
+     - Run r09: routed timing at the slow and fast corners in sign-off
+       (setup +1.059 ns at the slow corner, hold +0.116 ns at worst, at the
+       fast corner) and the clock script, 0.367 ns of skew over every sink
+       with the macro clock pins. Run r06 missed hold by 4 ps on a bank
+       input, and r07 moved the hold repair onto extracted wires.
    * - R14
      - The unit estimates summed to 21,100 cells at 32 lanes, because the
        ring and the lanes were underestimated.

@@ -20,7 +20,10 @@ r02   a6816bb  global route     +0.35     0.00     n/a      2209   not run    42
 r03   a6816bb  routed, GDS      +0.54 (3) 0.00     +0.025   6      0          53486 2.449 (4)    r03_route
 r04   a34e82e  whole sign-off   +0.865(5) 0.00     +0.024   n/a    0          42601 2.449 (4)    r04_signoff
 r05   25158fd  whole sign-off   +0.413(5) 0.00     +0.014   n/a    0          42671 2.447 (4)    r05_signoff
+r06   45035c4  whole sign-off   +0.913(5) 0.00     -0.004   n/a    0          42671 2.449 (4)    r06_signoff
 r07   45035c4  routed, slack    +1.047(5) 0.00     +0.115   3      0          42681 2.456 (4)    r07_clock_hold
+r08   fd98110  own checks (6)   n/a       n/a      n/a      n/a    n/a        43502 n/a          r08_own_checks
+r09   fd98110  whole sign-off   +1.059(5) 0.00     +0.116   n/a    0          43492 2.473 (4)    r09_signoff
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 (1) Synthesis estimate with wires by fan-out, before any repair.
@@ -29,9 +32,13 @@ r07   45035c4  routed, slack    +1.047(5) 0.00     +0.115   3      0          42
 (3) Sign-off groups slack, electrical and clocks on the routed DEF, with
 extracted parasitics. Hold is the worst of both modes at every corner.
 (4) Routed cells without fill, and macros, at 58.2% utilization of the core.
-(5) Sign-off slack at the slow corner with extracted parasitics; the run
-ended SIGNOFF FAIL, with 20 (r04) and 26 (r05) checks passed. Run r07 ran
-the slack check alone.
+(5) Sign-off slack at the slow corner with extracted parasitics. Runs r04,
+r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, and r09
+ended SIGNOFF PASS with 29. Run r07 ran the slack check alone.
+(6) The project's own checks on the RTL from commit d119faa to the frozen
+RTL of fd98110 and on the layouts built from them; r09 repeats them all on
+its own layout. Cells are those of the synthesis report, macros included,
+where sign-off counts 43,492 without them.
 
 "ovfl" counts global-route gcells over capacity. Hold is judged only after
 the clock tree. Run r01 was made with the lane

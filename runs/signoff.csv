@@ -1,16 +1,16 @@
 name,figure,value
 cachalote,bench_fe_cycles_per_event,1
-cachalote,bench_report_latency_cycles,45008
-cachalote,cell_area_um2,945834
-cachalote,core_area_um2,4.21032e+06
-cachalote,die_area_um2,4.30161e+06
-cachalote,excepted_endpoints,540
-cachalote,exceptions,13
-cachalote,hold_slack_ns,0.014244
+cachalote,bench_report_latency_cycles,45007
+cachalote,cell_area_um2,971876
+cachalote,core_area_um2,4.2479e+06
+cachalote,die_area_um2,4.3401e+06
+cachalote,excepted_endpoints,532
+cachalote,exceptions,11
+cachalote,hold_slack_ns,0.1155
 cachalote,max_delays_ns,8.695
 cachalote,period_ns,8.695
-cachalote,power_mw,52.1842
-cachalote,setup_slack_ns,0.412548
-cachalote,synth_cells,42671
-cachalote,timed_endpoints,37880
-cachalote,wire_length_um,3.70151e+06
+cachalote,power_mw,54.7813
+cachalote,setup_slack_ns,1.05855
+cachalote,synth_cells,43492
+cachalote,timed_endpoints,38636
+cachalote,wire_length_um,3.61239e+06
