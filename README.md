@@ -27,7 +27,8 @@ with its report excerpts is [runs/r09_signoff.rst](runs/r09_signoff.rst).
 ## RTL freeze
 
 The RTL is frozen at commit fd98110, the last commit that changes rtl/.
-Synthesis of the frozen RTL measures 43,502 cells and 0.744 mm2 of cells
+Synthesis of the frozen RTL measures 43,502 cells with the ten macros (43,492
+without them) and 0.744 mm2 of cells
 beside 1.501 mm2 of macros, which at 53% starting utilization in a 3:2
 outline gives the following outline (specification section 6.1, run r09).
 It can now join the locked limits.
