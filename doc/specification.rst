@@ -867,8 +867,8 @@ and hold cells are still legalized in the channels beside the pins.
 The core clock enters at the northeast corner because the chip's clock
 buffer is there, and the neighbouring blocks balance to the same insertion
 delay. A trunk of two sg13g2_buf_16 stages, on Metal4 and Metal5 at double
-width and spacing, runs about 2,075 um from the pin through the top east
-channel to a hub at the centre of the spine (1,269.9, 846.7 um). From the hub
+width and spacing, runs about 2,085 um from the pin through the top east
+channel to a hub at the centre of the spine (1,275.4, 850.5 um in run r09). From the hub
 an H-tree of sg13g2_buf_16 stages on the same layers and rule runs west and
 east along the spine's middle to an arm buffer at each edge of the spine,
 and from each arm along the edge to a tap at the mouth of each channel of
