@@ -98,7 +98,8 @@ The banks are black boxes to DRC and LVS. The IR drop is static, fed at
 every TopMetal1 pin shape, with no package. Power comes from a run without
 cell delays. The scan shift is a zero-delay simulation of function, and
 shift timing rests on sign-off's slack in shift mode. Beside sign-off's antenna check, a stricter copy of the kit's antenna deck,
-made at run time outside the project, which gives no credit to a diode and
-so counts every gate's full cumulative ratio, was run with KLayout on the
-merged GDS of this run (17 minutes). Its report holds no item in any of
+made at run time outside the project, which excuses a net only for a
+protection diode of over 0.16 um2 on it and otherwise holds every gate to
+the limit without a diode, was run with KLayout on the merged GDS of this
+run (17 minutes). Its report holds no item in any of
 its 31 rules (Ant.a to Ant.i).
