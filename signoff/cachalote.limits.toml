@@ -88,3 +88,10 @@ max    = 1.0
 [[goal]]
 figure = "bench_report_latency_cycles"    # window close to the frame record's last word
 max    = 47999
+
+# Outline fixed at RTL freeze: 3:2 at 53% starting utilization,
+# die 2,551.50 x 1,701.00 um
+[[goal]]
+figure = "die_area_um2"
+min    = 4340000
+max    = 4340200
