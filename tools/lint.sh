@@ -4,8 +4,8 @@
 # ------------------------------------------------------------------------------
 # tools/lint.sh top=NAME macros=DIR out=DIR RTL..
 #
-# The kit's clock gate model holds a primitive that lint cannot build, so the
-# kit cells that the RTL places are declared by their ports alone.
+# The kit's clock gate and mux models hold primitives that lint cannot build,
+# so the kit cells that the RTL places are declared by their ports alone.
 set -euo pipefail
 
 declare -A setting
@@ -28,6 +28,8 @@ mkdir -p "${setting[out]}"
 cells=${setting[out]}/kit_cells.v
 cat > "$cells" <<'CELLS'
 module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+endmodule
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
 endmodule
 CELLS
 
