@@ -20,7 +20,14 @@ module rst_sync #(
     end
   end
 
-  // scan controls every reset from the pin
-  assign rst_n = test_mode ? rst_n_in : stage[STAGES-1];
+  // Scan controls every reset from the pin. The bypass is the kit's mux cell,
+  // so that the reset passes one known cell rather than loose gates that
+  // could glitch when test_mode and an input turn together.
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_n),
+    .A0 (stage[STAGES-1]),
+    .A1 (rst_n_in),
+    .S  (test_mode)
+  );
 
 endmodule

@@ -38,7 +38,15 @@ It can now join the locked limits.
 | die | 2,551.50 | 1,701.00 | 4.340 |
 | core | 2,531.04 | 1,678.32 | 4.248 |
 
-Utilization at the floorplan is 52.92%.
+Utilization at the floorplan is 52.92%. The floorplan takes the cell area of
+the frozen netlist (747,070 um2, flow settings) rather than measuring the
+netlist, so that no later change moves the outline.
+
+### Changes after freeze
+
+| change | reason | checks run after it |
+|---|---|---|
+| The test_mode bypass of rst_sync is the kit's mux cell (sg13g2_mux2_1), placed in the wrapper as the clock gate wrapper places its cell | Synthesis reported the bypass built of loose gates ahead of the synchronizer's clear (its MAP-008 warning), which may glitch when test_mode and the reset pin turn together | equivalence of the placed netlist, four-state check of the RTL, the bench's reset runs, the whole sign-off |
 
 ## Targets
 
