@@ -33,8 +33,9 @@ set target_utilization     0.53
 set aspect_ratio           1.5
 set row_site               CoreSite
 
-# Cell area in um2, fixed at RTL freeze. While it is empty the netlist is measured.
-set frozen_cell_area       ""
+# Cell area in um2 of the netlist at RTL freeze, which sets the frozen outline
+# of 2,551.50 x 1,701.00 um. A later netlist keeps that outline.
+set frozen_cell_area       747070.128
 
 # Core inset of 21 vertical track pitches (0.48) and three rows (27 horizontal
 # track pitches of 0.42), so the core corner lies on the row and track grids.
@@ -144,6 +145,17 @@ set route_time_limit       5400
 
 # Decap cells break the kit's rule M1.b, so the rows get plain fill alone
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Global-route estimates put too much wire on the last stretch into the bank
+# inputs, whose hold binds, and sign-off times the fast corner with 12% less
+# capacitance than the nominal extraction. Bank inputs repaired to the hold
+# margin on global routes kept 0.01 ns or less at sign-off, so the routed block
+# is timed again on its extracted wires and repaired to the hold margin above.
+# Setup is repaired there below this margin only.
+set eco_setup_margin       0.1
 
 # ------------------------------------------------------------------------------
 # Shared procedures
