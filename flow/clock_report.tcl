@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
 
-set stage          [setting_from_env CLOCK_STAGE route]
+set stage          [setting_from_env CLOCK_STAGE fill]
 set latency_limit  [setting_from_env CLOCK_LATENCY_LIMIT 3.0]
 set skew_limit     [setting_from_env CLOCK_SKEW_LIMIT 0.6]
 

@@ -4,7 +4,7 @@
 source flow/settings.tcl
 
 read_libraries
-read_db $layout_dir/route.odb
+read_db $layout_dir/fill.odb
 
 write_def $layout_dir/final.def
 write_verilog -remove_cells $fill_cells $layout_dir/final.v

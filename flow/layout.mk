@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# layout.mk                    floorplan to global route of the block
+# layout.mk                    floorplan to GDS of the block
 # ------------------------------------------------------------------------------
 # ROUTER_RUN, the router's command line that runs one Tcl script, comes from
 # tools/tools.mk.
@@ -59,7 +59,9 @@ PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(LAYOUT_
 GROUTE_INPUTS    := flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
 CTS_INPUTS       := flow/cts.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
 ROUTE_INPUTS     := flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
-FINAL_INPUTS     := flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+ECO_INPUTS       := flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+FILL_INPUTS      := flow/fill.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
+FINAL_INPUTS     := flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/fill.odb
 GDS_INPUTS       := flow/merge_gds.py $(LAYOUT_DIR)/final.def
 
 $(eval $(call layout_stamp,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST)))
@@ -69,7 +71,9 @@ $(eval $(call layout_stamp,place,$(PLACE_INPUTS),$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stamp,groute,$(GROUTE_INPUTS),$(LAYOUT_DIR)/place.odb))
 $(eval $(call layout_stamp,cts,$(CTS_INPUTS),$(LAYOUT_DIR)/place.odb))
 $(eval $(call layout_stamp,route,$(ROUTE_INPUTS),$(LAYOUT_DIR)/cts.odb))
-$(eval $(call layout_stamp,final,$(FINAL_INPUTS),$(LAYOUT_DIR)/route.odb))
+$(eval $(call layout_stamp,eco,$(ECO_INPUTS),$(LAYOUT_DIR)/route.odb))
+$(eval $(call layout_stamp,fill,$(FILL_INPUTS),$(LAYOUT_DIR)/eco.odb))
+$(eval $(call layout_stamp,final,$(FINAL_INPUTS),$(LAYOUT_DIR)/fill.odb))
 $(eval $(call layout_stamp,gds,$(GDS_INPUTS),$(LAYOUT_DIR)/final.def))
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/stamps/floorplan
@@ -92,6 +96,12 @@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/stamps/cts
 
 $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: $(LAYOUT_DIR)/stamps/route
 	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/stamps/eco
+	$(call layout_stage,eco)
+
+$(LAYOUT_DIR)/fill.odb $(LAYOUT_DIR)/fill.def &: $(LAYOUT_DIR)/stamps/fill
+	$(call layout_stage,fill)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/stamps/final
 	$(call layout_stage,final)
@@ -129,7 +139,7 @@ layout_image_final: $(LAYOUT_DIR)/layout_final.png
 # Targets
 # ------------------------------------------------------------------------------
 .PHONY: floorplan scan_insert pdn place groute check_floorplan check_floorplan_fault \
-        layout_image layout_image_final layout cts route final clock_report clock_report_fault
+        layout_image layout_image_final layout cts route eco fill final clock_report clock_report_fault
 
 floorplan:       $(LAYOUT_DIR)/floorplan.odb
 scan_insert:     $(LAYOUT_DIR)/scan.odb
@@ -141,6 +151,8 @@ layout_image:    $(LAYOUT_DIR)/layout.png
 layout:          groute check_floorplan layout_image
 cts:             $(LAYOUT_DIR)/cts.odb
 route:           $(LAYOUT_DIR)/route.odb
+eco:             $(LAYOUT_DIR)/eco.odb
+fill:            $(LAYOUT_DIR)/fill.odb
 final:           $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # ------------------------------------------------------------------------------
@@ -148,7 +160,7 @@ final:           $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 # ------------------------------------------------------------------------------
 # Insertion delay and skew of core_clk on CLOCK_STAGE's database, against
 # the limits of the specification unless CLOCK_*_LIMIT say otherwise.
-CLOCK_STAGE ?= route
+CLOCK_STAGE ?= fill
 export CLOCK_STAGE
 
 clock_report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
@@ -175,3 +187,44 @@ check_floorplan_fault: $(LAYOUT_DIR)/place.odb
 	@grep -q '^FAIL  sky1_0 is in MX (R0)' $(LAYOUT_LOGS)/check_floorplan_fault.log
 	@grep '^FAIL' $(LAYOUT_LOGS)/check_floorplan_fault.log
 	@echo "check_floorplan failed on the rotated bank, as it must"
+
+# ------------------------------------------------------------------------------
+# ECO stage on a planted miss
+# ------------------------------------------------------------------------------
+# A copy of the routed database is held to a hold margin of 0.2 ns, which it
+# misses at the fast corner. The stage must repair it so that its check of the
+# result passes, and the same check must fail on the copy with the stage skipped.
+ECO_PROOF_DIR    := build/eco-proof
+ECO_FAULT_DIR    := build/eco-proof-fault
+ECO_PROOF_MARGIN := 0.2
+
+.PHONY: eco-proof eco-proof-fault
+eco-proof: $(LAYOUT_DIR)/route.odb
+	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
+	rm -rf $(ECO_PROOF_DIR)
+	mkdir -p $(ECO_PROOF_DIR)/logs
+	cp $(LAYOUT_DIR)/route.odb $(ECO_PROOF_DIR)/route.odb
+	LAYOUT_DIR=$(ECO_PROOF_DIR) ECO_HOLD_MARGIN=$(ECO_PROOF_MARGIN) $(ROUTER_RUN) flow/eco.tcl \
+	    > $(ECO_PROOF_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_PROOF_DIR)/logs/eco.log; exit 1; }
+	@grep -q '^repair: hold' $(ECO_PROOF_DIR)/reports/eco.rpt \
+	    || { echo "eco-proof: the stage repaired no hold"; exit 1; }
+	@grep -E '^(eco on|changed|repair|still|nothing)' $(ECO_PROOF_DIR)/reports/eco.rpt
+	LAYOUT_DIR=$(ECO_PROOF_DIR) ECO_HOLD_MARGIN=$(ECO_PROOF_MARGIN) ECO_INPUT=eco ECO_CHECK_ONLY=1 \
+	    $(ROUTER_RUN) flow/eco.tcl > $(ECO_PROOF_DIR)/logs/check.log 2>&1 \
+	    || { cat $(ECO_PROOF_DIR)/reports/eco_check.rpt; echo "eco-proof: the repaired copy still misses"; exit 1; }
+	@grep -q '^ok  nothing misses' $(ECO_PROOF_DIR)/reports/eco_check.rpt
+	@echo "eco-proof: the stage repaired the planted hold miss of $(ECO_PROOF_MARGIN) ns"
+
+eco-proof-fault: $(LAYOUT_DIR)/route.odb
+	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_DIR)/logs
+	cp $(LAYOUT_DIR)/route.odb $(ECO_FAULT_DIR)/route.odb
+	@if LAYOUT_DIR=$(ECO_FAULT_DIR) ECO_HOLD_MARGIN=$(ECO_PROOF_MARGIN) ECO_INPUT=route ECO_CHECK_ONLY=1 \
+	    $(ROUTER_RUN) flow/eco.tcl > $(ECO_FAULT_DIR)/logs/check.log 2>&1; then \
+	  echo "eco-proof-fault: the copy passed with the stage skipped"; exit 1; \
+	fi
+	@grep -q '^FAIL  misses: hold' $(ECO_FAULT_DIR)/reports/eco_check.rpt
+	@grep -E '^(  hold|FAIL)' $(ECO_FAULT_DIR)/reports/eco_check.rpt
+	@echo "eco-proof-fault: the check failed with the stage skipped, as it must"
+

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# route.tcl                    global and detailed routing, antennas, fill
+# route.tcl                    global and detailed routing, antennas
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
 
@@ -53,43 +53,8 @@ report_corner_timing route_global
 # ------------------------------------------------------------------------------
 detailed_route -output_drc $layout_dir/reports/route_drc.rpt \
   -droute_time_limit $route_time_limit -verbose 1
-save_stage route_detailed
-
-# ------------------------------------------------------------------------------
-# Hold on extracted wires
-# ------------------------------------------------------------------------------
-# Global-route estimates put too much wire on the last stretch into the bank
-# inputs, whose hold binds, and sign-off times the fast corner with 12% less
-# capacitance than the nominal extraction. Bank inputs repaired to the margin
-# on global routes kept 0.01 ns or less at sign-off. Hold is therefore
-# repaired again on the extracted wires, scaled by corner as sign-off scales
-# them, and the changed nets are routed anew.
-read_corner_parasitics route_detailed
-report_corner_timing route_detailed
-
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-detailed_route -output_drc $layout_dir/reports/route_drc.rpt \
-  -droute_time_limit $route_time_limit -verbose 1
-save_stage route_hold
-
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 save_stage route 1
-
-# ------------------------------------------------------------------------------
-# Checks and timing on extracted wires
-# ------------------------------------------------------------------------------
-detailed_route -check_only -output_drc $layout_dir/reports/route_check.rpt
-check_antennas -report_file $layout_dir/reports/antennas.rpt
 
 read_corner_parasitics route
 report_corner_timing route
-report_stage_timing route
+
