@@ -228,3 +228,24 @@ eco-proof-fault: $(LAYOUT_DIR)/route.odb
 	@grep -E '^(  hold|FAIL)' $(ECO_FAULT_DIR)/reports/eco_check.rpt
 	@echo "eco-proof-fault: the check failed with the stage skipped, as it must"
 
+# ------------------------------------------------------------------------------
+# Worst paths for the closure record
+# ------------------------------------------------------------------------------
+# Each mode and corner in a session of its own, on sign-off's extraction of
+# the routed block, which must have run first
+CLOSURE_DIR  := build/closure
+CLOSURE_SPEF ?= build/signoff/cachalote/parasitics
+
+.PHONY: closure-paths
+closure-paths: $(LAYOUT_DIR)/fill.odb
+	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(CLOSURE_DIR)
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_OUT=$(CLOSURE_DIR) \
+	      $(ROUTER_RUN) flow/closure_paths.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(CLOSURE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    echo "=== $$mode $$corner"; \
+	    sed -n '1,/^$$/p' $(CLOSURE_DIR)/$${mode}_$$corner.summary; \
+	  done; \
+	done
