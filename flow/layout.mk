@@ -232,7 +232,8 @@ eco-proof-fault: $(LAYOUT_DIR)/route.odb
 # Worst paths for the closure record
 # ------------------------------------------------------------------------------
 # Each mode and corner in a session of its own, on sign-off's extraction of
-# the routed block, which must have run first
+# the routed block, which must have run first; then the insertion delay of
+# each clock at the slow, typical and fast corners
 CLOSURE_DIR  := build/closure
 CLOSURE_SPEF ?= build/signoff/cachalote/parasitics
 
@@ -249,3 +250,10 @@ closure-paths: $(LAYOUT_DIR)/fill.odb
 	    sed -n '1,/^$$/p' $(CLOSURE_DIR)/$${mode}_$$corner.summary; \
 	  done; \
 	done
+	@for corner in slow typ fast; do \
+	  CLOSURE_CORNER=$$corner CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_OUT=$(CLOSURE_DIR) \
+	    $(ROUTER_RUN) flow/clock_insertion.tcl > $(CLOSURE_DIR)/clocks_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOSURE_DIR)/clocks_$$corner.log; exit 1; }; \
+	done
+	@echo "=== clock insertion from each clock pin"
+	@cat $(CLOSURE_DIR)/clocks_slow.txt; tail -n +2 $(CLOSURE_DIR)/clocks_typ.txt; tail -n +2 $(CLOSURE_DIR)/clocks_fast.txt
