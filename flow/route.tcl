@@ -17,13 +17,19 @@ file mkdir $layout_dir/reports
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $layout_dir/reports/route_congestion.rpt
 global_route -allow_congestion -verbose \
   -congestion_report_file $layout_dir/reports/route_congestion.rpt
 
-set report [open $layout_dir/reports/route_congestion.rpt]
-set overflow [regexp -all {violation type} [read $report]]
-close $report
-puts "global route overflow: $overflow gcells over capacity"
+# The router writes the congestion report only where gcells stay over capacity
+if {[file exists $layout_dir/reports/route_congestion.rpt]} {
+  set report [open $layout_dir/reports/route_congestion.rpt]
+  set overflow [regexp -all {violation type} [read $report]]
+  close $report
+  puts "global route overflow: $overflow gcells over capacity"
+} else {
+  puts "global route overflow: none, no congestion report was written"
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
