@@ -18,6 +18,7 @@ FUNC_SDC := constraints/cachalote.sdc
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 
 # Entries of design.json: TOP, RTL_FILES, CLOCK_PORTS, RESET_PORTS, BENCH_*
 include $(BUILD)/design.mk
@@ -393,7 +394,7 @@ OWN_CHECKS    := latency latency-fault scan-shift scan-shift-fault xcheck xcheck
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault closure-paths
 SIGNOFF_FLAGS ?=
 
-signoff:
+signoff: handoff
 	$(call require,FINAL_TARGET)
 	$(MAKE) --no-print-directory $(FINAL_TARGET)
 	@for file in $(SIGNOFF_FILES); do \

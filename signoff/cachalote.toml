@@ -88,6 +88,34 @@ stage  = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches eight chains after global placement; the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make handoff writes them from the routed database into build/handoff
+[[rebuilt]]
+committed = "views/cachalote.lef"
+built     = "build/handoff/cachalote.lef"
+
+[[rebuilt]]
+committed = "views/cachalote_slow_1p08V_125C.lib"
+built     = "build/handoff/cachalote_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/cachalote_typ_1p20V_25C.lib"
+built     = "build/handoff/cachalote_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/cachalote_fast_1p32V_m40C.lib"
+built     = "build/handoff/cachalote_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/cachalote_func.sdc"
+built     = "build/handoff/cachalote_func.sdc"
+
+[[rebuilt]]
+committed = "views/cachalote_shift.sdc"
+built     = "build/handoff/cachalote_shift.sdc"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 # Event queue, fe_clk to core_clk: Gray pointers each way through four stages

@@ -121,6 +121,7 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make equiv-final` | the routed netlist proved equal to the placed one, which `make equiv` proves equal to the RTL |
 | `make clock_report` | insertion delay and skew over every core_clk sink, macro clock pins included |
 | `make floorplan-check` | utilization, outline, keep-outs, pin sides, macro orientation, layers and chains of the placed design |
+| `make handoff` | the hand-off views of the routed block in build/handoff/ (GDS, netlists, SPEF by corner, standalone SDC by mode, LEF, Liberty by corner); the small ones are committed in [views/](views/README.rst) |
 
 Each own check has a fault target (`latency-fault`, `scan-shift-fault`,
 `xcheck-fault`, `equiv-final-fault`, `clock_report_fault`,
