@@ -391,7 +391,8 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 # runs whatever the others gave. SIGNOFF_FLAGS may add --record.
 OWN_CHECKS    := latency latency-fault scan-shift scan-shift-fault xcheck xcheck-fault \
                  equiv-final equiv-final-fault clock_report clock_report_fault \
-                 floorplan-check check_floorplan_fault eco-proof eco-proof-fault closure-paths
+                 floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
+                 handoff-check handoff-check-fault closure-paths
 SIGNOFF_FLAGS ?=
 
 signoff: handoff

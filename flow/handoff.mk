@@ -164,3 +164,63 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
+# ------------------------------------------------------------------------------
+# Read-back check
+# ------------------------------------------------------------------------------
+# A stand-in top holds the block by its LEF and Liberty with the standalone
+# SDC, at every corner, against the flat extracted block in the same run; the
+# layout's SDC is timed where each check binds. The LEF is held against the
+# routed DEF and the netlist with supplies against the kit's CDL.
+HANDOFF_BANK        := RM_IHPSG13_1P_512x64_c2_bm_bist
+HANDOFF_CDL         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/$(HANDOFF_BANK).cdl
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_OUT   ?= $(HANDOFF_CHECK_DIR)
+
+.PHONY: handoff-check handoff-check-run handoff-check-fault
+handoff-check: $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory handoff-check-run
+
+handoff-check-run:
+	@rm -rf $(HANDOFF_CHECK_OUT)
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@python3 scripts/handoff_top.py --lef $(HANDOFF_CHECK_VIEWS)/$(HANDOFF_TOP).lef --block $(HANDOFF_TOP) \
+	    --top $(HANDOFF_TOP)_top --out $(HANDOFF_CHECK_OUT)/$(HANDOFF_TOP)_top.v \
+	    || echo "FAIL  top: no stand-in top from $(HANDOFF_CHECK_VIEWS)/$(HANDOFF_TOP).lef"
+	@start=$$SECONDS; \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        views="top flat"; [[ $$corner == typ ]] || views="$$views project"; \
+	        for view in $$views; do \
+	            log=$(HANDOFF_CHECK_OUT)/$${view}_$${mode}_$${corner}.log; \
+	            HANDOFF_VIEW=$$view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_OUT) \
+	                $(ROUTER_RUN) flow/handoff_check.tcl > $$log 2>&1 \
+	                || echo "FAIL  $$view $$mode $$corner: the session stopped ($$log)"; \
+	        done; \
+	    done; \
+	done; \
+	echo "handoff-check: timing sessions took $$((SECONDS - start)) s"
+	@python3 scripts/handoff_check.py --slacks $(HANDOFF_CHECK_OUT) --work $(HANDOFF_WORK) \
+	    --corners $(HANDOFF_CORNERS) --lef $(HANDOFF_CHECK_VIEWS)/$(HANDOFF_TOP).lef \
+	    --def $(LAYOUT_DIR)/final.def --netlist $(HANDOFF_PG) --cdl $(HANDOFF_CDL) \
+	    | tee $(HANDOFF_CHECK_OUT)/result.txt
+
+# A copy of the views with the setup arc of evt_valid taken out of the slow
+# Liberty and trg_ready moved 10 um along its edge in the LEF must fail the
+# check on both.
+handoff-check-fault: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_FAULT_DIR)
+	@mkdir -p $(HANDOFF_FAULT_DIR)/views
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_FAULT_DIR)/views/
+	python3 scripts/handoff_damage.py \
+	    --liberty $(HANDOFF_FAULT_DIR)/views/$(HANDOFF_TOP)_$(HANDOFF_NAME_slow).lib --pin evt_valid --arc setup_rising \
+	    --lef $(HANDOFF_FAULT_DIR)/views/$(HANDOFF_TOP).lef --move trg_ready --by 10
+	@if $(MAKE) --no-print-directory handoff-check-run HANDOFF_CHECK_VIEWS=$(HANDOFF_FAULT_DIR)/views \
+	    HANDOFF_CHECK_OUT=$(HANDOFF_FAULT_DIR)/check > $(HANDOFF_FAULT_DIR)/check.log 2>&1; then \
+	  cat $(HANDOFF_FAULT_DIR)/check.log; echo "handoff-check passed the damaged views"; exit 1; \
+	fi
+	@grep '^FAIL' $(HANDOFF_FAULT_DIR)/check.log
+	@grep -q '^FAIL  model func slow evt: evt_valid in setup has no path through the model$$' $(HANDOFF_FAULT_DIR)/check.log
+	@grep -q '^FAIL  lef   pin trg_ready differs: ' $(HANDOFF_FAULT_DIR)/check.log
+	@echo "handoff-check failed on the missing arc and on the moved pin, as it must"

@@ -122,10 +122,11 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make clock_report` | insertion delay and skew over every core_clk sink, macro clock pins included |
 | `make floorplan-check` | utilization, outline, keep-outs, pin sides, macro orientation, layers and chains of the placed design |
 | `make handoff` | the hand-off views of the routed block in build/handoff/ (GDS, netlists, SPEF by corner, standalone SDC by mode, LEF, Liberty by corner); the small ones are committed in [views/](views/README.rst) |
+| `make handoff-check` | the views read back as the chip reads them: a stand-in top on the LEF and Liberty against the flat extracted block, the LEF against the routed DEF, the netlist with supplies against the kit's CDL |
 
 Each own check has a fault target (`latency-fault`, `scan-shift-fault`,
 `xcheck-fault`, `equiv-final-fault`, `clock_report_fault`,
-`check_floorplan_fault`) that passes only if the check fails on a bad input.
+`check_floorplan_fault`, `handoff-check-fault`) that passes only if the check fails on a bad input.
 `build/` is a scratch folder; every stage redoes itself when the content of
 its inputs changes, and not when only their dates do.
 
