@@ -10,10 +10,11 @@ import sys
 from collections import defaultdict
 
 # A Liberty view lumps each port's wire and pins into one capacitance, which
-# the specification's driver sees in place of the extracted net. That moved
-# input slacks by up to 15 ps on this block. The tolerance of 20 ps stays
-# under a quarter of a percent of the core_clk period, and a lost or shifted
-# arc shows far beyond it.
+# the specification's driver sees in place of the extracted net. On this
+# block that moved the worst slack of an interface by up to 5 ps, and that of
+# a single input by up to 18 ps (evt_data[18], slow corner). The tolerance of
+# 20 ps is a quarter of a percent of the core_clk period, and a lost or
+# shifted arc shows far beyond it.
 MODEL_TOLERANCE_NS = 0.020
 
 # The standalone SDC rounds its delays to the picosecond.
