@@ -20,7 +20,7 @@ HANDOFF_NAME_typ  := typ_1p20V_25C
 HANDOFF_NAME_fast := fast_1p32V_m40C
 
 HANDOFF_COMMON  := flow/settings.tcl flow/handoff_settings.tcl
-HANDOFF_ROUTED  := $(LAYOUT_DIR)/route.odb
+HANDOFF_ROUTED  := $(LAYOUT_DIR)/fill.odb
 HANDOFF_HELPER  := /opt/signoff/sdc.tcl
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(HANDOFF_NAME_$(corner)).spef)
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(HANDOFF_NAME_$(corner)).lib)

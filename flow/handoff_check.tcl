@@ -50,7 +50,7 @@ if {$view eq "top"} {
   link_design ${design_name}_top
 } elseif {$view in {flat project}} {
   read_handoff_libraries $corner
-  read_db $layout_dir/route.odb
+  read_db $layout_dir/fill.odb
   read_spef [handoff_spef $corner]
 } else {
   error "unknown view $view"

@@ -4,7 +4,7 @@
 source flow/settings.tcl
 source flow/handoff_settings.tcl
 
-read_db $layout_dir/route.odb
+read_db $layout_dir/fill.odb
 
 # Each layer that the block uses is blocked over the whole outline, so the
 # chip reaches the block only at its pins and crosses it on TopMetal2.

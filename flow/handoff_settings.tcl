@@ -50,6 +50,6 @@ proc handoff_sdc {mode} {
 # Routed design with the wires of one corner
 proc load_handoff_corner {corner} {
   read_handoff_libraries $corner
-  read_db $::layout_dir/route.odb
+  read_db $::layout_dir/fill.odb
   read_spef [handoff_spef $corner]
 }
