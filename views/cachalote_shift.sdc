@@ -15,9 +15,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        1.760       1.593      0.809       0.732
-# ahb_clk         2.076       1.878      0.867       0.784
-# fe_clk          2.091       1.892      0.882       0.798
+# core_clk        1.759       1.592      0.809       0.732
+# ahb_clk         2.159       1.954      0.893       0.808
+# fe_clk          2.106       1.906      0.889       0.804
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -57,42 +57,42 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  13.091 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   0.798 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   8.108 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -0.882 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  13.106 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   0.804 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   8.094 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -0.889 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 9.0, output min 0.0
-set_input_delay  -clock ahb_clk  -max  12.076 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   0.784 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   7.122 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -0.867 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.159 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   0.808 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   7.046 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -0.893 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   5.660 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -max   5.659 [get_ports {trg_ready}]
 set_input_delay  -clock core_clk -min   0.732 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   2.707 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -max   2.708 [get_ports {trg_data[*] trg_last trg_valid}]
 set_output_delay -clock core_clk -min  -0.809 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Scan chains, core_clk, ahb_clk, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock core_clk -max  11.760 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock fe_clk   -max  12.091 [get_ports {scan_in[6]}]
-set_input_delay  -clock ahb_clk  -max  12.076 [get_ports {scan_in[7]}]
+set_input_delay  -clock core_clk -max  11.759 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock fe_clk   -max  12.106 [get_ports {scan_in[6]}]
+set_input_delay  -clock ahb_clk  -max  12.159 [get_ports {scan_in[7]}]
 set_input_delay  -clock core_clk -min   0.732 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock fe_clk   -min   0.798 [get_ports {scan_in[6]}]
-set_input_delay  -clock ahb_clk  -min   0.784 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max   8.407 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock fe_clk   -max   8.108 [get_ports {scan_out[6]}]
-set_output_delay -clock ahb_clk  -max   8.122 [get_ports {scan_out[7]}]
+set_input_delay  -clock fe_clk   -min   0.804 [get_ports {scan_in[6]}]
+set_input_delay  -clock ahb_clk  -min   0.808 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -max   8.408 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock fe_clk   -max   8.094 [get_ports {scan_out[6]}]
+set_output_delay -clock ahb_clk  -max   8.046 [get_ports {scan_out[7]}]
 set_output_delay -clock core_clk -min  -0.809 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock fe_clk   -min  -0.882 [get_ports {scan_out[6]}]
-set_output_delay -clock ahb_clk  -min  -0.867 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -min  -0.889 [get_ports {scan_out[6]}]
+set_output_delay -clock ahb_clk  -min  -0.893 [get_ports {scan_out[7]}]
