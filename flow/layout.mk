@@ -135,6 +135,13 @@ $(LAYOUT_DIR)/layout_final.png: $(LAYOUT_DIR)/stamps/layout_image_final
 
 layout_image_final: $(LAYOUT_DIR)/layout_final.png
 
+# The README's picture: the routed layout, 800 pixels across in 64 colours
+SHRINK_RUN ?= convert
+
+.PHONY: doc-image
+doc-image: $(LAYOUT_DIR)/layout_final.png
+	$(SHRINK_RUN) $< -resize 800x -colors 64 PNG8:doc/layout.png
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
