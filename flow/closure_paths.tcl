@@ -34,6 +34,7 @@ set summary [open $prefix.summary w]
 # Path groups
 # ------------------------------------------------------------------------------
 set banks [get_cells -filter "ref_name == $macro_master" *]
+set flops [get_cells -filter "ref_name != $macro_master" [all_registers -edge_triggered]]
 set groups [list \
   worst    {} \
   evt_in   [list -from [get_ports {evt_data[*] evt_valid}]] \
@@ -43,7 +44,8 @@ set groups [list \
   trg_in   [list -from [get_ports trg_ready]] \
   trg_out  [list -to [get_ports {trg_data[*] trg_valid trg_last}]] \
   bank_in  [list -to $banks] \
-  bank_out [list -from $banks]]
+  bank_out [list -from $banks] \
+  logic    [list -from $flops -to [get_clocks core_clk]]]
 if {$mode eq "shift"} {
   lappend groups scan_in [list -from [get_ports scan_in*]] scan_out [list -to [get_ports scan_out*]]
 }
