@@ -54,5 +54,8 @@ if missing:
     print("cells without a layout: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(out)
+# No date in the header, so that a rebuild gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("wrote %s, top cell %s, %d cells" % (out, top.name, layout.cells()))
