@@ -9,7 +9,7 @@ Cachalote-IMT has three interfaces, each in its own clock domain and on its
 own edge of the die. Events come in on the event stream (fe_clk, west),
 configuration and status are reached through an AHB-Lite slave (ahb_clk,
 north), and records leave on the trigger stream (core_clk, east). The design
-and the arithmetic behind them are in doc/specification.rst. The ports are
+and the arithmetic behind them are in the Cachalote-IMT specification. The ports are
 listed in this table.
 
 .. list-table::

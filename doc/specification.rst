@@ -15,7 +15,7 @@ the five 1024x64 memories of the earlier architecture. The latencies of that
 architecture are kept.
 
 The ports, the registers and the records of the trigger stream are specified
-in doc/interface.rst.
+in the Cachalote-IMT interface document.
 
 1.1 Data flow
 -------------
@@ -252,150 +252,43 @@ Its value is m << e counts^2. An unsigned integer v is encoded as follows.
    else:         e = bitlen(v) - 11,  m = v >> e       (truncated)
    if e > 31:    e = 31, m = 2047, sky_sat is set
 
-2.5 Integration note
---------------------
+2.5 Store ports
+---------------
 
 Each withdrawn 1024x64 instance is replaced by the two banks of section 2.1,
 and each bank has one read port and one write port at its macro pins. The
 latency of a port is counted in core cycles from the cause of an access to
 the cycle in which the request is at the pins (A_MEN, A_WEN, A_ADDR,
-A_DIN). The causes and the specified figures are the following.
+A_DIN). The causes are the following, and the reference model gives the
+cycle of each.
 
-* An event leaves the FIFO in cycle 0. Its read is at the bank in cycle 1
-  and its write in cycle 5, as in the earlier architecture.
-* Pass p presents read k at C(n) + 6 + 1,024 p + k (section 4.2), so the
-  figure of the correlator is that of read 0 of pass 0, 6 cycles after the
-  close as in the earlier architecture.
-* With trg_ready high, the export reads pixel j at most 2 j + 1 cycles after
-  read 0 of pass 0, in the bank that the correlator leaves free.
-* The frozen pair is cleared from the cycle after the last read of the last
-  pass, address a in cycle a + 1 after it. The clear sweeps of an enable
-  write address a of every bank 3 + a cycles after the cycle in which the
-  enable takes effect (section 4.1).
-* A sky value that leaves the correlator in cycle v is read from the bank of
-  timescale t in cycle v + 2 + t, and the test pipe writes the new word 11
-  cycles after its read.
-* The peak finder reads a word of row r at least one cycle after the test
-  pipe has written the last word of that row for the frame. A marker clear
-  writes the word without its flag 3 cycles after reading it.
-* Read data is in the capture flop 2 cycles after the read.
+* An event leaves the FIFO, and its read and then its write reach the bank
+  of its pair, as in the earlier architecture.
+* A window closes, and each pass presents its reads one a cycle from its
+  start (section 4.2). The figure of the correlator is that of read 0 of
+  pass 0 after the close, as in the earlier architecture.
+* With trg_ready high, the export reads pixel j within a bound of 2 j cycles
+  after read 0 of pass 0, in the bank that the correlator leaves free.
+* The last read of the last pass starts the clear of the frozen pair, one
+  address a cycle. The cycle in which an enable takes effect starts the
+  clear sweeps of every bank (section 4.1).
+* A sky value leaves the correlator and its word is read from the bank of
+  its timescale, and the test pipe writes the new word a fixed number of
+  cycles after that read.
+* The peak finder reads a word of row r only after the test pipe has
+  written the last word of that row for the frame, and a marker clear
+  writes a word without its flag a fixed number of cycles after reading it.
+* Read data is in the capture flop a fixed number of cycles after the read.
 
 The earlier architecture stated figures only for the accumulate loop and
-the start of pass 0, and the other figures are stated here first. The
-table below maps each withdrawn instance to its banks and gives every
-figure as specified and as measured, the same for every bank of a row. The
-measured column was taken by the latency testbench in tb/latency, run by
-``make latency`` on the sustained workload of the sign-off bench (run r08). It checks
-every access at every bank against these figures, and the written data
-against the reference model. ``make latency-fault`` shows it failing on a
-bank wrapper with one more register ahead of the macro
-(tests/cases/sram_512x64_retimed.sv).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 8 32 12 12
-
-   * - withdrawn instance
-     - banks
-     - port
-     - counted from
-     - specified
-     - measured
-   * - shadowgram A and B
-     - ``sg_a0``, ``sg_a1``, ``sg_b0``, ``sg_b1``
-     - read
-     - event leaves the FIFO
-     - 1
-     - 1
-   * -
-     -
-     - write
-     - event leaves the FIFO
-     - 5
-     - 5
-   * -
-     -
-     - read
-     - window close C(n), read 0 of pass 0
-     - 6
-     - 6
-   * -
-     -
-     - read
-     - read 0 of pass 0 to the export of pixel j, less 2 j
-     - at most 1
-     - -2 to 1
-   * -
-     -
-     - write
-     - last read of the last pass, address 0
-     - 1
-     - 1
-   * -
-     -
-     - write
-     - enable takes effect, address 0
-     - 3
-     - 3
-   * -
-     -
-     - read data
-     - read at the pins
-     - 2
-     - 2
-   * - sky state 4 ms
-     - ``sky0_0``, ``sky0_1``
-     - read
-     - sky value leaves the correlator
-     - 2
-     - 2
-   * - sky state 64 ms
-     - ``sky1_0``, ``sky1_1``
-     - read
-     - sky value leaves the correlator
-     - 3
-     - 3
-   * - sky state 1.024 s
-     - ``sky2_0``, ``sky2_1``
-     - read
-     - sky value leaves the correlator
-     - 4
-     - 4
-   * - all three
-     - all six
-     - write
-     - test pipe read of the word
-     - 11
-     - 11
-   * -
-     -
-     - read
-     - test pipe write of the row's last word
-     - at least 1
-     - 10 or more
-   * -
-     -
-     - write
-     - marker read of the word
-     - 3
-     - 3
-   * -
-     -
-     - write
-     - enable takes effect, address 0
-     - 3
-     - 3
-   * -
-     -
-     - read data
-     - read at the pins
-     - 2
-     - 2
-
-The first run of this testbench found the correlator's reads one cycle
-late, at C(n) + 7 + 1,024 p + k, because the frame sequence started pass 0
-a cycle after the specified one. The frame controller now starts it in time,
-and every figure of the table is met on every access (run r08 in runs/).
+the start of pass 0. The specified and measured cycle of every port, for
+each withdrawn instance and its banks, are given in the Cachalote-IMT
+integration notes, section 3. The latency testbench (``make latency``)
+checks every access at every bank against the model's figures, and
+``make latency-fault`` shows it failing on a bank wrapper with one more
+register ahead of the macro. Its first run found the correlator's reads one
+cycle late, because the frame sequence started pass 0 a cycle after the
+specified one; the frame controller now starts it in time.
 
 3 Arithmetic
 ============
@@ -686,7 +579,8 @@ own domain. The fabric reset ahb_rst_n is taken to be released synchronously
 to ahb_clk by the fabric, so ``ahb_slave`` uses it directly, and its release
 is timed as recovery and removal. In test_mode the raw reset pins bypass the
 synchronizers. What a reset of one domain alone does is given in this table.
-The behaviour at the ports, with its cycle bounds, is in doc/interface.rst.
+The behaviour at the ports, with its cycle bounds, is in the Cachalote-IMT
+interface document.
 
 .. list-table::
    :header-rows: 1
