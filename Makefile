@@ -303,6 +303,30 @@ latency-fault: $(MACRO_SET)
 	@echo "latency-fault: both faults fail the bench"
 
 # ------------------------------------------------------------------------------
+# Record timing
+# ------------------------------------------------------------------------------
+# The bench checks every record's first word against the cycle that the
+# reference model gives. With +stream_time_fault=1 it expects each record after
+# the first of an enable one cycle late, and the workload run must then fail
+# on the first such record.
+STREAM_FAULT_DIR := $(BUILD)/stream-time-fault
+
+.PHONY: stream-time-fault
+stream-time-fault: $(MACRO_SET)
+	@mkdir -p $(STREAM_FAULT_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_MODELS) \
+	    $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v \
+	    $(RTL_FILES) $(BENCH_FILES) > $(STREAM_FAULT_DIR)/files.f
+	$(SIMULATOR) -f $(STREAM_FAULT_DIR)/files.f --top $(BENCH_TOP) --seed 1 +test=workload \
+	    +stream_time_fault=1 +period_ns=$(MAIN_PERIOD_NS) > $(STREAM_FAULT_DIR)/workload.log 2>&1 || true
+	@grep -m 1 'record timing' $(STREAM_FAULT_DIR)/workload.log || true
+	@awk '/record timing: record 0x[0-9a-f]+ offered [0-9]+ cycles after close 0, the model gives/ \
+	    { if ($$(NF) == $$10 + 1) found = 1 } END { exit !found }' $(STREAM_FAULT_DIR)/workload.log \
+	    || { echo "stream-time-fault: no record was found a cycle early"; exit 1; }
+	@grep -q '^BENCH FAIL' $(STREAM_FAULT_DIR)/workload.log
+	@echo "stream-time-fault: the bench fails when it expects records a cycle late"
+
+# ------------------------------------------------------------------------------
 # Scan shift of a netlist
 # ------------------------------------------------------------------------------
 # Every chain shifts a pattern in shift mode, from X, with the kit's cell
@@ -389,7 +413,7 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 
 # The project's own checks follow the command's run, and every one of them
 # runs whatever the others gave. SIGNOFF_FLAGS may add --record.
-OWN_CHECKS    := latency latency-fault scan-shift scan-shift-fault xcheck xcheck-fault \
+OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault xcheck xcheck-fault \
                  equiv-final equiv-final-fault clock_report clock_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  handoff-check handoff-check-fault closure-paths
@@ -414,7 +438,7 @@ signoff: handoff
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := signoff-function withdrawn latency latency-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
+CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
             floorplan-check scan-shift-placed
 
 .PHONY: ci

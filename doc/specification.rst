@@ -533,6 +533,28 @@ x 8.695 + 5 x 25 = 202 ns, or about 8 fe_clk cycles. Eight entries would
 leave no room for bank stalls or for the register that drives evt_ready, so
 the FIFO holds 16 entries.
 
+4.6 Record timing
+-----------------
+
+The cycle in which the first word of a record is offered at the port
+follows from the close cycle C(n) of its frame, the flags and triggers of
+the frame, and trg_ready in each cycle since. The reference model gives that
+cycle exactly. It steps the back end cycle by cycle from the close, without
+its arithmetic: the frame sequence of section 4.2, one sky value every 4
+cycles after each pass, the three test pipe slots of each value, the jobs,
+marker clears, replay and recomputes of the peak finder with their bank
+priorities (test pipe, marker write, replay, marker read, find), and the
+record formatter with its port and skid registers. The flags and triggers
+that steer it come from the arithmetic of section 3.
+
+The close is not visible at the port. The testbench therefore takes C(0) of
+each enable from the first record of that enable, whose cycle does not
+depend on trg_ready, and checks that C(0) lies between the earliest and the
+latest close that the enable write allows. Every later record of the enable
+must be offered in exactly the cycle that the model gives, C(n) = C(0) + n x
+WINDOW being the close of its frame, whatever trg_ready does. With trg_ready
+high this timing also sets the latency of section 4.4.
+
 5 Clocks, resets and modes
 ==========================
 

@@ -298,6 +298,8 @@ package cachalote_model;
     bit [31:0]  status_free   = '0;    // status bits the specification leaves open
     int         found [TIMESCALES];
     bit         sky_saturated = 1'b0;
+    bit [PIXELS-1:0] flag_map [TIMESCALES];   // flag' of each pixel
+    bit [PIXELS-1:0] peak_map [TIMESCALES];   // every trigger, over the cap too
   endclass
 
   // ---------------------------------------------------------------------------
@@ -345,9 +347,12 @@ package cachalote_model;
     // Kept in a variable so that simulators do not unroll the raster loops.
     int     last_row = SIDE - 2;
 
+    bit [PIXELS-1:0] peak_bits;
+
     // triggers of one closing timescale, in raster order
     function int find_peaks(int t, ref bit [31:0] words [$], input longint n);
       int found = 0;
+      peak_bits = '0;
       for (int r = 1; r <= last_row; r++)
         for (int c = 1; c <= last_row; c++) begin
           longint s9 = 0;
@@ -373,6 +378,7 @@ package cachalote_model;
               end
             end
           if (peak) begin
+            peak_bits[s] = 1'b1;
             if (found < TRIGGER_CAP) begin
               words.push_back(header(REC_TRIGGER, t, n));
               words.push_back({22'b0, s[9:0]});
@@ -424,8 +430,14 @@ package cachalote_model;
       // peaks
       for (int t = 0; t < TIMESCALES; t++) begin
         result.found[t] = 0;
-        if (result.closing[t])
+        result.flag_map[t] = '0;
+        result.peak_map[t] = '0;
+        if (result.closing[t]) begin
           result.found[t] = find_peaks(t, result.trigger_words, n);
+          result.peak_map[t] = peak_bits;
+          for (int s = 0; s < PIXELS; s++)
+            result.flag_map[t][s] = sky[t][s][63];
+        end
         if (result.found[t] > TRIGGER_CAP)
           cap_reached = 1'b1;
         if (result.found[t] == TRIGGER_CAP)
@@ -459,6 +471,1377 @@ package cachalote_model;
         sky_sticky = 1'b1;
       frame_index++;
       return result;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Record schedule
+  // ---------------------------------------------------------------------------
+  // The back end stepped cycle by cycle from close 0: frame sequence, passes
+  // and sky values, test pipe slots, peak finder and record formatter with
+  // the port register. Its arithmetic is left out, and the flags and triggers
+  // that steer it come from run_frame. It gives the cycle, counted from close
+  // 0, in which each record's first word is offered at the port.
+  localparam int LANES  = 24;
+  localparam int PASSES = (PIXELS + LANES - 1) / LANES;
+
+  localparam int SCHEDULE_STEPPED = 0;
+  localparam int SCHEDULE_CONTENT = 1;
+  localparam int SCHEDULE_CLOSE   = 2;
+
+  typedef struct {
+    longint    cycle;
+    bit [31:0] header;
+  } record_start_t;
+
+  class frame_marks;
+    bit [PIXELS-1:0] flag [TIMESCALES];
+    bit [PIXELS-1:0] peak [TIMESCALES];
+  endclass
+
+  class record_schedule;
+    int unsigned   window;
+    int            f1;
+    int            f2;
+    int            closes_known = 0;
+    bit            closes_final = 1'b0;
+    bit            export_of [$];
+    frame_marks    marks [int];
+
+    longint        cycle = 0;
+    record_start_t starts [$];
+    int            waiting_frame = -1;
+
+    function new(int unsigned window_cycles, int stack_short, int stack_long);
+      window = window_cycles;
+      f1     = stack_short;
+      f2     = stack_long;
+    endfunction
+
+    function void add_close(bit with_export);
+      export_of.push_back(with_export);
+      closes_known++;
+    endfunction
+
+    function void set_marks(int frame, frame_result result);
+      frame_marks m = new();
+      for (int t = 0; t < TIMESCALES; t++) begin
+        m.flag[t] = result.flag_map[t];
+        m.peak[t] = result.peak_map[t];
+      end
+      marks[frame] = m;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Frame sequence
+    // -------------------------------------------------------------------------
+    bit [5:0]  fc_close_d     = '0;
+    bit        fc_frame_abort = 1'b0;
+    bit        fc_pending     = 1'b0;
+    bit        fc_next_export = 1'b0;
+    bit [2:0]  fc_next_closing = '0;
+    int        fc_next_index  = 0;
+    bit        fc_frame_export = 1'b0;
+    bit [2:0]  fc_frame_closing = '0;
+    int        fc_frame_index = 0;
+    int        fc_closes      = 0;
+
+    // -------------------------------------------------------------------------
+    // Passes, sky values and export reads
+    // -------------------------------------------------------------------------
+    bit        cc_read_active = 1'b0;
+    bit [9:0]  cc_pass_cycle  = '0;
+    bit [5:0]  cc_pass_index  = '0;
+    bit [9:0]  cc_read_pixel  = '0;
+    bit        cc_reads_done  = 1'b0;
+    bit [8:1]  cc_stage_valid = '0;
+    bit [8:1]  cc_stage_last  = '0;
+    bit [4:1]  cc_flight_valid = '0;
+    bit [4:1]  cc_flight_last = '0;
+    bit        cc_export_on   = 1'b0;
+    bit [10:0] cc_export_index = '0;
+    bit [2:0]  cc_export_credit = '0;
+    bit        cc_cut_pending = 1'b0;
+    bit        cc_exp_cut     = 1'b0;
+    bit [3:0]  cc_buffer_last = '0;
+    bit [1:0]  cc_buffer_write = '0;
+    bit [1:0]  cc_buffer_read = '0;
+    bit [2:0]  cc_buffer_count = '0;
+    bit        cc_cast_capture = 1'b0;
+    bit        cc_emit_active = 1'b0;
+    bit [1:0]  cc_emit_phase  = '0;
+    bit [4:0]  cc_emit_lane   = '0;
+    bit [9:0]  cc_pixel_count = '0;
+    bit        cc_sky_valid   = 1'b0;
+    bit [9:0]  cc_sky_pixel   = '0;
+
+    // -------------------------------------------------------------------------
+    // Test pipe slots
+    // -------------------------------------------------------------------------
+    bit        tp_slot_active = 1'b0;
+    bit [1:0]  tp_slot_timescale = '0;
+    bit [9:0]  tp_slot_pixel  = '0;
+    bit        tp_tag_valid [3] = '{3{1'b0}};
+    bit [1:0]  tp_tag_timescale [3] = '{3{2'b0}};
+    bit        tp_tag_parity [3] = '{3{1'b0}};
+    bit [8:0]  tp_tag_addr [3] = '{3{9'b0}};
+    bit [7:0]  tp_valid_q     = '0;
+    bit [1:0]  tp_timescale_q [8] = '{8{2'b0}};
+    bit        tp_parity_q [8] = '{8{1'b0}};
+    bit [8:0]  tp_addr_q [8]  = '{8{9'b0}};
+    bit [5:0]  tp_rows_written [3] = '{3{6'b0}};
+
+    // -------------------------------------------------------------------------
+    // Peak finder
+    // -------------------------------------------------------------------------
+    int        pf_frame       = -1;
+    bit        pf_frame_active = 1'b0;
+    bit [2:0]  pf_closing     = '0;
+    bit [4:0]  pf_next_job [3] = '{3{5'b0}};
+    bit [4:0]  pf_rows_found [3] = '{3{5'b0}};
+    bit [30:1] pf_row_marked [3] = '{3{30'b0}};
+    bit [7:0]  pf_reported [3] = '{3{8'b0}};
+    bit        pf_peak_done   = 1'b0;
+
+    bit [11:0] pf_mark_queue [12] = '{12{12'b0}};
+    bit [3:0]  pf_mark_count  = '0;
+    bit [2:0]  pf_mark_flight = '0;
+
+    bit        pf_job_active  = 1'b0;
+    bit        pf_job_issuing = 1'b0;
+    bit [1:0]  pf_job_timescale = '0;
+    bit [4:0]  pf_job_base    = '0;
+    bit        pf_slot_odd    = 1'b0;
+    bit [3:0]  pf_even_column = '0;
+    bit [2:0]  pf_even_row    = '0;
+    bit        pf_even_done   = 1'b0;
+    bit [3:0]  pf_odd_column  = '0;
+    bit [2:0]  pf_odd_row     = '0;
+    bit        pf_odd_done    = 1'b0;
+    bit [2:0]  pf_lead        = '0;
+
+    bit        pf_find_tag_valid [3] = '{3{1'b0}};
+    bit [2:0]  pf_find_tag_row [3] = '{3{3'b0}};
+    bit [4:0]  pf_find_tag_column [3] = '{3{5'b0}};
+    bit        pf_word_valid  = 1'b0;
+    bit [2:0]  pf_word_row    = '0;
+    bit [4:0]  pf_word_column = '0;
+    bit        pf_vertical_valid = 1'b0;
+    bit [1:0]  pf_vertical_row = '0;
+    bit [4:0]  pf_vertical_column = '0;
+    bit        pf_excess_valid = 1'b0;
+    bit [1:0]  pf_excess_row  = '0;
+    bit [4:0]  pf_excess_column = '0;
+
+    bit        pf_iteration_active = 1'b0;
+    bit [2:0]  pf_iteration_step = '0;
+    bit [4:0]  pf_iteration_column = '0;
+
+    bit        pf_replay_active = 1'b0;
+    bit [1:0]  pf_replay_timescale = '0;
+    bit [4:0]  pf_replay_row  = 5'd1;
+    bit        pf_replay_timescale_done = 1'b0;
+    bit        pf_replay_scanning = 1'b0;
+    bit [3:0]  pf_scan_pair   = '0;
+    bit        pf_scan_done   = 1'b0;
+    bit        pf_scan_tag [3] = '{3{1'b0}};
+    bit [3:0]  pf_scan_tag_pair [3] = '{3{4'b0}};
+    bit        pf_recompute_tag [3] = '{3{1'b0}};
+    bit [1:0]  pf_recompute_tag_step [3] = '{3{2'b0}};
+    bit        pf_prev_odd_mark = 1'b0;
+    bit [1:0]  pf_marked_count = '0;
+    bit [4:0]  pf_marked_queue [2] = '{2{5'b0}};
+    bit        pf_recompute_active = 1'b0;
+    bit [1:0]  pf_recompute_step = '0;
+    bit [1:0]  pf_recompute_credit = '0;
+    bit [4:0]  pf_recompute_column = '0;
+    bit        pf_sum_done    = 1'b0;
+    bit        pf_result_valid = 1'b0;
+    bit        pf_rec_valid   = 1'b0;
+    bit [1:0]  pf_rec_timescale = '0;
+
+    // -------------------------------------------------------------------------
+    // Record formatter and port register
+    // -------------------------------------------------------------------------
+    localparam int F_IDLE         = 0;
+    localparam int F_EXPORT_HEAD  = 1;
+    localparam int F_EXPORT_DATA  = 2;
+    localparam int F_EXPORT_END   = 3;
+    localparam int F_TRIGGERS     = 4;
+    localparam int F_FRAME_RECORD = 5;
+
+    int        to_state       = F_IDLE;
+    bit        to_start_pending = 1'b0;
+    bit        to_record_open = 1'b0;
+    bit        to_cut_seen    = 1'b0;
+    bit [1:0]  to_word_index  = '0;
+    bit        to_hold_valid  = 1'b0;
+    bit        to_hold_high   = 1'b0;
+    bit        to_hold_last   = 1'b0;
+    bit        to_frame_done  = 1'b0;
+    bit        to_frame_open  = 1'b0;
+    bit [23:0] to_number      = '0;
+    bit        to_valid       = 1'b0;
+    bit        to_last        = 1'b0;
+    bit        to_first       = 1'b0;
+    bit [31:0] to_header      = '0;
+    bit        to_new         = 1'b0;
+    bit        to_out_frame_end = 1'b0;
+    bit        to_skid_valid  = 1'b0;
+    bit        to_skid_last   = 1'b0;
+    bit        to_skid_first  = 1'b0;
+    bit [31:0] to_skid_header = '0;
+    bit        to_skid_abort  = 1'b0;
+    bit        to_skid_frame_end = 1'b0;
+
+    // -------------------------------------------------------------------------
+    // Helpers
+    // -------------------------------------------------------------------------
+    // a record's first word newly on the port in this cycle
+    function bit starting();
+      return to_valid && to_new && to_first;
+    endfunction
+
+    // nothing in flight, so every cycle up to the next close is alike
+    function bit quiet();
+      return fc_close_d == '0 && !fc_frame_abort && !fc_pending && !cc_read_active && cc_stage_valid == '0 &&
+             !cc_cast_capture && !cc_emit_active && !cc_sky_valid && cc_flight_valid == '0 &&
+             cc_buffer_count == '0 && !cc_export_on && !cc_cut_pending && !cc_exp_cut && !cc_reads_done &&
+             !tp_slot_active && tp_valid_q == '0 && !tp_tag_valid[0] && !tp_tag_valid[1] && !tp_tag_valid[2] &&
+             !pf_frame_active && !pf_replay_active && !pf_job_active && pf_mark_count == '0 &&
+             pf_mark_flight == '0 && !pf_iteration_active && !pf_find_tag_valid[0] && !pf_find_tag_valid[1] &&
+             !pf_find_tag_valid[2] && !pf_word_valid && !pf_vertical_valid && !pf_excess_valid &&
+             !pf_scan_tag[0] && !pf_scan_tag[1] && !pf_scan_tag[2] && !pf_recompute_tag[0] &&
+             !pf_recompute_tag[1] && !pf_recompute_tag[2] && !pf_recompute_active && pf_recompute_credit == '0 &&
+             pf_marked_count == '0 && !pf_sum_done && !pf_result_valid && !pf_rec_valid &&
+             to_state == F_IDLE && !to_start_pending && !to_valid && !to_skid_valid && !to_frame_done;
+    endfunction
+
+    // the cycle of the next close not yet taken, or of the next one to learn of
+    function longint next_close();
+      return longint'(fc_closes) * longint'(window);
+    endfunction
+
+    static function bit [2:0] bank_slot(bit [2:0] bank);
+      return (bank <= 3'd4) ? bank : 3'd5;
+    endfunction
+
+    static function bit [1:0] timescale_slot(bit [1:0] timescale);
+      return (timescale <= 2'd1) ? timescale : 2'd2;
+    endfunction
+
+    function bit marked(int t, bit [4:0] row, bit [4:0] column, bit want_peak);
+      frame_marks m = marks[pf_frame];
+      int s = int'(row) * SIDE + int'(column);
+      return want_peak ? m.peak[t][s] : m.flag[t][s];
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // One core cycle with trg_ready as sampled at its end
+    // -------------------------------------------------------------------------
+    function int step(bit trg_ready);
+      // frame sequence
+      bit       close;
+      bit       abort_next;
+      bit       pass_start;
+      bit       frame_start;
+      bit       frame_reset;
+      bit       ignore_done;
+      // test pipe
+      bit [2:0] slot_bank;
+      bit       write_valid;
+      bit [2:0] write_bank;
+      bit       slot_issue;
+      bit [5:0] pipe_use;
+      bit       pipe_writing;
+      // passes and export
+      bit       pass_end;
+      bit       last_read;
+      bit       export_issue;
+      bit       exp_valid;
+      bit       exp_last;
+      bit       buffer_push;
+      bit       export_take;
+      bit       shift;
+      bit       emit_end;
+      // formatter
+      bit       push_ready;
+      bit       port_take;
+      bit       skid_keep;
+      bit       push;
+      bit [31:0] push_header;
+      bit       push_first;
+      bit       push_last;
+      bit       push_abort;
+      bit       push_frame_end;
+      bit       rec_ready;
+      bit       take_export;
+      bit       exp_ready;
+      bit       abort_open;
+      bit       abort_now;
+      bit       incoming;
+      bit       incoming_first;
+      bit [31:0] incoming_header;
+      bit       incoming_last;
+      bit       incoming_frame_end;
+      // peak finder
+      bit [2:0] mark_bank;
+      bit       mark_wr_grant;
+      bit       mark_cancel;
+      bit       mark_pop;
+      bit [5:0] mark_wr_use;
+      bit [1:0] mark_in_flight;
+      bit [3:0] mark_read_index;
+      bit [2:0] mark_read_bank;
+      bit       mark_rd_grant;
+      bit [5:0] mark_rd_use;
+      bit       mark_busy;
+      bit       mark_on_row;
+      bit       mark_push;
+      bit [11:0] mark_entry;
+      bit [2:0] job_ready;
+      bit [2:0] job_urgent;
+      bit       job_start;
+      bit [1:0] start_timescale;
+      bit       slot_word;
+      bit [2:0] slot_row;
+      bit [4:0] slot_column;
+      bit       find_want;
+      bit [2:0] find_bank;
+      bit       find_grant;
+      bit       slot_advance;
+      bit       iteration_start;
+      bit       use_prev;
+      bit       decide;
+      bit [1:0] decide_row;
+      bit       decide_trigger;
+      bit       decide_clear;
+      bit [4:0] decide_pixel_row;
+      bit [4:0] decide_pixel_column;
+      bit       job_finish;
+      bit       cap_reached;
+      bit       row_ready;
+      bit       row_end;
+      bit [2:0] later_closing;
+      bit [1:0] next_timescale;
+      bit       scan_inflight;
+      bit       mark_left;
+      bit       mark_right;
+      bit       marker_seen;
+      bit       scan_even_mark;
+      bit       scan_odd_mark;
+      bit [2:0] near_bank;
+      bit [2:0] far_bank;
+      bit [5:0] recompute_banks;
+      bit       recompute_grant;
+      bit       scan_want;
+      bit       scan_grant;
+      bit [5:0] replay_use;
+      bit       recompute_room;
+      bit       recompute_free;
+      bit       marked_pop;
+      bit       take_direct;
+      bit       recompute_begin;
+      bit       marked_push;
+      bit [4:0] marked_entry;
+      bit       result_hold;
+      bit       sum_move;
+      bit       recompute_return;
+      bit       need_marks;
+
+      // -----------------------------------------------------------------------
+      // Frame sequence
+      // -----------------------------------------------------------------------
+      close = 1'b0;
+      if (cycle % longint'(window) == 0) begin
+        longint k = cycle / longint'(window);
+        if (k < closes_known)
+          close = 1'b1;
+        else if (!closes_final)
+          return SCHEDULE_CLOSE;
+      end
+      abort_next  = fc_close_d[0] && fc_pending && !to_frame_done;
+      pass_start  = fc_close_d[2];
+      frame_start = fc_close_d[5];
+      ignore_done = |fc_close_d[4:1];
+      frame_reset = frame_start || fc_frame_abort;
+
+      // -----------------------------------------------------------------------
+      // Test pipe slots
+      // -----------------------------------------------------------------------
+      slot_bank   = {tp_slot_timescale, tp_slot_pixel[0]};
+      write_valid = tp_valid_q[7];
+      write_bank  = {tp_timescale_q[7], tp_parity_q[7]};
+      slot_issue  = tp_slot_active && !(write_valid && write_bank == slot_bank);
+      pipe_use = '0;
+      if (slot_issue)
+        pipe_use[slot_bank] = 1'b1;
+      if (write_valid)
+        pipe_use[write_bank] = 1'b1;
+      pipe_writing = write_valid;
+
+      // -----------------------------------------------------------------------
+      // Passes and export reads
+      // -----------------------------------------------------------------------
+      pass_end     = &cc_pass_cycle;
+      last_read    = cc_read_active && pass_end && (cc_pass_index == 6'(PASSES - 1));
+      export_issue = cc_export_on && !cc_cut_pending && !cc_export_index[10] &&
+                     (cc_export_credit != 3'd4) && cc_read_active &&
+                     (cc_export_index[0] != cc_read_pixel[0]);
+      exp_valid    = (cc_buffer_count != 3'd0);
+      exp_last     = cc_buffer_last[cc_buffer_read];
+      buffer_push  = cc_flight_valid[4];
+      shift        = cc_emit_active && (cc_emit_phase == 2'd0);
+      emit_end     = (cc_emit_lane == 5'(LANES - 1)) || (&cc_pixel_count);
+
+      // -----------------------------------------------------------------------
+      // Record formatter
+      // -----------------------------------------------------------------------
+      push_ready = !to_skid_valid;
+      port_take  = to_valid && trg_ready;
+      skid_keep  = to_skid_valid && (!fc_frame_abort || to_skid_abort);
+
+      push           = 1'b0;
+      push_header    = '0;
+      push_first     = 1'b0;
+      push_last      = 1'b0;
+      push_abort     = 1'b0;
+      push_frame_end = 1'b0;
+      rec_ready      = 1'b0;
+      take_export    = 1'b0;
+      if (push_ready) begin
+        case (to_state)
+          F_EXPORT_HEAD: begin
+            if (!to_cut_seen && exp_valid) begin
+              push        = 1'b1;
+              push_first  = 1'b1;
+              push_header = header(REC_EXPORT, 0, longint'(to_number));
+              take_export = 1'b1;
+            end
+          end
+          F_EXPORT_DATA: begin
+            if (to_hold_valid) begin
+              push        = 1'b1;
+              take_export = to_hold_high && !to_hold_last;
+            end else if (to_cut_seen) begin
+              push       = 1'b1;
+              push_last  = 1'b1;
+              push_abort = 1'b1;
+            end else begin
+              take_export = 1'b1;
+            end
+          end
+          F_EXPORT_END: begin
+            push      = 1'b1;
+            push_last = 1'b1;
+          end
+          F_TRIGGERS: begin
+            if (to_word_index != 2'd0 || pf_rec_valid) begin
+              push = 1'b1;
+              if (to_word_index == 2'd0) begin
+                push_first  = 1'b1;
+                push_header = header(REC_TRIGGER, int'(pf_rec_timescale), longint'(to_number));
+              end
+              push_last = (to_word_index == 2'd3);
+              rec_ready = (to_word_index == 2'd0);
+            end
+          end
+          F_FRAME_RECORD: begin
+            push = 1'b1;
+            if (to_word_index == 2'd0) begin
+              push_first  = 1'b1;
+              push_header = header(REC_FRAME, 0, longint'(to_number));
+            end
+            push_last      = (to_word_index == 2'd3);
+            push_frame_end = (to_word_index == 2'd3);
+          end
+          default: ;
+        endcase
+      end
+      exp_ready   = take_export && (to_state == F_EXPORT_HEAD || to_state == F_EXPORT_DATA);
+      export_take = exp_valid && exp_ready;
+
+      if ((push && push_abort) || skid_keep)
+        abort_open = 1'b0;
+      else if (to_valid)
+        abort_open = !to_last;
+      else
+        abort_open = to_record_open;
+      abort_now          = fc_frame_abort && abort_open;
+      incoming           = (push && (!fc_frame_abort || push_abort)) || abort_now;
+      incoming_first     = !abort_now && push_first;
+      incoming_header    = abort_now ? 32'h0 : push_header;
+      incoming_last      = abort_now || push_last;
+      incoming_frame_end = !fc_frame_abort && push_frame_end;
+
+      // -----------------------------------------------------------------------
+      // Peak finder: marker clear writes
+      // -----------------------------------------------------------------------
+      mark_bank     = pf_mark_queue[0][11:9];
+      mark_wr_grant = pf_mark_flight[2] && !pipe_use[bank_slot(mark_bank)] && !pipe_writing;
+      mark_cancel   = pf_mark_flight[2] && !mark_wr_grant;
+      mark_pop      = mark_wr_grant;
+      mark_wr_use   = '0;
+      if (mark_wr_grant)
+        mark_wr_use[mark_bank] = 1'b1;
+
+      // -----------------------------------------------------------------------
+      // Peak finder: replay state
+      // -----------------------------------------------------------------------
+      mark_busy   = (pf_mark_count != '0);
+      mark_on_row = 1'b0;
+      for (int i = 0; i < 12; i++)
+        if (4'(i) < pf_mark_count && pf_mark_queue[i][11:10] == pf_replay_timescale &&
+            pf_mark_queue[i][8:4] == pf_replay_row)
+          mark_on_row = 1'b1;
+
+      cap_reached   = (pf_reported[timescale_slot(pf_replay_timescale)] == 8'(TRIGGER_CAP));
+      row_ready     = (pf_rows_found[timescale_slot(pf_replay_timescale)] >= pf_replay_row) && !mark_on_row;
+      scan_inflight = pf_scan_tag[0] || pf_scan_tag[1] || pf_scan_tag[2];
+
+      need_marks = (pf_scan_tag[2] && pf_scan_tag_pair[2] != 4'd0) || pf_iteration_active;
+      if (need_marks && !marks.exists(pf_frame)) begin
+        waiting_frame = pf_frame;
+        return SCHEDULE_CONTENT;
+      end
+      waiting_frame = -1;
+
+      // The scan reads columns 2k and 2k + 1 of the replay row. Bit 63 is set
+      // there only on triggers once the marker clears of the row are done.
+      scan_even_mark = 1'b0;
+      scan_odd_mark  = 1'b0;
+      if (pf_scan_tag[2] && marks.exists(pf_frame)) begin
+        scan_even_mark = (pf_scan_tag_pair[2] != 4'd0) &&
+                         marked(pf_replay_timescale, pf_replay_row, {pf_scan_tag_pair[2], 1'b0}, 1'b1);
+        scan_odd_mark  = (pf_scan_tag_pair[2] != 4'd15) &&
+                         marked(pf_replay_timescale, pf_replay_row, {pf_scan_tag_pair[2], 1'b1}, 1'b1);
+      end
+      mark_left   = pf_scan_tag[2] && pf_scan_tag_pair[2] != 4'd0 && pf_prev_odd_mark;
+      mark_right  = pf_scan_tag[2] && pf_scan_tag_pair[2] != 4'd0 && scan_even_mark;
+      marker_seen = mark_left || mark_right;
+      row_end     = pf_scan_done && !scan_inflight && pf_marked_count == '0 && !marker_seen;
+
+      later_closing = '0;
+      for (int t = 0; t < 3; t++)
+        later_closing[t] = pf_closing[t] && (2'(t) > pf_replay_timescale);
+      next_timescale = later_closing[1] ? 2'd1 : 2'd2;
+
+      // -----------------------------------------------------------------------
+      // Peak finder: replay requests and recompute
+      // -----------------------------------------------------------------------
+      near_bank = {pf_replay_timescale, pf_recompute_column[0]};
+      far_bank  = {pf_replay_timescale, !pf_recompute_column[0]};
+      recompute_banks = '0;
+      recompute_banks[far_bank] = 1'b1;
+      if (pf_recompute_step != 2'd3)
+        recompute_banks[near_bank] = 1'b1;
+      recompute_grant = pf_recompute_active && (recompute_banks & (pipe_use | mark_wr_use)) == '0;
+
+      recompute_room = (pf_recompute_credit != 2'd3);
+      scan_want  = pf_replay_scanning && !pf_scan_done && !pf_recompute_active && pf_marked_count == '0 &&
+                   !marker_seen && !cap_reached && recompute_room;
+      scan_grant = scan_want && ((6'(2'b11) << {pf_replay_timescale, 1'b0}) & (pipe_use | mark_wr_use)) == '0;
+
+      replay_use = '0;
+      if (scan_grant) begin
+        replay_use[{pf_replay_timescale, 1'b0}] = 1'b1;
+        replay_use[{pf_replay_timescale, 1'b1}] = 1'b1;
+      end
+      if (recompute_grant)
+        replay_use = recompute_banks;
+
+      recompute_free  = !pf_recompute_active || (recompute_grant && pf_recompute_step == 2'd3);
+      marked_pop      = recompute_free && pf_marked_count != '0 && recompute_room && !cap_reached;
+      take_direct     = recompute_free && pf_marked_count == '0 && recompute_room && marker_seen && !cap_reached;
+      recompute_begin = marked_pop || take_direct;
+      marked_push     = marker_seen && !cap_reached && !take_direct;
+      marked_entry    = mark_left ? 5'({pf_scan_tag_pair[2], 1'b0} - 5'd1) : {pf_scan_tag_pair[2], 1'b0};
+
+      result_hold      = pf_result_valid && pf_rec_valid && !rec_ready;
+      sum_move         = pf_sum_done && !result_hold;
+      recompute_return = pf_rec_valid && rec_ready;
+
+      // -----------------------------------------------------------------------
+      // Peak finder: job choice and find reads
+      // -----------------------------------------------------------------------
+      for (int t = 0; t < 3; t++) begin
+        job_ready[t]  = pf_closing[t] && pf_next_job[t] <= 5'd27 &&
+                        tp_rows_written[t] >= 6'(pf_next_job[t]) + 6'd5;
+        job_urgent[t] = job_ready[t] && (!pf_replay_active || 2'(t) != pf_replay_timescale ||
+                                         pf_replay_row > pf_rows_found[t]);
+      end
+      job_start       = 1'b0;
+      start_timescale = '0;
+      for (int t = 2; t >= 0; t--)
+        if (job_ready[t]) begin
+          job_start       = 1'b1;
+          start_timescale = 2'(t);
+        end
+      for (int t = 2; t >= 0; t--)
+        if (job_urgent[t])
+          start_timescale = 2'(t);
+      job_start = job_start && pf_frame_active && !pf_job_active;
+
+      if (pf_slot_odd) begin
+        slot_word   = !pf_odd_done && (pf_even_done || pf_lead >= 3'd3);
+        slot_row    = pf_odd_row;
+        slot_column = {pf_odd_column, 1'b1};
+      end else begin
+        slot_word   = !pf_even_done;
+        slot_row    = pf_even_row;
+        slot_column = {pf_even_column, 1'b0};
+      end
+      find_want = pf_job_issuing && slot_word && (pf_mark_count < 4'd4);
+      find_bank = {pf_job_timescale, slot_column[0]};
+
+      mark_in_flight  = mark_cancel ? 2'd0 : 2'(pf_mark_flight[0]) + 2'(pf_mark_flight[1]);
+      mark_read_index = 4'(mark_in_flight) + 4'(mark_pop);
+      mark_read_bank  = (mark_read_index < 4'd12) ? pf_mark_queue[mark_read_index][11:9] : 3'd0;
+      mark_rd_grant   = (pf_mark_count > mark_read_index) && !pipe_use[bank_slot(mark_read_bank)] &&
+                        !(mark_wr_grant && mark_read_bank == mark_bank) &&
+                        !replay_use[bank_slot(mark_read_bank)] &&
+                        !(find_want && find_bank == mark_read_bank);
+      mark_rd_use = '0;
+      if (mark_rd_grant)
+        mark_rd_use[mark_read_bank] = 1'b1;
+
+      find_grant   = find_want && !pipe_use[bank_slot(find_bank)] && !mark_wr_use[bank_slot(find_bank)] &&
+                     !mark_rd_use[bank_slot(find_bank)] && !replay_use[bank_slot(find_bank)];
+      slot_advance = pf_job_issuing && (find_grant || !slot_word);
+
+      // -----------------------------------------------------------------------
+      // Peak finder: decisions
+      // -----------------------------------------------------------------------
+      iteration_start = pf_excess_valid && pf_excess_row == 2'd2;
+      use_prev = (pf_iteration_column >= 5'd2);
+      decide     = 1'b0;
+      decide_row = '0;
+      case (pf_iteration_step)
+        3'd1: begin
+          decide     = use_prev && pf_job_base == 5'd0;
+          decide_row = 2'd0;
+        end
+        3'd3: begin
+          decide     = use_prev;
+          decide_row = 2'd1;
+        end
+        3'd4: begin
+          decide     = use_prev && pf_job_base == 5'd27;
+          decide_row = 2'd2;
+        end
+        default: ;
+      endcase
+      decide = decide && pf_iteration_active;
+      decide_pixel_row    = pf_job_base + 5'd1 + 5'(decide_row);
+      decide_pixel_column = pf_iteration_column - 5'd1;
+      decide_trigger = decide && marked(pf_job_timescale, decide_pixel_row, decide_pixel_column, 1'b1);
+      decide_clear   = decide && marked(pf_job_timescale, decide_pixel_row, decide_pixel_column, 1'b0) &&
+                       !decide_trigger;
+      mark_push  = decide_clear;
+      mark_entry = {pf_job_timescale, decide_pixel_column[0], decide_pixel_row, decide_pixel_column[4:1]};
+      job_finish = pf_iteration_active && pf_iteration_column == 5'd31 && pf_iteration_step == 3'd5;
+
+      // -----------------------------------------------------------------------
+      // A record's first word newly on the port
+      // -----------------------------------------------------------------------
+      if (to_valid && to_new && to_first)
+        starts.push_back('{cycle: cycle, header: to_header});
+
+      // -----------------------------------------------------------------------
+      // Registers: every right-hand side below reads the state of this cycle
+      // -----------------------------------------------------------------------
+      begin
+        // frame sequence
+        bit [5:0]  n_fc_close_d      = {fc_close_d[4:0], close};
+        bit        n_fc_frame_abort  = abort_next;
+        bit        n_fc_pending      = fc_pending;
+        bit        n_fc_next_export  = fc_next_export;
+        bit [2:0]  n_fc_next_closing = fc_next_closing;
+        int        n_fc_next_index   = fc_next_index;
+        bit        n_fc_frame_export = fc_frame_export;
+        bit [2:0]  n_fc_frame_closing = fc_frame_closing;
+        int        n_fc_frame_index  = fc_frame_index;
+        int        n_fc_closes       = fc_closes;
+
+        // passes, sky values and export reads
+        bit        n_cc_read_active  = cc_read_active;
+        bit [9:0]  n_cc_pass_cycle   = cc_pass_cycle;
+        bit [5:0]  n_cc_pass_index   = cc_pass_index;
+        bit [9:0]  n_cc_read_pixel   = cc_read_pixel;
+        bit        n_cc_reads_done   = last_read;
+        bit [8:1]  n_cc_stage_valid  = {cc_stage_valid[7:1], cc_read_active};
+        bit [8:1]  n_cc_stage_last   = {cc_stage_last[7:1], cc_read_active && pass_end};
+        bit [4:1]  n_cc_flight_valid = {cc_flight_valid[3:1], export_issue};
+        bit [4:1]  n_cc_flight_last  = {cc_flight_last[3:1], cc_export_index[9:0] == 10'd1023};
+        bit        n_cc_export_on    = cc_export_on;
+        bit [10:0] n_cc_export_index = cc_export_index;
+        bit [2:0]  n_cc_export_credit = cc_export_credit + 3'(export_issue) - 3'(export_take);
+        bit        n_cc_cut_pending  = cc_cut_pending;
+        bit        n_cc_exp_cut      = 1'b0;
+        bit [3:0]  n_cc_buffer_last  = cc_buffer_last;
+        bit [1:0]  n_cc_buffer_write = cc_buffer_write;
+        bit [1:0]  n_cc_buffer_read  = cc_buffer_read;
+        bit [2:0]  n_cc_buffer_count = cc_buffer_count + 3'(buffer_push) - 3'(export_take);
+        bit        n_cc_cast_capture = cc_stage_valid[7] && cc_stage_last[7];
+        bit        n_cc_emit_active  = cc_emit_active;
+        bit [1:0]  n_cc_emit_phase   = cc_emit_phase + 2'd1;
+        bit [4:0]  n_cc_emit_lane    = cc_emit_lane;
+        bit [9:0]  n_cc_pixel_count  = cc_pixel_count;
+        bit        n_cc_sky_valid    = shift;
+        bit [9:0]  n_cc_sky_pixel    = shift ? cc_pixel_count : cc_sky_pixel;
+
+        // test pipe slots
+        bit        n_tp_slot_active  = tp_slot_active;
+        bit [1:0]  n_tp_slot_timescale = tp_slot_timescale;
+        bit [9:0]  n_tp_slot_pixel   = cc_sky_valid ? cc_sky_pixel : tp_slot_pixel;
+        bit [7:0]  n_tp_valid_q      = {tp_valid_q[6:0], tp_tag_valid[2]};
+        bit [5:0]  n_tp_rows_written [3] = tp_rows_written;
+
+        // formatter and port
+        int        n_to_state        = to_state;
+        bit        n_to_start_pending = to_start_pending;
+        bit        n_to_record_open  = to_record_open;
+        bit        n_to_cut_seen     = to_cut_seen;
+        bit [1:0]  n_to_word_index   = to_word_index;
+        bit        n_to_hold_valid   = to_hold_valid;
+        bit        n_to_hold_high    = to_hold_high;
+        bit        n_to_hold_last    = (exp_ready && exp_valid) ? exp_last : to_hold_last;
+        bit        n_to_frame_done   = (port_take && to_out_frame_end) || (fc_frame_abort && to_frame_open);
+        bit        n_to_frame_open   = to_frame_open;
+        bit [23:0] n_to_number       = frame_start ? 24'(fc_frame_index) : to_number;
+        bit        n_to_valid        = to_valid;
+        bit        n_to_last         = to_last;
+        bit        n_to_first        = to_first;
+        bit [31:0] n_to_header       = to_header;
+        bit        n_to_new          = 1'b0;
+        bit        n_to_out_frame_end = to_out_frame_end;
+        bit        n_to_skid_valid   = to_skid_valid;
+        bit        n_to_skid_last    = to_skid_last;
+        bit        n_to_skid_first   = to_skid_first;
+        bit [31:0] n_to_skid_header  = to_skid_header;
+        bit        n_to_skid_abort   = to_skid_abort;
+        bit        n_to_skid_frame_end = to_skid_frame_end;
+
+        // peak finder
+        int        n_pf_frame        = frame_start ? fc_frame_index : pf_frame;
+        bit        n_pf_frame_active = pf_frame_active;
+        bit [2:0]  n_pf_closing      = pf_closing;
+        bit [4:0]  n_pf_next_job [3] = pf_next_job;
+        bit [4:0]  n_pf_rows_found [3] = pf_rows_found;
+        bit [30:1] n_pf_row_marked [3] = pf_row_marked;
+        bit [7:0]  n_pf_reported [3] = pf_reported;
+        bit        n_pf_peak_done    = pf_peak_done;
+        bit [11:0] n_pf_mark_queue [12] = pf_mark_queue;
+        bit [3:0]  n_pf_mark_count   = pf_mark_count;
+        bit [2:0]  n_pf_mark_flight  = pf_mark_flight;
+        bit        n_pf_job_active   = pf_job_active;
+        bit        n_pf_job_issuing  = pf_job_issuing;
+        bit [1:0]  n_pf_job_timescale = pf_job_timescale;
+        bit [4:0]  n_pf_job_base     = pf_job_base;
+        bit        n_pf_slot_odd     = pf_slot_odd;
+        bit [3:0]  n_pf_even_column  = pf_even_column;
+        bit [2:0]  n_pf_even_row     = pf_even_row;
+        bit        n_pf_even_done    = pf_even_done;
+        bit [3:0]  n_pf_odd_column   = pf_odd_column;
+        bit [2:0]  n_pf_odd_row      = pf_odd_row;
+        bit        n_pf_odd_done     = pf_odd_done;
+        bit [2:0]  n_pf_lead         = pf_lead;
+        bit        n_pf_word_valid   = pf_find_tag_valid[2] && !frame_reset;
+        bit        n_pf_vertical_valid = pf_word_valid && pf_word_row >= 3'd2 && !frame_reset;
+        bit        n_pf_excess_valid = pf_vertical_valid && pf_vertical_column >= 5'd2 && !frame_reset;
+        bit        n_pf_iteration_active = pf_iteration_active;
+        bit [2:0]  n_pf_iteration_step = pf_iteration_step;
+        bit [4:0]  n_pf_iteration_column = pf_iteration_column;
+        bit        n_pf_replay_active = pf_replay_active;
+        bit [1:0]  n_pf_replay_timescale = pf_replay_timescale;
+        bit [4:0]  n_pf_replay_row   = pf_replay_row;
+        bit        n_pf_replay_timescale_done = pf_replay_timescale_done;
+        bit        n_pf_replay_scanning = pf_replay_scanning;
+        bit [3:0]  n_pf_scan_pair    = pf_scan_pair;
+        bit        n_pf_scan_done    = pf_scan_done;
+        bit        n_pf_prev_odd_mark = pf_scan_tag[2] ? scan_odd_mark : pf_prev_odd_mark;
+        bit [1:0]  n_pf_marked_count = pf_marked_count;
+        bit [4:0]  n_pf_marked_queue [2] = pf_marked_queue;
+        bit        n_pf_recompute_active = pf_recompute_active;
+        bit [1:0]  n_pf_recompute_step = pf_recompute_step;
+        bit [1:0]  n_pf_recompute_credit = pf_recompute_credit;
+        bit [4:0]  n_pf_recompute_column = pf_recompute_column;
+        bit        n_pf_sum_done     = pf_sum_done;
+        bit        n_pf_result_valid = pf_result_valid;
+        bit        n_pf_rec_valid    = pf_rec_valid;
+        bit [1:0]  n_pf_rec_timescale = pf_rec_timescale;
+
+        // ---------------------------------------------------------------------
+        // Frame sequence
+        // ---------------------------------------------------------------------
+        if (close) begin
+          bit [2:0] first;
+          bit [2:0] closing;
+          stack_flags(longint'(fc_closes), f1, f2, first, closing);
+          n_fc_next_index   = fc_closes;
+          n_fc_next_export  = export_of[fc_closes];
+          n_fc_next_closing = closing;
+          n_fc_closes       = fc_closes + 1;
+        end
+        if (frame_start)
+          n_fc_pending = 1'b1;
+        else if (fc_close_d[0] || (to_frame_done && !ignore_done))
+          n_fc_pending = 1'b0;
+        if (fc_close_d[4]) begin
+          n_fc_frame_index   = fc_next_index;
+          n_fc_frame_closing = fc_next_closing;
+          n_fc_frame_export  = fc_next_export;
+        end
+
+        // ---------------------------------------------------------------------
+        // Passes and sky values
+        // ---------------------------------------------------------------------
+        if (pass_start) begin
+          n_cc_read_active = 1'b1;
+          n_cc_pass_cycle  = '0;
+          n_cc_pass_index  = '0;
+          n_cc_read_pixel  = '0;
+        end else if (cc_read_active) begin
+          n_cc_pass_cycle = cc_pass_cycle + 10'd1;
+          if (pass_end) begin
+            n_cc_pass_index = cc_pass_index + 6'd1;
+            n_cc_read_pixel = cc_read_pixel + 10'(1 - LANES);
+            if (last_read)
+              n_cc_read_active = 1'b0;
+          end else
+            n_cc_read_pixel = cc_read_pixel + 10'd1;
+        end
+        if (pass_start)
+          n_cc_pixel_count = '0;
+        else if (shift)
+          n_cc_pixel_count = cc_pixel_count + 10'd1;
+        if (cc_cast_capture) begin
+          n_cc_emit_active = 1'b1;
+          n_cc_emit_phase  = '0;
+          n_cc_emit_lane   = '0;
+        end else if (shift) begin
+          n_cc_emit_lane = cc_emit_lane + 5'd1;
+          if (emit_end)
+            n_cc_emit_active = 1'b0;
+        end
+
+        // ---------------------------------------------------------------------
+        // Export reads
+        // ---------------------------------------------------------------------
+        if (buffer_push)
+          n_cc_buffer_last[cc_buffer_write] = cc_flight_last[4];
+        if (fc_frame_abort) begin
+          n_cc_flight_valid  = '0;
+          n_cc_export_on     = 1'b0;
+          n_cc_export_index  = '0;
+          n_cc_export_credit = '0;
+          n_cc_cut_pending   = 1'b0;
+          n_cc_buffer_write  = '0;
+          n_cc_buffer_read   = '0;
+          n_cc_buffer_count  = '0;
+        end else begin
+          if (pass_start) begin
+            n_cc_export_on    = fc_next_export;
+            n_cc_export_index = '0;
+          end else if (export_issue)
+            n_cc_export_index = cc_export_index + 11'd1;
+          if (buffer_push)
+            n_cc_buffer_write = cc_buffer_write + 2'd1;
+          if (export_take)
+            n_cc_buffer_read = cc_buffer_read + 2'd1;
+          if (cc_reads_done && cc_export_on && !cc_export_index[10])
+            n_cc_cut_pending = 1'b1;
+          if (cc_cut_pending && (cc_export_credit == 3'd0)) begin
+            n_cc_cut_pending = 1'b0;
+            n_cc_export_on   = 1'b0;
+            n_cc_exp_cut     = 1'b1;
+          end else if (export_take && exp_last)
+            n_cc_export_on = 1'b0;
+        end
+
+        // ---------------------------------------------------------------------
+        // Test pipe slots
+        // ---------------------------------------------------------------------
+        if (cc_sky_valid) begin
+          n_tp_slot_active    = 1'b1;
+          n_tp_slot_timescale = '0;
+        end else if (slot_issue) begin
+          n_tp_slot_active    = (tp_slot_timescale != 2'd2);
+          n_tp_slot_timescale = tp_slot_timescale + 2'd1;
+        end
+        if (frame_start)
+          n_tp_rows_written = '{3{6'b0}};
+        else if (write_valid && tp_addr_q[7][3:0] == 4'hf && tp_parity_q[7])
+          n_tp_rows_written[tp_timescale_q[7]] = 6'(tp_addr_q[7][8:4]) + 6'd1;
+
+        // ---------------------------------------------------------------------
+        // Formatter and port
+        // ---------------------------------------------------------------------
+        if (!to_valid || trg_ready) begin
+          n_to_valid         = skid_keep || incoming;
+          n_to_new           = skid_keep || incoming;
+          n_to_out_frame_end = skid_keep ? to_skid_frame_end : incoming && incoming_frame_end;
+          n_to_skid_valid    = 1'b0;
+          n_to_first         = skid_keep ? to_skid_first : incoming_first;
+          n_to_header        = skid_keep ? to_skid_header : incoming_header;
+          n_to_last          = skid_keep ? to_skid_last : incoming_last;
+        end else begin
+          n_to_skid_valid = skid_keep || incoming;
+          if (incoming) begin
+            n_to_skid_frame_end = incoming_frame_end;
+            n_to_skid_first     = incoming_first;
+            n_to_skid_header    = incoming_header;
+            n_to_skid_last      = incoming_last;
+            n_to_skid_abort     = abort_now || push_abort;
+          end
+        end
+        if (fc_frame_abort) begin
+          n_to_out_frame_end  = 1'b0;
+          n_to_skid_frame_end = 1'b0;
+        end
+
+        if (push)
+          n_to_record_open = !push_last;
+        if (cc_exp_cut)
+          n_to_cut_seen = 1'b1;
+        case (to_state)
+          F_IDLE: begin
+            if (to_start_pending) begin
+              n_to_start_pending = 1'b0;
+              n_to_state         = fc_frame_export ? F_EXPORT_HEAD : F_TRIGGERS;
+              n_to_word_index    = '0;
+            end
+          end
+          F_EXPORT_HEAD: begin
+            if (to_cut_seen)
+              n_to_state = F_TRIGGERS;
+            else if (push) begin
+              n_to_state      = F_EXPORT_DATA;
+              n_to_hold_valid = 1'b1;
+              n_to_hold_high  = 1'b0;
+            end
+          end
+          F_EXPORT_DATA: begin
+            if (push && to_hold_valid) begin
+              n_to_hold_high = !to_hold_high;
+              if (to_hold_high) begin
+                n_to_hold_valid = exp_ready && exp_valid;
+                if (to_hold_last)
+                  n_to_state = F_EXPORT_END;
+              end
+            end else if (push)
+              n_to_state = F_TRIGGERS;
+            else if (exp_ready && exp_valid) begin
+              n_to_hold_valid = 1'b1;
+              n_to_hold_high  = 1'b0;
+            end
+          end
+          F_EXPORT_END: begin
+            if (push)
+              n_to_state = F_TRIGGERS;
+          end
+          F_TRIGGERS: begin
+            if (push)
+              n_to_word_index = to_word_index + 2'd1;
+            else if (to_word_index == 2'd0 && !pf_rec_valid && pf_peak_done) begin
+              n_to_state      = F_FRAME_RECORD;
+              n_to_word_index = '0;
+            end
+          end
+          F_FRAME_RECORD: begin
+            if (push) begin
+              n_to_word_index = to_word_index + 2'd1;
+              if (to_word_index == 2'd3)
+                n_to_state = F_IDLE;
+            end
+          end
+          default:
+            n_to_state = F_IDLE;
+        endcase
+        if (fc_frame_abort) begin
+          n_to_state       = F_IDLE;
+          n_to_record_open = 1'b0;
+          n_to_hold_valid  = 1'b0;
+        end
+        if (frame_start) begin
+          n_to_start_pending = 1'b1;
+          n_to_cut_seen      = 1'b0;
+        end
+        if (frame_start)
+          n_to_frame_open = 1'b1;
+        else if (fc_frame_abort || (port_take && to_out_frame_end))
+          n_to_frame_open = 1'b0;
+
+        // ---------------------------------------------------------------------
+        // Peak finder: marker clears
+        // ---------------------------------------------------------------------
+        if (frame_reset) begin
+          n_pf_mark_flight = '0;
+          n_pf_mark_count  = '0;
+        end else begin
+          n_pf_mark_flight = {pf_mark_flight[1] && !mark_cancel, pf_mark_flight[0] && !mark_cancel, mark_rd_grant};
+          n_pf_mark_count  = pf_mark_count + 4'(mark_push) - 4'(mark_pop);
+        end
+        if (mark_pop)
+          for (int i = 0; i < 11; i++)
+            n_pf_mark_queue[i] = pf_mark_queue[i + 1];
+        if (mark_push)
+          n_pf_mark_queue[pf_mark_count - 4'(mark_pop)] = mark_entry;
+
+        // ---------------------------------------------------------------------
+        // Peak finder: find jobs
+        // ---------------------------------------------------------------------
+        if (frame_reset) begin
+          n_pf_job_active  = 1'b0;
+          n_pf_job_issuing = 1'b0;
+        end else if (job_start) begin
+          n_pf_job_active    = 1'b1;
+          n_pf_job_issuing   = 1'b1;
+          n_pf_job_timescale = start_timescale;
+          n_pf_job_base      = pf_next_job[timescale_slot(start_timescale)];
+          n_pf_slot_odd      = 1'b0;
+          n_pf_even_column   = '0;
+          n_pf_even_row      = '0;
+          n_pf_even_done     = 1'b0;
+          n_pf_odd_column    = '0;
+          n_pf_odd_row       = '0;
+          n_pf_odd_done      = 1'b0;
+          n_pf_lead          = '0;
+        end else begin
+          if (slot_advance) begin
+            n_pf_slot_odd = !pf_slot_odd;
+            if (find_grant && !pf_slot_odd) begin
+              n_pf_even_row = (pf_even_row == 3'd4) ? 3'd0 : pf_even_row + 3'd1;
+              if (pf_even_row == 3'd4) begin
+                n_pf_even_column = pf_even_column + 4'd1;
+                n_pf_even_done   = (pf_even_column == 4'd15);
+              end
+            end
+            if (find_grant && pf_slot_odd) begin
+              n_pf_odd_row = (pf_odd_row == 3'd4) ? 3'd0 : pf_odd_row + 3'd1;
+              if (pf_odd_row == 3'd4) begin
+                n_pf_odd_column = pf_odd_column + 4'd1;
+                n_pf_odd_done   = (pf_odd_column == 4'd15);
+                if (pf_odd_column == 4'd15)
+                  n_pf_job_issuing = 1'b0;
+              end
+            end
+            if (find_grant)
+              n_pf_lead = pf_slot_odd ? pf_lead - 3'd1 : pf_lead + 3'd1;
+          end
+          if (job_finish)
+            n_pf_job_active = 1'b0;
+        end
+
+        // ---------------------------------------------------------------------
+        // Peak finder: columns tested
+        // ---------------------------------------------------------------------
+        if (frame_reset)
+          n_pf_iteration_active = 1'b0;
+        else if (pf_iteration_active && pf_iteration_step != 3'd5)
+          n_pf_iteration_step = pf_iteration_step + 3'd1;
+        else if (pf_iteration_active && pf_iteration_column == 5'd30) begin
+          n_pf_iteration_column = 5'd31;
+          n_pf_iteration_step   = 3'd1;
+        end else if (iteration_start) begin
+          n_pf_iteration_active = 1'b1;
+          n_pf_iteration_step   = 3'd1;
+          n_pf_iteration_column = pf_excess_column;
+        end else
+          n_pf_iteration_active = 1'b0;
+
+        // ---------------------------------------------------------------------
+        // Peak finder: replay
+        // ---------------------------------------------------------------------
+        if (frame_start) begin
+          n_pf_replay_active         = (fc_frame_closing != '0);
+          n_pf_replay_timescale      = fc_frame_closing[0] ? 2'd0 : fc_frame_closing[1] ? 2'd1 : 2'd2;
+          n_pf_replay_row            = 5'd1;
+          n_pf_replay_timescale_done = 1'b0;
+          n_pf_replay_scanning       = 1'b0;
+        end else if (fc_frame_abort) begin
+          n_pf_replay_active   = 1'b0;
+          n_pf_replay_scanning = 1'b0;
+        end else if (pf_replay_active) begin
+          if (pf_replay_scanning) begin
+            if (scan_grant) begin
+              n_pf_scan_pair = pf_scan_pair + 4'd1;
+              n_pf_scan_done = (pf_scan_pair == 4'd15);
+            end
+            if (row_end || (cap_reached && !scan_inflight)) begin
+              n_pf_replay_scanning       = 1'b0;
+              n_pf_replay_row            = pf_replay_row + 5'd1;
+              n_pf_replay_timescale_done = (pf_replay_row == 5'd30) || cap_reached;
+            end
+          end else if (pf_replay_timescale_done || cap_reached) begin
+            n_pf_replay_timescale_done = 1'b1;
+            if (!pf_recompute_active && pf_recompute_credit == '0) begin
+              n_pf_replay_row            = 5'd1;
+              n_pf_replay_timescale_done = 1'b0;
+              if (later_closing != '0)
+                n_pf_replay_timescale = next_timescale;
+              else
+                n_pf_replay_active = 1'b0;
+            end
+          end else if (row_ready) begin
+            if (pf_row_marked[timescale_slot(pf_replay_timescale)][pf_replay_row]) begin
+              n_pf_replay_scanning = 1'b1;
+              n_pf_scan_pair       = '0;
+              n_pf_scan_done       = 1'b0;
+            end else begin
+              n_pf_replay_row            = pf_replay_row + 5'd1;
+              n_pf_replay_timescale_done = (pf_replay_row == 5'd30);
+            end
+          end
+        end
+
+        if (frame_reset || cap_reached)
+          n_pf_marked_count = '0;
+        else
+          n_pf_marked_count = pf_marked_count + 2'(marked_push) - 2'(marked_pop);
+        if (marked_pop)
+          n_pf_marked_queue[0] = pf_marked_queue[1];
+        if (marked_push)
+          n_pf_marked_queue[1'(pf_marked_count - 2'(marked_pop))] = marked_entry;
+
+        // ---------------------------------------------------------------------
+        // Peak finder: recompute and record register
+        // ---------------------------------------------------------------------
+        if (frame_reset) begin
+          n_pf_recompute_active = 1'b0;
+          n_pf_recompute_credit = '0;
+        end else begin
+          if (recompute_begin) begin
+            n_pf_recompute_active = 1'b1;
+            n_pf_recompute_step   = '0;
+          end else if (recompute_grant) begin
+            n_pf_recompute_step = pf_recompute_step + 2'd1;
+            if (pf_recompute_step == 2'd3)
+              n_pf_recompute_active = 1'b0;
+          end
+          n_pf_recompute_credit = pf_recompute_credit + 2'(recompute_begin) - 2'(recompute_return);
+        end
+        if (recompute_begin)
+          n_pf_recompute_column = take_direct ? marked_entry : pf_marked_queue[0];
+
+        if (frame_reset)
+          n_pf_sum_done = 1'b0;
+        else if (pf_recompute_tag[2] && pf_recompute_tag_step[2] == 2'd3)
+          n_pf_sum_done = 1'b1;
+        else if (sum_move)
+          n_pf_sum_done = 1'b0;
+
+        if (frame_reset) begin
+          n_pf_result_valid = 1'b0;
+          n_pf_rec_valid    = 1'b0;
+        end else begin
+          if (!result_hold)
+            n_pf_result_valid = pf_sum_done;
+          if (pf_result_valid && !result_hold)
+            n_pf_rec_valid = 1'b1;
+          else if (rec_ready)
+            n_pf_rec_valid = 1'b0;
+        end
+        if (pf_result_valid && !result_hold)
+          n_pf_rec_timescale = pf_replay_timescale;
+
+        // ---------------------------------------------------------------------
+        // Peak finder: frame bookkeeping
+        // ---------------------------------------------------------------------
+        if (frame_start) begin
+          n_pf_frame_active = 1'b1;
+          n_pf_closing      = fc_frame_closing;
+          n_pf_peak_done    = 1'b0;
+          for (int t = 0; t < 3; t++) begin
+            n_pf_next_job[t]   = fc_frame_closing[t] ? 5'd0 : 5'd28;
+            n_pf_rows_found[t] = fc_frame_closing[t] ? 5'd0 : 5'd30;
+            n_pf_row_marked[t] = '0;
+            n_pf_reported[t]   = '0;
+          end
+        end else if (fc_frame_abort) begin
+          n_pf_frame_active = 1'b0;
+          n_pf_peak_done    = 1'b1;
+        end else begin
+          if (job_start)
+            n_pf_next_job[start_timescale] = pf_next_job[timescale_slot(start_timescale)] + 5'd1;
+          if (job_finish)
+            n_pf_rows_found[pf_job_timescale] = (pf_job_base == 5'd27) ? 5'd30 : pf_job_base + 5'd2;
+          if (decide_trigger)
+            n_pf_row_marked[pf_job_timescale][decide_pixel_row] = 1'b1;
+          if (recompute_begin)
+            n_pf_reported[pf_replay_timescale] = pf_reported[timescale_slot(pf_replay_timescale)] + 8'd1;
+          if (pf_frame_active && !pf_replay_active && !pf_job_active && !mark_busy &&
+              pf_recompute_credit == '0 && !pf_rec_valid && !frame_reset &&
+              pf_rows_found[0] == 5'd30 && pf_rows_found[1] == 5'd30 && pf_rows_found[2] == 5'd30) begin
+            n_pf_frame_active = 1'b0;
+            n_pf_peak_done    = 1'b1;
+          end
+        end
+
+        // ---------------------------------------------------------------------
+        // Commit
+        // ---------------------------------------------------------------------
+        // pipelines first, as they read registers committed below
+        for (int i = 7; i > 0; i--) begin
+          tp_timescale_q[i] = tp_timescale_q[i - 1];
+          tp_parity_q[i]    = tp_parity_q[i - 1];
+          tp_addr_q[i]      = tp_addr_q[i - 1];
+        end
+        tp_timescale_q[0] = tp_tag_timescale[2];
+        tp_parity_q[0]    = tp_tag_parity[2];
+        tp_addr_q[0]      = tp_tag_addr[2];
+        for (int i = 2; i > 0; i--) begin
+          tp_tag_valid[i]     = tp_tag_valid[i - 1];
+          tp_tag_timescale[i] = tp_tag_timescale[i - 1];
+          tp_tag_parity[i]    = tp_tag_parity[i - 1];
+          tp_tag_addr[i]      = tp_tag_addr[i - 1];
+        end
+        tp_tag_valid[0]     = slot_issue;
+        tp_tag_timescale[0] = tp_slot_timescale;
+        tp_tag_parity[0]    = tp_slot_pixel[0];
+        tp_tag_addr[0]      = tp_slot_pixel[9:1];
+        pf_excess_row         = pf_vertical_row;
+        pf_excess_column      = pf_vertical_column - 5'd1;
+        pf_excess_valid       = n_pf_excess_valid;
+        pf_vertical_row       = 2'(pf_word_row - 3'd2);
+        pf_vertical_column    = pf_word_column;
+        pf_vertical_valid     = n_pf_vertical_valid;
+        pf_word_row           = pf_find_tag_row[2];
+        pf_word_column        = pf_find_tag_column[2];
+        pf_word_valid         = n_pf_word_valid;
+        for (int i = 2; i > 0; i--) begin
+          pf_find_tag_valid[i]  = pf_find_tag_valid[i - 1] && !frame_reset;
+          pf_find_tag_row[i]    = pf_find_tag_row[i - 1];
+          pf_find_tag_column[i] = pf_find_tag_column[i - 1];
+        end
+        pf_find_tag_valid[0]  = find_grant && !frame_reset;
+        pf_find_tag_row[0]    = slot_row;
+        pf_find_tag_column[0] = slot_column;
+        for (int i = 2; i > 0; i--) begin
+          pf_scan_tag[i]           = pf_scan_tag[i - 1] && !frame_reset;
+          pf_scan_tag_pair[i]      = pf_scan_tag_pair[i - 1];
+          pf_recompute_tag[i]      = pf_recompute_tag[i - 1] && !frame_reset;
+          pf_recompute_tag_step[i] = pf_recompute_tag_step[i - 1];
+        end
+        pf_scan_tag[0]           = scan_grant && !frame_reset;
+        pf_scan_tag_pair[0]      = pf_scan_pair;
+        pf_recompute_tag[0]      = recompute_grant && !frame_reset;
+        pf_recompute_tag_step[0] = pf_recompute_step;
+
+        fc_close_d       = n_fc_close_d;
+        fc_frame_abort   = n_fc_frame_abort;
+        fc_pending       = n_fc_pending;
+        fc_next_export   = n_fc_next_export;
+        fc_next_closing  = n_fc_next_closing;
+        fc_next_index    = n_fc_next_index;
+        fc_frame_export  = n_fc_frame_export;
+        fc_frame_closing = n_fc_frame_closing;
+        fc_frame_index   = n_fc_frame_index;
+        fc_closes        = n_fc_closes;
+
+        cc_read_active   = n_cc_read_active;
+        cc_pass_cycle    = n_cc_pass_cycle;
+        cc_pass_index    = n_cc_pass_index;
+        cc_read_pixel    = n_cc_read_pixel;
+        cc_reads_done    = n_cc_reads_done;
+        cc_stage_valid   = n_cc_stage_valid;
+        cc_stage_last    = n_cc_stage_last;
+        cc_flight_valid  = n_cc_flight_valid;
+        cc_flight_last   = n_cc_flight_last;
+        cc_export_on     = n_cc_export_on;
+        cc_export_index  = n_cc_export_index;
+        cc_export_credit = n_cc_export_credit;
+        cc_cut_pending   = n_cc_cut_pending;
+        cc_exp_cut       = n_cc_exp_cut;
+        cc_buffer_last   = n_cc_buffer_last;
+        cc_buffer_write  = n_cc_buffer_write;
+        cc_buffer_read   = n_cc_buffer_read;
+        cc_buffer_count  = n_cc_buffer_count;
+        cc_cast_capture  = n_cc_cast_capture;
+        cc_emit_active   = n_cc_emit_active;
+        cc_emit_phase    = n_cc_emit_phase;
+        cc_emit_lane     = n_cc_emit_lane;
+        cc_pixel_count   = n_cc_pixel_count;
+        cc_sky_valid     = n_cc_sky_valid;
+        cc_sky_pixel     = n_cc_sky_pixel;
+
+        tp_slot_active    = n_tp_slot_active;
+        tp_slot_timescale = n_tp_slot_timescale;
+        tp_slot_pixel       = n_tp_slot_pixel;
+        tp_valid_q          = n_tp_valid_q;
+        tp_rows_written     = n_tp_rows_written;
+
+        to_state          = n_to_state;
+        to_start_pending  = n_to_start_pending;
+        to_record_open    = n_to_record_open;
+        to_cut_seen       = n_to_cut_seen;
+        to_word_index     = n_to_word_index;
+        to_hold_valid     = n_to_hold_valid;
+        to_hold_high      = n_to_hold_high;
+        to_hold_last      = n_to_hold_last;
+        to_frame_done     = n_to_frame_done;
+        to_frame_open     = n_to_frame_open;
+        to_number         = n_to_number;
+        to_valid          = n_to_valid;
+        to_last           = n_to_last;
+        to_first          = n_to_first;
+        to_header         = n_to_header;
+        to_new            = n_to_new;
+        to_out_frame_end  = n_to_out_frame_end;
+        to_skid_valid     = n_to_skid_valid;
+        to_skid_last      = n_to_skid_last;
+        to_skid_first     = n_to_skid_first;
+        to_skid_header    = n_to_skid_header;
+        to_skid_abort     = n_to_skid_abort;
+        to_skid_frame_end = n_to_skid_frame_end;
+
+        pf_frame          = n_pf_frame;
+        pf_frame_active   = n_pf_frame_active;
+        pf_closing        = n_pf_closing;
+        pf_next_job       = n_pf_next_job;
+        pf_rows_found     = n_pf_rows_found;
+        pf_row_marked     = n_pf_row_marked;
+        pf_reported       = n_pf_reported;
+        pf_peak_done      = n_pf_peak_done;
+        pf_mark_queue     = n_pf_mark_queue;
+        pf_mark_count     = n_pf_mark_count;
+        pf_mark_flight    = n_pf_mark_flight;
+        pf_job_active     = n_pf_job_active;
+        pf_job_issuing    = n_pf_job_issuing;
+        pf_job_timescale  = n_pf_job_timescale;
+        pf_job_base       = n_pf_job_base;
+        pf_slot_odd       = n_pf_slot_odd;
+        pf_even_column    = n_pf_even_column;
+        pf_even_row       = n_pf_even_row;
+        pf_even_done      = n_pf_even_done;
+        pf_odd_column     = n_pf_odd_column;
+        pf_odd_row        = n_pf_odd_row;
+        pf_odd_done       = n_pf_odd_done;
+        pf_lead           = n_pf_lead;
+        pf_iteration_active   = n_pf_iteration_active;
+        pf_iteration_step     = n_pf_iteration_step;
+        pf_iteration_column   = n_pf_iteration_column;
+        pf_replay_active      = n_pf_replay_active;
+        pf_replay_timescale   = n_pf_replay_timescale;
+        pf_replay_row         = n_pf_replay_row;
+        pf_replay_timescale_done = n_pf_replay_timescale_done;
+        pf_replay_scanning    = n_pf_replay_scanning;
+        pf_scan_pair          = n_pf_scan_pair;
+        pf_scan_done          = n_pf_scan_done;
+        pf_prev_odd_mark      = n_pf_prev_odd_mark;
+        pf_marked_count       = n_pf_marked_count;
+        pf_marked_queue       = n_pf_marked_queue;
+        pf_recompute_active   = n_pf_recompute_active;
+        pf_recompute_step     = n_pf_recompute_step;
+        pf_recompute_credit   = n_pf_recompute_credit;
+        pf_recompute_column   = n_pf_recompute_column;
+        pf_sum_done           = n_pf_sum_done;
+        pf_result_valid       = n_pf_result_valid;
+        pf_rec_valid          = n_pf_rec_valid;
+        pf_rec_timescale      = n_pf_rec_timescale;
+      end
+      cycle++;
+      return SCHEDULE_STEPPED;
     endfunction
   endclass
 

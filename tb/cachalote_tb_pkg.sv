@@ -563,11 +563,18 @@ package cachalote_tb_pkg;
     realtime            export_start [$];
     word_list           exports [$];
 
+    // record timing: the cycle of close 0 once the first record has fixed it
+    record_schedule     schedule;
+    longint             origin     = -1;
+    bit                 timing_off = 1'b0;
+    int                 timed      = 0;
+
     function new(int number, model_config settings);
       id = number;
       reference = new();
       reference.cfg.copy_from(settings);
       window = settings.window;
+      schedule = new(settings.window, settings.f1, settings.f2);
     endfunction
 
     function void add_frame(realtime lo, realtime hi, bit with_export, longint ready_low);

@@ -41,6 +41,7 @@
     finishing = 1'b1;
     note($sformatf("%0d frame records, %0d trigger records, %0d exports, %0d aborts, %0d events, %0d AHB transfers",
                    count_frames, count_triggers, count_exports, count_aborts, accepted_total, ahb_transfers));
+    note($sformatf("%0d records offered in the cycle the model gives", records_timed));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -328,4 +328,5 @@
         fail($sformatf("frame %0d of enable %0d was never sent", k, e.id));
       else if (k + 1 == e.closes && e.truncated[k])
         fail($sformatf("last frame %0d of enable %0d was cut", k, e.id));
+    check_timing_complete(e);
   endtask

@@ -92,6 +92,141 @@
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Record timing
+  // ---------------------------------------------------------------------------
+  longint    core_cycle   = -1;          // rising edges of core_clk so far, less one
+  realtime   first_edge   = 0.0;
+  longint    offer_cycle  = 0;           // when the word now taken was first offered
+  bit        ready_log [$];              // trg_ready at each edge from ready_base on
+  longint    ready_base   = 0;
+  epoch_info timing_live  = null;
+  int        time_fault   = 0;
+  int        records_timed = 0;
+
+  initial
+    if (!$value$plusargs("stream_time_fault=%d", time_fault))
+      time_fault = 0;
+
+  function automatic realtime edge_time(longint cycle);
+    return first_edge + real'(cycle) * core_period;
+  endfunction
+
+  // A frame's flags and triggers once the stream has said what its window
+  // held, which is certain for every frame before the one on the port and
+  // for that one once its export is over.
+  function automatic bit schedule_marks(epoch_info e, int frame);
+    if (frame < 0 || frame >= e.closes)
+      return 1'b0;
+    if (e.result.size() <= frame) begin
+      if (e == stream_owner() && (frame > stream_frame || (frame == stream_frame && frame_stage == 0)))
+        return 1'b0;
+      frame_compute(e, frame);
+    end
+    e.schedule.set_marks(frame, e.result[frame]);
+    return 1'b1;
+  endfunction
+
+  function automatic void schedule_closes(epoch_info e);
+    while (e.schedule.closes_known < e.closes)
+      e.schedule.add_close(e.export_taken[e.schedule.closes_known]);
+    e.schedule.closes_final = e.ended;
+  endfunction
+
+  // Steps the model of enable e through cycle `upto`, with trg_ready as
+  // logged. Returns 0 while it waits for a frame's content or a close.
+  function automatic bit schedule_follow(epoch_info e, longint upto);
+    record_schedule m = e.schedule;
+    while (e.origin + m.cycle <= upto) begin
+      int status;
+      schedule_closes(e);
+      if (m.quiet()) begin
+        longint skip = m.next_close();
+        if (skip > upto - e.origin + 1)
+          skip = upto - e.origin + 1;
+        if (skip > m.cycle) begin
+          m.cycle = skip;
+          continue;
+        end
+      end
+      status = m.step(ready_log[e.origin + m.cycle - ready_base]);
+      if (status == SCHEDULE_CONTENT && !schedule_marks(e, m.waiting_frame))
+        return 1'b0;
+      if (status == SCHEDULE_CLOSE)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The close is not visible at the port. The model runs from close 0 to its
+  // first record, which needs no trg_ready, and the cycle in which that record
+  // was offered then fixes close 0.
+  function automatic bit schedule_calibrate(epoch_info e);
+    record_schedule m = e.schedule;
+    realtime close_time;
+    while (!m.starting()) begin
+      int status;
+      schedule_closes(e);
+      status = m.step(1'b1);
+      if ((status == SCHEDULE_CONTENT && !schedule_marks(e, m.waiting_frame)) ||
+          status == SCHEDULE_CLOSE || m.cycle > 4 * longint'(e.window)) begin
+        fail($sformatf("record timing: the model of enable %0d gives no first record (cycle %0d, waits for %0d)",
+                       e.id, m.cycle, status));
+        e.timing_off = 1'b1;
+        return 1'b0;
+      end
+    end
+    e.origin = offer_cycle - m.cycle;
+    close_time = edge_time(e.origin);
+    if (close_time < e.close_lo[0] || close_time > e.close_hi[0])
+      fail($sformatf("record timing: the first record of enable %0d puts close 0 at %0.3f ns, outside %0.3f to %0.3f ns",
+                     e.id, close_time, e.close_lo[0], e.close_hi[0]));
+    timing_live = e;
+    return 1'b1;
+  endfunction
+
+  // the first word of each record against the model, to the cycle
+  function automatic void record_timing(bit [31:0] word);
+    epoch_info e = stream_owner();
+    record_start_t expected;
+    longint expected_cycle;
+    if (e == null || e.killed || e.timing_off)
+      return;
+    if (e.origin < 0 && !schedule_calibrate(e))
+      return;
+    if (!schedule_follow(e, core_cycle) && e.origin + e.schedule.cycle <= offer_cycle) begin
+      fail($sformatf("record timing: the model of enable %0d stopped in cycle %0d after close 0", e.id,
+                     e.schedule.cycle));
+      e.timing_off = 1'b1;
+      return;
+    end
+    if (e.schedule.starts.size() == 0 || e.origin + e.schedule.starts[0].cycle > offer_cycle) begin
+      fail($sformatf("record timing: record 0x%08h offered %0d cycles after close 0, before any the model gives",
+                     word, offer_cycle - e.origin));
+      e.timing_off = 1'b1;
+      return;
+    end
+    expected = e.schedule.starts.pop_front();
+    expected_cycle = expected.cycle + ((e.timed > 0) ? time_fault : 0);
+    if (expected.header !== word || expected_cycle != offer_cycle - e.origin) begin
+      fail($sformatf("record timing: record 0x%08h offered %0d cycles after close 0, the model gives 0x%08h at %0d",
+                     word, offer_cycle - e.origin, expected.header, expected_cycle));
+      e.timing_off = 1'b1;
+    end
+    e.timed++;
+    records_timed++;
+  endfunction
+
+  // every record the model gives for the enable has come
+  function automatic void check_timing_complete(epoch_info e);
+    if (e == null || e.killed || e.timing_off || e.origin < 0)
+      return;
+    void'(schedule_follow(e, core_cycle));
+    if (e.schedule.starts.size() > 0)
+      fail($sformatf("record timing: the model gives record 0x%08h %0d cycles after close 0, never sent",
+                     e.schedule.starts[0].header, e.schedule.starts[0].cycle));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Expected frames
   // ---------------------------------------------------------------------------
   function automatic void frame_compute(epoch_info e, int frame);
@@ -423,6 +558,7 @@
       record_length = (kind == REC_EXPORT) ? EXPORT_WORDS : TRIGGER_WORDS;
       record_frame  = word[23:0];
       record_start(kind, record_frame, word);
+      record_timing(word);
       check_stall();
       return;
     end
@@ -457,6 +593,25 @@
   // Port checks in every core cycle
   // ---------------------------------------------------------------------------
   always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_cycle == 0)
+      first_edge = $realtime;
+    ready_log.push_back(trg_ready === 1'b1);
+    if (timing_live != null && (timing_live.killed || timing_live.timing_off))
+      timing_live = null;
+    if (timing_live != null)
+      void'(schedule_follow(timing_live, core_cycle - 1));
+    begin
+      longint keep = core_cycle;
+      if (word_waiting)
+        keep = offer_cycle;
+      if (timing_live != null && timing_live.origin + timing_live.schedule.cycle < keep)
+        keep = timing_live.origin + timing_live.schedule.cycle;
+      while (ready_base < keep) begin
+        void'(ready_log.pop_front());
+        ready_base++;
+      end
+    end
     if (reset_done) begin
       if (core_rst_n !== 1'b1) begin
         if (trg_valid !== 1'b0)
@@ -465,8 +620,10 @@
       end else if (trg_valid === 1'b1) begin
         if ($isunknown(trg_data) || $isunknown(trg_last))
           fail("trg_data or trg_last unknown while valid");
-        if (!word_waiting)
+        if (!word_waiting) begin
           offer_time = $realtime;
+          offer_cycle = core_cycle;
+        end
         if (word_waiting && (trg_data !== waiting_data || trg_last !== waiting_last))
           fail($sformatf("trg word changed from 0x%08h to 0x%08h before it was taken",
                          waiting_data, trg_data));
