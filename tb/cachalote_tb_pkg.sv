@@ -200,6 +200,8 @@ package cachalote_tb_pkg;
       int     key_group [];
       int     start_event;
       int     end_event;
+      bit     cuts_ordered;
+      int     segment;
       int     sure_count [];
       longint sure_dropped = 0;
       bit     in_window [];
@@ -274,6 +276,13 @@ package cachalote_tb_pkg;
       sure_count  = new[KEYS];
       start_event = (first_k == 0) ? 0 : bounds[first_k - 1].lo;
       end_event   = bounds[last_k].hi;
+      // Cuts in order let the segment follow the event index, which keeps
+      // runs of hundreds of windows from counting every cut for every event.
+      cuts_ordered = 1'b1;
+      for (int k = 1; k < cut.size(); k++)
+        if (cut[k] < cut[k - 1])
+          cuts_ordered = 1'b0;
+      segment = cuts_ordered ? segment_of(start_event, cut) : 0;
       for (int i = start_event; i < end_event; i++) begin
         bit dropped;
         int key;
@@ -281,7 +290,12 @@ package cachalote_tb_pkg;
         foreach (variable[v])
           if (i >= bounds[variable[v]].lo && i < bounds[variable[v]].hi)
             open = 1'b1;
-        if (open || !in_window[segment_of(i, cut)])
+        if (cuts_ordered)
+          while (segment < cut.size() && cut[segment] <= i)
+            segment++;
+        else
+          segment = segment_of(i, cut);
+        if (open || !in_window[segment])
           continue;
         key = key_of(i, dropped);
         if (dropped)

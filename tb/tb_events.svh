@@ -32,21 +32,29 @@
 
   zone_t zones [$];
 
+  // Zones are kept in order of their start, so that the search for the
+  // zones around an event ends at the first one still ahead of it.
   function automatic void add_zone(realtime t0, realtime t1, int policy);
     zone_t zone;
+    int at = zones.size();
     zone.t0 = t0;
     zone.t1 = t1;
     zone.policy = policy;
-    zones.push_back(zone);
+    while (at > 0 && zones[at - 1].t0 > t0)
+      at--;
+    zones.insert(at, zone);
   endfunction
 
   function automatic int zone_policy(realtime t);
     int policy = Z_NONE;
     while (zones.size() > 0 && zones[0].t1 < t - 1.0e5)
       void'(zones.pop_front());
-    foreach (zones[i])
-      if (t >= zones[i].t0 && t <= zones[i].t1 && zones[i].policy > policy)
+    foreach (zones[i]) begin
+      if (zones[i].t0 > t)
+        break;
+      if (t <= zones[i].t1 && zones[i].policy > policy)
         policy = zones[i].policy;
+    end
     return policy;
   endfunction
 

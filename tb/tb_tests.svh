@@ -949,6 +949,60 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run outside the regression: the 1.024 s stack at its negative floor
+  // ---------------------------------------------------------------------------
+  // Every event falls on a shadowgram pixel whose mask element is closed for
+  // sky pixel `low`, so sky(low) = -N for a window of N events. The longest
+  // window at one event per fe_clk cycle holds about 182,300 events outside
+  // the quiet closes, so the stack passes -2^26 in frame 368. Each later frame
+  // saturates again while the stack holds its floor, which the frame status
+  // shows. Frame 370 closes the stack of 371 windows (F1 7, F2 53).
+  int floor_windows = 371;
+
+  task automatic run_floor();
+    model_config c = base_config(524288, 7, 53, 4'hF);
+    epoch_info e;
+    int low = 32 * $urandom_range(30, 1) + $urandom_range(30, 1);
+    int first_floor = -1;
+    if ($value$plusargs("floor_windows=%d", floor_windows))
+      ;
+    c.thresh = {32'd20000, 32'd20000, 32'd20000};
+    watchdog_ns = (real'(floor_windows) + 2.0) * 524288.0 * core_period;
+    power_up();
+    load_config(c);
+    plan_exports('{});
+    planned_closes = floor_windows;
+    quiet_closes = 1'b1;
+    dropped_share = 0;
+    pixel_set.delete();
+    for (int j = 0; j < PIXELS; j++)
+      if (!c.mask_bit((j + low) % PIXELS))
+        pixel_set.push_back(j);
+    traffic_rate = 1000;
+    note($sformatf("sky pixel %0d driven down over %0d windows", low, floor_windows));
+    enable_block();
+    wait_in_window(0, 0.001);
+    traffic_on = 1'b1;
+    wait_close(floor_windows - 1);
+    finish_enable(floor_windows - 1);
+
+    // the model must have taken the stack to its floor and held it there
+    e = current_epoch();
+    foreach (e.result[k]) begin
+      if (first_floor < 0 && e.result[k].sky_saturated)
+        first_floor = k;
+      if (first_floor >= 0 && !e.result[k].sky_saturated)
+        fail($sformatf("bench: frame %0d leaves the floor that frame %0d reached", k, first_floor));
+    end
+    note($sformatf("first frame with a saturated stack: %0d of %0d", first_floor, e.result.size()));
+    if (word_stack(e.reference.sky[2][low]) != STACK_MIN)
+      fail($sformatf("bench: the 1.024 s stack of pixel %0d ended at %0d, above its floor", low,
+                     word_stack(e.reference.sky[2][low])));
+    if (first_floor < 0 || first_floor + 2 >= e.result.size())
+      fail("bench: no frame after the first saturation shows the floor held");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Selection
   // ---------------------------------------------------------------------------
   initial begin
@@ -966,6 +1020,7 @@
       "saturation": run_saturation();
       "random":     run_random();
       "long":       run_long();
+      "floor":      run_floor();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_ns(1000.0);
