@@ -227,3 +227,87 @@ of the specification.
        are drained and discarded, and are not counted as dropped.
      - Bench run ``config``: events while disabled, DROPPED and the first
        window compared with the model.
+
+3 Review of the signed-off design
+=================================
+
+A read of the design and its records after the first whole sign-off that
+passed (run r09) found the cases in the table below. Each is shown by a
+failing case, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The mutant at rtl/peak_find.sv line 987 moves trigger records in
+       time and keeps their words and order, and it survived the mutation
+       check of run r09. The stream checker compared words and order only,
+       while the lateness of the trigger stream is a target.
+     - medium
+     - The reference model steps the back end cycle by cycle and gives the
+       cycle in which each record's first word is offered (specification
+       section 4.6). The stream checker compares that cycle exactly, for
+       every record of every frame of every bench run, whatever trg_ready
+       does.
+     - Every bench run; ``make stream-time-fault`` (a bench that expects
+       each record one cycle late must fail); the mutation check of run
+       r10.
+   * - 2
+     - The mutant at rtl/test_pipe.sv line 289 changes the negative
+       saturation of the 1.024 s stack, and it survived run r09 because no
+       bench run drove a stack below -2^26.
+     - low
+     - None to the design. No legal configuration reaches the floor within
+       the bench's time: a window holds at most about 182,000 events at one
+       event per fe_clk cycle, so a sky pixel needs 369 windows of 524,288
+       cycles, about 1.7 s of core time. An own run outside the regression
+       drives one sky pixel down over 371 windows and compares every
+       frame's record and status with the model; the stack must reach
+       -2^26 and the frames after it must show it held there. The mutant
+       stays a survivor of sign-off's mutation check, listed with this
+       reason.
+     - ``make bench-floor`` and ``make bench-floor-fault`` (a test pipe
+       whose negative saturation gives -1 must fail it); its figures are in
+       the record of run r10.
+   * - 3
+     - The test_mode bypass of rst_sync was built of loose gates ahead of
+       the synchronizer's clear (the synthesis report's MAP-008), so the
+       reset could glitch when test_mode and the pin turn together.
+     - medium
+     - The bypass is the kit's mux cell, placed in the rst_sync wrapper as
+       the clock gate wrapper places its cell, so the reset passes one
+       known cell kept through synthesis. This is a change after freeze,
+       recorded in the README.
+     - Equivalence of the placed netlist with the RTL, the four-state check
+       on the RTL and the routed netlist, the bench runs ``bridge`` and
+       ``fifo`` (each reset alone and together), and run r10.
+   * - 4
+     - The repair on extracted wires after detailed routing lived inside
+       the routing script, so it could not be rerun, judged or skipped on
+       its own, and nothing showed that it repairs a miss.
+     - low
+     - The repair is the ECO stage flow/eco.tcl on the routed database,
+       with its own checkpoint between routing and fill. It times the
+       extracted wires at the sign-off corners, repairs hold, then setup,
+       slew and capacitance, lets the router take only the changed nets
+       again, and writes a report of what it changed. With nothing to fix
+       it leaves the database unchanged and says so.
+     - ``make eco-proof`` (a planted 0.2 ns hold margin on a copy is
+       repaired and then met) and ``make eco-proof-fault`` (the check fails
+       with the stage skipped), both in ``make signoff``. The stage's
+       report of run r10 is in its run record.
+   * - 5
+     - The record of run r09 gave slacks only, with no timing path, so a
+       reader could not tell what binds or how far the next speed grade is.
+     - low
+     - ``make closure-paths`` reports the worst setup and hold path of each
+       mode at the slow and fast corners, the worst port path of each
+       interface and the worst paths into and out of the banks, on
+       sign-off's extraction.
+     - The record of run r10.

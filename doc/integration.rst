@@ -1,0 +1,444 @@
+===================================
+Cachalote-IMT integration notes
+===================================
+
+1 Block
+=======
+
+Cachalote-IMT is a hardened block of 2,551.50 x 1,701.00 um on IHP SG13G2,
+with ten RM_IHPSG13_1P_512x64 banks inside and one supply. Its core clock runs
+at 115 MHz, the event stream at 40 MHz and the AHB-Lite slave at 50 MHz. The
+chip places it as a macro from the views of section 2, leaves TopMetal2 over
+it free for its own grid, and feeds VDD and VSS on the block's TopMetal1
+straps. The figures below come from the whole sign-off run r10 of the
+release commit unless another run is named (the table of runs in runs/
+gives its commit).
+
+2 Views
+=======
+
+``make handoff`` builds every view of the routed block into build/handoff/
+from the committed files, and writes build/handoff/SHA256SUMS with the size
+and sum of each. The small views are also committed in views/, and every
+whole sign-off run builds them again and compares them with those copies.
+The views are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - cachalote.gds
+     - the merged stream with the bank layouts of the kit, TopMetal2 empty
+   * - netlist
+     - cachalote.v, cachalote_pg.v
+     - the routed netlist without and with supply pins (the second for the
+       chip's LVS)
+   * - SPEF
+     - cachalote_slow_1p08V_125C.spef, cachalote_typ_1p20V_25C.spef,
+       cachalote_fast_1p32V_m40C.spef
+     - the extracted wires at each sign-off corner, with the capacitance
+       that sign-off takes there
+   * - SDC
+     - views/cachalote_func.sdc, views/cachalote_shift.sdc
+     - standalone constraints of each mode, with port delays as numbers
+       from the clock edge at the block's clock pins
+   * - LEF
+     - views/cachalote.lef
+     - the outline, the pins, VDD and VSS on TopMetal1, and obstructions on
+       Metal1 to TopMetal1
+   * - Liberty
+     - views/cachalote_slow_1p08V_125C.lib,
+       views/cachalote_typ_1p20V_25C.lib,
+       views/cachalote_fast_1p32V_m40C.lib
+     - the timing model at each corner: setup and hold at every input,
+       clock to output at every output, pin capacitance, area and leakage
+
+``make handoff-check`` reads the views back as the chip would. A stand-in
+top that places the block from its LEF and Liberty only gives each
+interface's worst port slack within 20 ps of the flat block's at each
+corner, the LEF's outline and pins equal the routed DEF's, and the netlist
+with supply pins links to the kit's cells and the bank. The known limits of
+the models and the standalone SDCs are listed in the README of the views
+folder.
+
+3 Memories
+==========
+
+Each withdrawn 1024x64 instance of the earlier architecture is replaced by
+two 512x64 banks, as the table below gives. A bank has one read port and one
+write port at its macro pins. The latency of a port is counted in core
+cycles from the cause of an access to the cycle in which the request is at
+the pins (A_MEN, A_WEN, A_ADDR, A_DIN); specification section 2.5 describes
+each cause. The specified figures are those of the reference model. The
+measured figures were taken by the latency testbench (``make latency``), which
+watches the pins of all ten banks through the sustained workload and
+matches every access to its cause, in run r10. Every access met its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 32 12 12
+
+   * - withdrawn instance
+     - banks
+     - port
+     - counted from
+     - specified
+     - measured
+   * - shadowgram A and B
+     - ``sg_a0``, ``sg_a1``, ``sg_b0``, ``sg_b1``
+     - read
+     - event leaves the FIFO
+     - 1
+     - 1
+   * -
+     -
+     - write
+     - event leaves the FIFO
+     - 5
+     - 5
+   * -
+     -
+     - read
+     - window close C(n), read 0 of pass 0
+     - 6
+     - 6
+   * -
+     -
+     - read
+     - read 0 of pass 0 to the export of pixel j, less 2 j
+     - at most 1
+     - -2 to 1
+   * -
+     -
+     - write
+     - last read of the last pass, address 0
+     - 1
+     - 1
+   * -
+     -
+     - write
+     - enable takes effect, address 0
+     - 3
+     - 3
+   * -
+     -
+     - read data
+     - read at the pins
+     - 2
+     - 2
+   * - sky state 4 ms
+     - ``sky0_0``, ``sky0_1``
+     - read
+     - sky value leaves the correlator
+     - 2
+     - 2
+   * - sky state 64 ms
+     - ``sky1_0``, ``sky1_1``
+     - read
+     - sky value leaves the correlator
+     - 3
+     - 3
+   * - sky state 1.024 s
+     - ``sky2_0``, ``sky2_1``
+     - read
+     - sky value leaves the correlator
+     - 4
+     - 4
+   * - all three
+     - all six
+     - write
+     - test pipe read of the word
+     - 11
+     - 11
+   * -
+     -
+     - read
+     - test pipe write of the row's last word
+     - at least 1
+     - 10 or more
+   * -
+     -
+     - write
+     - marker read of the word
+     - 3
+     - 3
+   * -
+     -
+     - write
+     - enable takes effect, address 0
+     - 3
+     - 3
+   * -
+     -
+     - read data
+     - read at the pins
+     - 2
+     - 2
+
+The banks are the kit's, placed in two columns of five along the west and
+east edges (specification section 6.2). The A_DLY pin of each is tied to 1,
+as the bank's datasheet asks. DRC and LVS of the block treat the banks
+as black boxes.
+
+4 Pins
+======
+
+Every signal pin is a 1.0 um stub at the die edge, on Metal3 along the west
+and east edges and on Metal4 along the north and south edges. The pins lie
+as this table gives, in die coordinates (the lower left corner is 0, 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``evt_data[31:0]``, evt_ready, evt_valid, fe_clk, fe_rst_n
+     - west
+     - Metal3
+     - y from 1,029.42 to 1,127.70
+   * - ahb_clk, ahb_rst_n, ``haddr``, ``hrdata``, hready, hreadyout,
+       hresp, hsel, ``hsize``, ``htrans``, ``hwdata``, hwrite
+     - north
+     - Metal4
+     - x from 1,047.84 to 1,503.36
+   * - core_rst_n, core_clk
+     - north
+     - Metal4
+     - x 2,517.12 and 2,520.96, at the northeast corner
+   * - ``trg_data[31:0]``, trg_last, trg_ready, trg_valid
+     - east
+     - Metal3
+     - y from 889.56 to 987.84
+   * - scan_en, test_mode, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - Metal4
+     - x from 1,057.92 to 1,493.28
+
+The LEF gives every pin's exact shape. The chip must keep its cells and
+blockages 20 um clear of the block's outline in front of the pin groups, so
+that each pin can be reached on its own layer, and it must route nothing
+over the block on Metal1 to TopMetal1, which the LEF obstructs. TopMetal2 is
+free over the whole block.
+
+5 Clocks
+========
+
+core_clk enters at the northeast corner, where the chip's clock buffer
+stands. A trunk runs to a hub at the centre of the spine and an H-tree to a
+tap at each bank channel (specification section 7). fe_clk enters on the
+west edge and ahb_clk on the north edge, and each has a small tree of its
+own. The chip should balance the blocks that share a clock with this one to
+the mean insertion delay below, and it can take the spread as the block's
+own skew.
+
+The table gives the late arrival of the rising edge from each clock pin at
+the registers and at the bank clock pins, with the 5% derate, on sign-off's
+extraction of run r10 (``make closure-paths``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 10 13 13 13 13
+
+   * - clock
+     - corner
+     - sinks
+     - count
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - spread (ns)
+   * - core_clk
+     - slow
+     - registers
+     - 8,185
+     - 1.493
+     - 1.759
+     - 2.041
+     - 0.549
+   * -
+     -
+     - banks
+     - 10
+     - 1.808
+     - 1.957
+     - 2.041
+     - 0.233
+   * -
+     - typical
+     - registers
+     - 8,185
+     - 0.993
+     - 1.155
+     - 1.316
+     - 0.323
+   * -
+     -
+     - banks
+     - 10
+     - 1.183
+     - 1.273
+     - 1.315
+     - 0.133
+   * -
+     - fast
+     - registers
+     - 8,185
+     - 0.699
+     - 0.809
+     - 0.911
+     - 0.212
+   * -
+     -
+     - banks
+     - 10
+     - 0.828
+     - 0.884
+     - 0.910
+     - 0.082
+   * - fe_clk
+     - slow
+     - registers
+     - 388
+     - 1.910
+     - 2.106
+     - 2.128
+     - 0.217
+   * -
+     - typical
+     - registers
+     - 388
+     - 1.197
+     - 1.320
+     - 1.335
+     - 0.138
+   * -
+     - fast
+     - registers
+     - 388
+     - 0.807
+     - 0.889
+     - 0.900
+     - 0.093
+   * - ahb_clk
+     - slow
+     - registers
+     - 99
+     - 2.035
+     - 2.158
+     - 2.178
+     - 0.143
+   * -
+     - typical
+     - registers
+     - 99
+     - 1.261
+     - 1.338
+     - 1.353
+     - 0.092
+   * -
+     - fast
+     - registers
+     - 99
+     - 0.843
+     - 0.892
+     - 0.903
+     - 0.060
+
+The earliest core_clk sinks are the 1,024 registers of the mask ring, which
+sit behind their own clock gate. The other registers and the banks lie
+within 0.4 ns of each other at the slow corner. The three clocks are
+asynchronous to one another, and every crossing inside the block runs
+through its own synchronizers, so the chip needs no relation between them.
+
+6 Resets
+========
+
+Each of the three resets is active low. core_rst_n and fe_rst_n may assert
+at any time and are released inside the block through a 2-flop
+synchronizer of their own domain. ahb_rst_n must be released synchronously
+to ahb_clk, by a register of the fabric, since the block uses it directly
+and times its release as recovery and removal against the AHB input budget
+of 10 ns. In test_mode all three pins reach their registers directly.
+
+A reset of one domain alone has the following effect (specification section
+5.3 gives it in full). core_rst_n clears the whole core, so the block is
+disabled with its configuration at the reset values, and a frame in
+progress is lost; the banks and the mask ring keep unknown contents until
+the next enable clears them. fe_rst_n clears the front end of the event
+FIFO, and the events not yet taken are discarded without being counted.
+ahb_rst_n clears the AHB slave and its side of the register bridge, and an
+access that the core had accepted by then takes effect whole.
+
+Each reset must last at least as long as this table gives, so that every
+domain it reaches sees it and clears its side of the crossings
+(specification section 5.4 derives the lengths).
+
+=========== ===================================== ==================
+reset       minimum length                        at func clocks
+=========== ===================================== ==================
+core_rst_n  8 core_clk + 4 fe_clk + 4 ahb_clk     249.6 ns
+fe_rst_n    4 fe_clk + 8 core_clk                 169.6 ns
+ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
+=========== ===================================== ==================
+
+7 Scan
+======
+
+Every flop is a scan flop, stitched into eight chains, each within one
+clock domain, so no chain needs a lockup latch. Chain k runs from
+scan_in[k] to scan_out[k] as the table gives (lengths of run r10).
+
+===== ========== ======= ================
+chain clock      flops   ports
+===== ========== ======= ================
+0     core_clk   1,364   scan_in[0], scan_out[0]
+1     core_clk   1,364   scan_in[1], scan_out[1]
+2     core_clk   1,364   scan_in[2], scan_out[2]
+3     core_clk   1,364   scan_in[3], scan_out[3]
+4     core_clk   1,364   scan_in[4], scan_out[4]
+5     core_clk   1,365   scan_in[5], scan_out[5]
+6     fe_clk     388     scan_in[6], scan_out[6]
+7     ahb_clk    99      scan_in[7], scan_out[7]
+===== ========== ======= ================
+
+While it shifts, the tester must hold test_mode and scan_en at 1 and the
+three resets at 1, and run the three clocks in phase at 25 MHz. The scan
+ports are timed in that mode with 10 ns on each side. In func mode
+test_mode and scan_en must be 0, and every scan_out then reads 0. Only the
+shift is timed and simulated (``make scan-shift``, every chain of the
+routed netlist from unknown). The capture cycle, with scan_en at 0 and
+test_mode at 1, is not part of the sign-off.
+
+8 Power
+=======
+
+The block has one supply, VDD at 1.2 V, with VSS. Both are vertical
+TopMetal1 straps of 2.2 um at a pitch of 151.2 um that reach the north and
+south edges of the die, and the LEF gives them as pins. The chip connects
+them from its TopMetal2 grid. Inside, Metal1 rails run along the rows, and
+Metal5 straps over each bank join its Metal4 supply stripes (specification
+section 8).
+
+The figures in this table are those of run r10.
+
+============================== =====================================
+figure                         value
+============================== =====================================
+workload power, typical corner 54.9 mW (clock 13.5 mW, banks 3.8 mW)
+static IR drop, VDD            0.256% (3.07 mV)
+static IR drop, VSS            0.139% (1.66 mV)
+block's share of the chip's    3% of the supply on each rail
+drop budget
+============================== =====================================
+
+The IR drop is static, with the supply held ideal at every TopMetal1 pin
+shape. The chip's own drop to those pins adds to it. The power comes from
+the sustained workload of the bench, simulated without cell delays, so it
+leaves out glitch power.
