@@ -152,29 +152,40 @@ bench-long: $(BENCH_DIR)/passed
 
 # The 1.024 s stack driven past -2^26 and held at its floor: 371 windows of
 # 524,288 cycles with an event in every fe_clk cycle, about 1.7 s of core time
-# that no run of the bench can reach
+# that no run of the bench can reach. The simulator of the other runs ran out
+# of its own heap on this one (tools/README.rst), so this run is built by
+# Verilator, as sign-off builds benches. It takes about 13 minutes.
+FLOOR_DIR       := $(BUILD)/bench-floor
+FLOOR_FAULT_DIR := $(BUILD)/bench-floor-fault
+FLOOR_ARGS      := +test=floor +seed=1 +period_ns=$(MAIN_PERIOD_NS)
+
+# $(call floor_build,FILE LIST,FOLDER)
+define floor_build
+verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) -f $(1) \
+    --Mdir $(2) -o $(BENCH_TOP) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+endef
+
 .PHONY: bench-floor
 bench-floor: $(BENCH_DIR)/passed
-	$(SIMULATOR) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed 1 \
-	    +test=floor +period_ns=$(MAIN_PERIOD_NS) > $(BENCH_DIR)/floor.log 2>&1 || true
-	@grep -E '^(NOTE .*(driven down|saturated stack|records offered)|ERROR|BENCH)' $(BENCH_DIR)/floor.log || true
-	@grep -q '^BENCH PASS' $(BENCH_DIR)/floor.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/floor.log
+	rm -rf $(FLOOR_DIR)
+	mkdir -p $(FLOOR_DIR)
+	$(call floor_build,$(BENCH_DIR)/files.f,$(FLOOR_DIR))
+	$(FLOOR_DIR)/$(BENCH_TOP) $(FLOOR_ARGS) > $(FLOOR_DIR)/floor.log 2>&1 || true
+	@grep -E '^(NOTE .*(driven down|saturated stack|records offered)|ERROR|BENCH)' $(FLOOR_DIR)/floor.log || true
+	@grep -q '^BENCH PASS' $(FLOOR_DIR)/floor.log && ! grep -q 'BENCH FAIL' $(FLOOR_DIR)/floor.log
 
 # A copy of the test pipe whose negative saturation gives -1 instead of -2^26
 # must fail the same run on the status of the frame after the saturation.
-FLOOR_FAULT_DIR := $(BUILD)/bench-floor-fault
-
 .PHONY: bench-floor-fault
-bench-floor-fault: $(MACRO_SET)
-	@mkdir -p $(FLOOR_FAULT_DIR)
+bench-floor-fault: $(BENCH_DIR)/passed
+	rm -rf $(FLOOR_FAULT_DIR)
+	mkdir -p $(FLOOR_FAULT_DIR)
 	sed 's/{26{!b_stack_sum\[27\]}}/{26{1'"'"'b1}}/' rtl/test_pipe.sv > $(FLOOR_FAULT_DIR)/test_pipe.sv
 	@! cmp -s rtl/test_pipe.sv $(FLOOR_FAULT_DIR)/test_pipe.sv
-	@printf '%s\n' -DFUNCTIONAL $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_MODELS) \
-	    $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v \
-	    $(patsubst rtl/test_pipe.sv,$(FLOOR_FAULT_DIR)/test_pipe.sv,$(RTL_FILES)) $(BENCH_FILES) \
-	    > $(FLOOR_FAULT_DIR)/files.f
-	$(SIMULATOR) -f $(FLOOR_FAULT_DIR)/files.f --top $(BENCH_TOP) --seed 1 \
-	    +test=floor +period_ns=$(MAIN_PERIOD_NS) > $(FLOOR_FAULT_DIR)/floor.log 2>&1 || true
+	sed 's#^rtl/test_pipe.sv$$#$(FLOOR_FAULT_DIR)/test_pipe.sv#' $(BENCH_DIR)/files.f > $(FLOOR_FAULT_DIR)/files.f
+	@grep -qx '$(FLOOR_FAULT_DIR)/test_pipe.sv' $(FLOOR_FAULT_DIR)/files.f
+	$(call floor_build,$(FLOOR_FAULT_DIR)/files.f,$(FLOOR_FAULT_DIR))
+	$(FLOOR_FAULT_DIR)/$(BENCH_TOP) $(FLOOR_ARGS) > $(FLOOR_FAULT_DIR)/floor.log 2>&1 || true
 	@grep -E '^(ERROR|BENCH)' $(FLOOR_FAULT_DIR)/floor.log | head -n 4 || true
 	@grep -Eq '^ERROR .* frame [0-9]+ status: expected 0x[0-9a-f]*[0-9a-f]{2}' $(FLOOR_FAULT_DIR)/floor.log
 	@grep -q '^BENCH FAIL' $(FLOOR_FAULT_DIR)/floor.log
