@@ -13,7 +13,7 @@ the stage says otherwise. A record of each run that decided something is in
 the file named in the last column.
 
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
-run   RTL      stage reached    WNS (ns)  TNS (ns) hold     ovfl   DRC        cells area (mm2)  record
+run   RTL      stage reached    WNS (ns)  TNS (ns) hold     ovfl   DRC        cells area (mm2)   record
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 r01   a6816bb  synthesis, 32    -1.43 (1) -260.8   n/a      n/a    n/a        44456 2.270 (2)    r01_synthesis
 r02   a6816bb  global route     +0.35     0.00     n/a      2209   not run    42493 2.232 (2)    r02_placement
@@ -24,6 +24,7 @@ r06   45035c4  whole sign-off   +0.913(5) 0.00     -0.004   n/a    0          42
 r07   45035c4  routed, slack    +1.047(5) 0.00     +0.115   3      0          42681 2.456 (4)    r07_clock_hold
 r08   fd98110  own checks (6)   n/a       n/a      n/a      n/a    n/a        43502 n/a          r08_own_checks
 r09   fd98110  whole sign-off   +1.059(5) 0.00     +0.116   n/a    0          43492 2.473 (4)    r09_signoff
+r10   c6e7ac2  whole sign-off   +1.057(5) 0.00     +0.121   n/a    0          43391 2.472 (4)    r10_signoff
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 (1) Synthesis estimate with wires by fan-out, before any repair.
@@ -33,8 +34,10 @@ r09   fd98110  whole sign-off   +1.059(5) 0.00     +0.116   n/a    0          43
 extracted parasitics. Hold is the worst of both modes at every corner.
 (4) Routed cells without fill, and macros, at 58.2% utilization of the core.
 (5) Sign-off slack at the slow corner with extracted parasitics. Runs r04,
-r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, and r09
-ended SIGNOFF PASS with 29. Run r07 ran the slack check alone.
+r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
+ended SIGNOFF PASS with 29, and r10, the release run of 1.0 (commit ad289df,
+tag v1.0, with the reset bypass of RTL commit c6e7ac2), ended SIGNOFF PASS
+with 30. Run r07 ran the slack check alone.
 (6) The project's own checks on the RTL from commit d119faa to the frozen
 RTL of fd98110 and on the layouts built from them; r09 repeats them all on
 its own layout. Cells are those of the synthesis report, macros included,
