@@ -792,13 +792,13 @@ its column, at the channel's middle height. The flow finds the edges and
 channels from the macro placement. Each register is clocked from its
 nearest tap, so a tap serves its channel and the part of the spine in front
 of it. The tree builder works below the ten taps and behind each clock
-gate, in clusters of at most 8 sinks for the kit's fanout limit. The three
-clock gates stand at the centre of their registers and are fed by a branch
-from the last trunk stage. A tree that ends early against the latest one
+gate, in clusters of at most 8 sinks for the kit's fanout limit. Each clock
+gate stands at the centre of its registers and is fed from its nearest tap
+(section 11.4). A tree that ends early against the latest one
 gets buffers ahead of its tap or gate, each sized to bring it nearest the
 latest tree. The bank clock pins are taken off the net before the tree is
 built, since the builder clocked them about 1 ns ahead of the registers,
-and each is then hung on the leaf buffer of its nearest capture flop.
+and each is then hung on the leaf buffer of its nearest ungated register.
 
 Insertion delay must be at most 3.0 ns at the slow corner, and skew within
 0.6 ns over every core_clk sink, macro clock pins included. Both are measured
@@ -883,3 +883,226 @@ that exceed their first estimates are the peak finder (13,379 cells against
 raster order without a record store, and the test pipe (7,848 against 5,000),
 whose variance update and excess test need wide products. The locked ceiling
 of 62,000 cells is not affected.
+
+11 Clock gating
+===============
+
+11.1 Reason and targets
+-----------------------
+
+In the workload run of release 1.0 (run r10) the block drew 54.9 mW at the
+typical corner. The 8,672 scan flops drew 34.6 mW of it and the 1,505 clock
+tree buffers 12.9 mW. Only the mask ring and the correlator's accumulator
+and result registers stood behind clock gates. Of the other registers, most
+hold their value for long stretches, and 6,982 of all registers changed their
+output in fewer than 5% of the core cycles. Each such register still takes
+every clock edge and recirculates its value through an enable mux, at about
+4.4 uW each, for 26.2 mW in all.
+
+Release 1.1 therefore gates the idle register groups. Function, latencies,
+the outline and every other target of this specification stay as they are.
+The targets of the change are a workload power of at most 38 mW at the
+typical corner and at least 75% of the block's registers behind a clock
+gate.
+
+11.2 Rules
+----------
+
+Every gate is a ``clk_gate`` wrapper around the kit's sg13g2_slgcp_1, a
+latch-based gate whose latch is open while the clock is low, so an enable
+must be settled by the gate's rising clock edge. The rules below hold for
+every group.
+
+- A group is gated on an enable that is true in every cycle in which any of
+  its registers would load a value other than the one it holds. The enable
+  may be wider than that, never narrower. The hold mux of each register that
+  its gate now holds is removed.
+- A data register that today loads in every cycle, but is read only under a
+  valid bit, may be gated by that valid bit. It then keeps its old value
+  while the valid bit is low. Each such group is named in section 11.3 with
+  the readers that were checked.
+- An enable comes from reset flops through a short decode, never from bank
+  read data, adders or wide comparisons, and never from a register without
+  reset, so every gate is defined from the first clock edge after a reset.
+  Where the exact load condition is late, the gate takes an earlier, wider
+  enable (such as the stage's valid bit) and the late part stays a mux.
+- The smallest group that earns a gate is 8 registers. A closed
+  sg13g2_slgcp_1 draws about 1.9 uW in the workload run of r10, about half
+  the clock power of one scan flop, and each gate adds a small tree below it.
+  A register file or FIFO gets one gate per entry.
+- Synchronizers, reset synchronizers, Gray pointers and toggles that a
+  synchronizer samples get no gate. Nor do counters and state registers that
+  change in most cycles.
+
+In shift mode ``scan_en`` drives the test enable of every gate, so every
+gate is open and each chain shifts through gated and ungated registers
+alike. In capture (``scan_en`` low) each gate follows its functional enable.
+
+A reset does not involve the gates. Every register with a reset clears
+asynchronously whether its clock runs or not. While a reset is asserted each
+enable is a function of cleared registers, and after its release the first
+rising edge reaches a group only if its enable, computed from the cleared
+state, is true. A group whose enable is true in the first cycle after a
+reset takes that edge like an ungated register. Registers without reset hold
+unknown values until their first enabled edge, as they held unknown values
+until their first load before.
+
+11.3 Groups
+-----------
+
+The table below lists every gate, or every family of gates that share one
+form of enable, with the registers behind it, the enable, the enable's duty
+in the workload run of r10, the power of the group in r10 and the saving
+that follows from the duty (the group's power times the share of cycles in
+which the gate is closed, less 2 uW for each gate). Duties marked (a) are the
+share of cycles in which the enabling flop is high in r10's activity, and
+those marked (s) were counted in a simulation of the same workload run on
+the new RTL, which agrees with r10's activity to 0.001 where both exist. The
+savings are upper bounds, because the power of data that changes stays.
+Enables marked "wider" are wider than the load condition, with the exact
+condition kept as a mux inside the gated group, and those marked "valid"
+gate data read only under a valid bit (section 11.2).
+
+===================== ===== ===== ========================================== ============ ====== ======
+gates                 count bits  enable                                     duty         r10 mW saving
+===================== ===== ===== ========================================== ============ ====== ======
+**sram_if**
+u_capture_gate        10    640   read flag, a flop on the request's read    0.014-0.267  2.994  2.58
+                                  (en and not we)                            (a)
+**shadow_acc**
+u_s1_gate             1     13    event at the head in an open window, wider 0.345 (s)    0.064  0.04
+u_s2/s3/s4/s5/s6_gate 5     240   valid of the stage before (valid)          0.340 (a)    1.237  0.81
+g_bank[].u_address    4     36    any use of the bank's pair, wider          0.37-0.45    0.252  0.14
+                                                                             (s)
+g_bank[].u_data_gate  4     256   request write (clear or accumulate write)  0.084-0.095  1.303  1.18
+                                                                             (a)
+u_count_gate          1     64    enable start, window close or event, wider 0.345 (s)    0.293  0.19
+u_flag_gate           1     35    enable start, window close, saturation     0.00002 (a)  0.164  0.16
+**frame_ctrl**
+u_sweep_gate          1     12    clear sweep start or active                0.008 (a)    0.061  0.06
+u_config_gate         1     36    busy flag low, wider                       0.005 (a)    0.179  0.18
+u_frame_gate          1     161   enable start, close and the close delay    0.0001 (s)   0.760  0.76
+**corr_ctrl**
+u_pass_gate           1     58    pass start, read active or a stage valid   0.588 (s)    0.286  0.12
+g_frozen[].u_frozen   2     18    pass or export read of the bank, wider     0.298 (s)    0.124  0.08
+u_band_gate           1     106   band-sum stage valids (valid)              0.588 (s)    0.570  0.23
+u_emit_gate           1     54    pass start, capture or result shift        0.014 (s)    0.215  0.21
+u_export_gate         1     35    export active, flush, cut or buffer busy   0.017 (s)    0.173  0.17
+g_buffer[].u_buffer   4     260   buffer push to the entry                   0.002 (s)    1.221  1.21
+**test_pipe**
+u_slot_gate           1     37    sky value valid                            0.014 (a)    0.140  0.14
+g_tag[].u_tag_gate    3     117   tag valid of the stage before (valid)      0.041 (a)    0.448  0.42
+g_stage[].u_stage     8     1,094 valid of the stage before (valid)          0.041 (a)    4.944  4.73
+u_clear_gate          1     12    clear start, active or last                0.001 (s)    0.059  0.06
+u_rows_gate           1     18    frame start or pipe write, wider           0.041 (s)    0.070  0.07
+**peak_find**
+u_request_gate        1     54    any bank request source, wider             0.158 (s)    0.254  0.21
+u_write_gate          1     64    pipe write or marker write, wider          0.047 (s)    0.287  0.27
+g_mark_entry[].u_gate 12    144   push or pop of the entry, wider            0.004-0.079  0.704  0.67
+                                                                             (s)
+u_job_gate            1     42    frame start, job issue or job start, wider 0.585 (s)    0.184  0.07
+u_tag_gate            1     24    job issue or a tag valid (valid)           0.107 (s)    0.119  0.10
+u_word/vertical/      3     172   stage valid and row or column (valid)      0.054-0.096  0.768  0.71
+excess_gate                                                                  (s)
+g_parity[].u_gate     2     152   word valid to the column's parity          0.048 (s)    0.628  0.59
+g_row[].u_gate        3     198   vertical valid to the row                  0.019 (s)    0.758  0.74
+g_window_column[].    6     228   excess valid to the window entry           0.009 (s)    0.879  0.86
+g_window_row[].u_gate
+u_iteration_gate      1     15    iteration active or excess valid, wider    0.099 (s)    0.064  0.06
+u_replay_tag_gate     1     21    replay or recompute active or a tag valid  0.005 (s)    0.100  0.10
+u_prev_gate           1     55    replay tag valid                           0.002 (a)    0.208  0.21
+u_marker_gate         1     107   replay tag valid or markers queued, wider  0.003 (s)    0.488  0.49
+u_sum_gate            1     88    recompute tag valid                        0.001 (a)    0.394  0.39
+u_record_gate         1     174   sum done or result valid, wider            0.0004 (s)   0.758  0.76
+g_timescale[].u_gate  3     153   frame start or work on the timescale,      0.012-0.059  0.698  0.67
+                                  wider                                      (s)
+**regfile**
+configuration gates   15    264   register write to its address, wider       <0.0002 (a)  1.306  1.28
+**trg_out**
+u_trigger_gate        1     69    trigger record taken                       0.0002 (a)   0.303  0.30
+u_hold_gate           1     65    export word load, wider                    0.008 (s)    0.305  0.30
+u_number_gate         1     24    frame start                                0.00001 (a)  0.115  0.11
+u_skid_gate           1     34    stall with a word arriving, wider          0 (a)        0.167  0.17
+u_port_gate           1     32    port advances or a word arrives            0.017 (s)    0.158  0.15
+**evt_fifo**
+g_entry[].u_gate      16    352   push to the entry (fe_clk)                 0.062 (s)    0.500  0.44
+**bus path**
+u_held_gate           1     43    access sent (ahb_clk)                      0.0004 (s)   0.090  0.09
+u_access_gate         1     43    access accepted                            0.0002 (a)   0.215  0.21
+u_response_gate       1     33    access served, wider                       0.0003 (a)   0.167  0.17
+u_address_gate        1     11    transfer accepted (ahb_clk)                0.0004 (s)   0.023  0.02
+u_read_gate           1     32    read answered (ahb_clk)                    0.0004 (s)   0.068  0.07
+===================== ===== ===== ========================================== ============ ====== ======
+
+Together the 134 new gates hold 5,995 registers, which drew 26.2 mW in
+r10, and their expected saving is 23.7 mW. With the three gates of release
+1.0 (mask ring 1,024 registers, lane accumulators and lane results 696
+each), 8,411 of the 8,682 registers stand behind a gate (96.9%). The ten
+read flags of the banks are new registers. The groups that are left on the
+free clock are the stage valids and strobes that form the enables, the
+synchronizers and pointers of section 5.2, the window timer (open in 99% of
+the workload), one-bit flags and pulses, and the request enables and write
+enables of the banks, which must fall back to 0 in the cycle after each
+access.
+
+The read capture of each bank now loads only in the cycle after a read of
+that bank, so read data holds until the next read whatever the macro's
+output does meanwhile (section 2.2). Every reader of the read data uses it
+only in that cycle, under the valid bit of its request. The 46 row and
+column tags of the peak finder now have a reset, so that its per-entry
+enables are functions of reset registers only, as are the pair and pixel of
+the fourth accumulate stage.
+
+A register without reset that today loads in every cycle now holds unknown
+data until its first enabled edge. At the trigger port this means that
+``trg_data`` stays unknown from a reset until the first word is offered,
+where it was 0 after the first cycle before. ``trg_data`` carries meaning
+only while ``trg_valid`` is 1 (the interface document, section 5.1).
+
+
+11.4 Gates in the clock tree
+----------------------------
+
+Each gate is placed at the centre of its registers and clocked from its
+nearest tap of section 7. A tap that serves gates drives them through a
+branch buffer of its own, which stands beside the tap buffer and is driven
+from the same arm, so the gates are reached one tree level ahead of the
+tap's registers. The tree builder makes a tree for every gate branch and
+below every gate, as for every tap. A gated register is then clocked through
+the branch, the gate and the tree below it, an ungated one through the tap's
+tree, and the two paths differ by less than a tree level before balancing.
+
+The balancing of section 7 then takes the tree of each tap and of each gate
+as one group, clocked at the mean arrival of its registers, and puts sized
+buffers ahead of every group that is early by more than half a stage against
+the latest group, ahead of a tap's tree or ahead of a gate's clock pin. The
+fe_clk and ahb_clk gates take part in the same way.
+
+The read capture flops of each bank are gated (section 11.3), so a bank's
+clock pin can no longer hang on the leaf of a capture flop, which would gate
+the bank's writes too. It hangs instead, behind a buffer of the leaf's cell,
+on the leaf of the nearest register that no gate clocks, which is the
+bank's read flag in its channel.
+
+The project's clock script measures insertion delay and skew over every
+core_clk sink, ungated registers, gated registers and bank clock pins, each
+kind reported apart. The limits of section 7 stay: insertion at most 3.0 ns
+and skew within 0.6 ns at the slow corner.
+
+11.5 Enable timing
+------------------
+
+A gate's clock pin is reached ahead of its registers by the gate's own delay
+and the tree below it, about 0.3 to 0.6 ns at the slow corner. An enable
+launched by a register of the same clock therefore has that much less of the
+8.695 ns period, less the 0.261 ns of uncertainty, the setup of the gate's
+latch (about 0.1 to 0.2 ns) and the 5% derate. About 7.3 ns remain, and
+every enable of section 11.3 is a flop output or a decode of a few flops, so
+the enable paths keep several nanoseconds of slack. Sign-off times each
+enable as the gate's clock-gating check, in both modes at both corners.
+
+Hold between a gated and an ungated group is timed like any other path. The
+groups are balanced to within the skew limit and the remaining hold misses
+at the fast corner are repaired by the hold repair after the tree and by the
+ECO stage on the extracted wires.
+
