@@ -6,6 +6,7 @@ module ahb_slave
 (
   input  logic        ahb_clk,
   input  logic        ahb_rst_n,
+  input  logic        scan_en  ,
 
   input  logic        hsel,
   input  logic [11:0] haddr,

@@ -112,6 +112,7 @@ module cachalote
   ahb_slave u_ahb_slave (
     .ahb_clk       (ahb_clk),
     .ahb_rst_n     (ahb_rst_n),
+    .scan_en       (scan_en),
     .hsel          (hsel),
     .haddr         (haddr),
     .htrans        (htrans),
@@ -135,6 +136,7 @@ module cachalote
   reg_bridge u_reg_bridge (
     .ahb_clk       (ahb_clk),
     .ahb_rst_n     (ahb_rst_n),
+    .scan_en       (scan_en),
     .bus_request   (bus_request),
     .bus_addr      (bus_addr),
     .bus_write     (bus_write),
@@ -157,6 +159,7 @@ module cachalote
   regfile u_regfile (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_addr       (access_addr),
     .access_write      (access_write),
@@ -209,6 +212,7 @@ module cachalote
     .evt_ready  (evt_ready),
     .core_clk   (core_clk),
     .core_rst_n (rst_n),
+    .scan_en    (scan_en),
     .head_valid (head_valid),
     .head_data  (head_data),
     .pop        (pop)
@@ -217,6 +221,7 @@ module cachalote
   shadow_acc u_shadow_acc (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .pop               (pop),
@@ -239,10 +244,10 @@ module cachalote
   );
 
   // shadowgram banks, even pixels in bank 0
-  sram_if sg_a0 (.clk (core_clk), .rst_n (rst_n), .req (sg_req[0]), .rdata (sg_rdata[0]));
-  sram_if sg_a1 (.clk (core_clk), .rst_n (rst_n), .req (sg_req[1]), .rdata (sg_rdata[1]));
-  sram_if sg_b0 (.clk (core_clk), .rst_n (rst_n), .req (sg_req[2]), .rdata (sg_rdata[2]));
-  sram_if sg_b1 (.clk (core_clk), .rst_n (rst_n), .req (sg_req[3]), .rdata (sg_rdata[3]));
+  sram_if sg_a0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[0]), .rdata (sg_rdata[0]));
+  sram_if sg_a1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[1]), .rdata (sg_rdata[1]));
+  sram_if sg_b0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[2]), .rdata (sg_rdata[2]));
+  sram_if sg_b1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[3]), .rdata (sg_rdata[3]));
 
   // ---------------------------------------------------------------------------
   // Frame control
@@ -270,6 +275,7 @@ module cachalote
   frame_ctrl u_frame_ctrl (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .enable            (cfg.enable),
     .export_arm        (cfg.export_arm),
     .window            (cfg.window),
@@ -398,6 +404,7 @@ module cachalote
   test_pipe u_test_pipe (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg            (cfg),
     .enable_clear   (enable_clear),
     .frame_start    (frame_start),
@@ -422,6 +429,7 @@ module cachalote
   peak_find u_peak_find (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg           (cfg),
     .frame_start   (frame_start),
     .frame_closing (frame_closing),
@@ -446,16 +454,17 @@ module cachalote
   );
 
   // sky state banks, timescale t in sky_req[2t] (even pixels) and [2t+1]
-  sram_if sky0_0 (.clk (core_clk), .rst_n (rst_n), .req (sky_req[0]), .rdata (sky_rdata[0]));
-  sram_if sky0_1 (.clk (core_clk), .rst_n (rst_n), .req (sky_req[1]), .rdata (sky_rdata[1]));
-  sram_if sky1_0 (.clk (core_clk), .rst_n (rst_n), .req (sky_req[2]), .rdata (sky_rdata[2]));
-  sram_if sky1_1 (.clk (core_clk), .rst_n (rst_n), .req (sky_req[3]), .rdata (sky_rdata[3]));
-  sram_if sky2_0 (.clk (core_clk), .rst_n (rst_n), .req (sky_req[4]), .rdata (sky_rdata[4]));
-  sram_if sky2_1 (.clk (core_clk), .rst_n (rst_n), .req (sky_req[5]), .rdata (sky_rdata[5]));
+  sram_if sky0_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[0]), .rdata (sky_rdata[0]));
+  sram_if sky0_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[1]), .rdata (sky_rdata[1]));
+  sram_if sky1_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[2]), .rdata (sky_rdata[2]));
+  sram_if sky1_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[3]), .rdata (sky_rdata[3]));
+  sram_if sky2_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[4]), .rdata (sky_rdata[4]));
+  sram_if sky2_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[5]), .rdata (sky_rdata[5]));
 
   trg_out u_trg_out (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .frame_start       (frame_start),
     .frame_number      (frame_number),
     .frame_closing     (frame_closing),

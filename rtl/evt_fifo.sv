@@ -12,6 +12,7 @@ module evt_fifo (
   // core side, head visible before the pop
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        head_valid,
   output logic [21:0] head_data,
   input  logic        pop

@@ -4,6 +4,7 @@
 module frame_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // configuration
   input  logic             enable,

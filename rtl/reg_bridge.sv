@@ -4,6 +4,7 @@
 module reg_bridge (
   input  logic        ahb_clk,
   input  logic        ahb_rst_n,
+  input  logic        scan_en  ,
   input  logic        bus_request,
   input  logic [9:0]  bus_addr,
   input  logic        bus_write,

@@ -6,6 +6,7 @@ module regfile
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        access_valid,
   input  logic [9:0]  access_addr,

@@ -6,6 +6,7 @@ module shadow_acc
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // event queue head
   input  logic             head_valid,

@@ -6,6 +6,7 @@ module sram_if
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  sram_req_t   req,
   output logic [63:0] rdata
 );

@@ -6,6 +6,7 @@ module test_pipe
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  cfg_t             cfg,
   // verilator lint_on UNUSEDSIGNAL

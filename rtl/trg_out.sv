@@ -6,6 +6,7 @@ module trg_out
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             frame_start,
   input  logic [23:0]      frame_number,
