@@ -38,6 +38,16 @@ module regfile
   localparam logic [19:0] WINDOW_MAX = 20'd524288;
 
   cfg_t        config_q;
+  logic        enable_q;
+  logic        export_arm_q;
+  logic [3:0]  band_sel_q;
+  logic [19:0] window_q;
+  logic [7:0]  stack_short_q;
+  logic [7:0]  stack_long_q;
+  logic [11:0] band_edge_q   [4];
+  logic [11:0] excess_m2_q   [3];
+  logic [15:0] var_floor_q   [3];
+  logic [31:0] peak_thresh_q [3];
   logic [31:0] read_value;
   logic        hit_ctrl;
   logic        hit_window;
@@ -55,6 +65,9 @@ module regfile
   logic        enable_refused;
   logic        error;
   logic        update;
+  logic        write_access;
+  logic        window_clk;
+  logic        stack_clk;
   logic        mask_start;
   logic        mask_pending;
   logic        mask_fire;
@@ -171,55 +184,168 @@ module regfile
   assign access_rdata = mask_pending ? mask_word : read_value;
 
   // ---------------------------------------------------------------------------
-  // Registers
+  // Control
   // ---------------------------------------------------------------------------
   // A write to CTRL in the cycle of export_taken wins, so an arm written then
   // stays for the next close.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_q.enable      <= 1'b0;
-      config_q.export_arm  <= 1'b0;
-      config_q.window      <= WINDOW_DEFAULT;
-      config_q.stack_short <= 8'd16;
-      config_q.stack_long  <= 8'd16;
-      config_q.band_sel    <= 4'hF;
-      config_q.band_edge   <= {12'd3072, 12'd2048, 12'd1024, 12'd0};
-      config_q.excess_m2   <= {12'd400, 12'd400, 12'd400};
-      config_q.var_floor   <= {16'h0040, 16'h0040, 16'h0040};
-      config_q.peak_thresh <= '0;
+      enable_q     <= 1'b0;
+      export_arm_q <= 1'b0;
+      band_sel_q   <= 4'hF;
     end else begin
       if (export_taken) begin
-        config_q.export_arm <= 1'b0;
+        export_arm_q <= 1'b0;
       end
 
       if (update) begin
         case (access_addr)
           ADDR_CTRL: begin
-            config_q.enable     <= access_wdata[0];
-            config_q.export_arm <= access_wdata[1];
+            enable_q     <= access_wdata[0];
+            export_arm_q <= access_wdata[1];
           end
-          ADDR_WINDOW:           config_q.window         <= access_wdata[19:0];
-          ADDR_STACK: begin
-            config_q.stack_short <= access_wdata[7:0];
-            config_q.stack_long  <= access_wdata[15:8];
-          end
-          ADDR_BANDSEL:          config_q.band_sel       <= access_wdata[3:0];
-          ADDR_EDGE0:            config_q.band_edge[0]   <= access_wdata[11:0];
-          ADDR_EDGE0 + 10'd1:    config_q.band_edge[1]   <= access_wdata[11:0];
-          ADDR_EDGE0 + 10'd2:    config_q.band_edge[2]   <= access_wdata[11:0];
-          ADDR_EDGE0 + 10'd3:    config_q.band_edge[3]   <= access_wdata[11:0];
-          ADDR_M2_0:             config_q.excess_m2[0]   <= access_wdata[11:0];
-          ADDR_M2_0 + 10'd1:     config_q.excess_m2[1]   <= access_wdata[11:0];
-          ADDR_M2_0 + 10'd2:     config_q.excess_m2[2]   <= access_wdata[11:0];
-          ADDR_VFLOOR_0:         config_q.var_floor[0]   <= access_wdata[15:0];
-          ADDR_VFLOOR_0 + 10'd1: config_q.var_floor[1]   <= access_wdata[15:0];
-          ADDR_VFLOOR_0 + 10'd2: config_q.var_floor[2]   <= access_wdata[15:0];
-          ADDR_THRESH_0:         config_q.peak_thresh[0] <= access_wdata;
-          ADDR_THRESH_0 + 10'd1: config_q.peak_thresh[1] <= access_wdata;
-          ADDR_THRESH_0 + 10'd2: config_q.peak_thresh[2] <= access_wdata;
+          ADDR_BANDSEL: band_sel_q <= access_wdata[3:0];
           default: ;
         endcase
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration
+  // ---------------------------------------------------------------------------
+  // A gate opens on every write to its address, refused or not, and error
+  // still keeps the old value. This keeps the limit checks on the write data
+  // out of the enable.
+  assign write_access = access_valid & access_write;
+
+  clk_gate u_window_gate (
+    .clk         (clk),
+    .enable      (write_access & hit_window),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_q <= WINDOW_DEFAULT;
+    end else if (!error) begin
+      window_q <= access_wdata[19:0];
+    end
+  end
+
+  clk_gate u_stack_gate (
+    .clk         (clk),
+    .enable      (write_access & hit_stack),
+    .test_enable (scan_en),
+    .gclk        (stack_clk)
+  );
+
+  always_ff @(posedge stack_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stack_short_q <= 8'd16;
+      stack_long_q  <= 8'd16;
+    end else if (!error) begin
+      stack_short_q <= access_wdata[7:0];
+      stack_long_q  <= access_wdata[15:8];
+    end
+  end
+
+  // band edges
+  for (genvar e = 0; e < 4; e++) begin : g_edge
+    logic        edge_clk;
+    logic [11:0] band_edge;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (write_access & (access_addr == ADDR_EDGE0 + 10'(e))),
+      .test_enable (scan_en),
+      .gclk        (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        band_edge <= 12'(1024 * e);
+      end else if (!error) begin
+        band_edge <= access_wdata[11:0];
+      end
+    end
+
+    assign band_edge_q[e] = band_edge;
+  end
+
+  // excess, variance floor and peak threshold of each timescale
+  for (genvar t = 0; t < 3; t++) begin : g_timescale
+    logic        m2_clk;
+    logic        vfloor_clk;
+    logic        thresh_clk;
+    logic [11:0] excess_m2;
+    logic [15:0] var_floor;
+    logic [31:0] peak_thresh;
+
+    clk_gate u_m2_gate (
+      .clk         (clk),
+      .enable      (write_access & (access_addr == ADDR_M2_0 + 10'(t))),
+      .test_enable (scan_en),
+      .gclk        (m2_clk)
+    );
+
+    clk_gate u_vfloor_gate (
+      .clk         (clk),
+      .enable      (write_access & (access_addr == ADDR_VFLOOR_0 + 10'(t))),
+      .test_enable (scan_en),
+      .gclk        (vfloor_clk)
+    );
+
+    clk_gate u_thresh_gate (
+      .clk         (clk),
+      .enable      (write_access & (access_addr == ADDR_THRESH_0 + 10'(t))),
+      .test_enable (scan_en),
+      .gclk        (thresh_clk)
+    );
+
+    always_ff @(posedge m2_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        excess_m2 <= 12'd400;
+      end else if (!error) begin
+        excess_m2 <= access_wdata[11:0];
+      end
+    end
+
+    always_ff @(posedge vfloor_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        var_floor <= 16'h0040;
+      end else if (!error) begin
+        var_floor <= access_wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge thresh_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        peak_thresh <= '0;
+      end else if (!error) begin
+        peak_thresh <= access_wdata;
+      end
+    end
+
+    assign excess_m2_q[t]   = excess_m2;
+    assign var_floor_q[t]   = var_floor;
+    assign peak_thresh_q[t] = peak_thresh;
+  end
+
+  always_comb begin
+    config_q.enable      = enable_q;
+    config_q.export_arm  = export_arm_q;
+    config_q.window      = window_q;
+    config_q.stack_short = stack_short_q;
+    config_q.stack_long  = stack_long_q;
+    config_q.band_sel    = band_sel_q;
+    for (int e = 0; e < 4; e++)
+      config_q.band_edge[e] = band_edge_q[e];
+    for (int t = 0; t < 3; t++) begin
+      config_q.excess_m2[t]   = excess_m2_q[t];
+      config_q.var_floor[t]   = var_floor_q[t];
+      config_q.peak_thresh[t] = peak_thresh_q[t];
     end
   end
 
