@@ -32,10 +32,22 @@ module evt_fifo (
   logic [BITS:0] read_bin;
   logic [BITS:0] read_gray;
 
-  always_ff @(posedge fe_clk) begin
-    if (evt_valid && evt_ready) begin
-      word[write_bin[BITS-1:0]] <= evt_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic [21:0] entry_word;
+
+    clk_gate u_gate (
+      .clk         (fe_clk),
+      .enable      (evt_valid && evt_ready && write_bin[BITS-1:0] == BITS'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= evt_data;
     end
+
+    assign word[e] = entry_word;
   end
 
   assign head_data = word[read_bin[BITS-1:0]];
