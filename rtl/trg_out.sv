@@ -75,6 +75,10 @@ module trg_out
   logic        abort_now;
   logic [23:0] number;
   logic        record_open;
+  logic        port_load;
+  logic        skid_load;
+  logic        port_clk;
+  logic        skid_clk;
 
   always_comb begin
     push_ready = !skid_valid;
@@ -121,9 +125,39 @@ module trg_out
 
   always_ff @(posedge clk) begin
     if (!trg_valid || trg_ready) begin
-      trg_data <= skid_keep ? skid_data : incoming_data;
       trg_last <= skid_keep ? skid_last : incoming_last;
-    end else if (incoming) begin
+    end
+  end
+
+  // While trg_valid is low, trg_data keeps a stale word unless a word can
+  // follow, which the stream allows. trg_last stays on the free clock because
+  // it must be known from reset.
+  assign port_load = trg_valid ? trg_ready : (skid_valid || push || frame_abort);
+
+  clk_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    trg_data <= skid_keep ? skid_data : incoming_data;
+  end
+
+  // incoming comes late, so the gate opens on every stall in which a word can
+  // arrive and incoming still selects the load.
+  assign skid_load = trg_valid && !trg_ready && (!skid_valid || frame_abort);
+
+  clk_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (incoming) begin
       skid_data  <= incoming_data;
       skid_last  <= incoming_last;
       skid_abort <= abort_now || push_abort;
@@ -152,6 +186,10 @@ module trg_out
   logic        hold_last;
   logic [63:0] hold_word;
   logic        take_export;
+  logic        hold_load;
+  logic        trigger_clk;
+  logic        hold_clk;
+  logic        number_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,18 +370,52 @@ module trg_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rec_ready) begin
-      trigger_pixel  <= rec_pixel;
-      trigger_excess <= rec_excess;
-      trigger_stack  <= rec_stack;
-    end
+  // trigger record
+  clk_gate u_trigger_gate (
+    .clk         (clk),
+    .enable      (rec_ready),
+    .test_enable (scan_en),
+    .gclk        (trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk) begin
+    trigger_pixel  <= rec_pixel;
+    trigger_excess <= rec_excess;
+    trigger_stack  <= rec_stack;
+  end
+
+  // export word
+  // hold_load leaves out hold_last, which has no reset, so the gate also
+  // opens on the high half of the last word. The exact take still selects the
+  // load.
+  assign hold_load = push_ready && exp_valid &&
+                     ((state == EXPORT_HEAD && !cut_seen) ||
+                      (state == EXPORT_DATA && (hold_valid ? hold_high : !cut_seen)));
+
+  clk_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (exp_ready && exp_valid) begin
       hold_word <= exp_word;
       hold_last <= exp_last;
     end
-    if (frame_start)
-      number <= frame_number;
+  end
+
+  // frame number
+  clk_gate u_number_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gclk        (number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
+    number <= frame_number;
   end
 
   // ---------------------------------------------------------------------------
@@ -363,6 +435,14 @@ module trg_out
   // verilator lint_off SYNCASYNCNET
   assert property (@(posedge clk) disable iff (!rst_n) port_record_open |-> trg_valid)
     else $error("trigger stream valid dropped inside a record");
+
+  // a word held by the port gate is never offered
+  assert property (@(posedge clk) disable iff (!rst_n) !trg_valid && !port_load |=> !trg_valid)
+    else $error("trigger stream offered a word its gate did not load");
+
+  // the export gate is open for every take
+  assert property (@(posedge clk) disable iff (!rst_n) exp_ready && exp_valid |-> hold_load)
+    else $error("export word taken with its gate closed");
   // verilator lint_on SYNCASYNCNET
 
 endmodule
