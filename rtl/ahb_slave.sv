@@ -38,6 +38,9 @@ module ahb_slave
   logic address_read_only;
   logic refused;
   logic error_first;
+  logic read_done;
+  logic address_clk;
+  logic read_clk;
 
   // ---------------------------------------------------------------------------
   // Address phase
@@ -66,11 +69,18 @@ module ahb_slave
 
   assign refused = size_bad | ~address_known | (hwrite & address_read_only) | core_in_reset;
 
-  always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
+  clk_gate u_address_gate (
+    .clk         (ahb_clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
       bus_addr  <= '0;
       bus_write <= 1'b0;
-    end else if (transfer) begin
+    end else begin
       bus_addr  <= haddr[11:2];
       bus_write <= hwrite;
     end
@@ -81,13 +91,13 @@ module ahb_slave
   // ---------------------------------------------------------------------------
   assign bus_wdata   = hwdata;
   assign error_first = hresp & ~hreadyout;
+  assign read_done   = bus_request & bus_done & ~bus_error & ~bus_write;
 
   always_ff @(posedge ahb_clk or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
       bus_request <= 1'b0;
       hreadyout   <= 1'b1;
       hresp       <= 1'b0;
-      hrdata      <= '0;
     end else if (transfer) begin
       bus_request <= ~refused;
       hreadyout   <= 1'b0;
@@ -96,13 +106,28 @@ module ahb_slave
       bus_request <= 1'b0;
       hreadyout   <= ~bus_error;
       hresp       <= bus_error;
-      if (~bus_error & ~bus_write) begin
-        hrdata <= bus_rdata;
-      end
     end else if (error_first) begin
       hreadyout <= 1'b1;
     end else if (hreadyout) begin
       hresp <= 1'b0;
+    end
+  end
+
+  // read data
+  // read_done leaves out ~transfer, which is safe because hreadyout is low for
+  // as long as bus_request is high.
+  clk_gate u_read_gate (
+    .clk         (ahb_clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge ahb_rst_n) begin
+    if (!ahb_rst_n) begin
+      hrdata <= '0;
+    end else begin
+      hrdata <= bus_rdata;
     end
   end
 
@@ -111,5 +136,8 @@ module ahb_slave
   // ---------------------------------------------------------------------------
   no_wait_without_request: assert property (
     @(posedge ahb_clk) disable iff (!ahb_rst_n) hresp | hreadyout | bus_request);
+
+  wait_while_request: assert property (
+    @(posedge ahb_clk) disable iff (!ahb_rst_n) !(bus_request & hreadyout));
 
 endmodule

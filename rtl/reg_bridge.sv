@@ -37,6 +37,7 @@ module reg_bridge (
   logic [9:0]  held_addr;
   logic        held_write;
   logic [31:0] held_wdata;
+  logic        held_clk;
 
   // core side
   logic        core_live;
@@ -49,6 +50,8 @@ module reg_bridge (
   logic        answer;
   logic        response_error;
   logic [31:0] response_data;
+  logic        access_clk;
+  logic        response_clk;
 
   // ---------------------------------------------------------------------------
   // Crossings
@@ -121,12 +124,17 @@ module reg_bridge (
   end
 
   // held access, never reset, stable while sent
-  always_ff @(posedge ahb_clk) begin
-    if (send) begin
-      held_addr  <= bus_addr;
-      held_write <= bus_write;
-      held_wdata <= bus_wdata;
-    end
+  clk_gate u_held_gate (
+    .clk         (ahb_clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_addr  <= bus_addr;
+    held_write <= bus_write;
+    held_wdata <= bus_wdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -145,18 +153,9 @@ module reg_bridge (
       serving            <= 1'b0;
       abandoned          <= 1'b0;
       access_valid       <= 1'b0;
-      access_addr        <= '0;
-      access_write       <= 1'b0;
-      access_wdata       <= '0;
     end else begin
       core_live    <= 1'b1;
       access_valid <= accept;
-
-      if (accept) begin
-        access_addr  <= held_addr;
-        access_write <= held_write;
-        access_wdata <= held_wdata;
-      end
 
       if (accept) begin
         serving <= 1'b1;
@@ -178,8 +177,38 @@ module reg_bridge (
     end
   end
 
+  // access
+  clk_gate u_access_gate (
+    .clk         (core_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_addr  <= '0;
+      access_write <= 1'b0;
+      access_wdata <= '0;
+    end else begin
+      access_addr  <= held_addr;
+      access_write <= held_write;
+      access_wdata <= held_wdata;
+    end
+  end
+
   // response, never reset: the fabric side may still take it after a core reset
-  always_ff @(posedge core_clk) begin
+  // The gate opens for the whole access on serving, because answer comes late
+  // through the address decode behind access_done. answer still selects the
+  // load.
+  clk_gate u_response_gate (
+    .clk         (core_clk),
+    .enable      (serving),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (answer) begin
       response_data  <= access_rdata;
       response_error <= access_error;
