@@ -117,6 +117,7 @@ module test_pipe
 
   logic        write_valid;
   logic [2:0]  write_bank;
+  logic        slot_clk;
 
   always_comb begin
     slot_bank  = {slot_timescale, slot_pixel[0]};
@@ -136,11 +137,16 @@ module test_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sky_valid) begin
-      slot_pixel <= sky_pixel;
-      slot_value <= sky_value;
-    end
+  clk_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (sky_valid),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_pixel <= sky_pixel;
+    slot_value <= sky_value;
   end
 
   // ---------------------------------------------------------------------------
@@ -151,8 +157,17 @@ module test_pipe
   logic       clear_active;
   logic       clear_last;
   logic [8:0] clear_addr;
+  logic       clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clear_last is in the enable so that it falls after the last write
+  clk_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (enable_clear || clear_active || clear_last),
+    .test_enable (scan_en),
+    .gclk        (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active   <= 1'b0;
       clear_last     <= 1'b0;
@@ -187,8 +202,11 @@ module test_pipe
     logic signed [26:0] value;
   } slot_tag_t;
 
-  logic      tag_valid_q [3];
-  slot_tag_t tag_q       [3];
+  logic            tag_valid_q [3];
+  slot_tag_t       slot_tag;
+  slot_tag_t [2:0] tag_in;
+  slot_tag_t [2:0] tag_q;
+  logic [2:0]      tag_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,10 +219,29 @@ module test_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_q[0] <= '{timescale: slot_timescale, parity: slot_pixel[0], addr: slot_pixel[9:1], value: slot_value};
-    tag_q[1] <= tag_q[0];
-    tag_q[2] <= tag_q[1];
+  // Entry 0 loads on slot_active, a superset of slot_issue, because the
+  // issue test reads the write bank from registers without reset. Entry 0 is
+  // read only through the entry 1 gate, so the extra loads are never seen.
+  assign slot_tag = '{timescale: slot_timescale, parity: slot_pixel[0], addr: slot_pixel[9:1], value: slot_value};
+  assign tag_in   = {tag_q[1:0], slot_tag};
+  assign tag_load = {tag_valid_q[1], tag_valid_q[0], slot_active};
+
+  for (genvar i = 0; i < 3; i++) begin : g_tag
+    slot_tag_t entry;
+    logic      entry_clk;
+
+    clk_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= tag_in[i];
+    end
+
+    assign tag_q[i] = entry;
   end
 
   // ---------------------------------------------------------------------------
@@ -214,10 +251,15 @@ module test_pipe
   // stages a..h
   localparam int STAGES = 8;
 
-  logic [STAGES-1:0] valid_q;
-  logic [1:0]        timescale_q     [STAGES];
-  logic              parity_q [STAGES];
-  logic [8:0]        addr_q   [STAGES];
+  logic [STAGES-1:0]      valid_q;
+  logic [STAGES-1:0]      stage_load;
+  logic [STAGES-1:0]      stage_clk;
+  logic [STAGES-1:0][1:0] timescale_in;
+  logic [STAGES-1:0]      parity_in;
+  logic [STAGES-1:0][8:0] addr_in;
+  logic [STAGES-1:0][1:0] timescale_q;
+  logic [STAGES-1:0]      parity_q;
+  logic [STAGES-1:0][8:0] addr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -226,15 +268,35 @@ module test_pipe
       valid_q <= {valid_q[STAGES-2:0], tag_valid_q[2]};
   end
 
-  always_ff @(posedge clk) begin
-    timescale_q[0]     <= tag_q[2].timescale;
-    parity_q[0] <= tag_q[2].parity;
-    addr_q[0]   <= tag_q[2].addr;
-    for (int i = 1; i < STAGES; i++) begin
-      timescale_q[i]     <= timescale_q[i-1];
-      parity_q[i] <= parity_q[i-1];
-      addr_q[i]   <= addr_q[i-1];
+  // Stage data have no reset and load only while the stage before is valid.
+  // Every reader qualifies them with a stage valid or a bank write enable, so
+  // the held values are never seen.
+  assign stage_load   = {valid_q[STAGES-2:0], tag_valid_q[2]};
+  assign timescale_in = {timescale_q[STAGES-2:0], tag_q[2].timescale};
+  assign parity_in    = {parity_q[STAGES-2:0], tag_q[2].parity};
+  assign addr_in      = {addr_q[STAGES-2:0], tag_q[2].addr};
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic [1:0] timescale;
+    logic       parity;
+    logic [8:0] addr;
+
+    clk_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load[s]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[s])
+    );
+
+    always_ff @(posedge stage_clk[s]) begin
+      timescale <= timescale_in[s];
+      parity    <= parity_in[s];
+      addr      <= addr_in[s];
     end
+
+    assign timescale_q[s] = timescale;
+    assign parity_q[s]    = parity;
+    assign addr_q[s]      = addr;
   end
 
   // ---------------------------------------------------------------------------
@@ -259,7 +321,7 @@ module test_pipe
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     a_stack <= read_word[26:0];
     a_mean  <= read_word[46:27];
     a_variance   <= read_word[62:47];
@@ -290,7 +352,7 @@ module test_pipe
     b_stack_sat  = b_stack_over ? {b_stack_sum[27], {26{!b_stack_sum[27]}}} : b_stack_sum[26:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     b_old_stack <= a_stack;
     b_mean      <= a_mean[19] ? -$signed({1'b0, b_mean_magnitude}) : $signed({1'b0, b_mean_magnitude});
     b_variance       <= a_variance;
@@ -320,7 +382,7 @@ module test_pipe
     c_deviation_term   = 28'(b_old_stack) - 28'(c_mean_floor) - 28'(c_mean_frac);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     c_deviation      <= c_first ? c_deviation_term : '0;
     c_mean_new <= c_first ? 32'(b_mean) + 32'(b_old_stack) - 32'(c_mean_floor) - 32'(c_mean_frac)
                           : 32'(b_mean);
@@ -356,7 +418,7 @@ module test_pipe
     d_variance_scaled = d_first ? ({c_variance[10:0], 4'b0} - 15'(c_variance[10:0])) : {c_variance[10:0], 4'b0};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     d_square_hh     <= d_deviation_high * d_deviation_high;
     d_square_hl     <= d_deviation_high * $signed({1'b0, d_deviation_low});
     d_square_ll     <= d_deviation_low * d_deviation_low;
@@ -392,7 +454,7 @@ module test_pipe
       e_low_mask[i] = ((d_mean_magnitude >> (i + 15)) != '0);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     e_variance_new   <= e_variance_sum;
     e_variance_big   <= e_first && d_square_big;
     e_mean_code <= mean_encode(d_mean_sign, d_mean_magnitude);
@@ -425,7 +487,7 @@ module test_pipe
                               : (32'(e_stack) <<< 4) - 32'(e_test_magnitude);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     f_variance_code      <= variance_encode(f_variance_value);
     f_variance_sat       <= f_variance_value[42];
     // Vn >= m 2^e exactly when floor(Vn / 2^e) >= m
@@ -461,7 +523,7 @@ module test_pipe
     g_m2           = m2_code(cfg.excess_m2, timescale_q[5]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     g_product   <= g_m2 * g_mantissa;
     g_exponent  <= g_exponent_sel;
     g_excess    <= f_excess_counts[24:0];
@@ -486,7 +548,7 @@ module test_pipe
   logic [19:0]        h_mean_code;
   logic signed [26:0] h_stack;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     h_threshold <= 50'((54'(g_product) << g_exponent) >> 4);
     h_square_hh     <= g_excess[24:12] * g_excess[24:12];
     h_square_hl     <= g_excess[24:12] * g_excess[11:0];
@@ -540,6 +602,7 @@ module test_pipe
   // ---------------------------------------------------------------------------
 
   logic slot_sat;
+  logic rows_clk;
 
   always_comb begin
     slot_sat = (valid_q[1] && b_sat)
@@ -547,21 +610,33 @@ module test_pipe
             || (valid_q[5] && timescale_bit(frame_first, timescale_q[5]) && f_variance_sat);
   end
 
+  // The row test reads the write address, which has no reset, so the gate
+  // opens on every pipe write and the test stays a mux.
+  clk_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (frame_start || write_valid),
+    .test_enable (scan_en),
+    .gclk        (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk or negedge rst_n) begin
+    if (!rst_n)
+      rows_written <= '0;
+    else if (frame_start)
+      rows_written <= '0;
+    else if (write_valid && addr_q[7][3:0] == 4'hf && parity_q[7])
+      rows_written[timescale_q[7]] <= 6'(addr_q[7][8:4]) + 6'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rows_written   <= '0;
       frame_sky_sat  <= 1'b0;
       sky_sat_sticky <= 1'b0;
     end else begin
-      if (frame_start) begin
-        rows_written  <= '0;
+      if (frame_start)
         frame_sky_sat <= 1'b0;
-      end else begin
-        if (write_valid && addr_q[7][3:0] == 4'hf && parity_q[7])
-          rows_written[timescale_q[7]] <= 6'(addr_q[7][8:4]) + 6'd1;
-        if ((sky_valid && sky_sat) || slot_sat)
-          frame_sky_sat <= 1'b1;
-      end
+      else if ((sky_valid && sky_sat) || slot_sat)
+        frame_sky_sat <= 1'b1;
 
       if (enable_clear)
         sky_sat_sticky <= 1'b0;
@@ -580,6 +655,12 @@ module test_pipe
   assert property (@(posedge clk) disable iff (!rst_n)
     sky_valid |-> !slot_active || (slot_issue && slot_timescale == 2'd2))
     else $error("sky values closer than the test pipe accepts");
+
+  // stage data are held while not valid, so a write of unknown data means a
+  // stage loaded on the wrong edge
+  assert property (@(posedge clk) disable iff (!rst_n)
+    write_valid |-> !$isunknown({tp_wr_addr, tp_wdata}))
+    else $error("test pipe write of unknown address or data");
 
   // verilator lint_on SYNCASYNCNET
 
