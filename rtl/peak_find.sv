@@ -109,19 +109,14 @@ module peak_find
 
   // Indexes into the six banks and the three timescales. Codes that the
   // state never takes fold onto the last entry, so that every read is
-  // defined and the RTL and the netlist agree in every state.
+  // defined and the RTL and the netlist agree in every state. The fold is
+  // written as a compare, which synthesis follows to bound the read.
   function automatic logic [2:0] bank_slot(input logic [2:0] bank);
-    case (bank)
-      3'd0, 3'd1, 3'd2, 3'd3, 3'd4: return bank;
-      default:                      return 3'd5;
-    endcase
+    return (bank > 3'd5) ? 3'd5 : bank;
   endfunction
 
   function automatic logic [1:0] timescale_slot(input logic [1:0] timescale);
-    case (timescale)
-      2'd0, 2'd1: return timescale;
-      default:    return 2'd2;
-    endcase
+    return (timescale > 2'd2) ? 2'd2 : timescale;
   endfunction
 
   // priority on each bank: test pipe, marker write, replay, marker read, find
@@ -583,6 +578,8 @@ module peak_find
   logic [2:0]  next_pending;
   logic        decide;
   logic [1:0]  decide_row;
+  logic        decide_flag;
+  logic        decide_above;
   logic        decide_final;
 
   always_comb begin
@@ -622,6 +619,8 @@ module peak_find
     next_pending = pending;
     decide       = 1'b0;
     decide_row   = '0;
+    decide_flag  = prev_column[0].flag;
+    decide_above = prev_column[0].above;
     decide_final = 1'b0;
     case (iteration_step)
       3'd1: begin
@@ -631,6 +630,8 @@ module peak_find
         end
         decide       = use_prev && job_base == 5'd0;
         decide_row   = 2'd0;
+        decide_flag  = prev_column[0].flag;
+        decide_above = prev_column[0].above;
         decide_final = pending[0] && (!use_this || (compare_a && compare_b));
       end
       3'd2: begin
@@ -649,6 +650,8 @@ module peak_find
         end
         decide       = use_prev;
         decide_row   = 2'd1;
+        decide_flag  = prev_column[1].flag;
+        decide_above = prev_column[1].above;
         decide_final = pending[1] && (!use_this || compare_a);
       end
       3'd4: begin
@@ -658,6 +661,8 @@ module peak_find
         end
         decide       = use_prev && job_base == 5'd27;
         decide_row   = 2'd2;
+        decide_flag  = prev_column[2].flag;
+        decide_above = prev_column[2].above;
         decide_final = pending[2] && (!use_this || (compare_a && !compare_b));
       end
       3'd5: begin
@@ -711,8 +716,8 @@ module peak_find
   logic [4:0] decide_pixel_column;
 
   always_comb begin
-    decide_trigger   = decide && decide_final && prev_column[decide_row].flag && prev_column[decide_row].above;
-    decide_clear     = decide && prev_column[decide_row].flag && !decide_trigger;
+    decide_trigger   = decide && decide_final && decide_flag && decide_above;
+    decide_clear     = decide && decide_flag && !decide_trigger;
     decide_pixel_row = job_base + 5'd1 + 5'(decide_row);
     decide_pixel_column = iteration_column - 5'd1;
     mark_push        = decide_clear;
@@ -741,14 +746,17 @@ module peak_find
   logic [1:0] recompute_credit;
   logic       recompute_room;
 
-  logic       row_ready;
-  logic       row_end;
-  logic [2:0] later_closing;
-  logic [1:0] next_timescale;
+  logic        row_ready;
+  logic [31:0] row_listed;
+  logic        row_end;
+  logic [2:0]  later_closing;
+  logic [1:0]  next_timescale;
 
   always_comb begin
     cap_reached = (reported[timescale_slot(replay_timescale)] == 8'(TRIGGER_CAP));
     row_ready   = (rows_found[timescale_slot(replay_timescale)] >= replay_row) && !mark_on_row;
+    // rows 0 and 31 hold no centre
+    row_listed  = {1'b0, row_marked[timescale_slot(replay_timescale)], 1'b0};
     // recomputes carry their row, so the next row may start once none waits
     row_end     = scan_done && !scan_inflight && marked_count == '0 && !marker_seen;
 
@@ -799,7 +807,7 @@ module peak_find
             replay_active <= 1'b0;
         end
       end else if (row_ready) begin
-        if (row_marked[timescale_slot(replay_timescale)][replay_row]) begin
+        if (row_listed[replay_row]) begin
           replay_scanning <= 1'b1;
           scan_pair       <= '0;
           scan_done       <= 1'b0;
