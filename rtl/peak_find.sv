@@ -148,9 +148,22 @@ module peak_find
   logic [8:0]  req_addr [6];
   logic [63:0] write_data;
 
+  logic [3:0]  mark_count;
+  logic [2:0]  mark_flight;
+  logic        mark_busy;
+  logic        job_issuing;
+  logic        iteration_active;
+  logic        replay_scanning;
+  logic        recompute_active;
+
+  logic        request_load;
+  logic        request_clk;
+  logic        write_clk;
+
   always_comb begin
     pipe_use     = tp_rd_en | tp_wr_en;
     pipe_writing = (tp_wr_en != '0);
+    request_load = (pipe_use != '0) || mark_busy || job_issuing || replay_scanning || recompute_active;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,7 +176,16 @@ module peak_find
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A bank takes its address only with its enable, so the addresses may hold
+  // while no requester is active.
+  clk_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     for (int k = 0; k < 6; k++) begin
       if (tp_wr_en[k])
         req_addr[k] <= tp_wr_addr;
@@ -178,6 +200,17 @@ module peak_find
       else
         req_addr[k] <= find_addr;
     end
+  end
+
+  // a marker write needs the read in its last flight stage
+  clk_gate u_write_gate (
+    .clk         (clk),
+    .enable      (pipe_writing || mark_flight[2]),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (pipe_writing)
       write_data <= tp_wdata;
     else if (mark_wr_use != '0)
@@ -199,8 +232,6 @@ module peak_find
   // cycles after the read; up to three are in flight. If the test pipe takes
   // the bank or the write data register at that cycle, every clear in flight is
   // read again, so the queue stays in order.
-  logic [3:0]  mark_count;
-  logic [2:0]  mark_flight;
   logic        mark_push;
   logic [11:0] mark_entry;
   logic        mark_pop;
@@ -210,7 +241,6 @@ module peak_find
   logic [1:0]  mark_in_flight;
   logic        mark_rd_grant;
   logic        mark_wr_grant;
-  logic        mark_busy;
   logic        mark_on_row;
 
   always_comb begin
@@ -262,13 +292,36 @@ module peak_find
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mark_pop) begin
-      for (int i = 0; i < MARK_DEPTH - 1; i++)
-        mark_queue[i] <= mark_queue[i+1];
+  // queue entries
+  logic [11:0] mark_shift [MARK_DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < MARK_DEPTH - 1; i++)
+      mark_shift[i] = mark_queue[i+1];
+    mark_shift[MARK_DEPTH-1] = mark_queue[MARK_DEPTH-1];
+  end
+
+  // A push lands on entry mark_count, or on the entry below when the head
+  // leaves in the same cycle, which needs a read in its last flight stage.
+  for (genvar i = 0; i < MARK_DEPTH; i++) begin : g_mark_entry
+    logic [11:0] value;
+    logic        entry_clk;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (mark_flight[2] || (iteration_active && mark_count == 4'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (mark_push && mark_count - 4'(mark_pop) == 4'(i))
+        value <= mark_entry;
+      else if (mark_pop)
+        value <= mark_shift[i];
     end
-    if (mark_push)
-      mark_queue[mark_count - 4'(mark_pop)] <= mark_entry;
+
+    assign mark_queue[i] = value;
   end
 
   // ---------------------------------------------------------------------------
@@ -280,7 +333,6 @@ module peak_find
   // slots, odd columns on odd slots five slots behind, so columns complete in
   // order, one every five slots, and reads alternate between the banks.
   logic       job_active;
-  logic       job_issuing;
   logic [1:0] job_timescale;
   logic [4:0] job_base;
   logic       slot_odd;
@@ -352,56 +404,89 @@ module peak_find
     if (!rst_n) begin
       job_active  <= 1'b0;
       job_issuing <= 1'b0;
-      job_timescale      <= '0;
-      job_base    <= '0;
-      slot_odd    <= 1'b0;
-      even_column    <= '0;
-      even_row    <= '0;
-      even_done   <= 1'b0;
-      odd_column     <= '0;
-      odd_row     <= '0;
-      odd_done    <= 1'b0;
-      lead        <= '0;
     end else if (frame_reset) begin
       job_active  <= 1'b0;
       job_issuing <= 1'b0;
     end else if (job_start) begin
       job_active  <= 1'b1;
       job_issuing <= 1'b1;
-      job_timescale      <= start_timescale;
-      job_base    <= next_job[timescale_slot(start_timescale)];
-      slot_odd    <= 1'b0;
-      even_column    <= '0;
-      even_row    <= '0;
-      even_done   <= 1'b0;
-      odd_column     <= '0;
-      odd_row     <= '0;
-      odd_done    <= 1'b0;
-      lead        <= '0;
     end else begin
-      if (slot_advance) begin
+      if (find_grant && slot_odd && odd_row == 3'd4 && odd_column == 4'd15)
+        job_issuing <= 1'b0;
+      if (job_finish)
+        job_active <= 1'b0;
+    end
+  end
+
+  logic job_clk;
+
+  // A job starts only in an active frame with no job running, and its read
+  // sequence moves only while it issues.
+  clk_gate u_job_gate (
+    .clk         (clk),
+    .enable      (frame_start || job_issuing || (frame_active && !job_active)),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_timescale <= '0;
+      job_base      <= '0;
+      slot_odd      <= 1'b0;
+      even_column   <= '0;
+      even_row      <= '0;
+      even_done     <= 1'b0;
+      odd_column    <= '0;
+      odd_row       <= '0;
+      odd_done      <= 1'b0;
+      lead          <= '0;
+    end else if (!frame_reset) begin
+      if (job_start) begin
+        job_timescale <= start_timescale;
+        job_base      <= next_job[timescale_slot(start_timescale)];
+        slot_odd      <= 1'b0;
+        even_column   <= '0;
+        even_row      <= '0;
+        even_done     <= 1'b0;
+        odd_column    <= '0;
+        odd_row       <= '0;
+        odd_done      <= 1'b0;
+        lead          <= '0;
+      end else if (slot_advance) begin
         slot_odd <= !slot_odd;
         if (find_grant && !slot_odd) begin
           even_row <= (even_row == 3'd4) ? 3'd0 : even_row + 3'd1;
           if (even_row == 3'd4) begin
-            even_column  <= even_column + 4'd1;
-            even_done <= (even_column == 4'd15);
+            even_column <= even_column + 4'd1;
+            even_done   <= (even_column == 4'd15);
           end
         end
         if (find_grant && slot_odd) begin
           odd_row <= (odd_row == 3'd4) ? 3'd0 : odd_row + 3'd1;
           if (odd_row == 3'd4) begin
-            odd_column  <= odd_column + 4'd1;
-            odd_done <= (odd_column == 4'd15);
-            if (odd_column == 4'd15)
-              job_issuing <= 1'b0;
+            odd_column <= odd_column + 4'd1;
+            odd_done   <= (odd_column == 4'd15);
           end
         end
         if (find_grant)
           lead <= slot_odd ? lead - 3'd1 : lead + 3'd1;
       end
-      if (job_finish)
-        job_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < 3; t++)
+        next_job[t] <= '0;
+    end else if (frame_start) begin
+      for (int t = 0; t < 3; t++)
+        next_job[t] <= frame_closing[t] ? 5'd0 : 5'd28;
+    end else if (!frame_abort) begin
+      for (int t = 0; t < 3; t++) begin
+        if (job_start && start_timescale == 2'(t))
+          next_job[t] <= next_job[t] + 5'd1;
+      end
     end
   end
 
@@ -409,9 +494,10 @@ module peak_find
   // Find: read data
   // ---------------------------------------------------------------------------
 
-  logic       find_tag_valid [3];
-  logic [2:0] find_tag_row   [3];
-  logic [4:0] find_tag_column   [3];
+  logic       find_tag_valid  [3];
+  logic [2:0] find_tag_row    [3];
+  logic [4:0] find_tag_column [3];
+  logic       tag_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -424,12 +510,29 @@ module peak_find
     end
   end
 
-  always_ff @(posedge clk) begin
-    find_tag_row[0] <= slot_row;
-    find_tag_column[0] <= slot_column;
-    for (int i = 1; i < 3; i++) begin
-      find_tag_row[i] <= find_tag_row[i-1];
-      find_tag_column[i] <= find_tag_column[i-1];
+  // A read is granted only while the job issues, and its tag then moves one
+  // stage a cycle. Row and column are reset because the write enables of the
+  // sum stages decode them.
+  clk_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (job_issuing || find_tag_valid[0] || find_tag_valid[1]),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        find_tag_row[i]    <= '0;
+        find_tag_column[i] <= '0;
+      end
+    end else begin
+      find_tag_row[0]    <= slot_row;
+      find_tag_column[0] <= slot_column;
+      for (int i = 1; i < 3; i++) begin
+        find_tag_row[i]    <= find_tag_row[i-1];
+        find_tag_column[i] <= find_tag_column[i-1];
+      end
     end
   end
 
@@ -441,6 +544,7 @@ module peak_find
   logic signed [26:0] word_stack;
   logic [19:0]        word_mean;
   logic               word_flag;
+  logic               word_clk;
 
   always_comb begin
     find_word = bank_word(sky_rdata, {job_timescale, find_tag_column[2][0]});
@@ -453,9 +557,25 @@ module peak_find
       word_valid <= find_tag_valid[2] && !frame_reset;
   end
 
-  always_ff @(posedge clk) begin
-    word_row   <= find_tag_row[2];
-    word_column   <= find_tag_column[2];
+  // the word is read only under word_valid
+  clk_gate u_word_gate (
+    .clk         (clk),
+    .enable      (find_tag_valid[2]),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_row    <= '0;
+      word_column <= '0;
+    end else begin
+      word_row    <= find_tag_row[2];
+      word_column <= find_tag_column[2];
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
     {word_flag, word_mean, word_stack} <= find_word;
   end
 
@@ -465,7 +585,6 @@ module peak_find
 
   // per column parity: sum of the last two stacks, last stack, its mean and flag
   logic signed [27:0] pair_sum   [2];
-  logic signed [26:0] last_stack [2];
   logic [19:0]        last_mean  [2];
   logic               last_flag  [2];
 
@@ -475,6 +594,7 @@ module peak_find
   logic signed [28:0] vertical_sum;
   logic signed [34:0] vertical_nine;
   logic               vertical_flag;
+  logic               vertical_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -483,15 +603,51 @@ module peak_find
       vertical_valid <= word_valid && word_row >= 3'd2 && !frame_reset;
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      pair_sum[word_column[0]]   <= 28'(last_stack[word_column[0]]) + 28'(word_stack);
-      last_stack[word_column[0]] <= word_stack;
-      last_mean[word_column[0]]  <= word_mean;
-      last_flag[word_column[0]]  <= word_flag;
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    logic signed [27:0] sum;
+    logic signed [26:0] stack;
+    logic [19:0]        mean;
+    logic               flag;
+    logic               entry_clk;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (word_valid && word_column[0] == 1'(p)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sum   <= 28'(stack) + 28'(word_stack);
+      stack <= word_stack;
+      mean  <= word_mean;
+      flag  <= word_flag;
     end
-    vertical_row  <= 2'(word_row - 3'd2);
-    vertical_column  <= word_column;
+
+    assign pair_sum[p]  = sum;
+    assign last_mean[p] = mean;
+    assign last_flag[p] = flag;
+  end
+
+  // the sums are read only under vertical_valid, set by rows 2 to 4
+  clk_gate u_vertical_gate (
+    .clk         (clk),
+    .enable      (word_valid && word_row >= 3'd2),
+    .test_enable (scan_en),
+    .gclk        (vertical_clk)
+  );
+
+  always_ff @(posedge vertical_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertical_row    <= '0;
+      vertical_column <= '0;
+    end else begin
+      vertical_row    <= 2'(word_row - 3'd2);
+      vertical_column <= word_column;
+    end
+  end
+
+  always_ff @(posedge vertical_clk) begin
     vertical_sum  <= 29'(pair_sum[word_column[0]]) + 29'(word_stack);
     vertical_nine <= mean_times9(last_mean[word_column[0]]);
     vertical_flag <= last_flag[word_column[0]];
@@ -504,7 +660,6 @@ module peak_find
   // With V the vertical sum of column k in E row i, E(i, k-1) = Q(i) + 16 V and
   // Q(i) becomes 16 (V(k-1) + V(k)) - 9 B16(i, k) for the next column.
   logic signed [35:0] partial   [3];
-  logic signed [28:0] last_sum  [3];
   logic               part_flag [3];
 
   logic               excess_valid;
@@ -512,6 +667,7 @@ module peak_find
   logic [4:0]         excess_column;
   logic signed [35:0] excess_value;
   logic               excess_flag;
+  logic               excess_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -520,17 +676,50 @@ module peak_find
       excess_valid <= vertical_valid && vertical_column >= 5'd2 && !frame_reset;
   end
 
-  always_ff @(posedge clk) begin
-    if (vertical_valid) begin
-      partial[vertical_row]   <= ((36'(last_sum[timescale_slot(vertical_row)]) + 36'(vertical_sum)) <<< 4)
-                                 - 36'(vertical_nine);
-      last_sum[vertical_row]  <= vertical_sum;
-      part_flag[vertical_row] <= vertical_flag;
+  for (genvar r = 0; r < 3; r++) begin : g_row
+    logic signed [35:0] value;
+    logic signed [28:0] sum;
+    logic               flag;
+    logic               entry_clk;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (vertical_valid && vertical_row == 2'(r)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= ((36'(sum) + 36'(vertical_sum)) <<< 4) - 36'(vertical_nine);
+      sum   <= vertical_sum;
+      flag  <= vertical_flag;
     end
-    excess_row    <= vertical_row;
-    excess_column    <= vertical_column - 5'd1;
+
+    assign partial[r]   = value;
+    assign part_flag[r] = flag;
+  end
+
+  // the excess is read only under excess_valid
+  clk_gate u_excess_gate (
+    .clk         (clk),
+    .enable      (vertical_valid && vertical_column >= 5'd2),
+    .test_enable (scan_en),
+    .gclk        (excess_clk)
+  );
+
+  always_ff @(posedge excess_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      excess_row    <= '0;
+      excess_column <= '0;
+    end else begin
+      excess_row    <= vertical_row;
+      excess_column <= vertical_column - 5'd1;
+    end
+  end
+
+  always_ff @(posedge excess_clk) begin
     excess_value <= partial[timescale_slot(vertical_row)] + (36'(vertical_sum) <<< 4);
-    excess_flag   <= part_flag[timescale_slot(vertical_row)];
+    excess_flag  <= part_flag[timescale_slot(vertical_row)];
   end
 
   // ---------------------------------------------------------------------------
@@ -548,19 +737,39 @@ module peak_find
   } window_t;
 
   window_t     window [2][3];
+  window_t     excess_word;
   logic        iteration_start;
 
-  logic        iteration_active;
   logic [2:0]  iteration_step;
   logic [4:0]  iteration_column;
   logic [2:0]  current;
   logic [2:0]  pending;
+  logic        iteration_clk;
 
-  always_ff @(posedge clk) begin
-    if (excess_valid)
-      window[excess_column[0]][excess_row] <= '{excess: excess_value,
-                                     flag:   excess_flag,
-                                     above:  excess_value > 36'($signed(timescale_thresh(cfg.peak_thresh, job_timescale)))};
+  always_comb begin
+    excess_word = '{excess: excess_value,
+                    flag:   excess_flag,
+                    above:  excess_value > 36'($signed(timescale_thresh(cfg.peak_thresh, job_timescale)))};
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_window_column
+    for (genvar r = 0; r < 3; r++) begin : g_window_row
+      window_t value;
+      logic    entry_clk;
+
+      clk_gate u_gate (
+        .clk         (clk),
+        .enable      (excess_valid && excess_column[0] == 1'(p) && excess_row == 2'(r)),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= excess_word;
+      end
+
+      assign window[p][r] = value;
+    end
   end
 
   always_comb begin
@@ -676,7 +885,15 @@ module peak_find
     decide = decide && iteration_active;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a column starts only with an excess value
+  clk_gate u_iteration_gate (
+    .clk         (clk),
+    .enable      (iteration_active || excess_valid),
+    .test_enable (scan_en),
+    .gclk        (iteration_clk)
+  );
+
+  always_ff @(posedge iteration_clk or negedge rst_n) begin
     if (!rst_n) begin
       iteration_active <= 1'b0;
       iteration_step   <= '0;
@@ -734,7 +951,6 @@ module peak_find
   // the rows above and below and the centre word again for its stack and mean,
   // in four cycles.
   logic       replay_timescale_done;
-  logic       replay_scanning;
   logic [3:0] scan_pair;
   logic       scan_done;
   logic       cap_reached;
@@ -742,7 +958,6 @@ module peak_find
   logic [1:0] marked_count;
   logic       marker_seen;
   logic       scan_inflight;
-  logic       recompute_active;
   logic [1:0] recompute_credit;
   logic       recompute_room;
 
@@ -884,11 +1099,12 @@ module peak_find
   // Replay: scan
   // ---------------------------------------------------------------------------
 
-  logic       scan_tag       [3];
-  logic [3:0] scan_tag_pair  [3];
-  logic       recompute_tag       [3];
-  logic [1:0] recompute_tag_step  [3];
-  logic       recompute_tag_near  [3];
+  logic       scan_tag           [3];
+  logic [3:0] scan_tag_pair      [3];
+  logic       recompute_tag      [3];
+  logic [1:0] recompute_tag_step [3];
+  logic       recompute_tag_near [3];
+  logic       replay_tag_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -906,7 +1122,17 @@ module peak_find
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Scan and recompute reads are granted only in their own state, and their
+  // tags then move one stage a cycle.
+  clk_gate u_replay_tag_gate (
+    .clk         (clk),
+    .enable      (replay_scanning || recompute_active || scan_tag[0] || scan_tag[1]
+                  || recompute_tag[0] || recompute_tag[1]),
+    .test_enable (scan_en),
+    .gclk        (replay_tag_clk)
+  );
+
+  always_ff @(posedge replay_tag_clk) begin
     scan_tag_pair[0] <= scan_pair;
     recompute_tag_step[0] <= recompute_step;
     recompute_tag_near[0] <= recompute_column[0];
@@ -931,6 +1157,8 @@ module peak_find
   logic [33:0]        marked_entry;
   logic               marked_pop;
   logic [33:0]        marked_queue [2];
+  logic               prev_clk;
+  logic               marker_clk;
 
   always_comb begin
     scan_inflight = scan_tag[0] || scan_tag[1] || scan_tag[2];
@@ -953,12 +1181,17 @@ module peak_find
                       29'(prev_odd) + 29'($signed(scan_even[26:0])) + 29'($signed(scan_odd[26:0]))};
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_tag[2]) begin
-      prev_even     <= scan_even[26:0];
-      prev_odd      <= scan_odd[26:0];
-      prev_odd_mark <= scan_odd[27] && scan_tag_pair[2] != 4'd15;
-    end
+  clk_gate u_prev_gate (
+    .clk         (clk),
+    .enable      (scan_tag[2]),
+    .test_enable (scan_en),
+    .gclk        (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    prev_even     <= scan_even[26:0];
+    prev_odd      <= scan_odd[26:0];
+    prev_odd_mark <= scan_odd[27] && scan_tag_pair[2] != 4'd15;
   end
 
   // two entries hold the markers of the pairs in flight when a recompute starts
@@ -971,7 +1204,16 @@ module peak_find
       marked_count <= marked_count + 2'(marked_push) - 2'(marked_pop);
   end
 
-  always_ff @(posedge clk) begin
+  // A marker is pushed or taken at once only from the scan, and popped only
+  // from a queue that holds one. The recompute set-up shares the gate.
+  clk_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (scan_tag[2] || marked_count != '0),
+    .test_enable (scan_en),
+    .gclk        (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
     if (marked_pop)
       marked_queue[0] <= marked_queue[1];
     if (marked_push)
@@ -1018,7 +1260,7 @@ module peak_find
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge marker_clk) begin
     if (recompute_begin) begin
       recompute_column     <= take_direct ? marked_entry[33:29] : marked_queue[0][33:29];
       recompute_row     <= replay_row;
@@ -1034,6 +1276,7 @@ module peak_find
   logic signed [26:0] centre_stack;
   logic [9:0]         block_pixel;
   logic               sum_done;
+  logic               sum_clk;
 
   always_comb begin
     recompute_near = recompute_tag_near[2] ? replay_odd[46:0] : replay_even[46:0];
@@ -1053,24 +1296,29 @@ module peak_find
       sum_done <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (recompute_tag[2]) begin
-      case (recompute_tag_step[2])
-        2'd0: begin
-          block_sum   <= 31'(recompute_row_sum) + 31'($signed(recompute_far[26:0])) + 31'($signed(recompute_near[26:0]));
-          block_pixel <= {recompute_row, recompute_column};
-        end
-        2'd1: begin
-          block_sum      <= block_sum + 31'($signed(recompute_far[26:0]));
-          centre_stack <= recompute_near[26:0];
-          centre_mean  <= recompute_near[46:27];
-        end
-        2'd2:
-          block_sum <= block_sum + 31'($signed(recompute_far[26:0])) + 31'($signed(recompute_near[26:0]));
-        default:
-          block_sum <= block_sum + 31'($signed(recompute_far[26:0]));
-      endcase
-    end
+  clk_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (recompute_tag[2]),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    case (recompute_tag_step[2])
+      2'd0: begin
+        block_sum   <= 31'(recompute_row_sum) + 31'($signed(recompute_far[26:0])) + 31'($signed(recompute_near[26:0]));
+        block_pixel <= {recompute_row, recompute_column};
+      end
+      2'd1: begin
+        block_sum    <= block_sum + 31'($signed(recompute_far[26:0]));
+        centre_stack <= recompute_near[26:0];
+        centre_mean  <= recompute_near[46:27];
+      end
+      2'd2:
+        block_sum <= block_sum + 31'($signed(recompute_far[26:0])) + 31'($signed(recompute_near[26:0]));
+      default:
+        block_sum <= block_sum + 31'($signed(recompute_far[26:0]));
+    endcase
   end
 
   // E = 16 S9 - 9 B16, then the record register
@@ -1080,6 +1328,7 @@ module peak_find
   logic signed [26:0] result_stack;
   logic [9:0]         result_pixel;
   logic               result_hold;
+  logic               record_clk;
 
   always_comb begin
     result_hold     = result_valid && rec_valid && !rec_ready;
@@ -1104,7 +1353,16 @@ module peak_find
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both stages load only with a result in the stage before. The hold on
+  // rec_ready comes from the trigger output and stays a mux.
+  clk_gate u_record_gate (
+    .clk         (clk),
+    .enable      (sum_done || result_valid),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (sum_move) begin
       result_sum   <= block_sum;
       result_nine  <= mean_times9(centre_mean);
@@ -1128,45 +1386,65 @@ module peak_find
       frame_active <= 1'b0;
       closing      <= '0;
       peak_done    <= 1'b0;
-      for (int t = 0; t < 3; t++) begin
-        next_job[t]   <= '0;
-        rows_found[t] <= '0;
-        row_marked[t] <= '0;
-        found[t]      <= '0;
-        reported[t]   <= '0;
-      end
     end else if (frame_start) begin
       frame_active <= 1'b1;
       closing      <= frame_closing;
       peak_done    <= 1'b0;
-      for (int t = 0; t < 3; t++) begin
-        next_job[t]   <= frame_closing[t] ? 5'd0 : 5'd28;
-        rows_found[t] <= frame_closing[t] ? 5'd0 : 5'd30;
-        row_marked[t] <= '0;
-        found[t]      <= '0;
-        reported[t]   <= '0;
-      end
     end else if (frame_abort) begin
       frame_active <= 1'b0;
       peak_done    <= 1'b1;
-    end else begin
-      if (job_start)
-        next_job[start_timescale] <= next_job[timescale_slot(start_timescale)] + 5'd1;
-      if (job_finish)
-        rows_found[job_timescale] <= (job_base == 5'd27) ? 5'd30 : job_base + 5'd2;
-      if (decide_trigger) begin
-        row_marked[job_timescale][decide_pixel_row] <= 1'b1;
-        found[job_timescale] <= found[timescale_slot(job_timescale)] + 8'd1;
-      end
-      if (recompute_begin)
-        reported[replay_timescale] <= reported[timescale_slot(replay_timescale)] + 8'd1;
-      if (frame_active && !replay_active && !job_active && !mark_busy
-          && recompute_credit == '0 && !rec_valid && !frame_reset
-          && rows_found[0] == 5'd30 && rows_found[1] == 5'd30 && rows_found[2] == 5'd30) begin
-        frame_active <= 1'b0;
-        peak_done    <= 1'b1;
+    end else if (frame_active && !replay_active && !job_active && !mark_busy
+                 && recompute_credit == '0 && !rec_valid && !frame_reset
+                 && rows_found[0] == 5'd30 && rows_found[1] == 5'd30 && rows_found[2] == 5'd30) begin
+      frame_active <= 1'b0;
+      peak_done    <= 1'b1;
+    end
+  end
+
+  // Rows are found and triggers marked only while a column is compared, and
+  // a record is counted only with a marker in the scan or in the queue.
+  for (genvar t = 0; t < 3; t++) begin : g_timescale
+    logic [4:0]  rows;
+    logic [30:1] marks;
+    logic [7:0]  triggers;
+    logic [7:0]  records;
+    logic        entry_clk;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (frame_start || (iteration_active && job_timescale == 2'(t))
+                    || ((scan_tag[2] || marked_count != '0) && replay_timescale == 2'(t))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rows     <= '0;
+        marks    <= '0;
+        triggers <= '0;
+        records  <= '0;
+      end else if (frame_start) begin
+        rows     <= frame_closing[t] ? 5'd0 : 5'd30;
+        marks    <= '0;
+        triggers <= '0;
+        records  <= '0;
+      end else if (!frame_abort) begin
+        if (job_finish && job_timescale == 2'(t))
+          rows <= (job_base == 5'd27) ? 5'd30 : job_base + 5'd2;
+        if (decide_trigger && job_timescale == 2'(t)) begin
+          marks[decide_pixel_row] <= 1'b1;
+          triggers <= triggers + 8'd1;
+        end
+        if (recompute_begin && replay_timescale == 2'(t))
+          records <= records + 8'd1;
       end
     end
+
+    assign rows_found[t] = rows;
+    assign row_marked[t] = marks;
+    assign found[t]      = triggers;
+    assign reported[t]   = records;
   end
 
   // ---------------------------------------------------------------------------
@@ -1191,6 +1469,18 @@ module peak_find
 
   assert property (@(posedge clk) disable iff (!rst_n) mark_push |-> mark_count < 4'(MARK_DEPTH))
     else $error("marker queue overflow");
+
+  // every load stands under an open gate
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (pipe_use | mark_wr_use | mark_rd_use | replay_use | find_use) != '0 |-> request_load)
+    else $error("bank request while the address gate is closed");
+
+  assert property (@(posedge clk) disable iff (!rst_n) mark_push |-> iteration_active)
+    else $error("marker push outside a column compare");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (marked_push || recompute_begin) |-> (scan_tag[2] || marked_count != '0))
+    else $error("marker taken while the marker gate is closed");
 
   // a column completes at least five cycles after the one before
   assert property (@(posedge clk) disable iff (!rst_n) iteration_start |-> !iteration_active || iteration_step == 3'd5)
