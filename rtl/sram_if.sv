@@ -12,6 +12,8 @@ module sram_if
 );
 
   logic [63:0] dout;
+  logic        read_q;
+  logic        capture_clk;
 
   sram_512x64 u_macro (
     .clk  (clk),
@@ -23,15 +25,37 @@ module sram_if
     .dout (dout)
   );
 
+  // read taken by the macro at the last edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= req.en && !req.we;
+    end
+  end
+
+  clk_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
   // read capture, placed under the macro pins
   // The macro output leaves only about 1.2 ns of the period, so no logic may
   // stand between DOUT and this register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin
       rdata <= dout;
     end
   end
+
+  // The gate drops nothing only while DOUT moves after a read alone. A write
+  // leaves DOUT as it was, because ren is low then.
+  dout_held_between_reads: assert property (
+    @(posedge clk) !$past(req.en && !req.we) |-> (dout === $past(dout))
+  );
 
 endmodule
