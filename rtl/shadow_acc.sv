@@ -41,7 +41,6 @@ module shadow_acc
 );
 
   typedef struct packed {
-    logic       valid;
     logic       pair;
     logic [9:0] pixel;
     logic [1:0] band;
@@ -58,7 +57,11 @@ module shadow_acc
   logic        bank_writes;
   logic        take;
   logic        drop;
+  logic        event_seen;
 
+  logic        s1_valid;
+  logic        s2_valid;
+  logic        s3_valid;
   event_t      s1;
   event_t      s2;
   event_t      s3;
@@ -95,33 +98,87 @@ module shadow_acc
   assign take = head_valid && window_open && has_band && !bank_writes;
   assign drop = head_valid && window_open && !has_band;
 
+  // Take and drop both wait for the band lookup, which is too late for a
+  // clock gate, so the gates of their registers open on any head in a window.
+  assign event_seen = head_valid && window_open;
+
   // discard everything while no window is open
   assign pop = head_valid && (!window_open || !has_band || !bank_writes);
 
   // ---------------------------------------------------------------------------
   // Cycles 1 to 3: read, capture, bypass compare
   // ---------------------------------------------------------------------------
+  logic s1_clk;
+  logic s2_clk;
+  logic s3_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1      <= '0;
-      s2      <= '0;
-      s3      <= '0;
-      s3_hit4 <= 1'b0;
-      s3_hit5 <= 1'b0;
-      s3_hit6 <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_hit4  <= 1'b0;
+      s3_hit5  <= 1'b0;
+      s3_hit6  <= 1'b0;
     end else begin
-      s1.valid <= take;
-      s1.pair  <= acc_pair;
-      s1.pixel <= head_pixel;
-      s1.band  <= head_band;
-      s2       <= s1;
-      s3       <= s2;
+      s1_valid <= take;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
       // Writes still in flight when this read was taken: the next three older
       // events. Pair and pixel both match, so an event just before a close
       // never feeds one just after it.
-      s3_hit4  <= s3.valid && ({s3.pair, s3.pixel} == {s2.pair, s2.pixel});
+      s3_hit4  <= s3_valid && ({s3.pair, s3.pixel} == {s2.pair, s2.pixel});
       s3_hit5  <= s4_valid && ({s4_pair, s4_pixel} == {s2.pair, s2.pixel});
       s3_hit6  <= s5_valid && ({s5_pair, s5_pixel} == {s2.pair, s2.pixel});
+    end
+  end
+
+  // Event fields hold while their stage is empty. The compares above and the
+  // stages below read them only beside a valid.
+  clk_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (event_seen),
+    .test_enable (scan_en),
+    .gclk        (s1_clk)
+  );
+
+  clk_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gclk        (s2_clk)
+  );
+
+  clk_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gclk        (s3_clk)
+  );
+
+  always_ff @(posedge s1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1 <= '0;
+    end else begin
+      s1.pair  <= acc_pair;
+      s1.pixel <= head_pixel;
+      s1.band  <= head_band;
+    end
+  end
+
+  always_ff @(posedge s2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2 <= '0;
+    end else begin
+      s2 <= s1;
+    end
+  end
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3 <= '0;
+    end else begin
+      s3 <= s2;
     end
   end
 
@@ -163,26 +220,68 @@ module shadow_acc
   // ---------------------------------------------------------------------------
   // Cycles 4 to 6: result, write, written
   // ---------------------------------------------------------------------------
+  logic s4_clk;
+  logic s5_clk;
+  logic s6_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_sat   <= 1'b0;
       s5_valid <= 1'b0;
     end else begin
-      s4_valid <= s3.valid;
-      s4_sat   <= s3.valid && count_full;
+      s4_valid <= s3_valid;
+      s4_sat   <= s3_valid && count_full;
       s5_valid <= s4_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    s4_pair  <= s3.pair;
-    s4_pixel <= s3.pixel;
-    s4_word  <= word_next;
+  // Stage words hold while their stage is empty. The bypass takes a word only
+  // on a hit, which needs the valid of that stage, and the write needs s4_valid.
+  clk_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gclk        (s4_clk)
+  );
+
+  clk_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gclk        (s5_clk)
+  );
+
+  clk_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gclk        (s6_clk)
+  );
+
+  // reset, as they steer the bank gates
+  always_ff @(posedge s4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_pair  <= 1'b0;
+      s4_pixel <= '0;
+    end else begin
+      s4_pair  <= s3.pair;
+      s4_pixel <= s3.pixel;
+    end
+  end
+
+  always_ff @(posedge s4_clk) begin
+    s4_word <= word_next;
+  end
+
+  always_ff @(posedge s5_clk) begin
     s5_pair  <= s4_pair;
     s5_pixel <= s4_pixel;
     s5_word  <= s4_word;
-    s6_word  <= s5_word;
+  end
+
+  always_ff @(posedge s6_clk) begin
+    s6_word <= s5_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -198,6 +297,14 @@ module shadow_acc
     localparam logic PAIR = k[1];
     localparam logic BANK = k[0];
 
+    logic        address_load;
+    logic        address_clk;
+    logic        data_clk;
+    logic        req_enable;
+    logic        req_write;
+    logic [8:0]  req_address;
+    logic [63:0] req_data;
+
     assign use_clear[k]  = clear_pair[PAIR];
     assign use_read[k]   = take && (acc_pair == PAIR) && (head_pixel[0] == BANK);
     assign use_write[k]  = s4_valid && (s4_pair == PAIR) && (s4_pixel[0] == BANK);
@@ -211,13 +318,52 @@ module shadow_acc
                              | ({9{use_frozen[k]}} & frozen_addr[BANK]);
     assign req_next[k].wdata = use_clear[k] ? 64'd0 : s4_word;
 
+    // The macro reads the address only with en and the data only with we.
+    // An event read is covered by any head of this pair in a window.
+    assign address_load = use_clear[k] | use_write[k] | use_frozen[k] |
+                          (event_seen && (acc_pair == PAIR));
+
+    clk_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_load),
+      .test_enable (scan_en),
+      .gclk        (address_clk)
+    );
+
+    clk_gate u_data_gate (
+      .clk         (clk),
+      .enable      (req_next[k].we),
+      .test_enable (scan_en),
+      .gclk        (data_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        bank_req[k] <= '0;
+        req_enable <= 1'b0;
+        req_write  <= 1'b0;
       end else begin
-        bank_req[k] <= req_next[k];
+        req_enable <= req_next[k].en;
+        req_write  <= req_next[k].we;
       end
     end
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        req_address <= '0;
+      end else begin
+        req_address <= req_next[k].addr;
+      end
+    end
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        req_data <= '0;
+      end else begin
+        req_data <= req_next[k].wdata;
+      end
+    end
+
+    assign bank_req[k] = '{en: req_enable, we: req_write, addr: req_address, wdata: req_data};
 
     one_access_per_bank: assert property (
       @(posedge clk) disable iff (!rst_n)
@@ -236,32 +382,58 @@ module shadow_acc
   // ---------------------------------------------------------------------------
   logic [31:0] window_count;
   logic [31:0] window_count_next;
+  logic        count_clk;
+  logic        flag_clk;
 
   assign window_count_next = (drop && !(&window_count)) ? window_count + 32'd1 : window_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // drops are known late, so any head in a window opens the gate
+  clk_gate u_count_gate (
+    .clk         (clk),
+    .enable      (enable_start || window_close || event_seen),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  clk_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (enable_start || window_close || s4_sat),
+    .test_enable (scan_en),
+    .gclk        (flag_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dropped_total     <= '0;
-      window_count      <= '0;
-      window_dropped    <= '0;
-      pair_sat          <= '0;
-      shadow_sat_sticky <= 1'b0;
+      dropped_total <= '0;
+      window_count  <= '0;
     end else if (enable_start) begin
-      dropped_total     <= '0;
-      window_count      <= '0;
-      window_dropped    <= '0;
-      pair_sat          <= '0;
-      shadow_sat_sticky <= 1'b0;
+      dropped_total <= '0;
+      window_count  <= '0;
     end else begin
       if (drop && !(&dropped_total)) begin
         dropped_total <= dropped_total + 32'd1;
       end
 
       if (window_close) begin
-        window_dropped <= window_count_next;
-        window_count   <= '0;
+        window_count <= '0;
       end else begin
-        window_count   <= window_count_next;
+        window_count <= window_count_next;
+      end
+    end
+  end
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_dropped    <= '0;
+      pair_sat          <= '0;
+      shadow_sat_sticky <= 1'b0;
+    end else if (enable_start) begin
+      window_dropped    <= '0;
+      pair_sat          <= '0;
+      shadow_sat_sticky <= 1'b0;
+    end else begin
+      if (window_close) begin
+        window_dropped <= window_count_next;
       end
 
       // the pair taking the next window starts clean
@@ -275,6 +447,6 @@ module shadow_acc
     end
   end
 
-  assign idle = !(s1.valid || s2.valid || s3.valid || s4_valid || s5_valid);
+  assign idle = !(s1_valid || s2_valid || s3_valid || s4_valid || s5_valid);
 
 endmodule
