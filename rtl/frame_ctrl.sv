@@ -123,9 +123,18 @@ module frame_ctrl (
   // ---------------------------------------------------------------------------
   // Clear sweeps: all four banks after enable, the frozen pair after the passes
   // ---------------------------------------------------------------------------
+  logic sweep_clk;
+
   assign sweep_last = &clear_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (enable_start || reads_done || sweep_active),
+    .test_enable (scan_en),
+    .gclk        (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
       clear_pair   <= '0;
@@ -155,15 +164,12 @@ module frame_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_m1   <= '0;
       init_active <= 1'b0;
       window_open <= 1'b0;
       acc_pair    <= 1'b0;
       timer       <= '0;
       timer_last  <= 1'b0;
     end else begin
-      window_m1 <= window - 20'd1;
-
       if (enable_start) begin
         init_active <= 1'b1;
         acc_pair    <= 1'b0;
@@ -188,8 +194,49 @@ module frame_ctrl (
   end
 
   // ---------------------------------------------------------------------------
+  // Window and stack lengths minus one
+  // ---------------------------------------------------------------------------
+  // The register file takes a configuration write only while busy is 0, so
+  // window and stack can change only in a cycle after busy_core was 0.
+  logic config_clk;
+
+  clk_gate u_config_gate (
+    .clk         (clk),
+    .enable      (!busy_core_q),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_m1 <= '0;
+      short_m1  <= '0;
+      long_m1   <= '0;
+    end else begin
+      window_m1 <= window - 20'd1;
+      short_m1  <= stack_short - 8'd1;
+      long_m1   <= stack_long - 8'd1;
+    end
+  end
+
+  config_held_while_busy: assert property (
+    @(posedge clk) busy_core_q |-> $stable({window, stack_short, stack_long})
+  );
+
+  // ---------------------------------------------------------------------------
   // Frame numbers and stack position, taken at the close
   // ---------------------------------------------------------------------------
+  // Everything from here to the frame info moves only at an enable, a close
+  // and the cycles of the frame sequence after it.
+  logic frame_clk;
+
+  clk_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (enable_start || close || (|close_d)),
+    .test_enable (scan_en),
+    .gclk        (frame_clk)
+  );
+
   logic short_first;
   logic short_closing;
   logic long_first;
@@ -202,8 +249,14 @@ module frame_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      short_m1     <= '0;
-      long_m1      <= '0;
+      export_taken <= 1'b0;
+    end else begin
+      export_taken <= close && !enable_start && export_arm;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       short_count  <= '0;
       long_count   <= '0;
       frame_count  <= '0;
@@ -211,12 +264,7 @@ module frame_ctrl (
       next_first   <= '0;
       next_closing <= '0;
       next_export  <= 1'b0;
-      export_taken <= 1'b0;
     end else begin
-      short_m1     <= stack_short - 8'd1;
-      long_m1      <= stack_long - 8'd1;
-      export_taken <= 1'b0;
-
       if (enable_start) begin
         short_count <= '0;
         long_count  <= '0;
@@ -226,7 +274,6 @@ module frame_ctrl (
         next_first   <= {short_first && long_first, short_first, 1'b1};
         next_closing <= {short_closing && long_closing, short_closing, 1'b1};
         next_export  <= export_arm;
-        export_taken <= export_arm;
         frame_count  <= frame_count + 24'd1;
         if (short_closing) begin
           short_count <= '0;
@@ -253,11 +300,28 @@ module frame_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_pending <= 1'b0;
+      cut_seen      <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame_pending <= 1'b1;
+      end else if (close_d[0] || (frame_done && !ignore_done)) begin
+        frame_pending <= 1'b0;
+      end
+
+      if (enable_start || close_d[START_CYCLE-1]) begin
+        cut_seen <= 1'b0;
+      end else if (export_cut_event) begin
+        cut_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_d           <= '0;
       frame_abort       <= 1'b0;
       next_overrun      <= 1'b0;
-      frame_pending     <= 1'b0;
-      cut_seen          <= 1'b0;
       overrun_total     <= '0;
       frame_number      <= '0;
       frame_first       <= '0;
@@ -279,18 +343,6 @@ module frame_ctrl (
 
       if (close_d[0]) begin
         next_overrun <= abort_next;
-      end
-
-      if (frame_start) begin
-        frame_pending <= 1'b1;
-      end else if (close_d[0] || (frame_done && !ignore_done)) begin
-        frame_pending <= 1'b0;
-      end
-
-      if (enable_start || close_d[START_CYCLE-1]) begin
-        cut_seen <= 1'b0;
-      end else if (export_cut_event) begin
-        cut_seen <= 1'b1;
       end
 
       // valid in the frame_start cycle
