@@ -70,11 +70,21 @@ module corr_ctrl #(
   logic [9:0]           read_pixel;
   logic                 pass_end;
   logic                 last_read;
+  logic [LAST_STAGE:1]  stage_valid;
+  logic                 pass_clk;
 
   assign pass_end  = &pass_cycle;
   assign last_read = read_active && pass_end && (pass_index == LAST_PASS);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read sequence and pipeline controls, until the last read has left
+  clk_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_start || read_active || (|stage_valid)),
+    .test_enable (scan_en),
+    .gclk        (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       pass_cycle  <= '0;
@@ -116,15 +126,41 @@ module corr_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frozen_read <= '0;
-      frozen_addr <= '0;
       reads_done  <= 1'b0;
     end else begin
       reads_done <= last_read;
       for (int k = 0; k < 2; k++) begin
         frozen_read[k] <= (read_active && (read_pixel[0] == k[0])) ||
                           (export_issue && (export_index[0] == k[0]));
-        frozen_addr[k] <= (read_active && (read_pixel[0] == k[0])) ? read_pixel[9:1]
-                                                                   : export_index[9:1];
+      end
+    end
+  end
+
+  // The banks use frozen_addr only beside frozen_read. Each enable is exact
+  // for the pass reads of its bank and covers its export reads by export_on,
+  // as export_issue is too long for a gate.
+  for (genvar k = 0; k < 2; k++) begin : g_frozen
+    localparam logic BANK = 1'(k);
+
+    logic       pass_turn;
+    logic       frozen_clk;
+    logic [8:0] address;
+
+    assign pass_turn      = read_active && (read_pixel[0] == BANK);
+    assign frozen_addr[k] = address;
+
+    clk_gate u_frozen_gate (
+      .clk         (clk),
+      .enable      (pass_turn || (export_on && (export_index[0] == BANK))),
+      .test_enable (scan_en),
+      .gclk        (frozen_clk)
+    );
+
+    always_ff @(posedge frozen_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else begin
+        address <= pass_turn ? read_pixel[9:1] : export_index[9:1];
       end
     end
   end
@@ -132,7 +168,6 @@ module corr_ctrl #(
   // ---------------------------------------------------------------------------
   // Data pipeline controls
   // ---------------------------------------------------------------------------
-  logic [LAST_STAGE:1] stage_valid;
   logic [LAST_STAGE:1] stage_first;
   logic [LAST_STAGE:1] stage_last;
   logic [DATA_STAGE:1] stage_bank;
@@ -140,27 +175,17 @@ module corr_ctrl #(
   logic [DATA_STAGE:1] flight_bank;
   logic [DATA_STAGE:1] flight_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid  <= '0;
-      stage_first  <= '0;
-      stage_last   <= '0;
-      stage_bank   <= '0;
-      flight_valid <= '0;
-      flight_bank  <= '0;
-      flight_last  <= '0;
+      stage_valid <= '0;
+      stage_first <= '0;
+      stage_last  <= '0;
+      stage_bank  <= '0;
     end else begin
       stage_valid <= {stage_valid[LAST_STAGE-1:1], read_active};
       stage_first <= {stage_first[LAST_STAGE-1:1], read_active && (pass_cycle == 10'd0)};
       stage_last  <= {stage_last[LAST_STAGE-1:1], read_active && pass_end};
       stage_bank  <= {stage_bank[DATA_STAGE-1:1], read_pixel[0]};
-      if (export_flush) begin
-        flight_valid <= '0;
-      end else begin
-        flight_valid <= {flight_valid[DATA_STAGE-1:1], export_issue};
-      end
-      flight_bank <= {flight_bank[DATA_STAGE-1:1], export_index[0]};
-      flight_last <= {flight_last[DATA_STAGE-1:1], export_index[9:0] == 10'd1023};
     end
   end
 
@@ -176,6 +201,7 @@ module corr_ctrl #(
   logic [COPIES-1:0][17:0] cast_value;
   logic [COPIES-1:0]       cast_first;
   logic [COPIES-1:0]       cast_capture;
+  logic                    band_clk;
 
   assign pass_word = bank_rdata[{frozen_pair, stage_bank[DATA_STAGE]}];
 
@@ -183,20 +209,30 @@ module corr_ctrl #(
     assign band_count[b] = band_sel[b] ? pass_word[16*b +: 16] : 16'd0;
   end
 
-  always_ff @(posedge clk) begin
+  // Sums and lane copies hold outside a pass. Each stage loads while the
+  // stage before it holds a read, and the lanes add cast_value only under
+  // stage_valid[LANE_STAGE].
+  clk_gate u_band_gate (
+    .clk         (clk),
+    .enable      (|stage_valid[LANE_STAGE-1:DATA_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
     sum_low  <= {1'b0, band_count[0]} + {1'b0, band_count[1]};
     sum_high <= {1'b0, band_count[2]} + {1'b0, band_count[3]};
     sum      <= {1'b0, sum_low} + {1'b0, sum_high};
   end
 
   // one register copy for each group of lanes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge band_clk) begin
     for (int c = 0; c < COPIES; c++) begin
       cast_value[c] <= sum;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       cast_first   <= '0;
       cast_capture <= '0;
@@ -258,25 +294,42 @@ module corr_ctrl #(
   logic [9:0]           pixel_count;
   logic                 emit_end;
   logic [2:0]           result_top;
+  logic                 emit_clk;
 
   assign shift      = emit_active && (emit_phase == 2'd0);
   assign emit_end   = (emit_lane == LAST_LANE) || (&pixel_count);
   assign result_top = result[0][28:26];
 
+  clk_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (pass_start || capture || shift),
+    .test_enable (scan_en),
+    .gclk        (emit_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      emit_phase <= '0;
+      sky_valid  <= 1'b0;
+    end else begin
+      sky_valid <= shift;
+      if (capture) begin
+        emit_phase <= '0;
+      end else begin
+        emit_phase <= emit_phase + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge emit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       emit_active <= 1'b0;
-      emit_phase  <= '0;
       emit_lane   <= '0;
       pixel_count <= '0;
-      sky_valid   <= 1'b0;
       sky_pixel   <= '0;
       sky_value   <= '0;
       sky_sat     <= 1'b0;
     end else begin
-      sky_valid  <= shift;
-      emit_phase <= emit_phase + 2'd1;
-
       if (pass_start) begin
         pixel_count <= '0;
       end else if (shift) begin
@@ -285,7 +338,6 @@ module corr_ctrl #(
 
       if (capture) begin
         emit_active <= 1'b1;
-        emit_phase  <= '0;
         emit_lane   <= '0;
       end else if (shift) begin
         emit_lane <= emit_lane + 1'b1;
@@ -316,6 +368,7 @@ module corr_ctrl #(
   logic [1:0]             buffer_read;
   logic [2:0]             buffer_count;
   logic                   buffer_push;
+  logic                   export_clk;
 
   assign buffer_push = flight_valid[DATA_STAGE];
   assign exp_valid   = (buffer_count != 3'd0);
@@ -323,37 +376,82 @@ module corr_ctrl #(
   assign exp_last    = buffer_last[buffer_read];
   assign export_take = exp_valid && exp_ready;
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_word[buffer_write] <= bank_rdata[{frozen_pair, flight_bank[DATA_STAGE]}];
-      buffer_last[buffer_write] <= flight_last[DATA_STAGE];
+  // one gate for each entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
+    logic        entry_clk;
+    logic [63:0] entry_word;
+    logic        entry_last;
+
+    assign buffer_word[i] = entry_word;
+    assign buffer_last[i] = entry_last;
+
+    clk_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_push && (buffer_write == 2'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= bank_rdata[{frozen_pair, flight_bank[DATA_STAGE]}];
+      entry_last <= flight_last[DATA_STAGE];
+    end
+  end
+
+  // Export state moves only during an export, while words are in flight or
+  // buffered, or at a pass start or a flush.
+  clk_gate u_export_gate (
+    .clk         (clk),
+    .enable      (export_flush || pass_start || export_on || cut_pending ||
+                  exp_valid || (|flight_valid)),
+    .test_enable (scan_en),
+    .gclk        (export_clk)
+  );
+
+  always_ff @(posedge export_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_bank <= '0;
+      flight_last <= '0;
+    end else begin
+      flight_bank <= {flight_bank[DATA_STAGE-1:1], export_index[0]};
+      flight_last <= {flight_last[DATA_STAGE-1:1], export_index[9:0] == 10'd1023};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      export_on        <= 1'b0;
-      export_index     <= '0;
-      export_credit    <= '0;
-      cut_pending      <= 1'b0;
       export_cut_event <= 1'b0;
       exp_cut          <= 1'b0;
-      buffer_write     <= '0;
-      buffer_read      <= '0;
-      buffer_count     <= '0;
     end else if (export_flush) begin
-      export_on        <= 1'b0;
-      export_index     <= '0;
-      export_credit    <= '0;
-      cut_pending      <= 1'b0;
       export_cut_event <= 1'b0;
       exp_cut          <= 1'b0;
-      buffer_write     <= '0;
-      buffer_read      <= '0;
-      buffer_count     <= '0;
     end else begin
-      export_cut_event <= 1'b0;
-      exp_cut          <= 1'b0;
+      export_cut_event <= reads_done && export_on && !export_index[10];
+      exp_cut          <= cut_pending && (export_credit == 3'd0);
+    end
+  end
+
+  always_ff @(posedge export_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      export_on     <= 1'b0;
+      export_index  <= '0;
+      export_credit <= '0;
+      cut_pending   <= 1'b0;
+      buffer_write  <= '0;
+      buffer_read   <= '0;
+      buffer_count  <= '0;
+      flight_valid  <= '0;
+    end else if (export_flush) begin
+      export_on     <= 1'b0;
+      export_index  <= '0;
+      export_credit <= '0;
+      cut_pending   <= 1'b0;
+      buffer_write  <= '0;
+      buffer_read   <= '0;
+      buffer_count  <= '0;
+      flight_valid  <= '0;
+    end else begin
+      flight_valid <= {flight_valid[DATA_STAGE-1:1], export_issue};
 
       if (pass_start) begin
         export_on    <= pass_export;
@@ -374,15 +472,13 @@ module corr_ctrl #(
 
       // the frozen pair is cleared now, whatever the export has reached
       if (reads_done && export_on && !export_index[10]) begin
-        cut_pending      <= 1'b1;
-        export_cut_event <= 1'b1;
+        cut_pending <= 1'b1;
       end
 
       // words already read still go out, then the cut
       if (cut_pending && (export_credit == 3'd0)) begin
         cut_pending <= 1'b0;
         export_on   <= 1'b0;
-        exp_cut     <= 1'b1;
       end else if (export_take && exp_last) begin
         export_on <= 1'b0;
       end
