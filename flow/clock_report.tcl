@@ -2,6 +2,7 @@
 # clock_report.tcl             insertion delay and skew of core_clk
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
+source flow/trace.tcl
 
 set stage          [setting_from_env CLOCK_STAGE fill]
 set latency_limit  [setting_from_env CLOCK_LATENCY_LIMIT 3.0]
@@ -49,9 +50,14 @@ foreach pin $sinks {
     incr failures
     continue
   }
-  set kind [expr {[get_property [get_property $pin instance] ref_name] eq $macro_master ? "bank" : "register"}]
-  if {$kind eq "bank"} {
+  set inst [get_property $pin instance]
+  if {[get_property $inst ref_name] eq $macro_master} {
+    set kind bank
     incr banks
+  } elseif {[behind_gate [sta::sta_to_db_inst $inst]]} {
+    set kind gated
+  } else {
+    set kind register
   }
   lappend arrivals [list $arrival $kind [get_full_name $pin]]
 }
@@ -76,7 +82,7 @@ set skew [expr {$latest - $earliest}]
 
 puts [format "%s on %s.odb, slow corner, %s" $clock_port $stage $parasitics]
 puts [format "  %-9s %6s %9s %9s" sinks count "min (ns)" "max (ns)"]
-foreach kind {register bank} {
+foreach kind {register gated bank} {
   set times [lmap item $arrivals {if {[lindex $item 1] ne $kind} continue; lindex $item 0}]
   if {[llength $times] == 0} {
     continue
@@ -84,8 +90,12 @@ foreach kind {register bank} {
   puts [format "  %-9s %6d %9.3f %9.3f" $kind [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
-puts [format "  earliest  %s (%s)" $earliest_pin $earliest_kind]
-puts [format "  latest    %s (%s)" $latest_pin $latest_kind]
+foreach {label items} [list earliest [lrange $arrivals 0 4] latest [lreverse [lrange $arrivals end-4 end]]] {
+  foreach item $items {
+    lassign $item time kind pin
+    puts [format "  %-9s %s at %.3f ns (%s)" $label $pin $time $kind]
+  }
+}
 
 if {$latest <= $latency_limit} {
   puts [format "ok    insertion delay %.3f ns is at most %.3f ns" $latest $latency_limit]

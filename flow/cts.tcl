@@ -75,12 +75,11 @@ proc place_clock_buffer {name x y input output} {
 
 # Sinks come off the pin's net. The banks' clock pins are joined to the
 # register tree after it, because the tree builder clocks macros apart from
-# the registers, about 1 ns early.
+# the registers, about 1 ns early. The clock gates are fed from the taps.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set sinks     {}
 set bank_pins {}
 set gates     {}
-set gate_net  [odb::dbNet_create $block clock_gates]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
   set inst [$iterm getInst]
@@ -88,7 +87,6 @@ foreach iterm [$clock_net getITerms] {
     lappend bank_pins $iterm
   } elseif {[$inst findITerm GCLK] ne "NULL"} {
     lappend gates $inst
-    $iterm connect $gate_net
   } else {
     lappend sinks $iterm
   }
@@ -148,30 +146,34 @@ foreach iterm $sinks {
   $iterm connect [lindex $nearest 3]
   dict incr tap_load [lindex $nearest 0]
 }
+set tap_nets {}
 foreach tap $taps {
   lassign $tap bank tap_x tap_y tap_net
   if {![dict exists $tap_load $bank]} {
     error "the tap of $bank is nearest to no register"
   }
   puts [format "tap of %s at (%.1f, %.1f) um with %d registers" $bank $tap_x $tap_y [dict get $tap_load $bank]]
+  lappend tap_nets [$tap_net getName]
 }
-set tap_nets [lmap tap $taps {[lindex $tap 3] getName}]
 
 # ------------------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------------------
-# The tree builder times each gated net as a tree of its own. Each gate
-# therefore stands at the centre of its registers and is clocked from the end
-# of the trunk by a branch beside the H-tree, so that its tree below ends
-# about when the taps' trees do.
-place_clock_buffer clock_trunk_gates $hub_x [expr {$hub_y + $height}] \
-  [[[$block findInst clock_trunk_[expr {$stages - 1}]] findITerm X] getNet] $gate_net
-lappend trunk_nets clock_gates
+# Each gate stands at the centre of its registers and is clocked from its
+# nearest tap. A tap feeds its gates through a branch buffer of its own,
+# beside the tap buffer and driven from the same arm, so that a gate's clock
+# pin is reached about one tree level ahead of the tap's registers and its
+# tree below ends about when the tap's tree does.
+set all_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    lappend all_gates $inst
+  }
+}
 
-set tree_nets [list {*}$tap_nets fe_clk ahb_clk]
-foreach gate $gates {
+set tap_gates [dict create]
+foreach gate $all_gates {
   set gated [[$gate findITerm GCLK] getNet]
-  lappend tree_nets [$gated getName]
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -183,15 +185,58 @@ foreach gate $gates {
       incr count
     }
   }
+  if {$count == 0} {
+    error "clock gate [plain_name [$gate getName]] drives no register"
+  }
   $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-  puts [format "clock gate %s with %d registers at (%.1f, %.1f) um" [plain_name [$gate getName]] $count \
-    [microns $block [expr {$sum_x / $count}]] [microns $block [expr {$sum_y / $count}]]]
+  set x [microns $block [expr {$sum_x / $count}]]
+  set y [microns $block [expr {$sum_y / $count}]]
+  if {$gate ni $gates} {
+    puts [format "clock gate %s with %d registers at (%.1f, %.1f) um on %s" \
+      [plain_name [$gate getName]] $count $x $y [source_port [$gate findITerm CLK]]]
+    continue
+  }
+  set nearest ""
+  foreach tap $taps {
+    lassign $tap bank tap_x tap_y tap_net
+    set gap [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $bank
+      set best $gap
+    }
+  }
+  dict lappend tap_gates $nearest $gate
+  puts [format "clock gate %s with %d registers at (%.1f, %.1f) um from the tap of %s" \
+    [plain_name [$gate getName]] $count $x $y $nearest]
 }
+
+set gate_nets {}
+foreach tap $taps {
+  lassign $tap bank tap_x tap_y tap_net
+  if {![dict exists $tap_gates $bank]} {
+    continue
+  }
+  set arm_net [[[[$block findInst clock_tap_$bank] findITerm A] getNet] getName]
+  set branch_net [odb::dbNet_create $block clock_gates_${bank}_out]
+  place_clock_buffer clock_gates_$bank $tap_x [expr {$tap_y + $height}] [$block findNet $arm_net] $branch_net
+  foreach gate [dict get $tap_gates $bank] {
+    [$gate findITerm CLK] connect $branch_net
+  }
+  lappend gate_nets [$branch_net getName]
+  puts [format "gate branch of %s with %d clock gates" $bank [llength [dict get $tap_gates $bank]]]
+}
+
+# Every gated net gets a tree, those of the fe_clk and ahb_clk gates too
+set tree_nets [list {*}$tap_nets {*}$gate_nets fe_clk ahb_clk]
+foreach gate $all_gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+puts [format "%d clock gates, %d of them on %s" [llength $all_gates] [llength $gates] $clock_port]
 
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|arm|tap)_} [$inst getName]] || $inst in $gates} {
+  if {[regexp {^clock_(trunk|arm|tap|gates)_} [$inst getName]] || $inst in $all_gates} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -202,8 +247,8 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name [concat $trunk_nets $tap_nets] {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_dont_touch [get_nets [lsearch -all -inline -not -exact $trunk_nets clock_gates]]
-set_dont_touch [get_cells -regexp {clock_(trunk|arm|tap)_.*}]
+set_dont_touch [get_nets $trunk_nets]
+set_dont_touch [get_cells -regexp {clock_(trunk|arm|tap|gates)_.*}]
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -219,37 +264,33 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $
 # ------------------------------------------------------------------------------
 # Bank clock pins
 # ------------------------------------------------------------------------------
-# Each bank's clock pin joins its nearest capture flop behind a new buffer of
-# the flop's leaf cell, so both are clocked one light stage after the leaf's
-# other registers and no leaf exceeds the fanout of 8.
+# Each bank's clock pin gets a buffer of its own beside the pin, driven from
+# the tap of the bank's channel, and is balanced below as a group of its own.
+# The read capture flops under the pins stand behind their bank's clock gate,
+# which a bank's clock must never follow, since it writes while its capture
+# is closed. The tap reaches the pin about a tree level ahead of the tap's
+# registers, so the balancing puts the bank back among them.
+set bank_nets {}
+set bank_buffers {}
 foreach pin $bank_pins {
   set macro   [$pin getInst]
   set pin_box [$pin getBBox]
-  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set nearest ""
-  foreach iterm [$macro getITerms] {
-    if {![regexp {^A_DOUT} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] ne "D"} {
-        continue
-      }
-      set gap [expr {abs([[[$load getInst] getBBox] xMin] - $pin_x)}]
-      if {$nearest eq "" || $gap < $best} {
-        set nearest [$load getInst]
-        set best $gap
-      }
-    }
-  }
-  set leaf [net_driver [[$nearest findITerm CLK] getNet]]
   regsub -all {\W} [plain_name [$macro getName]] _ name
-  insert_buffer -buffer_cell [[[$leaf getInst] getMaster] getName] \
-    -load_pins [get_pins [$nearest getName]/CLK] \
-    -location [list [microns $block $pin_x] [microns $block [[$nearest getBBox] yMin]]] \
-    -buffer_name ${name}_clock -net_name ${name}_clock
-  $pin connect [[$nearest findITerm CLK] getNet]
+  set bank    [lindex [split [plain_name [$macro getName]] .] 0]
+  set tap_net [$block findNet clock_tap_${bank}_out]
+  if {$tap_net eq "NULL"} {
+    error "no tap of $bank for its clock pin"
+  }
+  set bank_net [odb::dbNet_create $block ${name}_clock]
+  place_clock_buffer ${name}_clock [microns $block [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+    [microns $block [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] $tap_net $bank_net
+  [$block findInst ${name}_clock] swapMaster [$db findMaster $gate_buffer]
+  $pin connect $bank_net
+  lappend bank_nets [$bank_net getName]
+  lappend bank_buffers ${name}_clock
+  puts "bank $bank clocked from its tap"
 }
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Balance of the trees
@@ -257,7 +298,7 @@ foreach pin $bank_pins {
 # The builder balances each tap's tree and each gated net's tree on its own,
 # not against each other. Each group of registers that is clocked early by
 # more than half a stage against the latest group therefore gets buffers
-# ahead of it, one at a time: ahead of a tap's tree or a gate's clock pin.
+# ahead of it, one a round: ahead of a tap's tree or a gate's clock pin.
 # The fe_clk and ahb_clk trees join in too, because in shift mode the tester
 # drives the three clocks in phase and the crossings are timed for hold.
 proc tree_sinks {net} {
@@ -267,9 +308,11 @@ proc tree_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer [$inst getMaster]]} {
+    if {[$inst findITerm X] ne "NULL" && [[[$inst findITerm X] getNet] getName] in $::bank_nets} {
+      continue
+    } elseif {[is_buffer [$inst getMaster]]} {
       lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
-    } else {
+    } elseif {[$inst findITerm GCLK] eq "NULL"} {
       lappend sinks $iterm
     }
   }
@@ -295,13 +338,13 @@ proc box_center {box} {
 # Group name, the net or clock gate that new buffers go ahead of, its place
 # in um, and its registers
 set groups {}
-foreach name [list {*}$tap_nets {*}[lmap port {fe_clk ahb_clk} {[[$block findBTerm $port] getNet] getName}]] {
+foreach name [list {*}$tap_nets {*}$bank_nets {*}[lmap port {fe_clk ahb_clk} {[[$block findBTerm $port] getNet] getName}]] {
   set net [$block findNet $name]
   set driver [net_driver $net]
   set box [expr {$driver eq "NULL" ? [[lindex [$net getBTerms] 0] getBBox] : [$driver getBBox]}]
   lappend groups [list $name net [lmap value [box_center $box] {microns $block $value}] [tree_sinks $net]]
 }
-foreach gate $gates {
+foreach gate $all_gates {
   lappend groups [list [$gate getName] gate [lmap value [box_center [$gate getBBox]] {microns $block $value}] \
     [tree_sinks [[$gate findITerm GCLK] getNet]]]
 }
@@ -311,19 +354,27 @@ set latest 0.0
 foreach group $groups {
   set latest [expr {max($latest, [mean_arrival [lindex $group 3]])}]
 }
+puts [format "latest group at %.3f ns" $latest]
 
+set stage_delay [dict create]
+set added [dict create]
 foreach group $groups {
-  lassign $group target kind place registers
-  regsub -all {\W} [plain_name $target] _ name
-  set stage_delay $gate_buffer_delay
-  for {set k 0} {$k < $balance_stages} {incr k} {
+  dict set stage_delay [lindex $group 0] $gate_buffer_delay
+  dict set added [lindex $group 0] 0
+}
+
+for {set round 0} {$round < $balance_stages} {incr round} {
+  set inserted {}
+  foreach group $groups {
+    lassign $group target kind place registers
     set before [mean_arrival $registers]
-    if {$latest - $before < 0.5 * $stage_delay} {
-      break
+    if {$latest - $before < 0.5 * [dict get $stage_delay $target]} {
+      continue
     }
+    regsub -all {\W} [plain_name $target] _ name
     if {$kind eq "net"} {
       set loads [lmap iterm [[$block findNet $target] getITerms] {
-        if {[$iterm isOutputSignal]} continue
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $bank_buffers} continue
         pin_of $iterm
       }]
     } else {
@@ -331,9 +382,18 @@ foreach group $groups {
     }
     set buffer [insert_buffer -buffer_cell $gate_buffer -load_pins $loads -location $place \
       -buffer_name ${name}_delay -net_name ${name}_delay]
-    estimate_parasitics -placement
+    dict incr added $target
+    lappend inserted [list $group $buffer $before]
+  }
+  if {[llength $inserted] == 0} {
+    break
+  }
+  estimate_parasitics -placement
 
-    # The size that brings the group nearest the latest one stays
+  # The size that brings the group nearest the latest one stays
+  foreach item $inserted {
+    lassign $item group buffer before
+    set registers [lindex $group 3]
     set nearest ""
     foreach cell $balance_buffers {
       replace_cell $buffer $cell
@@ -344,10 +404,15 @@ foreach group $groups {
       }
     }
     replace_cell $buffer $nearest
-    set stage_delay [expr {[mean_arrival $registers] - $before}]
+    dict set stage_delay [lindex $group 0] [expr {max(0.02, [mean_arrival $registers] - $before)}]
   }
-  puts [format "clock group %s: %d buffers, registers at %.3f ns against %.3f ns" \
-    [plain_name $target] $k [mean_arrival $registers] $latest]
+  puts [format "balance round %d: %d buffers" $round [llength $inserted]]
+}
+
+foreach group $groups {
+  lassign $group target kind place registers
+  puts [format "clock group %s: %d registers, %d buffers, at %.3f ns against %.3f ns" \
+    [plain_name $target] [llength $registers] [dict get $added $target] [mean_arrival $registers] $latest]
 }
 
 detailed_placement

@@ -21,6 +21,26 @@ proc is_scan_flop {master} {
   return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
 
+# A register clocked through a clock gate, looking through buffers
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[$source findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    if {![is_buffer [$source getMaster]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
 # Input port behind a pin, through buffers, inverters and clock gates
 proc source_port {iterm} {
   set net [$iterm getNet]
