@@ -455,7 +455,7 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 # The project's own checks follow the command's run, and every one of them
 # runs whatever the others gave. SIGNOFF_FLAGS may add --record.
 OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault xcheck xcheck-fault \
-                 equiv-final equiv-final-fault clock_report clock_report_fault \
+                 equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  handoff-check handoff-check-fault closure-paths
 SIGNOFF_FLAGS ?=

@@ -35,6 +35,7 @@ set summary [open $prefix.summary w]
 # ------------------------------------------------------------------------------
 set banks [get_cells -filter "ref_name == $macro_master" *]
 set flops [get_cells -filter "ref_name != $macro_master" [all_registers -edge_triggered]]
+set gates [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *]
 set groups [list \
   worst    {} \
   evt_in   [list -from [get_ports {evt_data[*] evt_valid}]] \
@@ -45,7 +46,8 @@ set groups [list \
   trg_out  [list -to [get_ports {trg_data[*] trg_valid trg_last}]] \
   bank_in  [list -to $banks] \
   bank_out [list -from $banks] \
-  logic    [list -from $flops -to [get_clocks core_clk]]]
+  logic    [list -from $flops -to [get_clocks core_clk]] \
+  gate_en  [list -to [get_pins -of_objects $gates -filter "direction == input"]]]
 if {$mode eq "shift"} {
   lappend groups scan_in [list -from [get_ports scan_in*]] scan_out [list -to [get_ports scan_out*]]
 }

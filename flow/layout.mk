@@ -146,7 +146,8 @@ doc-image: $(LAYOUT_DIR)/layout_final.png
 # Targets
 # ------------------------------------------------------------------------------
 .PHONY: floorplan scan_insert pdn place groute check_floorplan check_floorplan_fault \
-        layout_image layout_image_final layout cts route eco fill final clock_report clock_report_fault
+        layout_image layout_image_final layout cts route eco fill final clock_report clock_report_fault \
+        gating_report gating_report_fault
 
 floorplan:       $(LAYOUT_DIR)/floorplan.odb
 scan_insert:     $(LAYOUT_DIR)/scan.odb
@@ -183,6 +184,27 @@ clock_report_fault: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	@grep -q '^FAIL  skew .* is over 0.050 ns' $(LAYOUT_LOGS)/clock_report_fault.log
 	@grep '^FAIL' $(LAYOUT_LOGS)/clock_report_fault.log
 	@echo "clock_report failed on the 50 ps limit, as it must"
+
+# ------------------------------------------------------------------------------
+# Clock gating report
+# ------------------------------------------------------------------------------
+# Gates, the registers behind each and their share, on the filled database,
+# against the share of 75% unless GATING_SHARE_LIMIT says otherwise.
+gating_report: $(LAYOUT_DIR)/fill.odb
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(call layout_stage,gating_report)
+	@grep -E '^(ok|FAIL) ' $(LAYOUT_LOGS)/gating_report.log
+
+# The check must fail on the same database with every gate's output cut
+gating_report_fault: $(LAYOUT_DIR)/fill.odb
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@if GATING_FAULT=1 GATING_REPORT=$(LAYOUT_DIR)/reports/gating_fault.rpt $(ROUTER_RUN) flow/gating_report.tcl \
+	    > $(LAYOUT_LOGS)/gating_report_fault.log 2>&1; then \
+	  echo "gating_report passed a block whose gates clock nothing"; exit 1; \
+	fi
+	@grep -q '^FAIL  0.0% of the registers are behind a clock gate' $(LAYOUT_LOGS)/gating_report_fault.log
+	@grep '^FAIL  0.0%' $(LAYOUT_LOGS)/gating_report_fault.log
+	@echo "gating_report failed on the cut gates, as it must"
 
 # The check must fail on a copy of the placed design with sky1_0 turned to R0.
 check_floorplan_fault: $(LAYOUT_DIR)/place.odb
