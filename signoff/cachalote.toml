@@ -141,8 +141,8 @@ reason = "reset state of the far domain, so each side clears its half of the cro
 # Data held still while the synchronized pointer or toggle qualifies it
 [[crossing]]
 scheme = "qualified"
-from   = ["u_evt_fifo.word"]
-reason = "queue words, read only behind the synchronized write pointer"
+from   = ["u_evt_fifo.g_entry*"]
+reason = "queue entries, each behind its own clock gate, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
