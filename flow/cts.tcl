@@ -73,6 +73,10 @@ proc place_clock_buffer {name x y input output} {
   return $buffer
 }
 
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Sinks come off the pin's net. The banks' clock pins are joined to the
 # register tree after it, because the tree builder clocks macros apart from
 # the registers, about 1 ns early. The clock gates are fed from the taps.
@@ -210,20 +214,67 @@ foreach gate $all_gates {
     [plain_name [$gate getName]] $count $x $y $nearest]
 }
 
+# The gate branches of a column hang on an arm of their own beside the
+# column's arm, so that no arm drives more than the fanout of 8.
+set gate_arms [dict create]
+foreach side {west east} {
+  set arm_x [expr {$side eq "west" ? $west_edge + $macro_halo : $east_edge - $macro_halo}]
+  set gate_arm_net [odb::dbNet_create $block clock_gatearm_${side}_out]
+  place_clock_buffer clock_gatearm_$side $arm_x [expr {$hub_y + $height}] $hub_net $gate_arm_net
+  lappend trunk_nets [$gate_arm_net getName]
+  foreach bank [set ${side}_column] {
+    dict set gate_arms $bank $gate_arm_net
+  }
+}
+
 set gate_nets {}
 foreach tap $taps {
   lassign $tap bank tap_x tap_y tap_net
   if {![dict exists $tap_gates $bank]} {
     continue
   }
-  set arm_net [[[[$block findInst clock_tap_$bank] findITerm A] getNet] getName]
   set branch_net [odb::dbNet_create $block clock_gates_${bank}_out]
-  place_clock_buffer clock_gates_$bank $tap_x [expr {$tap_y + $height}] [$block findNet $arm_net] $branch_net
+  place_clock_buffer clock_gates_$bank $tap_x [expr {$tap_y + $height}] [dict get $gate_arms $bank] $branch_net
   foreach gate [dict get $tap_gates $bank] {
     [$gate findITerm CLK] connect $branch_net
   }
   lappend gate_nets [$branch_net getName]
   puts [format "gate branch of %s with %d clock gates" $bank [llength [dict get $tap_gates $bank]]]
+}
+
+# The gates of fe_clk and ahb_clk hang on a branch of their own from the
+# port, at the centre of the gates, so that a buffer that delays the port's
+# ungated tree in the balancing below does not delay the gated ones too.
+set side_buffers {}
+foreach port {fe_clk ahb_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_gates {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      lappend port_gates $iterm
+    }
+  }
+  if {[llength $port_gates] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $port_gates {
+    lassign [box_center [[$iterm getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set branch_net [odb::dbNet_create $block clock_gates_${port}_out]
+  place_clock_buffer clock_gates_$port [microns $block [expr {$sum_x / [llength $port_gates]}]] \
+    [microns $block [expr {$sum_y / [llength $port_gates]}]] $port_net $branch_net
+  [$block findInst clock_gates_$port] swapMaster [$db findMaster $gate_buffer]
+  foreach iterm $port_gates {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  lappend gate_nets [$branch_net getName]
+  lappend side_buffers clock_gates_$port
+  puts [format "gate branch of %s with %d clock gates" $port [llength $port_gates]]
 }
 
 # Every gated net gets a tree, those of the fe_clk and ahb_clk gates too
@@ -236,7 +287,7 @@ puts [format "%d clock gates, %d of them on %s" [llength $all_gates] [llength $g
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|arm|tap|gates)_} [$inst getName]] || $inst in $all_gates} {
+  if {[regexp {^clock_(trunk|arm|tap|gates|gatearm)_} [$inst getName]] || $inst in $all_gates} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -248,7 +299,7 @@ foreach name [concat $trunk_nets $tap_nets] {
   assign_ndr -ndr clock_trunk -net $name
 }
 set_dont_touch [get_nets $trunk_nets]
-set_dont_touch [get_cells -regexp {clock_(trunk|arm|tap|gates)_.*}]
+set_dont_touch [get_cells -regexp {clock_(trunk|arm|tap|gates|gatearm)_.*}]
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -271,7 +322,6 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $
 # is closed. The tap reaches the pin about a tree level ahead of the tap's
 # registers, so the balancing puts the bank back among them.
 set bank_nets {}
-set bank_buffers {}
 foreach pin $bank_pins {
   set macro   [$pin getInst]
   set pin_box [$pin getBBox]
@@ -281,13 +331,13 @@ foreach pin $bank_pins {
   if {$tap_net eq "NULL"} {
     error "no tap of $bank for its clock pin"
   }
-  set bank_net [odb::dbNet_create $block ${name}_clock]
+  set bank_net [odb::dbNet_create $block ${name}_clock_pin]
   place_clock_buffer ${name}_clock [microns $block [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
     [microns $block [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] $tap_net $bank_net
   [$block findInst ${name}_clock] swapMaster [$db findMaster $gate_buffer]
   $pin connect $bank_net
   lappend bank_nets [$bank_net getName]
-  lappend bank_buffers ${name}_clock
+  lappend side_buffers ${name}_clock
   puts "bank $bank clocked from its tap"
 }
 detailed_placement
@@ -308,7 +358,7 @@ proc tree_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[$inst findITerm X] ne "NULL" && [[[$inst findITerm X] getNet] getName] in $::bank_nets} {
+    if {[$inst getName] in $::side_buffers} {
       continue
     } elseif {[is_buffer [$inst getMaster]]} {
       lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
@@ -331,9 +381,6 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-proc box_center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Group name, the net or clock gate that new buffers go ahead of, its place
 # in um, and its registers
@@ -374,7 +421,7 @@ for {set round 0} {$round < $balance_stages} {incr round} {
     regsub -all {\W} [plain_name $target] _ name
     if {$kind eq "net"} {
       set loads [lmap iterm [[$block findNet $target] getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $bank_buffers} continue
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $side_buffers} continue
         pin_of $iterm
       }]
     } else {
