@@ -245,7 +245,10 @@ foreach tap $taps {
 # The gates of fe_clk and ahb_clk hang on a branch of their own from the
 # port, at the centre of the gates, so that a buffer that delays the port's
 # ungated tree in the balancing below does not delay the gated ones too.
+# The branch joins the port only after the tree is built, or the builder
+# would take it as a sink of the port's tree.
 set side_buffers {}
+set port_branches {}
 foreach port {fe_clk ahb_clk} {
   set port_net [[$block findBTerm $port] getNet]
   set port_gates {}
@@ -268,6 +271,8 @@ foreach port {fe_clk ahb_clk} {
   place_clock_buffer clock_gates_$port [microns $block [expr {$sum_x / [llength $port_gates]}]] \
     [microns $block [expr {$sum_y / [llength $port_gates]}]] $port_net $branch_net
   [$block findInst clock_gates_$port] swapMaster [$db findMaster $gate_buffer]
+  [[$block findInst clock_gates_$port] findITerm A] disconnect
+  lappend port_branches clock_gates_$port $port
   foreach iterm $port_gates {
     $iterm disconnect
     $iterm connect $branch_net
@@ -311,6 +316,13 @@ set_dont_touch [get_cells -regexp {clock_(trunk|arm|tap|gates|gatearm)_.*}]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
   -max_slew $cts_max_slew -max_skew $cts_max_skew -no_tree_balance
+
+foreach {name port} $port_branches {
+  set branch [$block findInst $name]
+  $branch setDoNotTouch 0
+  [$branch findITerm A] connect [[$block findBTerm $port] getNet]
+  $branch setDoNotTouch 1
+}
 
 # ------------------------------------------------------------------------------
 # Bank clock pins
