@@ -243,7 +243,7 @@ foreach tap $taps {
 }
 
 # The gates of fe_clk and ahb_clk hang on a branch of their own from the
-# port, at the centre of the gates, so that a buffer that delays the port's
+# port, beside the pin, so that a buffer that delays the port's
 # ungated tree in the balancing below does not delay the gated ones too.
 # The branch joins the port only after the tree is built, or the builder
 # would take it as a sink of the port's tree.
@@ -260,16 +260,9 @@ foreach port {fe_clk ahb_clk} {
   if {[llength $port_gates] == 0} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $port_gates {
-    lassign [box_center [[$iterm getInst] getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
+  lassign [box_center [[$block findBTerm $port] getBBox]] pin_x pin_y
   set branch_net [odb::dbNet_create $block clock_gates_${port}_out]
-  place_clock_buffer clock_gates_$port [microns $block [expr {$sum_x / [llength $port_gates]}]] \
-    [microns $block [expr {$sum_y / [llength $port_gates]}]] $port_net $branch_net
+  place_clock_buffer clock_gates_$port [microns $block $pin_x] [microns $block $pin_y] $port_net $branch_net
   [$block findInst clock_gates_$port] swapMaster [$db findMaster $gate_buffer]
   [[$block findInst clock_gates_$port] findITerm A] disconnect
   lappend port_branches clock_gates_$port $port
