@@ -311,3 +311,145 @@ failing case, and the last column names the test or run that covers it.
        interface and the worst paths into and out of the banks, on
        sign-off's extraction.
      - The record of run r10.
+
+4 Review of the clock gating plan
+=================================
+
+The clock gating plan of specification section 11 was reviewed before its
+layout by working concrete cases through it, with only the customer's
+requirements and the specification in hand. The cases that failed are in the
+table below, and the plan was fixed before the release run. The cases that
+held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The plan gave each gate a lead of 0.3 to 0.6 ns over its registers.
+       With clusters of 8, a gate of more than 64 registers has three tree
+       levels below it, so its lead is about 1 ns, and the launching
+       register may be up to the skew late. An enable of 7 ns passes
+       placement, which times ideal clocks, and misses by about 0.8 ns after
+       the tree. Several enables are formed from another unit's strobes, so
+       "a decode of a few flops" did not hold for every one.
+     - medium
+     - Section 11.5 gives the lead measured in the trial layout by gate size
+       (0.47 to 0.96 ns), recomputes the budget at 6.3 ns with the skew,
+       names the deepest enables, and states that only timing after the
+       tree shows the lead.
+     - Sign-off's slack check times every gate as a clock-gating check in
+       both modes at both corners. ``make closure-paths`` reports the worst
+       gate enable of each; run r12.
+   * - G2
+     - A gated register passes the gate branch, a tree of up to 20 gate
+       clock pins, the gate and its tree, an ungated one a tap's tree of
+       about 22 registers. The plan's "less than a tree level" was false:
+       the balancing must pad the ungated trees and the small gated groups
+       with hundreds of buffers that toggle in every cycle, and the plan
+       stated neither the expected insertion nor that power.
+     - medium
+     - Section 11.4 states the depths and the 626 balancing buffers of the
+       trial layout (run r11) and its insertion of 2.413 ns against 3.0 ns.
+       The buffers are in the power that sign-off measures. The arm
+       buffers then drove ten buffers, over the fanout of 8 (sign-off's
+       electrical check, run r11), so the gate branches hang on a gate arm
+       of their own.
+     - The project's clock script (insertion and skew by kind) and
+       sign-off's power and electrical checks, runs r11 and r12.
+   * - G3
+     - Section 7 hung each bank clock pin on a leaf, section 11.4 behind an
+       extra buffer, and neither was balanced. A bank pin and its read flag
+       behind the extra buffer came 0.3 to 0.5 ns after their tap's tree in
+       the first trial layout, for 0.610 ns of skew.
+     - medium
+     - Each bank clock pin has a buffer of its own beside the pin, fed from
+       its channel's tap and balanced as a group of its own. Sections 7 and
+       11.4 say the same.
+     - The project's clock script (bank pins 2.237 to 2.264 ns among
+       registers at 2.096 to 2.413 ns, skew 0.318 ns, run r11) and the read
+       path slack of ``make closure-paths``, run r12.
+   * - G4
+     - For the 70 gates marked wider or valid, an enable mutant stuck at 1
+       or with an AND term dropped changes no output, so it survives or is
+       proved equivalent. Narrowing mutants show only on rare loads (a
+       saturation flag, a second enable with counts left, a stall of the
+       trigger port).
+     - medium
+     - None in the design: a wider enable costs power only. Sign-off's
+       mutation check replaces a mutant that a proof shows to change no
+       output, and names the rest. Assertions in the RTL check that the
+       gate is open for every load of the address, marker, export and
+       configuration groups. The locked bench is not changed.
+     - Sign-off's mutation check of run r12, whose survivors are listed
+       with their reasons in the run record.
+   * - G5
+     - Six enables take a port (``evt_valid``, ``hsel``, ``htrans``,
+       ``hready``, ``trg_ready``), against the rule that enables come from
+       reset flops.
+     - low
+     - Section 11.2 lists them. Each is ANDed with a flop that a reset
+       clears, and section 11.5 gives their budgets: 3.6 ns after the
+       3.9 ns input delay of ``trg_ready``.
+     - Sign-off's slack check with the port budgets; run r12.
+   * - G6
+     - Figures did not agree: 6,982 registers at 4.4 uW are 30.7 mW, not
+       26.2; the table lists 133 new gates, the text 134; the duties of the
+       read flags came from a register that did not exist in r10; section
+       5.1 gave 7.1% at 32 lanes; the workload's windows are about 75,000
+       cycles, not 4 ms.
+     - low
+     - Corrected: 3.7 uW each, 133 gates, the read flag's duty as the
+       share of read requests, 9.6% at 24 lanes, and the workload's window
+       and pass share stated in section 11.1.
+     - The specification.
+   * - G7
+     - Registers without reset that loaded in every cycle before now hold
+       unknown values until their first enabled edge, and the plan named
+       only ``trg_data`` at the ports.
+     - low
+     - ``hrdata`` keeps its reset, and the four-state check shows it known
+       from the first cycle. ``trg_data`` stays unknown until the first
+       word and carries meaning only while ``trg_valid`` is 1 (interface
+       document, section 5.1); this is stated in section 11.3.
+     - ``make xcheck`` on the RTL and the routed netlist, run r12.
+   * - G8
+     - ``scan_en`` drives every gate's test enable, but both timed modes
+       hold it constant, so its fall into capture is timed nowhere and a
+       late fall could clip the capture pulse.
+     - low
+     - Section 11.5 states that the tester leaves ``scan_en`` settled for
+       one shift period before the capture edge. Scan capture is not
+       signed off (README).
+     - Not covered by a run; listed as open in the README.
+   * - G9
+     - The plan promised to name the readers checked for each group gated
+       by a valid bit, and named none. If a reader ignored the valid bit, a
+       stale event left in accumulate stages s4 to s6 from an earlier
+       window would feed a later event to the same pixel through the
+       bypass.
+     - medium
+     - Section 11.3 names the readers of every such group, and the bypass
+       compares pair and pixel only under each stage's valid bit.
+     - Bench runs ``closes`` and ``workload`` (one pixel hit around closes,
+       every frame compared with the model), the equivalence of the routed
+       netlist with the RTL, run r12.
+
+The cases that held: a shallow enable keeps about 2 ns at the enlarged
+lead; hold between gated and ungated groups at the fast corner is repaired
+with a few cells; the bank inputs' hold at the fast corner needs about 0.65
+to 0.8 ns of delay, well inside their setup room; the read path keeps about
+0.8 ns; in shift every gate is open by case analysis, and in capture the
+latch filters the test enable while the clock is high; after a core, fe or
+ahb reset alone every enable comes from cleared flops or masked synchronizer
+outputs; the configuration gate, open in the first cycle after reset,
+copies the register file's reset values as before; the FIFO entries are
+written at least 26 ns before the core reads them; the register file's
+lock stays in its mux; the expected saving of 23.7 mW leaves about 31 mW,
+so 38 mW is credible with the balancing buffers added; and 8,411 of 8,682
+registers (96.9%) stand behind a gate.

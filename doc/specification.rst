@@ -575,7 +575,8 @@ ahb_clk      50 MHz       25 MHz        ``ahb_slave``, bridge side
 The correlator lanes and the mask ring are clocked through ``clk_gate``,
 which instantiates sg13g2_slgcp_1 with its test enable driven by scan_en. The
 gate is enabled only during passes and during mask loads, reads and rewinds.
-At a 4 ms window this is 32,768 / 460,000 = 7.1% of the time at 32 lanes.
+At a 4 ms window and 24 lanes this is 44,032 / 460,000 = 9.6% of the time.
+Every other register group that earns a gate is gated too (section 11).
 
 5.2 Crossings
 -------------
@@ -897,7 +898,12 @@ and result registers stood behind clock gates. Of the other registers, most
 hold their value for long stretches, and 6,982 of all registers changed their
 output in fewer than 5% of the core cycles. Each such register still takes
 every clock edge and recirculates its value through an enable mux, at about
-4.4 uW each, for 26.2 mW in all.
+3.7 uW each, for 26.2 mW in all.
+
+The workload run closes its windows about every 75,000 cycles rather than
+every 460,000, so the passes take about 59% of its cycles, and the gates
+of release 1.0 were open that long. The duties below are those of the
+workload run, which is the run that sign-off's power check reads.
 
 Release 1.1 therefore gates the idle register groups. Function, latencies,
 the outline and every other target of this specification stay as they are.
@@ -924,6 +930,11 @@ every group.
 - An enable comes from reset flops through a short decode, never from bank
   read data, adders or wide comparisons, and never from a register without
   reset, so every gate is defined from the first clock edge after a reset.
+  Six enables also take a port: the FIFO entries take ``evt_valid``, the
+  AHB address and read gates take ``hsel``, ``htrans`` and ``hready``, and
+  the trigger port and skid gates take ``trg_ready``. Each of them is ANDed
+  with a flop that a reset clears, and each is timed with its port budget
+  (section 11.5).
   Where the exact load condition is late, the gate takes an earlier, wider
   enable (such as the stage's valid bit) and the late part stays a mux.
 - The smallest group that earns a gate is 8 registers. A closed
@@ -955,7 +966,9 @@ form of enable, with the registers behind it, the enable, the enable's duty
 in the workload run of r10, the power of the group in r10 and the saving
 that follows from the duty (the group's power times the share of cycles in
 which the gate is closed, less 2 uW for each gate). Duties marked (a) are the
-share of cycles in which the enabling flop is high in r10's activity, and
+share of cycles in which the enabling flop is high in r10's activity (for
+the read flag of a bank, the share of cycles with a read request, since the
+flag samples that request), and
 those marked (s) were counted in a simulation of the same workload run on
 the new RTL, which agrees with r10's activity to 0.001 where both exist. The
 savings are upper bounds, because the power of data that changes stays.
@@ -1034,7 +1047,7 @@ u_address_gate        1     11    transfer accepted (ahb_clk)                0.0
 u_read_gate           1     32    read answered (ahb_clk)                    0.0004 (s)   0.068  0.07
 ===================== ===== ===== ========================================== ============ ====== ======
 
-Together the 134 new gates hold 5,995 registers, which drew 26.2 mW in
+Together the 133 new gates hold 5,995 registers, which drew 26.2 mW in
 r10, and their expected saving is 23.7 mW. With the three gates of release
 1.0 (mask ring 1,024 registers, lane accumulators and lane results 696
 each), 8,411 of the 8,682 registers stand behind a gate (96.9%). The ten
@@ -1044,6 +1057,29 @@ synchronizers and pointers of section 5.2, the window timer (open in 99% of
 the workload), one-bit flags and pulses, and the request enables and write
 enables of the banks, which must fall back to 0 in the cycle after each
 access.
+
+The readers of each group gated by a valid bit were checked as follows.
+
+- Accumulate stages s2 to s6: the bypass compares use the pair and pixel of
+  s3, s4 and s5 only under that stage's valid bit, the bypass takes the word
+  of s4, s5 or s6 only on a hit that needed the valid bit a cycle earlier,
+  and the write takes the pixel and word of s4 only under its valid bit. A
+  stale event left in s4 to s6 from an earlier window can therefore never
+  feed a later event to the same pixel.
+- Correlator band sums: the two half sums load under the stage valid of
+  cycle 4, the sum under that of cycle 5 and the broadcast value under that
+  of cycle 6, and the lanes add the value only under the stage valid of
+  cycle 7, which is the enable of the lane accumulators' gate.
+- Test pipe stages a to h and the tag queue: each stage is read by the next
+  stage's registers, which load only on its valid bit, by the saturation
+  flags under a valid bit and by the write port under the write's valid bit.
+  The peak finder takes the write address and data only under a bank write
+  enable, and an assertion checks that every pipe write carries known data.
+- Peak finder word, vertical and excess stages and both tag pipes: each is
+  read by the next stage or the entry registers only under its valid bit
+  (the vertical stage only under the word's valid bit and a row of 2 or
+  more, the excess stage under the vertical valid bit and a column of 2 or
+  more), and the replay tags only under the last tag's valid bit.
 
 The read capture of each bank now loads only in the cycle after a read of
 that bank, so read data holds until the next read whatever the macro's
@@ -1065,44 +1101,80 @@ only while ``trg_valid`` is 1 (the interface document, section 5.1).
 
 Each gate is placed at the centre of its registers and clocked from its
 nearest tap of section 7. A tap that serves gates drives them through a
-branch buffer of its own, which stands beside the tap buffer and is driven
-from the same arm, so the gates are reached one tree level ahead of the
-tap's registers. The tree builder makes a tree for every gate branch and
+branch buffer of its own, which stands beside the tap buffer. The branches
+of a column are driven by a gate arm beside the column's arm, fed from the
+hub like it, so that no arm drives more than the kit's fanout of 8. The tree builder makes a tree for every gate branch and
 below every gate, as for every tap. A gated register is then clocked through
-the branch, the gate and the tree below it, an ungated one through the tap's
-tree, and the two paths differ by less than a tree level before balancing.
+the branch, the tree of up to 20 gate clock pins, the gate and the tree below
+it, and an ungated one through the tap's tree, which now holds only about 22
+registers a tap. The gated path is therefore two to four stages the deeper.
 
-The balancing of section 7 then takes the tree of each tap and of each gate
-as one group, clocked at the mean arrival of its registers, and puts sized
-buffers ahead of every group that is early by more than half a stage against
-the latest group, ahead of a tap's tree or ahead of a gate's clock pin. The
-fe_clk and ahb_clk gates take part in the same way.
+The balancing of section 7 takes the tree of each tap, of each gate and of
+each bank clock pin as one group, clocked at the mean arrival of its
+registers, and puts sized buffers ahead of every group that is early by more
+than half a stage against the latest group, ahead of a tap's tree, a bank's
+buffer or a gate's clock pin, one buffer a group in each round. The fe_clk
+and ahb_clk gates take part in the same way. They hang on a branch of
+their own from their port, which joins the port only after the tree is
+built, so that the buffers that delay a port's ungated tree do not delay
+its gates as well. Each branch starts beside its pin, so that the pin's own
+net stays short. In the trial layout of the gated RTL (run r11) the
+balancing took 16 rounds and 626 buffers, most of them ahead of the small
+gated groups, the ungated tap trees and the fe_clk and ahb_clk gates. They
+toggle with their clock, and sign-off's power check counts them with the
+tree.
 
-The read capture flops of each bank are gated (section 11.3), so a bank's
-clock pin can no longer hang on the leaf of a capture flop, which would gate
-the bank's writes too. It hangs instead, behind a buffer of the leaf's cell,
-on the leaf of the nearest register that no gate clocks, which is the
-bank's read flag in its channel.
+The read capture flops of each bank are gated, so a bank's clock pin can no
+longer hang on the leaf of a capture flop, which would gate the bank's
+writes too. Each bank clock pin is driven instead by a buffer of its own
+beside the pin, fed from the tap of the bank's channel, and is balanced as a
+group of its own. Hanging the pin on the leaf of the nearest ungated
+register, the bank's read flag, clocked the pin and the flag 0.3 to 0.5 ns
+after the rest of their tap's tree and gave 0.610 ns of skew in a first
+trial.
 
 The project's clock script measures insertion delay and skew over every
 core_clk sink, ungated registers, gated registers and bank clock pins, each
 kind reported apart. The limits of section 7 stay: insertion at most 3.0 ns
-and skew within 0.6 ns at the slow corner.
+and skew within 0.6 ns at the slow corner. Run r11 measured 2.413 ns and
+0.318 ns, with the gated registers at 2.096 to 2.407 ns, the ungated ones at
+2.197 to 2.413 ns and the bank clock pins at 2.237 to 2.264 ns.
 
 11.5 Enable timing
 ------------------
 
 A gate's clock pin is reached ahead of its registers by the gate's own delay
-and the tree below it, about 0.3 to 0.6 ns at the slow corner. An enable
-launched by a register of the same clock therefore has that much less of the
-8.695 ns period, less the 0.261 ns of uncertainty, the setup of the gate's
-latch (about 0.1 to 0.2 ns) and the 5% derate. About 7.3 ns remain, and
-every enable of section 11.3 is a flop output or a decode of a few flops, so
-the enable paths keep several nanoseconds of slack. Sign-off times each
-enable as the gate's clock-gating check, in both modes at both corners.
+and the tree below it. In run r11 at the slow corner this lead was 0.47 to
+0.62 ns for the 36 gates of 16 registers or fewer, 0.49 to 0.72 ns for the
+70 gates of 17 to 64, 0.63 to 0.96 ns for the 26 gates of 65 to 200, and
+0.76 to 0.95 ns for the four largest (the mask ring, both lane gates and the
+test pipe's stage d). An enable launched by a register of the same clock
+therefore has up to about 1 ns less of the 8.695 ns period, and the
+launching register may itself be up to the skew late. With the 0.261 ns of
+uncertainty, about 0.2 ns of latch setup and the 5% derate,
+(8.695 - 0.261 - 0.2 - 1.0 - 0.6) / 1.05 = 6.3 ns remain for the clock-to-output and the
+enable's logic. Most enables are a flop or a decode of a few flops. The
+deepest are the peak finder's request gate, which ORs the request sources
+with a row compare, the accumulate path's address gates, which take the
+FIFO's Gray compare, and the gates that take the test pipe's or the trigger
+formatter's strobes, each about 10 gate levels at the most. Placement times
+them with ideal clocks, so only timing after the tree shows the lead.
+Sign-off times every enable as the gate's clock-gating check in both modes
+at both corners, and ``make closure-paths`` reports the worst gate enable of
+each.
+
+The enables that take a port are timed against the port's budget. The
+trigger port and skid gates take ``trg_ready`` after its 3.9 ns input delay,
+which leaves (8.695 - 0.261 - 3.9 - 0.2 - 0.6) / 1.05 = 3.6 ns for the
+wire from the east edge and two or three gate levels. ``evt_valid`` has
+25 - 11 ns and the AHB inputs 20 - 10 ns before their gates.
 
 Hold between a gated and an ungated group is timed like any other path. The
 groups are balanced to within the skew limit and the remaining hold misses
 at the fast corner are repaired by the hold repair after the tree and by the
 ECO stage on the extracted wires.
 
+In shift mode ``scan_en`` and ``test_mode`` are held at 1 by case analysis,
+so no check times the fall of ``scan_en`` into capture. The tester must
+leave ``scan_en`` settled for at least one shift period before the capture
+edge, as for the scan enable of every flop.
