@@ -27,7 +27,7 @@ B       dd7aae4     2.427 ns  0.305   0.865    0.124    2,057     fanout, port s
 C       257a16c     2.435 ns  0.335   1.006    0.127    1,910     port skew
 D       2b19b39     2.419 ns  0.300   1.037    0.120    2,103     clocks, slack and
                                                                   electrical pass
-E       this commit 2.413 ns  0.318   0.927    0.122    2,061     hand-off views
+E       eac3bad     2.413 ns  0.318   0.927    0.122    2,061     hand-off views
                                                                   read back
 ======= =========== ========= ======= ======== ======== ========= ====================
 
