@@ -949,14 +949,22 @@ In shift mode ``scan_en`` drives the test enable of every gate, so every
 gate is open and each chain shifts through gated and ungated registers
 alike. In capture (``scan_en`` low) each gate follows its functional enable.
 
-A reset does not involve the gates. Every register with a reset clears
-asynchronously whether its clock runs or not. While a reset is asserted each
-enable is a function of cleared registers, and after its release the first
-rising edge reaches a group only if its enable, computed from the cleared
-state, is true. A group whose enable is true in the first cycle after a
-reset takes that edge like an ungated register. Registers without reset hold
-unknown values until their first enabled edge, as they held unknown values
-until their first load before.
+A reset opens the gates of its domain. The wrapper ORs the inverted reset
+of the domain into the enable, so every group takes the clock while its
+domain is in reset, and registers with a reset are cleared on their clock
+edges as well as asynchronously. In silicon the asynchronous clear alone
+suffices, but a two-state simulator, such as the one that sign-off's bench
+runs in, starts a reset low with no falling edge and clears a register only
+on a clock edge, so registers behind a closed gate kept their power-up
+value there. Two groups keep their gates shut through a reset: the event
+FIFO's entries and the register bridge's held access. They have no reset,
+and the other domain may still read them while this one is in reset, so
+they must hold. After a reset is released the first rising edge reaches a
+group only if its enable, computed from the cleared state, is true. A group
+whose enable is true in the first cycle after a reset takes that edge like
+an ungated register. Registers without reset hold unknown values until
+their first enabled edge or reset, as they did until their first load
+before.
 
 11.3 Groups
 -----------

@@ -73,6 +73,7 @@ module ahb_slave
     .clk         (ahb_clk),
     .enable      (transfer),
     .test_enable (scan_en),
+    .reset_n     (ahb_rst_n),
     .gclk        (address_clk)
   );
 
@@ -120,6 +121,7 @@ module ahb_slave
     .clk         (ahb_clk),
     .enable      (read_done),
     .test_enable (scan_en),
+    .reset_n     (ahb_rst_n),
     .gclk        (read_clk)
   );
 

@@ -81,6 +81,7 @@ module corr_ctrl #(
     .clk         (clk),
     .enable      (pass_start || read_active || (|stage_valid)),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (pass_clk)
   );
 
@@ -153,6 +154,7 @@ module corr_ctrl #(
       .clk         (clk),
       .enable      (pass_turn || (export_on && (export_index[0] == BANK))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (frozen_clk)
     );
 
@@ -216,6 +218,7 @@ module corr_ctrl #(
     .clk         (clk),
     .enable      (|stage_valid[LANE_STAGE-1:DATA_STAGE]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (band_clk)
   );
 
@@ -260,6 +263,7 @@ module corr_ctrl #(
     .clk         (clk),
     .enable      (stage_valid[LANE_STAGE]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (acc_clk)
   );
 
@@ -267,6 +271,7 @@ module corr_ctrl #(
     .clk         (clk),
     .enable      (capture || shift),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (result_clk)
   );
 
@@ -304,6 +309,7 @@ module corr_ctrl #(
     .clk         (clk),
     .enable      (pass_start || capture || shift),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (emit_clk)
   );
 
@@ -389,6 +395,7 @@ module corr_ctrl #(
       .clk         (clk),
       .enable      (buffer_push && (buffer_write == 2'(i))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (entry_clk)
     );
 
@@ -405,6 +412,7 @@ module corr_ctrl #(
     .enable      (export_flush || pass_start || export_on || cut_pending ||
                   exp_valid || (|flight_valid)),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (export_clk)
   );
 

@@ -36,10 +36,13 @@ module evt_fifo (
     logic        entry_clk;
     logic [21:0] entry_word;
 
+    // The entry has no reset and the core may still read it while the front
+    // end is in reset, so its gate stays shut through that reset.
     clk_gate u_gate (
       .clk         (fe_clk),
       .enable      (evt_valid && evt_ready && write_bin[BITS-1:0] == BITS'(e)),
       .test_enable (scan_en),
+      .reset_n     (1'b1),
       .gclk        (entry_clk)
     );
 

@@ -131,6 +131,7 @@ module frame_ctrl (
     .clk         (clk),
     .enable      (enable_start || reads_done || sweep_active),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (sweep_clk)
   );
 
@@ -204,6 +205,7 @@ module frame_ctrl (
     .clk         (clk),
     .enable      (!busy_core_q),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (config_clk)
   );
 
@@ -234,6 +236,7 @@ module frame_ctrl (
     .clk         (clk),
     .enable      (enable_start || close || (|close_d)),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (frame_clk)
   );
 

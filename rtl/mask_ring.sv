@@ -38,6 +38,7 @@ module mask_ring #(
     .clk         (clk),
     .enable      (word_shift || rotate),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (ring_clk)
   );
 

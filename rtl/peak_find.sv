@@ -182,6 +182,7 @@ module peak_find
     .clk         (clk),
     .enable      (request_load),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (request_clk)
   );
 
@@ -207,6 +208,7 @@ module peak_find
     .clk         (clk),
     .enable      (pipe_writing || mark_flight[2]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (write_clk)
   );
 
@@ -311,6 +313,7 @@ module peak_find
       .clk         (clk),
       .enable      (mark_flight[2] || (iteration_active && mark_count == 4'(i))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (entry_clk)
     );
 
@@ -426,6 +429,7 @@ module peak_find
     .clk         (clk),
     .enable      (frame_start || job_issuing || (frame_active && !job_active)),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (job_clk)
   );
 
@@ -517,6 +521,7 @@ module peak_find
     .clk         (clk),
     .enable      (job_issuing || find_tag_valid[0] || find_tag_valid[1]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (tag_clk)
   );
 
@@ -562,6 +567,7 @@ module peak_find
     .clk         (clk),
     .enable      (find_tag_valid[2]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (word_clk)
   );
 
@@ -614,6 +620,7 @@ module peak_find
       .clk         (clk),
       .enable      (word_valid && word_column[0] == 1'(p)),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (entry_clk)
     );
 
@@ -634,6 +641,7 @@ module peak_find
     .clk         (clk),
     .enable      (word_valid && word_row >= 3'd2),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (vertical_clk)
   );
 
@@ -686,6 +694,7 @@ module peak_find
       .clk         (clk),
       .enable      (vertical_valid && vertical_row == 2'(r)),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (entry_clk)
     );
 
@@ -704,6 +713,7 @@ module peak_find
     .clk         (clk),
     .enable      (vertical_valid && vertical_column >= 5'd2),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (excess_clk)
   );
 
@@ -761,6 +771,7 @@ module peak_find
         .clk         (clk),
         .enable      (excess_valid && excess_column[0] == 1'(p) && excess_row == 2'(r)),
         .test_enable (scan_en),
+        .reset_n     (rst_n),
         .gclk        (entry_clk)
       );
 
@@ -890,6 +901,7 @@ module peak_find
     .clk         (clk),
     .enable      (iteration_active || excess_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (iteration_clk)
   );
 
@@ -1129,6 +1141,7 @@ module peak_find
     .enable      (replay_scanning || recompute_active || scan_tag[0] || scan_tag[1]
                   || recompute_tag[0] || recompute_tag[1]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (replay_tag_clk)
   );
 
@@ -1185,6 +1198,7 @@ module peak_find
     .clk         (clk),
     .enable      (scan_tag[2]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (prev_clk)
   );
 
@@ -1210,6 +1224,7 @@ module peak_find
     .clk         (clk),
     .enable      (scan_tag[2] || marked_count != '0),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (marker_clk)
   );
 
@@ -1300,6 +1315,7 @@ module peak_find
     .clk         (clk),
     .enable      (recompute_tag[2]),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (sum_clk)
   );
 
@@ -1359,6 +1375,7 @@ module peak_find
     .clk         (clk),
     .enable      (sum_done || result_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (record_clk)
   );
 
@@ -1415,6 +1432,7 @@ module peak_find
       .enable      (frame_start || (iteration_active && job_timescale == 2'(t))
                     || ((scan_tag[2] || marked_count != '0) && replay_timescale == 2'(t))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (entry_clk)
     );
 

@@ -123,11 +123,13 @@ module reg_bridge (
     end
   end
 
-  // held access, never reset, stable while sent
+  // held access, never reset, stable while sent, so its gate stays shut
+  // through a fabric reset too
   clk_gate u_held_gate (
     .clk         (ahb_clk),
     .enable      (send),
     .test_enable (scan_en),
+    .reset_n     (1'b1),
     .gclk        (held_clk)
   );
 
@@ -182,6 +184,7 @@ module reg_bridge (
     .clk         (core_clk),
     .enable      (accept),
     .test_enable (scan_en),
+    .reset_n     (core_rst_n),
     .gclk        (access_clk)
   );
 
@@ -205,6 +208,7 @@ module reg_bridge (
     .clk         (core_clk),
     .enable      (serving),
     .test_enable (scan_en),
+    .reset_n     (core_rst_n),
     .gclk        (response_clk)
   );
 

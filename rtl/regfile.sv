@@ -223,6 +223,7 @@ module regfile
     .clk         (clk),
     .enable      (write_access & hit_window),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (window_clk)
   );
 
@@ -238,6 +239,7 @@ module regfile
     .clk         (clk),
     .enable      (write_access & hit_stack),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (stack_clk)
   );
 
@@ -260,6 +262,7 @@ module regfile
       .clk         (clk),
       .enable      (write_access & (access_addr == ADDR_EDGE0 + 10'(e))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (edge_clk)
     );
 
@@ -287,6 +290,7 @@ module regfile
       .clk         (clk),
       .enable      (write_access & (access_addr == ADDR_M2_0 + 10'(t))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (m2_clk)
     );
 
@@ -294,6 +298,7 @@ module regfile
       .clk         (clk),
       .enable      (write_access & (access_addr == ADDR_VFLOOR_0 + 10'(t))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (vfloor_clk)
     );
 
@@ -301,6 +306,7 @@ module regfile
       .clk         (clk),
       .enable      (write_access & (access_addr == ADDR_THRESH_0 + 10'(t))),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (thresh_clk)
     );
 

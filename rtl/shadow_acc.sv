@@ -139,6 +139,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (event_seen),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (s1_clk)
   );
 
@@ -146,6 +147,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (s1_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (s2_clk)
   );
 
@@ -153,6 +155,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (s2_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (s3_clk)
   );
 
@@ -242,6 +245,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (s3_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (s4_clk)
   );
 
@@ -249,6 +253,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (s4_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (s5_clk)
   );
 
@@ -256,6 +261,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (s5_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (s6_clk)
   );
 
@@ -327,6 +333,7 @@ module shadow_acc
       .clk         (clk),
       .enable      (address_load),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (address_clk)
     );
 
@@ -334,6 +341,7 @@ module shadow_acc
       .clk         (clk),
       .enable      (req_next[k].we),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (data_clk)
     );
 
@@ -392,6 +400,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (enable_start || window_close || event_seen),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (count_clk)
   );
 
@@ -399,6 +408,7 @@ module shadow_acc
     .clk         (clk),
     .enable      (enable_start || window_close || s4_sat),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (flag_clk)
   );
 

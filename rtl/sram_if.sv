@@ -38,6 +38,7 @@ module sram_if
     .clk         (clk),
     .enable      (read_q),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (capture_clk)
   );
 

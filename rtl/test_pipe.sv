@@ -141,6 +141,7 @@ module test_pipe
     .clk         (clk),
     .enable      (sky_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (slot_clk)
   );
 
@@ -164,6 +165,7 @@ module test_pipe
     .clk         (clk),
     .enable      (enable_clear || clear_active || clear_last),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (clear_clk)
   );
 
@@ -234,6 +236,7 @@ module test_pipe
       .clk         (clk),
       .enable      (tag_load[i]),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (entry_clk)
     );
 
@@ -285,6 +288,7 @@ module test_pipe
       .clk         (clk),
       .enable      (stage_load[s]),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gclk        (stage_clk[s])
     );
 
@@ -616,6 +620,7 @@ module test_pipe
     .clk         (clk),
     .enable      (frame_start || write_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (rows_clk)
   );
 

@@ -138,6 +138,7 @@ module trg_out
     .clk         (clk),
     .enable      (port_load),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (port_clk)
   );
 
@@ -153,6 +154,7 @@ module trg_out
     .clk         (clk),
     .enable      (skid_load),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (skid_clk)
   );
 
@@ -375,6 +377,7 @@ module trg_out
     .clk         (clk),
     .enable      (rec_ready),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (trigger_clk)
   );
 
@@ -396,6 +399,7 @@ module trg_out
     .clk         (clk),
     .enable      (hold_load),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (hold_clk)
   );
 
@@ -411,6 +415,7 @@ module trg_out
     .clk         (clk),
     .enable      (frame_start),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gclk        (number_clk)
   );
 
