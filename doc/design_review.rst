@@ -345,7 +345,7 @@ held are listed after the table.
        tree shows the lead.
      - Sign-off's slack check times every gate as a clock-gating check in
        both modes at both corners. ``make closure-paths`` reports the worst
-       gate enable of each; run r12.
+       gate enable of each; run r13.
    * - G2
      - A gated register passes the gate branch, a tree of up to 20 gate
        clock pins, the gate and its tree, an ungated one a tap's tree of
@@ -361,7 +361,7 @@ held are listed after the table.
        electrical check, run r11), so the gate branches hang on a gate arm
        of their own.
      - The project's clock script (insertion and skew by kind) and
-       sign-off's power and electrical checks, runs r11 and r12.
+       sign-off's power and electrical checks, runs r11 and r13.
    * - G3
      - Section 7 hung each bank clock pin on a leaf, section 11.4 behind an
        extra buffer, and neither was balanced. A bank pin and its read flag
@@ -373,7 +373,7 @@ held are listed after the table.
        11.4 say the same.
      - The project's clock script (bank pins 2.237 to 2.264 ns among
        registers at 2.096 to 2.413 ns, skew 0.318 ns, run r11) and the read
-       path slack of ``make closure-paths``, run r12.
+       path slack of ``make closure-paths``, run r13.
    * - G4
      - For the 70 gates marked wider or valid, an enable mutant stuck at 1
        or with an AND term dropped changes no output, so it survives or is
@@ -386,7 +386,7 @@ held are listed after the table.
        output, and names the rest. Assertions in the RTL check that the
        gate is open for every load of the address, marker, export and
        configuration groups. The locked bench is not changed.
-     - Sign-off's mutation check of run r12, whose survivors are listed
+     - Sign-off's mutation check of run r13, whose survivors are listed
        with their reasons in the run record.
    * - G5
      - Six enables take a port (``evt_valid``, ``hsel``, ``htrans``,
@@ -396,7 +396,7 @@ held are listed after the table.
      - Section 11.2 lists them. Each is ANDed with a flop that a reset
        clears, and section 11.5 gives their budgets: 3.6 ns after the
        3.9 ns input delay of ``trg_ready``.
-     - Sign-off's slack check with the port budgets; run r12.
+     - Sign-off's slack check with the port budgets; run r13.
    * - G6
      - Figures did not agree: 6,982 registers at 4.4 uW are 30.7 mW, not
        26.2; the table lists 133 new gates, the text 134; the duties of the
@@ -417,7 +417,7 @@ held are listed after the table.
        from the first cycle. ``trg_data`` stays unknown until the first
        word and carries meaning only while ``trg_valid`` is 1 (interface
        document, section 5.1); this is stated in section 11.3.
-     - ``make xcheck`` on the RTL and the routed netlist, run r12.
+     - ``make xcheck`` on the RTL and the routed netlist, run r13.
    * - G8
      - ``scan_en`` drives every gate's test enable, but both timed modes
        hold it constant, so its fall into capture is timed nowhere and a
@@ -438,7 +438,21 @@ held are listed after the table.
        compares pair and pixel only under each stage's valid bit.
      - Bench runs ``closes`` and ``workload`` (one pixel hit around closes,
        every frame compared with the model), the equivalence of the routed
-       netlist with the RTL, run r12.
+       netlist with the RTL, run r13.
+   * - G10
+     - Found by sign-off's bench in run r12, not by the review. In a
+       two-state simulator the core reset starts low with no falling edge,
+       so a register behind a closed gate is never cleared: every
+       configuration register read 0 after the first reset in bench run
+       ``bridge``.
+     - high
+     - The wrapper opens each gate while its domain is in reset (section
+       11.2), but for the event FIFO's entries and the bridge's held
+       access, which have no reset and may still be read from the other
+       domain. Opening those too made bench run ``fifo`` count an event
+       twice.
+     - Sign-off's bench check (Verilator) and the project's bench runs
+       ``bridge`` and ``fifo``, run r13.
 
 The cases that held: a shallow enable keeps about 2 ns at the enlarged
 lead; hold between gated and ungated groups at the fast corner is repaired
