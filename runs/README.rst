@@ -25,23 +25,41 @@ r07   45035c4  routed, slack    +1.047(5) 0.00     +0.115   3      0          42
 r08   fd98110  own checks (6)   n/a       n/a      n/a      n/a    n/a        43502 n/a          r08_own_checks
 r09   fd98110  whole sign-off   +1.059(5) 0.00     +0.116   n/a    0          43492 2.473 (4)    r09_signoff
 r10   c6e7ac2  whole sign-off   +1.057(5) 0.00     +0.121   n/a    0          43391 2.472 (4)    r10_signoff
+r11   d6c8dd3  routed, slack    +0.927(7) 0.00     +0.122   n/a    n/a        40040 n/a          r11_gating_layout
+r12   d6c8dd3  whole sign-off   n/a (8)   n/a      n/a      n/a    not run    40040 n/a          r12_signoff
+r13   252fe7c  whole sign-off   +1.076(5) 0.00     +0.113   n/a    0          39974 2.498 (4)    r13_signoff
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
-(1) Synthesis estimate with wires by fan-out, before any repair.
-(2) Synthesized cells and macros. The die of r02 is 2,540.16 x 1,693.44 um
-(4.302 mm2), and placement ends at 57.5% utilization of the core.
-(3) Sign-off groups slack, electrical and clocks on the routed DEF, with
+Note (1): Synthesis estimate with wires by fan-out, before any repair.
+
+Note (2): Synthesized cells and macros. The die of r02 is 2,540.16 x 1,693.44
+um (4.302 mm2), and placement ends at 57.5% utilization of the core.
+
+Note (3): Sign-off groups slack, electrical and clocks on the routed DEF, with
 extracted parasitics. Hold is the worst of both modes at every corner.
-(4) Routed cells without fill, and macros, at 58.2% utilization of the core.
-(5) Sign-off slack at the slow corner with extracted parasitics. Runs r04,
+
+Note (4): Routed cells without fill, and macros, at 58.2% utilization of the core
+(58.8% in r13).
+
+Note (5): Sign-off slack at the slow corner with extracted parasitics. Runs r04,
 r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
-ended SIGNOFF PASS with 29, and r10, the release run of 1.0 (commit ad289df,
-tag v1.0, with the reset bypass of RTL commit c6e7ac2), ended SIGNOFF PASS
-with 30. Run r07 ran the slack check alone.
-(6) The project's own checks on the RTL from commit d119faa to the frozen
+ended SIGNOFF PASS with 29, r10, the release run of 1.0 (commit ad289df,
+with the reset bypass of RTL commit c6e7ac2), ended SIGNOFF PASS with 30,
+and r13, the release run of 1.1 (commit 0cd61f7, with the clock gating of
+RTL commits up to 252fe7c), ended SIGNOFF PASS with 30. Run r07 ran the
+slack check alone.
+
+Note (6): The project's own checks on the RTL from commit d119faa to the frozen
 RTL of fd98110 and on the layouts built from them; r09 repeats them all on
 its own layout. Cells are those of the synthesis report, macros included,
 where sign-off counts 43,492 without them.
+
+Note (7): Five trial layouts of the gated RTL; the figures are those of the last
+(attempt E), as the ECO stage timed it on the router's extraction.
+Cells are synthesized cells without the banks.
+
+Note (8): Stopped after 28 checks, with the bench failed and DRC still running;
+the failure led to RTL commit 252fe7c.
 
 "ovfl" counts global-route gcells over capacity. Hold is judged only after
 the clock tree. Run r01 was made with the lane

@@ -7,7 +7,7 @@ r10 Whole sign-off run of release 1.0, passed
 ===================================================
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` ran from a clean
-checkout of commit ad289df (tag v1.0) with an empty build folder and an
+checkout of commit ad289df with an empty build folder and an
 empty HOME, on 2026-12-23 from 11:47 to 12:17 UTC. The target builds the
 hand-off views first, so the run rebuilt every level from the RTL to GDS
 and the views, ran ``signoff run signoff/cachalote.toml --record`` (DRC the

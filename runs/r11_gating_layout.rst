@@ -104,5 +104,6 @@ the 54.9 mW of run r10 went: registers 34.65 to 11.72 mW, the clock tree
 The registers that remain are mostly the mask ring (5.03 mW, gated since
 release 1.0 and open in 59% of the workload) and the correlator (2.94 mW).
 
-Not run on these layouts: the rest of sign-off, the own checks and the hand-off views;
-run r12 runs them all on the release commit.
+Not run on these layouts: the rest of sign-off, the own checks and the
+hand-off views. Run r12 ran them on a whole sign-off and stopped on a bench
+failure (its record); run r13, the release run of 1.1, ran them all.
