@@ -10,8 +10,8 @@ with ten RM_IHPSG13_1P_512x64 banks inside and one supply. Its core clock runs
 at 115 MHz, the event stream at 40 MHz and the AHB-Lite slave at 50 MHz. The
 chip places it as a macro from the views of section 2, leaves TopMetal2 over
 it free for its own grid, and feeds VDD and VSS on the block's TopMetal1
-straps. The figures below come from the whole sign-off run r10 of the
-release commit unless another run is named (the table of runs in runs/
+straps. The figures below come from the whole sign-off run r13 of the
+release commit of release 1.1 unless another run is named (the table of runs in runs/
 gives its commit).
 
 2 Views
@@ -76,7 +76,7 @@ the pins (A_MEN, A_WEN, A_ADDR, A_DIN); specification section 2.5 describes
 each cause. The specified figures are those of the reference model. The
 measured figures were taken by the latency testbench (``make latency``), which
 watches the pins of all ten banks through the sustained workload and
-matches every access to its cause, in run r10. Every access met its figure.
+matches every access to its cause, in run r13. Every access met its figure.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ own skew.
 
 The table gives the late arrival of the rising edge from each clock pin at
 the registers and at the bank clock pins, with the 5% derate, on sign-off's
-extraction of run r10 (``make closure-paths``).
+extraction of run r13 (``make closure-paths``).
 
 .. list-table::
    :header-rows: 1
@@ -257,103 +257,105 @@ extraction of run r10 (``make closure-paths``).
    * - core_clk
      - slow
      - registers
-     - 8,185
-     - 1.493
-     - 1.759
-     - 2.041
-     - 0.549
+     - 8,195
+     - 2.347
+     - 2.440
+     - 2.583
+     - 0.236
    * -
      -
      - banks
      - 10
-     - 1.808
-     - 1.957
-     - 2.041
-     - 0.233
+     - 2.381
+     - 2.421
+     - 2.489
+     - 0.108
    * -
      - typical
      - registers
-     - 8,185
-     - 0.993
-     - 1.155
-     - 1.316
-     - 0.323
+     - 8,195
+     - 1.534
+     - 1.580
+     - 1.661
+     - 0.128
    * -
      -
      - banks
      - 10
-     - 1.183
-     - 1.273
-     - 1.315
-     - 0.133
+     - 1.533
+     - 1.558
+     - 1.598
+     - 0.065
    * -
      - fast
      - registers
-     - 8,185
-     - 0.699
-     - 0.809
-     - 0.911
-     - 0.212
+     - 8,195
+     - 1.048
+     - 1.083
+     - 1.129
+     - 0.081
    * -
      -
      - banks
      - 10
-     - 0.828
-     - 0.884
-     - 0.910
-     - 0.082
+     - 1.066
+     - 1.083
+     - 1.108
+     - 0.042
    * - fe_clk
      - slow
      - registers
      - 388
-     - 1.910
-     - 2.106
-     - 2.128
-     - 0.217
+     - 2.758
+     - 2.835
+     - 2.906
+     - 0.149
    * -
      - typical
      - registers
      - 388
-     - 1.197
-     - 1.320
-     - 1.335
-     - 0.138
+     - 1.722
+     - 1.764
+     - 1.805
+     - 0.083
    * -
      - fast
      - registers
      - 388
-     - 0.807
-     - 0.889
-     - 0.900
-     - 0.093
+     - 1.135
+     - 1.165
+     - 1.189
+     - 0.054
    * - ahb_clk
      - slow
      - registers
      - 99
-     - 2.035
-     - 2.158
-     - 2.178
-     - 0.143
+     - 2.719
+     - 2.745
+     - 2.769
+     - 0.050
    * -
      - typical
      - registers
      - 99
-     - 1.261
-     - 1.338
-     - 1.353
-     - 0.092
+     - 1.694
+     - 1.712
+     - 1.728
+     - 0.034
    * -
      - fast
      - registers
      - 99
-     - 0.843
-     - 0.892
-     - 0.903
-     - 0.060
+     - 1.137
+     - 1.155
+     - 1.166
+     - 0.029
 
-The earliest core_clk sinks are the 1,024 registers of the mask ring, which
-sit behind their own clock gate. The other registers and the banks lie
-within 0.4 ns of each other at the slow corner. The three clocks are
+Most core_clk registers stand behind clock gates (specification section
+11), and the tree balances the gated registers, the ungated ones and the
+bank clock pins together: over every core_clk sink the project's clock
+script measured an insertion delay of 2.443 ns and a skew of 0.262 ns at the
+slow corner in run r13 (without the derate). The three clocks are
 asynchronous to one another, and every crossing inside the block runs
 through its own synchronizers, so the chip needs no relation between them.
 
@@ -393,22 +395,24 @@ ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
 
 Every flop is a scan flop, stitched into eight chains, each within one
 clock domain, so no chain needs a lockup latch. Chain k runs from
-scan_in[k] to scan_out[k] as the table gives (lengths of run r10).
+scan_in[k] to scan_out[k] as the table gives (lengths of run r13).
 
 ===== ========== ======= ================
 chain clock      flops   ports
 ===== ========== ======= ================
-0     core_clk   1,364   scan_in[0], scan_out[0]
-1     core_clk   1,364   scan_in[1], scan_out[1]
-2     core_clk   1,364   scan_in[2], scan_out[2]
-3     core_clk   1,364   scan_in[3], scan_out[3]
-4     core_clk   1,364   scan_in[4], scan_out[4]
-5     core_clk   1,365   scan_in[5], scan_out[5]
+0     core_clk   1,365   scan_in[0], scan_out[0]
+1     core_clk   1,366   scan_in[1], scan_out[1]
+2     core_clk   1,366   scan_in[2], scan_out[2]
+3     core_clk   1,366   scan_in[3], scan_out[3]
+4     core_clk   1,366   scan_in[4], scan_out[4]
+5     core_clk   1,366   scan_in[5], scan_out[5]
 6     fe_clk     388     scan_in[6], scan_out[6]
 7     ahb_clk    99      scan_in[7], scan_out[7]
 ===== ========== ======= ================
 
-While it shifts, the tester must hold test_mode and scan_en at 1 and the
+scan_en also opens every clock gate, so each chain shifts through gated and
+ungated registers alike. While it shifts, the tester must hold test_mode and
+scan_en at 1 and the
 three resets at 1, and run the three clocks in phase at 25 MHz. The scan
 ports are timed in that mode with 10 ns on each side. In func mode
 test_mode and scan_en must be 0, and every scan_out then reads 0. Only the
@@ -426,14 +430,14 @@ them from its TopMetal2 grid. Inside, Metal1 rails run along the rows, and
 Metal5 straps over each bank join its Metal4 supply stripes (specification
 section 8).
 
-The figures in this table are those of run r10.
+The figures in this table are those of run r13.
 
 ============================== =====================================
 figure                         value
 ============================== =====================================
-workload power, typical corner 54.9 mW (clock 13.5 mW, banks 3.8 mW)
-static IR drop, VDD            0.256% (3.07 mV)
-static IR drop, VSS            0.139% (1.66 mV)
+workload power, typical corner 27.3 mW (clock 9.1 mW, banks 3.6 mW)
+static IR drop, VDD            0.148% (1.78 mV)
+static IR drop, VSS            0.216% (2.60 mV)
 block's share of the chip's    3% of the supply on each rail
 drop budget
 ============================== =====================================
@@ -441,4 +445,7 @@ drop budget
 The IR drop is static, with the supply held ideal at every TopMetal1 pin
 shape. The chip's own drop to those pins adds to it. The power comes from
 the sustained workload of the bench, simulated without cell delays, so it
-leaves out glitch power.
+leaves out glitch power. With 8,411 of the 8,682 registers behind 136
+clock gates, the power follows the activity more closely than in release
+1.0 (54.9 mW, run r10): a workload with more events or triggers than the
+bench's opens the gates more often and draws more.

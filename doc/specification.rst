@@ -878,7 +878,9 @@ synthesis recorded as run r02 in runs/), with 0.730 mm2 of cells. The RTL
 changes up to RTL freeze (a 16-entry event FIFO among them) brought the count
 to 43,502 cells and 0.744 mm2 (run r09), and the reset synchronizer's bypass
 in one kit cell after freeze to 43,401 (43,391 without the banks, run r10),
-with the outline of the freeze kept. The units
+with the outline of the freeze kept. The clock gating of section 11, which
+removed the hold muxes of the gated registers, brought it to 39,984
+(39,974 without the banks, run r13). The units
 that exceed their first estimates are the peak finder (13,379 cells against
 3,000), which replays the rows that hold triggers so that records leave in
 raster order without a record store, and the test pipe (7,848 against 5,000),

@@ -11,22 +11,32 @@ reports local maxima of the 3x3 excess on a 32-bit trigger stream. An
 AHB-Lite slave configures the block. Memory is ten RM_IHPSG13_1P_512x64
 macros, which replace the withdrawn 1024x64 two banks for one.
 
-![Routed layout of release 1.0, run r10](doc/layout.png)
+![Routed layout of release 1.1, run r13](doc/layout.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ad289df, tagged `v1.0`. Its whole sign-off, run r10
-(`make signoff` from a clean checkout, which builds the hand-off views
-first), rebuilt every level to GDS and ended with SIGNOFF PASS: 30 checks
-passed, the outline goal and the rebuilt views among them, and frozen,
-levels, faults and record had nothing to judge. The project's own checks
-that follow the command all passed, and each of their fault targets failed as it must. The run record,
-with the timing paths, the ECO stage's report, excerpts of the sign-off
-reports and the sums of the views, is
-[runs/r10_signoff.rst](runs/r10_signoff.rst). Every figure of this README
+| release | commit | whole sign-off run | record |
+|---|---|---|---|
+| 1.0 | ad289df | r10, SIGNOFF PASS, 30 checks passed | [runs/r10_signoff.rst](runs/r10_signoff.rst) |
+| 1.1 | 0cd61f7 | r13, SIGNOFF PASS, 30 checks passed | [runs/r13_signoff.rst](runs/r13_signoff.rst) |
+
+Each release is named by its commit; the repository holds no release tag.
+
+Release 1.1 is release 1.0 with the idle register groups behind clock gates
+(specification section 11), on the frozen outline. Its whole sign-off, run
+r13 (`make signoff` from a clean checkout of commit 0cd61f7, which builds
+the hand-off views first), rebuilt every level to GDS and ended with
+SIGNOFF PASS: 30 checks passed, the lock of the testbench, the outline goal
+and the rebuilt views among them, and frozen, levels, faults and record had
+nothing to judge. The project's own checks that follow the command all
+passed, and each of their fault targets failed as it must. The workload
+power fell from 54.9 mW (r10) to 27.3 mW, with 8,411 of the 8,682 registers
+(96.9%) behind 136 gates. The run record, with the figures against r10, the
+power by unit, the timing paths, the ECO stage's report, the gating and
+clock reports, excerpts of the sign-off reports and the sums of the views,
+is [runs/r13_signoff.rst](runs/r13_signoff.rst). Every figure of this README
 comes from that run unless the table names another. Later commits change
-only records, documents and the target of the stack floor run, which `make
-signoff` does not run.
+only records and documents.
 
 The chip takes the block as views, not as a flow: the LEF, the Liberty
 models at three corners and the standalone SDC of each mode are committed
@@ -34,14 +44,15 @@ in [views/](views/README.rst), and `make handoff` builds them with the GDS,
 both netlists and the SPEF of each corner. The note to the chip is
 [doc/integration.rst](doc/integration.rst).
 
-**Closed:** every target of the specification below, the outline of the RTL
-freeze, the hand-off views and their read-back. **Open:** the items of the
-last section, among them the planned size, which the specification
-corrects, and one surviving mutant that the bench cannot reach in its time.
+**Closed:** every target of the specification below, the power and gating
+targets of release 1.1, the outline of the RTL freeze, the hand-off views
+and their read-back. **Open:** the items of the last section, among them the
+planned size, which the specification corrects, and the surviving mutants
+with their reasons.
 
 ## RTL freeze
 
-The RTL was frozen at commit fd98110; the one change after freeze is listed
+The RTL was frozen at commit fd98110; the changes after freeze are listed
 below.
 Synthesis of the frozen RTL measures 43,502 cells with the ten macros (43,492
 without them) and 0.744 mm2 of cells
@@ -63,6 +74,8 @@ netlist, so that no later change moves the outline.
 | change | reason | checks run after it |
 |---|---|---|
 | The test_mode bypass of rst_sync is the kit's mux cell (sg13g2_mux2_1), placed in the wrapper as the clock gate wrapper places its cell (commit c6e7ac2); synthesis now gives 43,401 cells with the banks, 43,391 without | Synthesis reported the bypass built of loose gates ahead of the synchronizer's clear (its MAP-008 warning), which may glitch when test_mode and the reset pin turn together | equivalence of the placed and routed netlists, four-state check of the RTL and the routed netlist, the bench's reset runs, the whole sign-off run r10 |
+| The peak finder's indexed reads bounded to their arrays (commit 3dbd37c): the bank and timescale folds written as compares, the decided centre's flag and threshold bit taken by step, the replay's row mark read from a 32-entry view | Synthesis of release 1.0 warned on thirteen indexed reads of the unit that could pass the end of their arrays; synthesis of this RTL gives none | the bench runs, equivalence of the placed and routed netlists with the RTL, the whole sign-off run r13 |
+| Clock gating of the idle register groups (release 1.1, specification section 11, commits 35cd22b to 252fe7c): 133 new gates beside the three of release 1.0, each through the clk_gate wrapper and the kit's sg13g2_slgcp_1, the hold mux of each gated register removed, every gate open in shift (scan_en) and while its domain is in reset; the clock tree puts each gate at the centre of its registers on a branch of the nearest tap and balances gated, ungated and bank sinks; synthesis now gives 39,984 cells with the banks, 39,974 without | The power check of r10 summed by unit gave 54.9 mW, of which the 8,672 scan flops drew 34.6 mW and the clock tree 13.4 mW (scripts/power_units.py); 6,982 registers changed in fewer than 5% of the workload's core cycles and drew 26.2 mW between them, each taking every clock edge and holding its value through an enable mux | every bench run with the locked testbench in both simulators, the latency bench, the four-state check of the RTL and the routed netlist, equivalence of the placed and routed netlists, the design review of the plan (design review, section 4), the whole sign-off run r13 |
 
 The outline stays that of the freeze: the floorplan takes the frozen cell
 area, not the netlist's, and the locked limits hold the die area to
@@ -71,70 +84,87 @@ area, not the netlist's, and the locked limits hold the die area to
 ## Targets
 
 Each figure names the run of runs/ that made it; the table of runs gives each
-run's commit. Run r10 is the whole sign-off of commit ad289df, release 1.0.
+run's commit. Run r13 is the whole sign-off of commit 0cd61f7, release 1.1.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner 1.08 V 125 C | 8.695 ns, 3% uncertainty, 5% derate | +1.057 ns worst slack, extracted (read of bank sky1_0 into its data register) | r10 |
-| hold, every corner, both modes | 50 ps uncertainty, met | +0.121 ns at worst (fast corner) | r10 |
+| core clock setup, slow corner 1.08 V 125 C | 8.695 ns, 3% uncertainty, 5% derate | +1.076 ns worst slack, extracted (the peak finder's block sum; the read of bank sky1_0 follows at +1.130 ns) | r13 |
+| hold, every corner, both modes | 50 ps uncertainty, met | +0.113 ns at worst (fast corner, both modes) | r13 |
 | placed slack before the first full pass | no worse than -0.435 ns | +0.35 ns | r02 |
-| fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in either mode | r10 |
-| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival | sdc, constrained and slack checks pass; worst port setup slack +2.092 ns (trg_out) | r10 |
-| outline, locked goal | die area 4,340,000 to 4,340,200 um2; 3:2 at 53% starting utilization | 4,340,101.5 um2 (2,551.50 x 1,701.00 um, 1.500), 52.92% at the floorplan | r10 |
-| clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns | 1.922 ns, 0.536 ns (own script, routed) | r10 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r10 |
-| static IR drop | 3% per rail | 0.256% (3.07 mV) VDD, 0.139% VSS | r10 |
-| DRC, LVS | clean | clean (banks as black boxes) | r10 |
-| size | planned 31,000 cells, ceiling 62,000 | 43,391 synthesized without the banks, 55,074 placed; plan corrected | r10 |
-| sustained input | at most 1.0 fe_clk cycle per event | 1.000 | r10 bench |
-| window close to frame record | under 48,000 cycles | 45,007 | r10 bench |
-| record timing | each record's first word in the model's cycle | every record of every bench run | r10 bench |
-| store port latencies | as the earlier architecture | every access at all ten banks as specified (integration notes, section 3) | r10 |
-| coverage | 90% of lines and branches | 98.40% of lines, 97.03% of branches | r10 |
-| mutants | caught by the bench | 93.3%, 28 of 30 (control 100%); two survivors, listed below | r10 |
-| power, workload | reported | 54.9 mW at the typical corner | r10 |
+| fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in either mode | r13 |
+| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival | sdc, constrained and slack checks pass; worst port setup slack +1.710 ns (trg_valid) | r13 |
+| clock gate enables | met at the slow corner against each gate's own clock | sign-off's slack check; worst +2.124 ns (trg_ready into the trigger port's gate) | r13 |
+| outline, locked goal | die area 4,340,000 to 4,340,200 um2; 3:2 at 53% starting utilization | 4,340,101.5 um2 (2,551.50 x 1,701.00 um, 1.500), 52.92% at the floorplan | r13 |
+| clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns | 2.443 ns, 0.262 ns over gated, ungated and bank sinks (own script, routed) | r13 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r13 |
+| static IR drop | 3% per rail | 0.148% (1.78 mV) VDD, 0.216% (2.60 mV) VSS | r13 |
+| DRC, LVS | clean | clean (banks as black boxes) | r13 |
+| size | planned 31,000 cells, ceiling 62,000 | 39,974 synthesized without the banks (43,391 in r10), 54,071 placed; plan corrected | r13 |
+| sustained input | at most 1.0 fe_clk cycle per event | 1.000 | r13 bench |
+| window close to frame record | under 48,000 cycles | 45,007 | r13 bench |
+| record timing | each record's first word in the model's cycle | every record of every bench run | r13 bench |
+| store port latencies | as the earlier architecture | every access at all ten banks as specified (integration notes, section 3) | r13 |
+| coverage | 90% of lines and branches | 98.35% of lines, 95.93% of branches | r13 |
+| mutants | caught by the bench | 90.0%, 27 of 30 (control 90.0%, 18 of 20); five survivors, listed below | r13 |
+| power, workload, typical corner (release 1.1) | at most 38 mW | 27.3 mW (r10: 54.9 mW); registers 11.7 mW, clock tree 6.6 mW | r13 |
+| registers behind a clock gate (release 1.1) | at least 75% | 96.9%, 8,411 of 8,682 behind 136 gates (own report on the routed netlist) | r13 |
+| hold cells added by the ECO stage | recorded | 2,079 (r10: 1,296) | r13 |
 
 ## Open items and weaknesses
 
 Each item below is open or a known weakness, with its reason.
 signoff/pending holds the rows that sign-off reads.
 
-- The planned size: 43,391 synthesized cells without the banks against the
-  planned 31,000. No lane count from 24 to 48 comes nearer, so
-  specification section 10 corrects the plan; signoff/pending lists it as
-  the project's own row.
-- Two mutants survive sign-off's mutation check of run r10: an
-  unreachable default arm of the peak finder (rtl/peak_find.sv line 58),
-  which is equivalent in effect, and the negative saturation of the
-  1.024 s stack (rtl/test_pipe.sv line 289). No legal configuration takes a
-  stack to -2^26 within the bench's time (369 windows of 524,288 cycles at
-  the least), so `make bench-floor`, a run of its own outside the
-  regression, drives one sky pixel there over 371 windows and checks the
-  saturated stack and every frame against the model. It passed (saturation
-  in frame 368 of 371, held in the next two), and its fault target, a
-  stack that leaves the floor, failed as it must (run record of r10). The mutant that moved trigger records in time, which
-  survived r09, is caught.
-- The core_clk skew over every sink is 0.536 ns in run r10 (own script),
-  within 0.6 ns but up from 0.367 ns in run r09. Read on sign-off's slow
-  extraction of r10 with the layout timer, the 1,024 registers of the mask
-  ring, behind their own clock gate, arrive at 1.493 to 1.708 ns, the other
-  7,161 registers at 1.659 to 2.041 ns and the banks at 1.808 to 2.041 ns:
-  the gated branch is the earliest, and the rest spread over 0.38 ns. Hold
-  is met everywhere; the worst hold path (+0.121 ns, fast corner) starts at
-  a mask ring register.
+- The planned size: 39,974 synthesized cells without the banks against the
+  planned 31,000 (43,391 in r10, before the gating removed the hold muxes).
+  No lane count from 24 to 48 comes nearer, so specification section 10
+  corrects the plan; signoff/pending lists it as the project's own row.
+- Five mutants survive sign-off's mutation check of run r13, each listed
+  with its reason in the run record. Three are equivalent in effect by
+  reasoning alone, not by proof: the default arm of the peak finder's
+  bank_word, which only the idle timescale selects (rtl/peak_find.sv line
+  59), the reset of the peak finder's odd_column, which every job start
+  loads before it is read (line 436, control draw), and the end of the
+  correlator's export_on on a last word that waits at the head of the export
+  buffer (rtl/corr_ctrl.sv line 490, control draw), which moves it one cycle
+  earlier; no bench run reads busy at that cycle. The reset of hrdata
+  (rtl/ahb_slave.sv line 128) is unobservable to the bench, which reads
+  hrdata only in the OKAY cycle of a read, as the interface document
+  specifies; the project's four-state check (`make xcheck-rtl`) failed on a
+  copy of the RTL with that reset removed by hand. The negative saturation
+  of the 1.024 s stack (rtl/test_pipe.sv line 356) lies beyond the bench's
+  time (369 windows of 524,288 cycles at the least), so `make bench-floor`,
+  a run of its own outside the regression, drives one sky pixel there over
+  371 windows (see the run record of r13 for its result on this RTL).
+- The mutation score fell from 93.3% (control 100%) in r10 to 90.0% (control
+  90.0%) in r13, above the 85% limit; the draws differ because the RTL
+  changed.
+- Hold cells: the ECO stage added 2,079 cells against r10's 1,296. Their
+  cause was not analysed endpoint by endpoint; the core_clk tree is 0.52 ns
+  longer than in r10.
+- The fe_clk and ahb_clk gates each have a string of padding buffers of
+  their own, about 200 in all, where one string ahead of each port branch
+  would serve (run record of r11, attempt D). They toggle at 40 and 50 MHz.
+- The fall of scan_en into capture, which opens or closes every gate, is
+  timed in neither mode (design review, case G8). Scan capture (scan_en 0
+  with test_mode 1) is neither timed nor simulated; only the shift is signed
+  off.
+- trg_data stays unknown after a reset until the first word (it carries
+  meaning only while trg_valid is 1; design review, case G7).
+- Widening a gate's enable changes no output, so a mutant that widens an
+  enable survives or is proved equivalent (design review, case G4); RTL
+  assertions check that each gate is open for every load of its group.
 - The ECO stage times the router's own extraction, which gives about a
-  quarter of the resistance that sign-off's extraction gives. Its figures lay within
-  2 ps (hold) and 66 ps (setup, on the safe side) of sign-off's in run r10;
-  the hand-off SPEF is sign-off's extraction (tools/README.rst, section
-  2.4).
+  quarter of the resistance that sign-off's extraction gives. Its figures
+  lay within 4 ps (hold) and 114 ps (setup), both on the safe side, of
+  sign-off's in run r13; the hand-off SPEF is sign-off's extraction
+  (tools/README.rst, section 2.4).
 - The standalone SDC of each mode holds exactly where each check binds, and
   reads hold and outputs more pessimistically elsewhere; the known limits of
   the views are listed in views/README.rst. The LEF obstructs TopMetal1
   over the block but for the supply pins; no chip-level route over it was
   tried.
-- Scan capture (scan_en 0 with test_mode 1) is neither timed nor simulated;
-  only the shift is signed off.
-- The rtl check proves all but 78 of 28,898 compare points; those (test
+- The rtl check proves all but 74 of 28,928 compare points; those (test
   pipe multipliers and the mean) rest on its 20,000 random cycles.
 - The routed netlist is proved equal to the RTL in two steps (routed
   against placed, placed against the RTL). A direct proof ended undecided
@@ -144,8 +174,8 @@ signoff/pending holds the rows that sign-off reads.
 - evt_ready falls up to 3 fe_clk cycles after core_rst_n rather than at
   once, and events taken in that time are discarded (second design review,
   case 1).
-- Synthesis still warns on thirteen indexed reads of the peak finder,
-  although each index now comes from a function that never passes the end.
+- The bench runs take 52 s in all in sign-off's simulator, over the 40 s
+  above which the command notes that gatesim and mutants are slow.
 - DRC and LVS treat the banks as black boxes; the IR drop is static with
   ideal supplies at the TopMetal1 pins; power leaves out glitches.
 
@@ -172,13 +202,15 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make xcheck` | no control output unknown after reset, RTL and routed netlist, four-state |
 | `make equiv-final` | the routed netlist proved equal to the placed one, which `make equiv` proves equal to the RTL |
 | `make clock_report` | insertion delay and skew over every core_clk sink, macro clock pins included |
+| `make doc-image` | the layout picture doc/layout.png, which is generated: the routed layout drawn by OpenROAD, 800 pixels across |
+| `make gating_report` | the clock gates of the routed database, the registers behind each and their share of all registers (at least 75%) |
 | `make floorplan-check` | utilization, outline, keep-outs, pin sides, macro orientation, layers and chains of the placed design |
 | `make handoff` | the hand-off views of the routed block in build/handoff/ (GDS, netlists, SPEF by corner, standalone SDC by mode, LEF, Liberty by corner); the small ones are committed in [views/](views/README.rst) |
 | `make handoff-check` | the views read back as the chip reads them: a stand-in top on the LEF and Liberty against the flat extracted block, the LEF against the routed DEF, the netlist with supplies against the kit's CDL |
 
 Each own check has a fault target (`latency-fault`, `stream-time-fault`,
 `scan-shift-fault`, `xcheck-fault`, `equiv-final-fault`,
-`clock_report_fault`, `check_floorplan_fault`, `eco-proof-fault`,
+`clock_report_fault`, `gating_report_fault`, `check_floorplan_fault`, `eco-proof-fault`,
 `handoff-check-fault`, `bench-floor-fault`) that passes only if the check
 fails on a bad input.
 `build/` is a scratch folder; every stage redoes itself when the content of
