@@ -7,6 +7,7 @@ source flow/trace.tcl
 set stage       [setting_from_env GATING_STAGE fill]
 set share_limit [setting_from_env GATING_SHARE_LIMIT 0.75]
 set report_file [setting_from_env GATING_REPORT $layout_dir/reports/gating.rpt]
+set members_file [setting_from_env GATING_MEMBERS $layout_dir/reports/gating_members.tsv]
 
 read_libraries
 read_db $layout_dir/$stage.odb
@@ -67,18 +68,25 @@ if {$registers == 0} {
 # ------------------------------------------------------------------------------
 set rows {}
 set gated 0
+set members [open $members_file w]
+puts $members "gate\tregister"
 foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
   if {$output eq "NULL"} {
     continue
   }
   set net [$output getNet]
-  set count [expr {$net eq "NULL" ? 0 : [llength [registers_below $net]]}]
+  set below [expr {$net eq "NULL" ? {} : [registers_below $net]}]
+  set count [llength $below]
+  foreach register $below {
+    puts $members "[plain_name [$inst getName]]\t[plain_name [$register getName]]"
+  }
   set domain [source_port [$inst findITerm CLK]]
   lappend rows [list [plain_name [$inst getName]] [[$inst getMaster] getName] $domain $count]
   incr gated $count
 }
 
+close $members
 set share [expr {double($gated) / $registers}]
 set channel [open $report_file w]
 puts $channel [format "Clock gates of %s.odb" $stage]

@@ -4,12 +4,16 @@
 # ------------------------------------------------------------------------------
 """Sum sign-off's power of each instance by unit and kind.
 
-    power_units.py INSTANCES.tsv [ACTIVITY.tcl]
+    power_units.py INSTANCES.tsv [ACTIVITY.tcl] [--members MEMBERS.tsv]
 
 INSTANCES.tsv is the power check's table (instance, cell, internal, switching,
 leakage and total power in watts). With the activity that the power check
 read, registers whose output changes in fewer than 5% of the core cycles are
-counted too. Every line of the table must parse, or the script fails.
+counted too. With the gating report's list of the registers behind each
+gate (MEMBERS.tsv, gate and register by line), the registers' power is also
+summed by family of gates: the gate's path with its indices and bank name
+dropped, and the registers on no gate as the unit's free clock. Every line
+of the table must parse, or the script fails.
 """
 
 import re
@@ -49,13 +53,48 @@ def read_activity(path):
     return rates
 
 
+def family_of(gate):
+    """The family of a gate: its path without the cell, indices or bank."""
+    head, _, rest = gate.partition(".")
+    path = rest if head in BANKS else gate
+    unit = "sram_if" if head in BANKS else head.removeprefix("u_")
+    path = path.removesuffix(".u_cell")
+    if head not in BANKS:
+        path = path.partition(".")[2]
+    return unit, re.sub(r"\[\d+\]", "[]", path)
+
+
+def read_members(path):
+    members = {}
+    with open(path) as channel:
+        if channel.readline().rstrip("\n").split("\t") != ["gate", "register"]:
+            sys.exit(f"power_units: {path} has an unknown header")
+        for number, line in enumerate(channel, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit(f"power_units: line {number} of {path} does not parse")
+            members[fields[1]] = fields[0]
+    return members
+
+
 def main():
-    if len(sys.argv) not in (2, 3):
+    arguments = sys.argv[1:]
+    members = None
+    if "--members" in arguments:
+        at = arguments.index("--members")
+        if at + 1 >= len(arguments):
+            sys.exit(__doc__)
+        members = read_members(arguments[at + 1])
+        del arguments[at:at + 2]
+    if len(arguments) not in (1, 2):
         sys.exit(__doc__)
+    sys.argv = [sys.argv[0]] + arguments
     rates = read_activity(sys.argv[2]) if len(sys.argv) == 3 else None
     cycles = rates["core_clk"] / 2 if rates else None
 
     units = defaultdict(lambda: defaultdict(float))
+    families = defaultdict(lambda: [0, set(), 0.0])
+    seen = set()
     kinds = defaultdict(lambda: [0, 0.0])
     total = 0.0
     with open(sys.argv[1]) as channel:
@@ -84,6 +123,14 @@ def main():
             if kind == "registers":
                 units[unit]["registers"] += 1
                 units[unit]["register_w"] += watts
+                if members is not None:
+                    gate = members.get(name)
+                    key = family_of(gate) if gate else (unit, "(free clock)")
+                    families[key][0] += 1
+                    families[key][2] += watts
+                    if gate:
+                        families[key][1].add(gate)
+                        seen.add(name)
                 if rates is not None:
                     toggles = rates.get(escaped(name) + ".Q")
                     if toggles is None:
@@ -113,6 +160,18 @@ def main():
         if rates is not None:
             line += f" {int(row['quiet']):>6} {row['quiet_w'] * 1e3:>9.2f}"
         print(line)
+
+
+    if members is not None:
+        missing = set(members) - seen
+        if missing:
+            sys.exit(f"power_units: {len(missing)} registers of the gating list are not in the table,"
+                     f" such as {sorted(missing)[0]}")
+        print()
+        print(f"{'unit':<14} {'family':<36} {'gates':>5} {'registers':>9} {'mW':>7}")
+        for (unit, family) in sorted(families, key=lambda key: (key[0], key[1])):
+            count, gates, watts = families[(unit, family)]
+            print(f"{unit:<14} {family:<36} {len(gates):>5} {count:>9} {watts * 1e3:>7.3f}")
 
 
 if __name__ == "__main__":

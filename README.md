@@ -203,7 +203,7 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make equiv-final` | the routed netlist proved equal to the placed one, which `make equiv` proves equal to the RTL |
 | `make clock_report` | insertion delay and skew over every core_clk sink, macro clock pins included |
 | `make doc-image` | the layout picture doc/layout.png, which is generated: the routed layout drawn by OpenROAD, 800 pixels across |
-| `make gating_report` | the clock gates of the routed database, the registers behind each and their share of all registers (at least 75%) |
+| `make gating_report` | the clock gates of the routed database, the registers behind each (listed in build/pnr/reports/gating_members.tsv) and their share of all registers (at least 75%) |
 | `make floorplan-check` | utilization, outline, keep-outs, pin sides, macro orientation, layers and chains of the placed design |
 | `make handoff` | the hand-off views of the routed block in build/handoff/ (GDS, netlists, SPEF by corner, standalone SDC by mode, LEF, Liberty by corner); the small ones are committed in [views/](views/README.rst) |
 | `make handoff-check` | the views read back as the chip reads them: a stand-in top on the LEF and Liberty against the flat extracted block, the LEF against the routed DEF, the netlist with supplies against the kit's CDL |
