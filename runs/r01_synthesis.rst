@@ -2,9 +2,9 @@
 .. r01_synthesis.rst        first synthesis and the lane count
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 r01 First synthesis and the lane count
-=====================================
+======================================
 
 The first synthesis of the whole RTL ran at the planned 32 lanes, with the
 slow-corner Liberty, the technology LEF for wires and every register kept.

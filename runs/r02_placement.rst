@@ -2,9 +2,9 @@
 .. r02_placement.rst        first placement on the designed floorplan
 .. ----------------------------------------------------------------------------
 
-==========================================
+=============================================
 r02 First placement on the designed floorplan
-==========================================
+=============================================
 
 The RTL of commit a6816bb (24 lanes) was synthesized (42,493 cells, 8,484
 registers, 0.730 mm2 of cells) and taken through the floorplan, the scan flop

@@ -247,6 +247,81 @@ input stage with each change of D. The mask ring keeps 5.0 mW: it is open in
 most of the correlator's 2.9 mW, since their accumulators run in every pass
 cycle.
 
+Power by group: expected and saved
+----------------------------------
+
+The same comparison for each gate or family of gates of specification
+section 11.3, whose table gives the r10 power and the expected saving of
+each. The r13 power is that of the registers behind the family's gates, as
+``make gating_report`` lists them (build/pnr/reports/gating_members.tsv),
+summed by ``scripts/power_units.py --members``; the gates' own 0.32 mW is
+not in it. The list was written by the gating report of commit b65a9e2
+on this run's routed database (the report of the run itself has no list;
+its counts are the same).
+
+========== ======================================= ===== ===== ====== ====== ====== ========
+unit       gates                                   count bits  r10 mW r13 mW saved  expected
+========== ======================================= ===== ===== ====== ====== ====== ========
+sram_if    u_capture_gate                          10    640   2.994  0.467  2.53   2.58
+shadow_acc u_s1_gate                               1     13    0.064  0.035  0.03   0.04
+shadow_acc u_s2_gate to u_s6_gate                  5     240   1.237  0.513  0.72   0.81
+shadow_acc g_bank[].u_address_gate                 4     36    0.252  0.129  0.12   0.14
+shadow_acc g_bank[].u_data_gate                    4     256   1.303  0.167  1.14   1.18
+shadow_acc u_count_gate                            1     64    0.293  0.104  0.19   0.19
+shadow_acc u_flag_gate                             1     35    0.164  0.000  0.16   0.16
+frame_ctrl u_sweep_gate                            1     12    0.061  0.003  0.06   0.06
+frame_ctrl u_config_gate                           1     36    0.179  0.003  0.18   0.18
+frame_ctrl u_frame_gate                            1     161   0.760  0.001  0.76   0.76
+corr_ctrl  u_pass_gate                             1     58    0.286  0.190  0.10   0.12
+corr_ctrl  g_frozen[].u_frozen_gate                2     18    0.124  0.052  0.07   0.08
+corr_ctrl  u_band_gate                             1     106   0.570  0.370  0.20   0.23
+corr_ctrl  u_emit_gate                             1     54    0.215  0.009  0.21   0.21
+corr_ctrl  u_export_gate                           1     35    0.173  0.006  0.17   0.17
+corr_ctrl  g_buffer[].u_buffer_gate                4     260   1.221  0.047  1.17   1.21
+test_pipe  u_slot_gate                             1     37    0.140  0.004  0.14   0.14
+test_pipe  g_tag[].u_tag_gate                      3     117   0.448  0.026  0.42   0.42
+test_pipe  g_stage[].u_stage_gate                  8     1094  4.944  0.292  4.65   4.73
+test_pipe  u_clear_gate                            1     12    0.059  0.000  0.06   0.06
+test_pipe  u_rows_gate                             1     18    0.070  0.003  0.07   0.07
+peak_find  u_request_gate                          1     54    0.254  0.064  0.19   0.21
+peak_find  u_write_gate                            1     64    0.287  0.021  0.27   0.27
+peak_find  g_mark_entry[].u_gate                   12    144   0.704  0.012  0.69   0.67
+peak_find  u_job_gate                              1     42    0.184  0.111  0.07   0.07
+peak_find  u_tag_gate                              1     24    0.119  0.020  0.10   0.10
+peak_find  u_word/vertical/excess_gate             3     172   0.768  0.107  0.66   0.71
+peak_find  g_parity[].u_gate                       2     152   0.628  0.067  0.56   0.59
+peak_find  g_row[].u_gate                          3     198   0.758  0.043  0.71   0.74
+peak_find  g_window_column[].g_window_row[].u_gate 6     228   0.879  0.035  0.84   0.86
+peak_find  u_iteration_gate                        1     15    0.064  0.009  0.06   0.06
+peak_find  u_replay_tag_gate                       1     21    0.100  0.001  0.10   0.10
+peak_find  u_prev_gate                             1     55    0.208  0.006  0.20   0.21
+peak_find  u_marker_gate                           1     107   0.488  0.001  0.49   0.49
+peak_find  u_sum_gate                              1     88    0.394  0.003  0.39   0.39
+peak_find  u_record_gate                           1     174   0.758  0.001  0.76   0.76
+peak_find  g_timescale[].u_gate                    3     153   0.698  0.024  0.67   0.67
+regfile    configuration gates                     15    264   1.306  0.003  1.30   1.28
+trg_out    u_trigger_gate                          1     69    0.303  0.000  0.30   0.30
+trg_out    u_hold_gate                             1     65    0.305  0.003  0.30   0.30
+trg_out    u_number_gate                           1     24    0.115  0.000  0.12   0.11
+trg_out    u_skid_gate                             1     34    0.167  0.000  0.17   0.17
+trg_out    u_port_gate                             1     32    0.158  0.004  0.15   0.15
+evt_fifo   g_entry[].u_gate                        16    352   0.500  0.323  0.18   0.44
+reg_bridge u_held_gate                             1     43    0.090  0.000  0.09   0.09
+reg_bridge u_access_gate                           1     43    0.215  0.014  0.20   0.21
+reg_bridge u_response_gate                         1     33    0.167  0.008  0.16   0.17
+ahb_slave  u_address_gate                          1     11    0.023  0.000  0.02   0.02
+ahb_slave  u_read_gate                             1     32    0.068  0.000  0.07   0.07
+total      the 133 new gates                       133   5,995 26.265 3.301  22.96  23.75
+========== ======================================= ===== ===== ====== ====== ====== ========
+
+Every family saved within 0.1 mW of its expectation but the event FIFO's
+entries (0.18 of 0.44 mW, see above). The next largest shortfalls are the
+accumulate stages s2 to s6 of the shadowgram (0.09 mW) and the stages of
+the test pipe (0.08 mW); two families saved 0.02 mW more than expected.
+The families open in most cycles, the peak finder's job gate and the
+correlator's pass and band gates (duties of 0.585 to 0.588), saved 0.07,
+0.10 and 0.20 mW, as their duties allowed.
+
 Gating report
 -------------
 
@@ -539,7 +614,18 @@ simulation took five times as long as on the RTL of release 1.0; the gated
 clocks are the change between them, and the cause inside the simulator was
 not examined.
 
-FLOOR_FAULT
+``make bench-floor-fault`` ran the same test on a test pipe whose negative
+saturation gives -1, which is the survivor's effect (2026-12-23, 20:38 to
+21:50 UTC, 3,954 s of simulation); it failed as it must:
+
+::
+
+   ERROR 1687308330.064 ns [floor] frame 369 status: expected 0x00000048 (free 0x00000000), seen 0x00000040
+   ERROR 1691875469.264 ns [floor] frame 370 status: expected 0x000001c8 (free 0x00000000), seen 0x000001c0
+   BENCH FAIL
+
+The mutant stays a survivor of sign-off's mutation check, whose bench runs
+cannot reach the floor; this run is what covers it.
 
 What was not checked
 ====================

@@ -135,7 +135,10 @@ signoff/pending holds the rows that sign-off reads.
   of the 1.024 s stack (rtl/test_pipe.sv line 356) lies beyond the bench's
   time (369 windows of 524,288 cycles at the least), so `make bench-floor`,
   a run of its own outside the regression, drives one sky pixel there over
-  371 windows (see the run record of r13 for its result on this RTL).
+  371 windows and checks the saturated stack and every frame against the
+  model. On the gated RTL it passed (saturation in frame 368 of 371, held in
+  the next two), and its fault target, a stack that gives -1 at the floor,
+  failed as it must (run record of r13).
 - The mutation score fell from 93.3% (control 100%) in r10 to 90.0% (control
   90.0%) in r13, above the 85% limit; the draws differ because the RTL
   changed.
