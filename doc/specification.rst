@@ -722,6 +722,7 @@ of section 6.1 this gives the following sizes.
    spine   = 2,531.04 - 2 x 784.48 - 2 x 20 (halos)               = 922.08 um
 
 Between two macros a channel keeps about 100 um for cells after both halos.
+Spare cell groups stand in every channel and across the spine (section 12).
 The macro positions are given in this table as the lower left corner of each
 macro in die coordinates, as the floorplan script of run r09 placed them.
 
@@ -1188,3 +1189,221 @@ In shift mode ``scan_en`` and ``test_mode`` are held at 1 by case analysis,
 so no check times the fall of ``scan_en`` into capture. The tester must
 leave ``scan_en`` settled for at least one shift period before the capture
 edge, as for the scan enable of every flop.
+
+12 Spare cells and metal-only changes
+=====================================
+
+12.1 Reason and targets
+-----------------------
+
+Up to release 1.1 the routed block held no spare logic, so any change of its
+function after tape-out, even of one gate, would need new base layers, that is
+every mask, and a new layout. From release 1.2 the block carries groups of
+spare cells spread over its cell area, and a scripted stage that makes a small
+change of the function in the metal and via layers alone, by rewiring spares
+that are already placed. The targets are:
+
+- spare cells between 1% and 3% of the placed cells (fill cells and the banks
+  not counted, the spares counted);
+- every register of the block within 150 um (Manhattan) of a complete group,
+  measured to the farthest cell of the group;
+- at least one group in each of the ten bank channels, and one within 100 um
+  of the pins of each interface edge: ``evt_*`` west, ``h*`` north,
+  ``trg_*`` east and ``scan_*`` south, measured to the centre of that edge's
+  pins;
+- no other target of this specification or of release 1.1 loosened: outline,
+  setup, hold in both modes at both corners, port budgets, insertion at most
+  3.0 ns and skew within 0.6 ns over every core_clk sink, IR drop, power at
+  most 38 mW and at least 75% of the registers gated.
+
+12.2 The group
+--------------
+
+A group is a set of kit cells that stands alone: it has its own tie cells, so
+no input of it shares a net with a cell outside it, and a patch can take any
+cell of it without touching another group. Its kinds follow what a late
+change of this block is likely to need, and the kinds that its control logic
+uses most. The synthesized netlist of run r13 holds 8,651 resettable flops
+(sg13g2_dfrbpq_1, swapped for sg13g2_sdfrbpq_1 by the scan stage), 6,335
+sg13g2_a22oi_1, 4,780 inverters, 3,304 NAND2, 2,502 sg13g2_o21ai_1, 1,623
+NOR2 and 1,289 sg13g2_a21oi_1; it has only six 2-input muxes, since
+synthesis builds selects from AND-OR-INVERT gates.
+
+=========================== ===== ===========================================
+kind                        count why
+=========================== ===== ===========================================
+sg13g2_sdfrbpq_1            2     The flop that the scan netlist uses, with
+                                  its asynchronous reset: a missed pipeline
+                                  stage, a sticky status bit or a resynchronized
+                                  strobe needs one, and a change of a state
+                                  machine or a counter bit often two.
+sg13g2_mux2_1               1     A select between an old and a new source,
+                                  the commonest form of a port-level fix.
+sg13g2_nand2_1              2     With NOR2 and the inverters, any small
+                                  function; two each, so that an AND or OR of
+sg13g2_nor2_1               2     two new terms fits in one group.
+sg13g2_inv_1                2     Polarity, and a constant 1 from a tie-low
+                                  input (a group has no tie-high).
+sg13g2_a21oi_1              1     The AND-OR-INVERT forms that synthesis uses
+sg13g2_a22oi_1              1     most, for a term added to a decode or a
+                                  select in one stage.
+sg13g2_o21ai_1              1     The OR-AND-INVERT form, for a qualifier
+                                  added to an enable or a clear.
+sg13g2_buf_2                1     Drives a patch wire of up to about 300 um,
+                                  the size that synthesis uses most.
+sg13g2_dlygate4sd3_1        1     Hold delay for a patched path, since a
+                                  metal-only change adds no hold cell.
+sg13g2_antennanp            1     A diode for a long patch wire, since a
+                                  metal-only change adds no antenna cell.
+sg13g2_tielo                5     Every input of the group, 36 in all, at
+                                  most 8 on one tie cell for the kit's fanout
+                                  limit of 8.
+=========================== ===== ===========================================
+
+A group has 20 cells, 15 of them usable, about 74 um of row and 281 um2.
+Every input is tied low: a spare flop then has its clock, data, scan data,
+scan enable and reset at 0, so it sits in reset with its output at 0, is no
+clock sink and is on no scan chain; a spare gate's output is constant. Every
+output is left open. A constant 1 for a patch is the output of a spare
+inverter whose input stays on its tie net.
+
+12.3 Number and spread
+----------------------
+
+The groups are as few as the reach of 150 um allows. A Manhattan circle of
+150 um covers 45,000 um2, so the spine of about 922 x 1,678 um needs about 40
+groups, and each of the ten channels, whose registers are the 64 capture
+flops in the two rows under the pins along 784 um of bank, about three, since
+a group beside those rows reaches about 270 um of their length. About 70
+groups, or 1,400 cells, are therefore expected, 2.5% of the about 55,500
+placed cells, inside the 1% to 3% of section 12.1.
+
+The script chooses the places by query of the placed database, with no
+coordinate typed in:
+
+1. It finds the registers (every flop by its kit cell, the clock gates'
+   latches not counted), the banks with their halos, the hard placement
+   blockages, the rows and the pins of each edge.
+2. On a grid of 15 um over the core it takes each point outside the banks
+   and their halos as a candidate centre. It then picks, one at a time, the
+   candidate that reaches the most registers not yet within 135 um of a
+   chosen centre, until every register is reached. The 15 um kept back from
+   150 um is for the spread of a group's cells around its centre.
+3. Each channel without a centre gets one at the middle of its capture rows,
+   and each edge without a centre within 100 um of the middle of its pins
+   gets one there, moved into the core.
+4. Each group is placed (section 12.4), and the distances are measured again
+   from the placed cells. A register still out of reach gets a group of its
+   own at its place, and the measure is repeated.
+
+12.4 Placement
+--------------
+
+The spares are inserted by their own layout stage between placement and the
+clock tree (``flow/spares.tcl``), on the legalized database, so that the
+free row space is known:
+
+- The stage maps the free space of each row from the placed cells, the banks
+  with their halos and the hard placement blockages. The soft blockages over
+  the channels only steer global placement, so spares may stand in the
+  channels; the two capture rows under each bank's pins are left to the
+  capture flops and their buffers.
+- Each cell of a group, widest first, goes into the free gap nearest its
+  centre, on the site grid and in the row's orientation, row by row outward.
+  ``detailed_placement`` then legalizes the whole design and
+  ``check_placement`` confirms it. The spares are then FIRM, so that later
+  legalization around the clock tree, the repairs and the ECO stage leaves
+  them where they are.
+- Every spare gate and tie cell is ``dont_touch``, so that no repair resizes,
+  buffers or removes it. A ``dont_touch`` flop stops the tree builder, so the
+  spare flops are not marked; no repair acts on them, since their clock is on
+  a tie net and their output is open. The tie nets are ``dont_touch`` too.
+- The tree builder sees no spare, since no spare clock pin is on a clock
+  net; the scan chains are stitched in the placement stage, before the
+  spares exist.
+
+``make spare_report`` measures all of this on the routed database, with a
+fault target on a copy in which one region's group is removed and one spare
+input is cut from its tie net.
+
+12.5 Cost
+---------
+
+About 70 groups of 281 um2 take about 20,000 um2, or 2% of the 0.997 mm2 of
+placed cells of run r13, and raise the utilization at the frozen outline from
+58.8% to about 60%. Their leakage at the typical corner is a few microwatts,
+well under 1% of the budget of 38 mW, and they draw no dynamic power, since
+no input of them moves. The tie nets are a few microns long on Metal1 and
+Metal2. In the channels, whose routing leaves the banks towards the spine
+along Metal2 and Metal3, a group adds about 40 pins; it stands off the two
+capture rows, and global routing is compared with that of release 1.1 before
+detailed routing.
+
+12.6 Metal-only changes
+-----------------------
+
+A change of the function after the base layers are frozen is written as a
+patch, a text file of one command a line in the project's own form:
+
+::
+
+   reach  R                   spares within R um of the anchor, 150 by default
+   anchor INSTANCE            the cell that the change is centred on
+   use    LABEL KIND          the nearest free spare of KIND, named LABEL
+   new    NET LABEL PIN       a new net driven by a spare's output
+   join   NET CELL PIN        CELL's PIN leaves its net, tie or not, and joins NET
+   clock  LABEL like REG      a spare flop's clock joins the clock net of register REG
+   reset  LABEL like REG      its reset joins the reset net of REG
+
+A net is named as it is in the routed database, or as ``pin:INSTANCE/PIN``,
+the net on that pin when the line is read. CELL is a label or an instance.
+
+``make metal-eco`` applies the committed patch to a copy of the routed
+database with ``flow/metal_eco.tcl``:
+
+- A spare is free when every input is on its group's tie net and its output
+  is open. The stage takes the free spare of the kind nearest the anchor,
+  and stops with an error, changing nothing, if none lies within the reach.
+  Labels may be reused only within one patch.
+- It rewires only: it connects and disconnects instance pins and creates
+  nets. It adds, removes, moves and resizes no cell, and checks that the
+  cells' names, kinds, places and orientations are those of the input
+  database before it writes its own.
+- It destroys the wires of every net whose pins changed, routes them again
+  globally and in detail (the incremental global route, then
+  ``detailed_route`` on the whole block, which keeps the untouched nets'
+  wires where it can), puts the fill and supply connections back, and writes
+  the patched database, DEF, netlist and GDS.
+- It times the patched block on its own extraction at both corners and
+  reports the worst setup and hold slack of every patched path. Hold and
+  setup are met with spares only: a short path gets the group's delay cell
+  or a buffer pair, a long patch wire the buffer, and an antenna on a long
+  patch wire the group's diode. A path that the patch cannot meet so is a
+  reason to choose another spare, not to add a cell.
+- A spare flop's clock joins the leaf net of a register of the same clock and
+  branch: for an always-enabled register an ungated register's leaf, for a
+  register whose RTL enable equals an existing gate's enable that gate's
+  leaf. The leaf must have fewer than 8 sinks (the kit's fanout limit), or
+  the stage stops. The flop then adds one sink and its wire to that leaf,
+  about 10 to 40 ps to that leaf's insertion, which stays within the 3.0 ns
+  and the 0.6 ns skew of section 7; it is not balanced again. The new flop is
+  on no scan chain, and its faults are not covered by scan.
+- The sign-off of a patched block checks the base layers against the
+  database before the patch (the ``frozen`` check with the base layers, the
+  pins and the outline kept), the patched netlist against the resynthesized
+  changed RTL (``equiv``) and against the changed RTL itself (``rtl``), and
+  the routing, antennas, DRC, LVS and slack.
+
+``make metal-eco-proof`` rehearses this on a planted change of a few gates and
+one register, in a copy of the RTL in the build folder, with its committed
+patch; it is run once for each release and recorded.
+
+A later metal-only release changes the RTL in the repository, and its base
+layers must still be those of the release that went to masks. Its build
+rebuilds the base layers from the repository's files at the commit of that
+release, whose layout repeats exactly at the pinned thread counts, checks
+them against that release's GDS by the ``frozen`` check, and applies the
+committed patches of every metal-only release since, in order, with the
+stage above. The synthesized netlist of the changed RTL serves only the
+equivalence check. Until such a release is made, this is the plan and not a
+built target.
