@@ -52,9 +52,17 @@ proc registers_below {net} {
   return $found
 }
 
+# Spare flops are unclocked until a metal-only change uses them, so they are
+# counted apart and left out of the share
 set registers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_register $inst]} {
+  if {![is_register $inst]} {
+    continue
+  }
+  if {[is_spare $inst] && [source_port [$inst findITerm CLK]] eq ""} {
+    incr spare_flops
+  } else {
     incr registers
   }
 }
@@ -98,11 +106,13 @@ foreach row [lsort -index 0 $rows] {
 puts $channel ""
 puts $channel [format "gates            %6d" [llength $rows]]
 puts $channel [format "registers        %6d" $registers]
+puts $channel [format "spare flops      %6d  (unclocked, not counted)" $spare_flops]
 puts $channel [format "behind a gate    %6d" $gated]
 puts $channel [format "share            %6.1f%%" [expr {100.0 * $share}]]
 close $channel
 puts [format "%d clock gates hold %d of %d registers (%.1f%%), report in %s" \
   [llength $rows] $gated $registers [expr {100.0 * $share}] $report_file]
+puts "$spare_flops spare flops with a tied clock are listed apart and not counted"
 
 set failures 0
 foreach row $rows {

@@ -56,8 +56,9 @@ SCAN_INPUTS      := flow/scan_insert.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorpla
 PDN_INPUTS       := flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/scan.odb
 PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(LAYOUT_COMMON) \
                     $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
-GROUTE_INPUTS    := flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
-CTS_INPUTS       := flow/cts.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+SPARES_INPUTS    := flow/spares.tcl flow/spare_geometry.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+GROUTE_INPUTS    := flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb
+CTS_INPUTS       := flow/cts.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb $(FUNC_SDC)
 ROUTE_INPUTS     := flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
 ECO_INPUTS       := flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
 FILL_INPUTS      := flow/fill.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
@@ -68,8 +69,9 @@ $(eval $(call layout_stamp,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST)))
 $(eval $(call layout_stamp,scan_insert,$(SCAN_INPUTS),$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stamp,pdn,$(PDN_INPUTS),$(LAYOUT_DIR)/scan.odb))
 $(eval $(call layout_stamp,place,$(PLACE_INPUTS),$(LAYOUT_DIR)/pdn.odb))
-$(eval $(call layout_stamp,groute,$(GROUTE_INPUTS),$(LAYOUT_DIR)/place.odb))
-$(eval $(call layout_stamp,cts,$(CTS_INPUTS),$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stamp,spares,$(SPARES_INPUTS),$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stamp,groute,$(GROUTE_INPUTS),$(LAYOUT_DIR)/spares.odb))
+$(eval $(call layout_stamp,cts,$(CTS_INPUTS),$(LAYOUT_DIR)/spares.odb))
 $(eval $(call layout_stamp,route,$(ROUTE_INPUTS),$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stamp,eco,$(ECO_INPUTS),$(LAYOUT_DIR)/route.odb))
 $(eval $(call layout_stamp,fill,$(FILL_INPUTS),$(LAYOUT_DIR)/eco.odb))
@@ -87,6 +89,9 @@ $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/stamps/pdn
 
 $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: $(LAYOUT_DIR)/stamps/place
 	$(call layout_stage,place)
+
+$(LAYOUT_DIR)/spares.odb $(LAYOUT_DIR)/spares.def &: $(LAYOUT_DIR)/stamps/spares
+	$(call layout_stage,spares)
 
 $(LAYOUT_DIR)/groute.odb: $(LAYOUT_DIR)/stamps/groute
 	$(call layout_stage,groute)
@@ -145,14 +150,15 @@ doc-image: $(LAYOUT_DIR)/layout_final.png
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: floorplan scan_insert pdn place groute check_floorplan check_floorplan_fault \
+.PHONY: floorplan scan_insert pdn place spares groute check_floorplan check_floorplan_fault \
         layout_image layout_image_final layout cts route eco fill final clock_report clock_report_fault \
-        gating_report gating_report_fault
+        gating_report gating_report_fault spare_report spare_report_fault hold_cells
 
 floorplan:       $(LAYOUT_DIR)/floorplan.odb
 scan_insert:     $(LAYOUT_DIR)/scan.odb
 pdn:             $(LAYOUT_DIR)/pdn.odb
 place:           $(LAYOUT_DIR)/place.odb
+spares:          $(LAYOUT_DIR)/spares.odb
 groute:          $(LAYOUT_DIR)/groute.odb
 check_floorplan: $(LAYOUT_DIR)/check_floorplan.ok
 layout_image:    $(LAYOUT_DIR)/layout.png
@@ -205,6 +211,38 @@ gating_report_fault: $(LAYOUT_DIR)/fill.odb
 	@grep -q '^FAIL  0.0% of the registers are behind a clock gate' $(LAYOUT_LOGS)/gating_report_fault.log
 	@grep '^FAIL  0.0%' $(LAYOUT_LOGS)/gating_report_fault.log
 	@echo "gating_report failed on the cut gates, as it must"
+
+# ------------------------------------------------------------------------------
+# Spare cell report
+# ------------------------------------------------------------------------------
+# Groups, kinds, share, reach, channels, edges, ties and open outputs on the
+# filled database
+spare_report: $(LAYOUT_DIR)/fill.odb
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(call layout_stage,spare_report)
+	@grep -E '^(ok|FAIL) ' $(LAYOUT_LOGS)/spare_report.log
+
+# The check must fail on the same database with one channel's groups removed
+# and one spare input cut from its tie net
+spare_report_fault: $(LAYOUT_DIR)/fill.odb
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@if SPARE_FAULT=1 SPARE_REPORT=$(LAYOUT_DIR)/reports/spares_fault.rpt $(ROUTER_RUN) flow/spare_report.tcl \
+	    > $(LAYOUT_LOGS)/spare_report_fault.log 2>&1; then \
+	  echo "spare_report passed a block with a channel's groups removed and a spare input cut"; exit 1; \
+	fi
+	@grep -q '^FAIL  channel of sg_a0 holds 0 groups' $(LAYOUT_LOGS)/spare_report_fault.log
+	@grep -q '^FAIL  every spare input is on a tie net of its own group (1 are not' $(LAYOUT_LOGS)/spare_report_fault.log
+	@grep -E '^(fault|FAIL)' $(LAYOUT_LOGS)/spare_report_fault.log
+	@echo "spare_report failed on the planted faults, as it must"
+
+# ------------------------------------------------------------------------------
+# Cells of the ECO stage
+# ------------------------------------------------------------------------------
+# What the cells that the ECO stage adds serve, by the pins that they reach
+hold_cells: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/route.def
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(call layout_stage,hold_cells)
+	@sed -n '1,12p' $(LAYOUT_DIR)/reports/hold_cells.rpt
 
 # The check must fail on a copy of the placed design with sky1_0 turned to R0.
 check_floorplan_fault: $(LAYOUT_DIR)/place.odb

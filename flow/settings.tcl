@@ -94,6 +94,34 @@ set capture_rows           2
 set mouth_depth_spine      40.0
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Kinds and counts of one group; its tie cells are added at most
+# spare_tie_fanout inputs each, for the kit's fanout limit of 8
+set spare_group {
+  sg13g2_sdfrbpq_1      1
+  sg13g2_mux2_1         1
+  sg13g2_nand2_1        2
+  sg13g2_nor2_1         1
+  sg13g2_inv_1          1
+  sg13g2_a21oi_1        1
+  sg13g2_o21ai_1        1
+  sg13g2_buf_2          1
+  sg13g2_dlygate4sd3_1  1
+}
+set spare_tie_cell         sg13g2_tielo
+set spare_tie_fanout       8
+set spare_prefix           spare_
+
+# Every register within spare_reach um of each cell of a group; centres are
+# chosen for spare_centre_reach, leaving room for the spread of the cells
+set spare_reach            150.0
+set spare_centre_reach     125.0
+set spare_candidate_step   15.0
+set spare_edge_reach       100.0
+set spare_edge_ports       {west evt_* north h* east trg_* south scan_*}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 # Trunk from the clock pin to the tap at the spine's centre, buffered every
@@ -362,4 +390,8 @@ proc dbu {block value} {
 
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc is_spare {inst} {
+  return [string match "${::spare_prefix}*" [$inst getName]]
 }
