@@ -19,6 +19,7 @@ FUNC_SDC := constraints/cachalote.sdc
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/metal_eco.mk
 
 # Entries of design.json: TOP, RTL_FILES, CLOCK_PORTS, RESET_PORTS, BENCH_*
 include $(BUILD)/design.mk
@@ -457,7 +458,8 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault xcheck xcheck-fault \
                  equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
-                 handoff-check handoff-check-fault closure-paths
+                 spare_report spare_report_fault metal-eco-fault \
+                 handoff-check handoff-check-fault closure-paths hold_cells
 SIGNOFF_FLAGS ?=
 
 signoff: handoff

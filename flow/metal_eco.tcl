@@ -1,0 +1,407 @@
+# ------------------------------------------------------------------------------
+# metal_eco.tcl                metal-only change from spare cells
+# ------------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/spare_geometry.tcl
+source flow/trace.tcl
+
+set eco_dir     [setting_from_env METAL_ECO_DIR   build/metal-eco]
+set patch_file  [setting_from_env METAL_PATCH     ""]
+set input_db    [setting_from_env METAL_ECO_INPUT $layout_dir/fill.odb]
+set leaf_limit  8
+
+if {$patch_file eq ""} {
+  error "METAL_PATCH names no patch"
+}
+file mkdir $eco_dir/reports
+set report [open $eco_dir/reports/metal_eco.rpt w]
+proc note {text} {
+  puts $::report $text
+  puts $text
+  flush $::report
+}
+
+read_corner_libraries
+read_db $input_db
+set ::clock_tree_built 1
+load_scenes
+set_thread_count $route_threads
+
+set block [ord::get_db_block]
+note "metal-only change of [file tail $input_db] by [file tail $patch_file]"
+
+# ------------------------------------------------------------------------------
+# Cells before the change
+# ------------------------------------------------------------------------------
+proc cell_table {block} {
+  set table [dict create]
+  foreach inst [$block getInsts] {
+    dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $table
+}
+set cells_before [cell_table $block]
+
+# ------------------------------------------------------------------------------
+# Patch commands
+# ------------------------------------------------------------------------------
+set reach   $spare_reach
+set anchor  ""
+set labels  [dict create]
+set touched [dict create]
+set used    {}
+set clocked {}
+set reset_done {}
+
+proc fail {text} {
+  note "stop: $text"
+  close $::report
+  error "metal-only change stopped: $text"
+}
+
+proc cell_of {name} {
+  if {[dict exists $::labels $name]} {
+    return [dict get $::labels $name]
+  }
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no cell or label $name"
+  }
+  return $inst
+}
+
+proc pin_of_cell {name pin} {
+  set iterm [[cell_of $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "$name has no pin $pin"
+  }
+  return $iterm
+}
+
+proc net_of {name} {
+  if {[regexp {^pin:(.+)/([^/]+)$} $name -> cell pin]} {
+    set net [[pin_of_cell $cell $pin] getNet]
+  } elseif {[regexp {^port:(.+)$} $name -> port]} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      fail "no port $port"
+    }
+    set net [$bterm getNet]
+  } else {
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    fail "no net $name"
+  }
+  return $net
+}
+
+proc is_tie_net {net} {
+  return [string match "${::spare_prefix}g*_tie_*" [$net getName]]
+}
+
+proc is_free {inst} {
+  foreach iterm [signal_inputs_of $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![is_tie_net $net]} {
+      return 0
+    }
+  }
+  foreach iterm [signal_outputs_of $inst] {
+    if {[$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+  $net setDoNotTouch 0
+}
+
+# Moves an input pin onto a net
+proc move_input {iterm net} {
+  if {![$iterm isInputSignal]} {
+    fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not an input"
+  }
+  [$iterm getInst] setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  touch $net
+  $iterm connect $net
+}
+
+# Loads on a net other than its driver
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The net itself if it has a free place, else the nearest net with a free
+# place that the same parent net drives through one buffer
+proc free_leaf {net inst} {
+  if {[load_count $net] < $::leaf_limit} {
+    return $net
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    fail "[$net getName] is full and has no driver"
+  }
+  set input [lindex [signal_inputs_of [$driver getInst]] 0]
+  set parent [$input getNet]
+  lassign [inst_centre_um $::block $inst] x y
+  set best ""
+  set best_distance 1e9
+  foreach iterm [$parent getITerms] {
+    set sibling [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_buffer [$sibling getMaster]]} {
+      continue
+    }
+    set leaf [[lindex [signal_outputs_of $sibling] 0] getNet]
+    if {$leaf eq "NULL" || [load_count $leaf] >= $::leaf_limit} {
+      continue
+    }
+    lassign [inst_centre_um $::block $sibling] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "[$net getName] is full and no net beside it under [$parent getName] has a free place"
+  }
+  return $best
+}
+
+set channel [open $patch_file]
+set number 0
+while {[gets $channel text] >= 0} {
+  incr number
+  set text [string trim [regsub {#.*$} $text ""]]
+  if {$text eq ""} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $text]
+  set command [lindex $words 0]
+  switch -- $command {
+    reach {
+      set reach [lindex $words 1]
+    }
+    anchor {
+      set anchor [cell_of [lindex $words 1]]
+      note "line $number: anchor [$anchor getName]"
+    }
+    use {
+      lassign $words - label kind
+      if {$anchor eq ""} {
+        fail "line $number: use before anchor"
+      }
+      if {[dict exists $labels $label]} {
+        fail "line $number: label $label is taken"
+      }
+      lassign [inst_centre_um $block $anchor] ax ay
+      set best ""
+      set best_distance 1e9
+      foreach inst [$block getInsts] {
+        if {![is_spare $inst] || [[$inst getMaster] getName] ne $kind || $inst in $used || ![is_free $inst]} {
+          continue
+        }
+        lassign [inst_centre_um $block $inst] x y
+        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best_distance > $reach} {
+        fail [format "line %d: no free %s within %.0f um of %s" $number $kind $reach [$anchor getName]]
+      }
+      dict set labels $label $best
+      lappend used $best
+      note [format "line %d: %s is %s, %.1f um from the anchor" $number $label [$best getName] $best_distance]
+    }
+    new {
+      lassign $words - name label pin
+      if {[$block findNet $name] ne "NULL"} {
+        fail "line $number: net $name exists"
+      }
+      set iterm [pin_of_cell $label $pin]
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+        fail "line $number: $label/$pin is not an open output"
+      }
+      set net [odb::dbNet_create $block $name]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm connect $net
+      touch $net
+    }
+    join {
+      lassign $words - name cell pin
+      set net [net_of $name]
+      move_input [pin_of_cell $cell $pin] $net
+      note "line $number: $cell/$pin joins [$net getName]"
+    }
+    clock {
+      lassign $words - label like register
+      set flop [cell_of $label]
+      set net [free_leaf [[pin_of_cell $register CLK] getNet] $flop]
+      move_input [$flop findITerm CLK] $net
+      lappend clocked $flop
+      note "line $number: $label clock joins [$net getName], now [load_count $net] sinks"
+    }
+    reset {
+      lassign $words - label how source
+      set flop [cell_of $label]
+      if {$how eq "like"} {
+        set net [free_leaf [[pin_of_cell $source RESET_B] getNet] $flop]
+      } elseif {$how eq "high"} {
+        set net [net_of $source]
+      } else {
+        fail "line $number: reset takes like or high"
+      }
+      move_input [$flop findITerm RESET_B] $net
+      lappend reset_done $flop
+      note "line $number: $label reset joins [$net getName]"
+    }
+    default {
+      fail "line $number: unknown command $command"
+    }
+  }
+}
+close $channel
+
+# ------------------------------------------------------------------------------
+# Checks of the patched netlist
+# ------------------------------------------------------------------------------
+foreach inst $used {
+  if {[is_sequential [$inst getMaster]]} {
+    if {$inst ni $clocked || $inst ni $reset_done} {
+      fail "[$inst getName] has no clock or no reset line"
+    }
+  }
+  foreach iterm [signal_outputs_of $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [load_count $net] == 0} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] drives nothing"
+    }
+  }
+}
+dict for {name net} $touched {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1 && [load_count $net] > 0} {
+    fail "net $name has $drivers drivers"
+  }
+}
+
+proc same_cells {before block what} {
+  set after [cell_table $block]
+  set added 0
+  set removed 0
+  set moved 0
+  set resized 0
+  dict for {name row} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $row 0]} {
+      incr resized
+    } elseif {[lrange [dict get $before $name] 1 end] ne [lrange $row 1 end]} {
+      incr moved
+    }
+  }
+  dict for {name row} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  note "cells $what: $added added, $removed removed, $moved moved, $resized resized"
+  if {$added + $removed + $moved + $resized > 0} {
+    fail "the cells changed $what"
+  }
+}
+same_cells $cells_before $block "after rewiring"
+note "[llength $used] spares used, [dict size $touched] nets touched: [lsort [dict keys $touched]]"
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/reports/metal_eco_drc.rpt \
+  -droute_time_limit $route_time_limit -verbose 1
+global_connect
+same_cells $cells_before $block "after routing"
+
+set violations [check_antennas -report_file $eco_dir/reports/antennas.rpt]
+note "antenna check: $violations violations"
+if {$violations > 0} {
+  fail "the patched wires break antenna rules"
+}
+
+set layout_dir $eco_dir
+save_stage fill 1
+write_def $eco_dir/final.def
+write_verilog -remove_cells $fill_cells $eco_dir/final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $eco_dir/final_pg.v
+
+# ------------------------------------------------------------------------------
+# Timing of the patched block
+# ------------------------------------------------------------------------------
+read_corner_parasitics fill
+foreach {scene mode corner} $scenes {
+  note [format "worst hold  %-11s %7.3f ns" $scene [worst_slack -min -scene $scene]]
+}
+foreach scene {slow shift_slow} {
+  note [format "worst setup %-11s %7.3f ns" $scene [worst_slack -max -scene $scene]]
+}
+foreach {kind command} {
+  slew        max_slew_violation_count
+  capacitance max_capacitance_violation_count
+  fanout      max_fanout_violation_count
+} {
+  note [format "%-11s %d pins over their limit" $kind [sta::$command]]
+}
+
+# Patched paths: through each used spare's output
+foreach inst $used {
+  foreach iterm [signal_outputs_of $inst] {
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    foreach {scene delay} {slow max fast min} {
+      set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -scenes $scene]
+      if {[llength $paths] > 0} {
+        note [format "  %-40s %-5s %s slack %7.3f ns" $pin $scene $delay [get_property [lindex $paths 0] slack]]
+      } else {
+        note [format "  %-40s %-5s %s no path" $pin $scene $delay]
+      }
+    }
+  }
+}
+close $report
+puts "metal-only change written to $eco_dir"
