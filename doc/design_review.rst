@@ -467,3 +467,175 @@ written at least 26 ns before the core reads them; the register file's
 lock stays in its mux; the expected saving of 23.7 mW leaves about 31 mW,
 so 38 mW is credible with the balancing buffers added; and 8,411 of 8,682
 registers (96.9%) stand behind a gate.
+
+5 Review of the spare cell plan
+===============================
+
+The first plan for spare cells and metal-only changes (specification
+section 12) was reviewed before its scripts were run, by working concrete
+cases through it with only the customer's requirements and the
+specification in hand. The cases that failed are in the table below, with
+what was changed in the plan and which test or run covers each. The cases
+that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A spare flop must join a clock leaf, but the tree builder fills
+       leaves to the kit's fanout of 8, and the smallest gated group has 8
+       registers, so the leaf of the register named in ``clock LABEL like
+       REG`` is often full, and the stage would stop. The delay of the new
+       sink was assumed, not measured.
+     - high
+     - The stage takes the nearest leaf with a free place that hangs on the
+       same parent net when REG's leaf is full, and stops only if none has
+       one; a register whose gated leaves are all full gets its enable from
+       the group's mux on an ungated leaf. On run r13's routed database 574
+       of 1,254 leaf nets had a free place. The project's clock script runs
+       on the patched block.
+     - ``make metal-eco-proof`` (the flag joins the ``hresp`` register's
+       leaf) and its clock script, run r14.
+   * - S2
+     - The estimate of about 70 groups used the full reach of 150 um for
+       centres that the plan chose at 135 um, and counted three groups a
+       channel where the capture rows, closed to spares, leave room for
+       four. About 90 to 110 groups of 20 cells would be 3.1 to 4% of the
+       placed cells, over the 3% ceiling, and the plan said neither which
+       target gives way nor how the repeat of step 4 ends.
+     - high
+     - Both targets stand; the group gives way. It now has 13 cells (one
+       flop, one NOR2 and one inverter fewer, no sg13g2_a22oi_1 and no
+       antenna diode, three tie cells), centres are chosen for 125 um,
+       and each added group is placed within half that reach of a register
+       out of reach, at most 60 times. The first script run on the placed
+       database needed 113 groups and 1,469 cells.
+     - ``make spare_report`` on the routed database, run r14.
+   * - S3
+     - A later metal-only release would change the RTL in the repository,
+       against the customer's rule that an ECO leaves the frozen RTL and
+       scripts as they are and holds its RTL change as a patch in
+       ``eco/``. That the layout repeats exactly was asserted, not shown,
+       and the plan did not say where the released GDS is kept.
+     - high
+     - The change now lives in ``eco/NAME`` (an RTL patch for a copy and
+       the metal patch), the build rebuilds the frozen release's database
+       from its own RTL and scripts, and the rebuild is shown to repeat by
+       two builds from clean checkouts. The released GDS is kept by the
+       chip's tape-out archive, outside the repository.
+     - The rehearsal's layout of run r14 and the release run, which rebuild
+       the same database from clean checkouts (compared in the run record).
+   * - S4
+     - The stage timed only the paths through the spares. A new sink on a
+       leaf delays the other registers of that leaf, and the router's
+       detailed pass over the whole block may move the wires of untouched
+       nets, clock nets among them, for example where a patch wire crosses
+       a channel mouth.
+     - high
+     - The stage reports the worst setup and hold of the whole block in
+       every scene and the electrical limits as well as the patched paths,
+       and the rehearsal's sign-off runs every slack, the electrical and
+       clock checks and the project's clock script on the patched block.
+     - ``make metal-eco-proof``, run r14.
+   * - S5
+     - The patch language could not name a port, could give a net two
+       drivers through ``join`` on an output, and did not say that
+       ``anchor`` comes first.
+     - medium
+     - ``port:NAME`` names a port's net; ``join`` moves inputs only and
+       ``new`` takes only an open spare output; the stage checks one driver
+       on every touched net, that each used spare drives a load, and that
+       ``anchor`` comes before ``use``. A spare is taken only when it is
+       free, so a patch that wants another spare gives a nearer anchor.
+     - ``make metal-eco-fault`` (stop on a spare out of reach) and the
+       rehearsal.
+   * - S6
+     - A used flop whose reset stays on its tie net sits in reset for ever,
+       and a register without a reset needs its reset pin high, for which
+       the group has no tie-high. The counts of resettable flops (8,651)
+       and registers (8,682) in the plan disagreed.
+     - medium
+     - Every used flop needs a ``clock`` and a ``reset`` line or the stage
+       stops; ``reset LABEL high NET`` takes a constant 1 from a spare
+       inverter; the reset joins a net with a free place under the fanout
+       rule of S1. The counts are corrected: all 8,682 registers are
+       resettable kit flops (8,651 of one size and 31 of another).
+     - The stage's own stop, and the equivalence check of the rehearsal.
+   * - S7
+     - A group has one delay cell, so a patch with a hold miss of several
+       hundred picoseconds, or one that drives a bank input, whose hold
+       exceeds a flop's clock-to-output, needs cells from several groups.
+     - medium
+     - About three groups lie within 150 um of a point of the spine, each
+       with a delay cell, a buffer and an inverter. A patch joins a bank
+       input ahead of its existing hold cells. The rehearsal does not
+       exercise a bank input.
+     - Not rehearsed; listed as open in the run record.
+   * - S8
+     - A change at a bank's read port would put logic and a detour into the
+       1.6 ns left between A_DOUT and its capture flop.
+     - medium
+     - A patch never puts logic between A_DOUT and the capture flop; it may
+       change what the capture flop drives. Spares stay off the two capture
+       rows.
+     - ``make spare_report`` (keep-outs) and the plan's rule.
+   * - S9
+     - The edge groups stand near the pins, but every interface output
+       comes straight from a flop in the spine, hundreds of microns from
+       its pins, so a port-level fix uses spine groups.
+     - medium
+     - The reach rule already puts a complete group within 150 um of every
+       register, the port flops among them. The edge groups serve input
+       qualification and drive near the pins.
+     - ``make spare_report``, run r14.
+   * - S10
+     - Spares fixed before the clock tree may take the places of clock
+       buffers near the taps and the hub.
+     - medium
+     - The tree's buffers are legalized around the spares; insertion and
+       skew are compared with run r13 in the release record.
+     - The project's clock script, run r14 and the release run.
+   * - S11
+     - "Puts the fill back" could insert new fill cells, which are base
+       layers, and the tie nets are ``dont_touch`` while the stage must
+       rewire them.
+     - medium
+     - The stage leaves the fill as it is and only reconnects supplies; it
+       clears ``dont_touch`` on exactly the spares and nets it rewires.
+     - The ``frozen`` check of the rehearsal with the base layers kept.
+   * - S12
+     - Sign-off might report the unclocked spare flops, the equivalence
+       check must match a used spare with its RTL register, and the gating
+       share did not say whether spare flops count.
+     - low
+     - The spare flops are listed apart in the gating report and not
+       counted. Sign-off's own handling of spares and of the patched
+       register is shown by the release run and by the rehearsal.
+     - Release run and rehearsal, run r14.
+   * - S13
+     - The plan set no size for a patch: about three groups in reach cannot
+       build a wide compare in the peak finder.
+     - low
+     - A patch is limited to about ten gates and two flops in its reach;
+       a larger change needs new base layers.
+     - None; a statement of scope.
+   * - S14
+     - Tie nets span the group's spread, tens of microns, not a few.
+     - low
+     - The plan says up to about 40 um.
+     - None.
+
+The cases that held: five tie cells at 8, 8, 8, 8 and 4 inputs keep the
+kit's fanout (three at 8, 8 and 7 in the final group); one more sink on a
+leaf leaves insertion and skew within 3.0 ns and 0.6 ns; a reach of 150 um
+never crosses a bank and its halos; the spares are inserted after the scan
+chains are stitched and hold their scan enable low, so shift and capture of
+the chains are unchanged; unused spares draw no dynamic power and a used
+flop about 4 uW; the ``evt_*`` and ``h*`` budgets leave room for a gate more;
+and one patch wire fits through a channel mouth.

@@ -1209,12 +1209,15 @@ that are already placed. The targets are:
   measured to the farthest cell of the group;
 - at least one group in each of the ten bank channels, and one within 100 um
   of the pins of each interface edge: ``evt_*`` west, ``h*`` north,
-  ``trg_*`` east and ``scan_*`` south, measured to the centre of that edge's
-  pins;
+  ``trg_*`` east and ``scan_*`` south, measured from the middle of that
+  edge's pins to the farthest cell of the group;
 - no other target of this specification or of release 1.1 loosened: outline,
   setup, hold in both modes at both corners, port budgets, insertion at most
   3.0 ns and skew within 0.6 ns over every core_clk sink, IR drop, power at
   most 38 mW and at least 75% of the registers gated.
+
+The reach and the share bound each other. Where they meet, the group is made
+smaller, and neither target is loosened (section 12.3).
 
 12.2 The group
 --------------
@@ -1223,94 +1226,109 @@ A group is a set of kit cells that stands alone: it has its own tie cells, so
 no input of it shares a net with a cell outside it, and a patch can take any
 cell of it without touching another group. Its kinds follow what a late
 change of this block is likely to need, and the kinds that its control logic
-uses most. The synthesized netlist of run r13 holds 8,651 resettable flops
-(sg13g2_dfrbpq_1, swapped for sg13g2_sdfrbpq_1 by the scan stage), 6,335
-sg13g2_a22oi_1, 4,780 inverters, 3,304 NAND2, 2,502 sg13g2_o21ai_1, 1,623
-NOR2 and 1,289 sg13g2_a21oi_1; it has only six 2-input muxes, since
-synthesis builds selects from AND-OR-INVERT gates.
+uses most. The synthesized netlist of run r13 holds 8,682 registers, all of
+them kit flops with an asynchronous reset (8,651 sg13g2_dfrbpq_1 and 31
+sg13g2_dfrbpq_2, swapped for their scan twins by the scan stage; a register
+without a reset has its reset pin tied high). Its most used logic cells are
+6,335 sg13g2_a22oi_1, 4,780 inverters, 3,304 NAND2, 2,502 sg13g2_o21ai_1,
+1,623 NOR2 and 1,289 sg13g2_a21oi_1; it has only six 2-input muxes, since
+synthesis builds selects from AND-OR-INVERT gates. The group holds the
+following cells.
 
 =========================== ===== ===========================================
-kind                        count why
+kind                        count use
 =========================== ===== ===========================================
-sg13g2_sdfrbpq_1            2     The flop that the scan netlist uses, with
+sg13g2_sdfrbpq_1            1     The flop that the scan netlist uses, with
                                   its asynchronous reset: a missed pipeline
-                                  stage, a sticky status bit or a resynchronized
-                                  strobe needs one, and a change of a state
-                                  machine or a counter bit often two.
+                                  stage, a sticky status bit or a
+                                  resynchronized strobe.
 sg13g2_mux2_1               1     A select between an old and a new source,
-                                  the commonest form of a port-level fix.
-sg13g2_nand2_1              2     With NOR2 and the inverters, any small
-                                  function; two each, so that an AND or OR of
-sg13g2_nor2_1               2     two new terms fits in one group.
-sg13g2_inv_1                2     Polarity, and a constant 1 from a tie-low
+                                  the commonest form of a port-level fix, and
+                                  the hold mux of a flop whose gated leaf is
+                                  full (section 12.6).
+sg13g2_nand2_1              2     With the NOR2 and the inverter, any small
+                                  function; two NAND2, so that an AND of two
+sg13g2_nor2_1               1     new terms fits in one group.
+sg13g2_inv_1                1     Polarity, and a constant 1 from its tie-low
                                   input (a group has no tie-high).
-sg13g2_a21oi_1              1     The AND-OR-INVERT forms that synthesis uses
-sg13g2_a22oi_1              1     most, for a term added to a decode or a
-                                  select in one stage.
+sg13g2_a21oi_1              1     The AND-OR-INVERT form, for a term added to
+                                  a decode or a select in one stage.
 sg13g2_o21ai_1              1     The OR-AND-INVERT form, for a qualifier
                                   added to an enable or a clear.
 sg13g2_buf_2                1     Drives a patch wire of up to about 300 um,
                                   the size that synthesis uses most.
 sg13g2_dlygate4sd3_1        1     Hold delay for a patched path, since a
                                   metal-only change adds no hold cell.
-sg13g2_antennanp            1     A diode for a long patch wire, since a
-                                  metal-only change adds no antenna cell.
-sg13g2_tielo                5     Every input of the group, 36 in all, at
+sg13g2_tielo                3     Every input of the group, 23 in all, at
                                   most 8 on one tie cell for the kit's fanout
                                   limit of 8.
 =========================== ===== ===========================================
 
-A group has 20 cells, 15 of them usable, about 74 um of row and 281 um2.
+A group has 13 cells, 10 of them usable, 46 um of row and 174 um2.
 Every input is tied low: a spare flop then has its clock, data, scan data,
 scan enable and reset at 0, so it sits in reset with its output at 0, is no
 clock sink and is on no scan chain; a spare gate's output is constant. Every
 output is left open. A constant 1 for a patch is the output of a spare
 inverter whose input stays on its tie net.
 
+A first plan had two flops, two NOR2, two inverters, an sg13g2_a22oi_1 and an
+antenna diode in each group, 20 cells with five tie cells. Its reach needed
+about 110 groups, or 2,200 cells and 4% of the placed cells, so the second
+flop, NOR2, inverter, the sg13g2_a22oi_1 and the diode were dropped. A
+change that needs more of one kind takes it from a neighbouring group: about
+three groups lie within 150 um of a point of the spine.
+
 12.3 Number and spread
 ----------------------
 
 The groups are as few as the reach of 150 um allows. A Manhattan circle of
-150 um covers 45,000 um2, so the spine of about 922 x 1,678 um needs about 40
-groups, and each of the ten channels, whose registers are the 64 capture
-flops in the two rows under the pins along 784 um of bank, about three, since
-a group beside those rows reaches about 270 um of their length. About 70
-groups, or 1,400 cells, are therefore expected, 2.5% of the about 55,500
-placed cells, inside the 1% to 3% of section 12.1.
-
-The script chooses the places by query of the placed database, with no
-coordinate typed in:
+150 um covers 45,000 um2, but the distance is measured to the farthest cell
+of a group, whose cells spread over about 20 x 20 um where the rows are
+full, so centres are chosen for a reach of 125 um (31,250 um2 each). The
+spine of about 922 x 1,678 um then needs about 60 groups, and each channel,
+whose registers are the 64 capture flops in the two rows under the pins along
+784 um of bank, four, since a group below the capture rows reaches about
+200 um of their length. The script chooses the places by query of the placed
+database, with no coordinate typed in:
 
 1. It finds the registers (every flop by its kit cell, the clock gates'
-   latches not counted), the banks with their halos, the hard placement
-   blockages, the rows and the pins of each edge.
-2. On a grid of 15 um over the core it takes each point outside the banks
-   and their halos as a candidate centre. It then picks, one at a time, the
-   candidate that reaches the most registers not yet within 135 um of a
-   chosen centre, until every register is reached. The 15 um kept back from
-   150 um is for the spread of a group's cells around its centre.
-3. Each channel without a centre gets one at the middle of its capture rows,
-   and each edge without a centre within 100 um of the middle of its pins
-   gets one there, moved into the core.
-4. Each group is placed (section 12.4), and the distances are measured again
-   from the placed cells. A register still out of reach gets a group of its
-   own at its place, and the measure is repeated.
+   latches not counted), the banks with their halos and capture rows, the
+   hard placement blockages, the rows and the pins of each edge. Candidate
+   centres lie on a grid of 15 um over the core, outside the banks, their
+   halos and their capture rows.
+2. The capture flops of each channel are reached first, from the core edge
+   inwards along their rows.
+3. The spine takes the points of a square lattice turned by 45 degrees, from
+   the inner edge of the west column, whose diamonds of 125 um tile the plane,
+   wherever a point reaches a register still out of reach. A register that
+   no lattice point reaches takes the candidate that reaches the most such
+   registers. Centres whose registers all have another centre in reach are
+   dropped.
+4. Each edge without a centre near the middle of its pins gets one there.
+5. Each group is placed (section 12.4), and the distances are measured again
+   from the placed cells. A register still out of reach gets a group at the
+   candidate within 63 um of it that reaches the most such registers, and the
+   measure is repeated.
+
+On the placed database of release 1.2 this gives 113 groups and 1,469 cells,
+2.66% of the 55,323 placed cells of the routed block (run r14). The largest
+distance from a register to its nearest complete group is 149.4 um.
 
 12.4 Placement
 --------------
 
 The spares are inserted by their own layout stage between placement and the
-clock tree (``flow/spares.tcl``), on the legalized database, so that the
-free row space is known:
+clock tree, on the legalized database, so that the free row space is known:
 
 - The stage maps the free space of each row from the placed cells, the banks
   with their halos and the hard placement blockages. The soft blockages over
   the channels only steer global placement, so spares may stand in the
   channels; the two capture rows under each bank's pins are left to the
-  capture flops and their buffers.
-- Each cell of a group, widest first, goes into the free gap nearest its
-  centre, on the site grid and in the row's orientation, row by row outward.
-  ``detailed_placement`` then legalizes the whole design and
+  capture flops.
+- Each cell of a group, widest first and its tie cells last, goes into the
+  free gap nearest its centre, on the site grid and in the row's
+  orientation. ``detailed_placement`` then legalizes the whole design, which
+  moves no cell since every spare stands in free space, and
   ``check_placement`` confirms it. The spares are then FIRM, so that later
   legalization around the clock tree, the repairs and the ECO stage leaves
   them where they are.
@@ -1318,92 +1336,132 @@ free row space is known:
   buffers or removes it. A ``dont_touch`` flop stops the tree builder, so the
   spare flops are not marked; no repair acts on them, since their clock is on
   a tie net and their output is open. The tie nets are ``dont_touch`` too.
+  A tie net runs over the group's spread, up to about 40 um.
 - The tree builder sees no spare, since no spare clock pin is on a clock
   net; the scan chains are stitched in the placement stage, before the
-  spares exist.
+  spares exist. The clock buffers and the hold cells that come later are
+  legalized around the spares.
 
 ``make spare_report`` measures all of this on the routed database, with a
-fault target on a copy in which one region's group is removed and one spare
+fault target on a copy in which one channel's groups are removed and one spare
 input is cut from its tie net.
 
 12.5 Cost
 ---------
 
-About 70 groups of 281 um2 take about 20,000 um2, or 2% of the 0.997 mm2 of
-placed cells of run r13, and raise the utilization at the frozen outline from
-58.8% to about 60%. Their leakage at the typical corner is a few microwatts,
-well under 1% of the budget of 38 mW, and they draw no dynamic power, since
-no input of them moves. The tie nets are a few microns long on Metal1 and
-Metal2. In the channels, whose routing leaves the banks towards the spine
-along Metal2 and Metal3, a group adds about 40 pins; it stands off the two
-capture rows, and global routing is compared with that of release 1.1 before
-detailed routing.
+The 113 groups of 174 um2 take 19,683 um2, or 2.0% of the 0.997 mm2 of
+placed cells of run r13, and raise the utilization at the frozen outline
+from 58.8% to 59.3% (run r14). Their leakage is a few microwatts, well under
+1% of the budget of 38 mW, and they draw no dynamic power, since no input of
+them moves. In the channels, whose routing leaves the banks towards the spine
+along Metal2 and Metal3, a group adds about 25 pins and stands off the two
+capture rows. The release run records the share, the utilization, the
+power and the global-route overflow against release 1.1.
+
+The spare flops have no clock, so timing sees them as unclocked registers
+with constant inputs. They are not counted among the registers of the gating
+share of section 11 and are listed apart in the gating report.
 
 12.6 Metal-only changes
 -----------------------
 
-A change of the function after the base layers are frozen is written as a
-patch, a text file of one command a line in the project's own form:
+A change of the function after the base layers are frozen leaves the RTL and
+the scripts of the frozen release as they are, so that the build rebuilds
+that release's database. The change is a directory under ``eco/`` that holds
+the RTL change as a patch, which the build applies to a copy of the RTL in the
+build folder, the metal patch below, and a sign-off configuration of its own
+with the same limits and a ``[frozen]`` table.
+
+The metal patch is a text file of one command a line:
 
 ::
 
-   reach  R                   spares within R um of the anchor, 150 by default
-   anchor INSTANCE            the cell that the change is centred on
-   use    LABEL KIND          the nearest free spare of KIND, named LABEL
-   new    NET LABEL PIN       a new net driven by a spare's output
-   join   NET CELL PIN        CELL's PIN leaves its net, tie or not, and joins NET
-   clock  LABEL like REG      a spare flop's clock joins the clock net of register REG
-   reset  LABEL like REG      its reset joins the reset net of REG
+   reach  R                    spares within R um of the anchor, 150 by default
+   anchor CELL                 the cell that the lines below are centred on
+   use    LABEL KIND           the free spare of KIND nearest the anchor
+   new    NET LABEL PIN        a new net driven by a spare's output pin
+   join   NET CELL PIN         CELL's input PIN leaves its net and joins NET
+   clock  LABEL like REG       a spare flop's clock joins a leaf of REG's clock
+   reset  LABEL like REG       its reset joins the net on REG's reset
+   reset  LABEL high NET       its reset joins NET, a constant 1 of the patch
 
-A net is named as it is in the routed database, or as ``pin:INSTANCE/PIN``,
-the net on that pin when the line is read. CELL is a label or an instance.
-
-``make metal-eco`` applies the committed patch to a copy of the routed
-database with ``flow/metal_eco.tcl``:
+A net is named as it is in the routed database, as ``pin:CELL/PIN``, the net
+on that pin when the line is read, or as ``port:NAME``. CELL is a label or an
+instance. ``anchor`` must come before the first ``use``, and may be given
+again. ``make metal-eco`` applies the patch to a copy of the routed database
+with the metal-only stage:
 
 - A spare is free when every input is on its group's tie net and its output
   is open. The stage takes the free spare of the kind nearest the anchor,
   and stops with an error, changing nothing, if none lies within the reach.
-  Labels may be reused only within one patch.
 - It rewires only: it connects and disconnects instance pins and creates
-  nets. It adds, removes, moves and resizes no cell, and checks that the
+  nets. Only an input may be moved by ``join``, and only a spare's output
+  drives a new net, so no net gets two drivers. It adds, removes, moves and
+  resizes no cell and leaves the fill as it is, and it checks that the
   cells' names, kinds, places and orientations are those of the input
-  database before it writes its own.
+  database before it writes its own. It stops if a used flop has no ``clock``
+  or ``reset`` line, or if a used spare's output drives nothing.
+- A spare flop's clock joins the leaf net that clocks REG if that leaf has
+  fewer than 8 sinks (the kit's fanout limit); otherwise the nearest leaf
+  with a free place that hangs on the same parent net, so the same gate or
+  the same tap tree. On run r13's routed database 574 of the 1,254 leaf nets
+  had a free place. If none is free, the patch builds the register's enable
+  with the group's mux and joins an ungated leaf. The new sink and its wire
+  add about 10 to 40 ps to that leaf, which the clock script measures again
+  on the patched block; the leaf is not balanced again. A reset joins REG's
+  reset net under the same fanout rule.
 - It destroys the wires of every net whose pins changed, routes them again
   globally and in detail (the incremental global route, then
-  ``detailed_route`` on the whole block, which keeps the untouched nets'
-  wires where it can), puts the fill and supply connections back, and writes
-  the patched database, DEF, netlist and GDS.
+  ``detailed_route`` on the whole block, which may also move the wires of
+  untouched nets, the clock nets among them), runs the router's antenna check
+  and stops if a patched net breaks an antenna rule, puts the supply
+  connections back, and writes the patched database, DEF, netlist and GDS.
 - It times the patched block on its own extraction at both corners and
-  reports the worst setup and hold slack of every patched path. Hold and
-  setup are met with spares only: a short path gets the group's delay cell
-  or a buffer pair, a long patch wire the buffer, and an antenna on a long
-  patch wire the group's diode. A path that the patch cannot meet so is a
-  reason to choose another spare, not to add a cell.
-- A spare flop's clock joins the leaf net of a register of the same clock and
-  branch: for an always-enabled register an ungated register's leaf, for a
-  register whose RTL enable equals an existing gate's enable that gate's
-  leaf. The leaf must have fewer than 8 sinks (the kit's fanout limit), or
-  the stage stops. The flop then adds one sink and its wire to that leaf,
-  about 10 to 40 ps to that leaf's insertion, which stays within the 3.0 ns
-  and the 0.6 ns skew of section 7; it is not balanced again. The new flop is
-  on no scan chain, and its faults are not covered by scan.
+  reports the worst setup and hold slack of every patched path and of the
+  whole block. Hold and setup are met with spares only: a short path gets a
+  group's delay cell or a buffer and inverter pair, and a long patch wire the
+  buffer. A patch joins a bank input ahead of its hold cells. A path that
+  the patch cannot meet so is a reason to choose another spare, not to add a
+  cell.
+- A patch never puts logic between a bank's A_DOUT and its capture flop,
+  whose read path leaves about 1.6 ns (section 9); it may change what the
+  capture flop drives.
+- A used spare flop is on no scan chain, and its faults are not covered by
+  scan. A patch may take up to about ten gates and two flops within its
+  reach; a larger change, such as a wider compare in the peak finder, needs
+  new base layers.
 - The sign-off of a patched block checks the base layers against the
   database before the patch (the ``frozen`` check with the base layers, the
   pins and the outline kept), the patched netlist against the resynthesized
-  changed RTL (``equiv``) and against the changed RTL itself (``rtl``), and
-  the routing, antennas, DRC, LVS and slack.
+  changed RTL (``equiv``) and against the changed RTL itself (``rtl``), the
+  routing, antennas, DRC, LVS and every slack in both modes at both corners,
+  and the electrical limits. The project's clock script runs on the patched
+  block.
 
 ``make metal-eco-proof`` rehearses this on a planted change of a few gates and
-one register, in a copy of the RTL in the build folder, with its committed
-patch; it is run once for each release and recorded.
+one register at the north edge (section 12.7), in a copy of the RTL, with its
+committed patch; it is run once for each release and recorded.
 
-A later metal-only release changes the RTL in the repository, and its base
-layers must still be those of the release that went to masks. Its build
-rebuilds the base layers from the repository's files at the commit of that
-release, whose layout repeats exactly at the pinned thread counts, checks
-them against that release's GDS by the ``frozen`` check, and applies the
-committed patches of every metal-only release since, in order, with the
-stage above. The synthesized netlist of the changed RTL serves only the
-equivalence check. Until such a release is made, this is the plan and not a
-built target.
+The base layers of a metal-only release must be those of the release that
+went to masks. Its build rebuilds them from the frozen release's RTL and
+scripts in the repository, which the router repeats exactly at the pinned
+thread counts with the tool and kit versions that tools/ records, and the
+``frozen`` check compares the patched block with that rebuilt database. The
+rebuild is shown to repeat by building the release twice from clean
+checkouts and comparing the two databases. The released GDS itself is kept
+by the chip's tape-out archive, outside the repository, and the comparison of
+its base layers with the rebuilt ones is the chip team's first step of a
+metal-only release.
+
+12.7 Rehearsal
+--------------
+
+The planted change adds a sticky error flag to the AHB slave. A flop of
+ahb_clk is set by every ERROR response (``hresp``) and cleared only by
+``ahb_rst_n``, and bit 31 of ``hrdata`` returns the OR of the read data's
+bit 31 and the flag. Its patch takes one spare flop, two NOR2 and two
+inverters (or a NAND2 for an OR of inverted terms) from the groups near the
+north edge, joins the flop's clock to the leaf of the ``hresp`` register and
+its reset to that register's reset, and moves the D pin of the ``hrdata[31]``
+register to the new OR. The change is not part of the block's function: the
+RTL patch is applied only to a copy in the build folder.
