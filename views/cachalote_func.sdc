@@ -15,9 +15,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.440       2.207      1.083       0.980
-# ahb_clk         2.738       2.477      1.154       1.044
-# fe_clk          2.854       2.582      1.165       1.054
+# core_clk        2.419       2.189      1.068       0.966
+# ahb_clk         2.732       2.472      1.151       1.042
+# fe_clk          2.836       2.566      1.164       1.053
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -54,10 +54,10 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  13.854 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.054 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.418 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.165 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  13.836 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.053 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.434 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.164 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
@@ -66,19 +66,19 @@ set_output_delay -clock fe_clk   -min  -1.165 [get_ports {evt_ready}]
 # The fabric releases ahb_rst_n from a register of its own on ahb_clk,
 # so its release is timed as recovery and removal with the AHB input
 # budget.
-set_input_delay  -clock ahb_clk  -max  12.738 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.044 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.523 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.154 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.732 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.042 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.528 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.151 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.340 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   0.980 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   2.093 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.083 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.319 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   0.966 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   2.111 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.068 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
