@@ -140,6 +140,25 @@ $(LAYOUT_DIR)/layout_final.png: $(LAYOUT_DIR)/stamps/layout_image_final
 
 layout_image_final: $(LAYOUT_DIR)/layout_final.png
 
+# The routed layout with a red mark on each spare group, from the spare report
+SPARE_MARKS := $(LAYOUT_DIR)/reports/spares_groups.tsv
+
+$(LAYOUT_DIR)/layout_spares.png: $(LAYOUT_DIR)/stamps/layout_image_final $(SPARE_MARKS)
+	@mkdir -p $(LAYOUT_LOGS)
+	IMAGE_STAGE=final IMAGE_DIE_FIT=1 $(IMAGE_RUN) flow/layout_image.tcl > $(LAYOUT_LOGS)/layout_image_spares.log 2>&1
+	scale=$$(awk '/^DIEAREA/ {print $$7 / 1000.0 / 1000.0; exit}' $(LAYOUT_DIR)/final.def); \
+	height=$$(awk '/^DIEAREA/ {print $$8 / 1000.0; exit}' $(LAYOUT_DIR)/final.def); \
+	marks=$$(awk -v s=$$scale -v h=$$height 'NR > 1 {x = $$2 / s; y = (h - $$3) / s; \
+	    printf "circle %.1f,%.1f %.1f,%.1f ", x, y, x + 5, y}' $(SPARE_MARKS)); \
+	$(SHRINK_RUN) $(LAYOUT_DIR)/layout_final_die.png -fill red -stroke white -strokewidth 1 -draw "$$marks" $@
+
+$(SPARE_MARKS): $(LAYOUT_DIR)/fill.odb
+	$(MAKE) --no-print-directory spare_report
+
+.PHONY: spare-image
+spare-image: $(LAYOUT_DIR)/layout_spares.png
+	$(SHRINK_RUN) $< -colors 64 PNG8:doc/layout_spares.png
+
 # The README's picture: the routed layout, 800 pixels across in 64 colours
 SHRINK_RUN ?= convert
 
