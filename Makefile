@@ -381,7 +381,7 @@ SCAN_MODELS  := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcel
 SCAN_RUN      = python3 scripts/scan_shift.py --simulator '$(SIMULATOR_GATES)' \
                 --harness tb/scan/scan_shift_tb.sv --seed $(SCAN_SEED) $(addprefix --model ,$(SCAN_MODELS))
 
-.PHONY: scan-shift scan-shift-fault scan-shift-placed
+.PHONY: scan-shift scan-shift-fault scan-shift-placed scan-shift-spare-fault
 scan-shift: $(MACRO_SET)
 	@mkdir -p $(SCAN_DIR)/shift
 	$(SCAN_RUN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/shift \
@@ -390,6 +390,19 @@ scan-shift: $(MACRO_SET)
 # The placed netlist, as far as CI takes the layout
 scan-shift-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
+
+# A spare flop that a metal-only change clocks is on no chain, so the check
+# must fail on the netlist of make metal-eco
+scan-shift-spare-fault: $(MACRO_SET)
+	$(MAKE) --no-print-directory metal-eco
+	@mkdir -p $(SCAN_DIR)/spare
+	@if $(SCAN_RUN) --netlist $(METAL_ECO_DIR)/final.v --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/spare \
+	    > $(SCAN_DIR)/spare/result.txt 2>&1; then \
+	  echo "scan-shift-spare-fault: the check passed a clocked spare flop on no chain"; exit 1; \
+	fi
+	@grep -q '^scan-shift: 1 flops are on no chain, e.g. spare_' $(SCAN_DIR)/spare/result.txt
+	@grep 'on no chain' $(SCAN_DIR)/spare/result.txt
+	@echo "scan-shift-spare-fault: the check failed on the used spare flop, as it must"
 
 # A copy of the netlist with chain 3 one flop short and chain 6 cut at a
 # flop's D net must fail the shift on those two chains and on no other.
@@ -455,7 +468,7 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 
 # The project's own checks follow the command's run, and every one of them
 # runs whatever the others gave. SIGNOFF_FLAGS may add --record.
-OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault xcheck xcheck-fault \
+OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
                  equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault \

@@ -29,6 +29,37 @@ def fail(message):
 
 
 # ------------------------------------------------------------------------------
+# Unused spare flops
+# ------------------------------------------------------------------------------
+def read_nets(netlist):
+    """Nets that an instance input or an output port reads."""
+    nets = set()
+    for instance in netlist.instances.values():
+        directions = netlist.directions.get(instance.cell, {})
+        for pin, bits in instance.pins.items():
+            if directions.get(pin) != "output":
+                nets.update(bits)
+    for name, source in netlist.aliases.items():
+        nets.add(source)
+    return nets
+
+
+def is_unused_spare(netlist, instance, read):
+    """A flop whose clock, data, scan and reset pins all come from tie-low
+    cells and whose output nobody reads."""
+    for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+        try:
+            kind, what, inversions = netlist.source(netlist.net(instance, pin))
+        except NetlistError:
+            return False
+        if kind != "pin" or inversions or what[1].cell != "sg13g2_tielo":
+            return False
+    outputs = [bit for pin, bits in instance.pins.items()
+               if netlist.directions.get(instance.cell, {}).get(pin) == "output" for bit in bits]
+    return not any(bit in read for bit in outputs)
+
+
+# ------------------------------------------------------------------------------
 # Trace against the stitcher's report
 # ------------------------------------------------------------------------------
 def trace(arguments):
@@ -59,10 +90,16 @@ def trace(arguments):
             if clock != domain:
                 found.append(f"{len(members)} flops clocked from {clock}, e.g. {members[0].plain}")
 
-    # Every flop sits on one chain
+    # Every flop sits on one chain but the unused spares, which are listed
     on_chain = {flop.name for chain in traced.values() for flop in chain.flops}
     loose = [instance for instance in netlist.instances.values()
              if netlist.is_flop(instance.cell) and instance.name not in on_chain]
+    read = read_nets(netlist)
+    spares = [instance for instance in loose if is_unused_spare(netlist, instance, read)]
+    loose = [instance for instance in loose if instance not in spares]
+    if spares:
+        print(f"scan-shift: {len(spares)} unused spare flops (every input tied low, output open) are on no chain, "
+              f"e.g. {spares[0].plain}")
     if loose:
         general.append(f"{len(loose)} flops are on no chain, e.g. {loose[0].plain} ({loose[0].cell})")
     return report, traced, problems, general, len(on_chain)
