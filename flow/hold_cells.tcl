@@ -73,6 +73,62 @@ proc ends_below {net seen} {
   return $ends
 }
 
+# Clock gate above a register, through clock buffers, or "" for none
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[$source findITerm GCLK] ne "NULL"} {
+      return [$source getName]
+    }
+    if {![is_buffer [$source getMaster]]} {
+      return ""
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# Launching register of a chain link, back through buffers
+proc launch_of {net} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {![is_buffer [$source getMaster]]} {
+      return $source
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# Scan links by the clocks of their two ends
+proc link_kind {launch capture} {
+  if {$launch eq "" || ![is_scan_flop [$launch getMaster]]} {
+    return "from no register"
+  }
+  if {[[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]} {
+    return "same leaf net"
+  }
+  set from [gate_above $launch]
+  set to [gate_above $capture]
+  if {$from eq $to} {
+    return [expr {$from eq "" ? "both ungated, other leaves" : "same gate, other leaves"}]
+  }
+  if {$from eq "" || $to eq ""} {
+    return "gated and ungated"
+  }
+  return "different gates"
+}
+
+set links [dict create]
 set by_kind [dict create]
 set by_unit [dict create]
 set by_master [dict create]
@@ -99,6 +155,10 @@ foreach inst [$block getInsts] {
         lappend units port
       } else {
         lappend kinds [end_kind $end]
+        if {[end_kind $end] eq "flop scan data"} {
+          set capture [$end getInst]
+          dict set links [$capture getName] [link_kind [launch_of [$end getNet]] $capture]
+        }
         lappend units [lindex [split [plain_name [[$end getInst] getName]] "."] 0]
       }
     }
@@ -121,6 +181,15 @@ puts $report ""
 puts $report "by the unit of the pins reached (a cell can reach several)"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $by_unit] {
   puts $report [format "  %6d  %s" $count $unit]
+}
+puts $report ""
+puts $report "scan links that new cells reach, by the clocks of their two ends"
+set link_counts [dict create]
+dict for {name kind} $links {
+  dict incr link_counts $kind
+}
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $link_counts] {
+  puts $report [format "  %6d  %s" $count $kind]
 }
 puts $report ""
 puts $report "by cell"

@@ -31,6 +31,8 @@ QUIET_SHARE = 0.05
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spares"
     if "." not in name:
         return None
     head = name.split(".", 1)[0]
