@@ -10,8 +10,8 @@ with ten RM_IHPSG13_1P_512x64 banks inside and one supply. Its core clock runs
 at 115 MHz, the event stream at 40 MHz and the AHB-Lite slave at 50 MHz. The
 chip places it as a macro from the views of section 2, leaves TopMetal2 over
 it free for its own grid, and feeds VDD and VSS on the block's TopMetal1
-straps. The figures below come from the whole sign-off run r13 of the
-release commit of release 1.1 unless another run is named (the table of runs in runs/
+straps. The figures below come from the whole sign-off run r15 of the
+release commit of release 1.2 unless another run is named (the table of runs in runs/
 gives its commit).
 
 2 Views
@@ -76,7 +76,7 @@ the pins (A_MEN, A_WEN, A_ADDR, A_DIN); specification section 2.5 describes
 each cause. The specified figures are those of the reference model. The
 measured figures were taken by the latency testbench (``make latency``), which
 watches the pins of all ten banks through the sustained workload and
-matches every access to its cause, in run r13. Every access met its figure.
+matches every access to its cause, in run r15. Every access met its figure.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ own skew.
 
 The table gives the late arrival of the rising edge from each clock pin at
 the registers and at the bank clock pins, with the 5% derate, on sign-off's
-extraction of run r13 (``make closure-paths``).
+extraction of run r15 (``make closure-paths``).
 
 .. list-table::
    :header-rows: 1
@@ -258,104 +258,104 @@ extraction of run r13 (``make closure-paths``).
      - slow
      - registers
      - 8,195
-     - 2.347
-     - 2.440
-     - 2.583
-     - 0.236
+     - 2.318
+     - 2.419
+     - 2.562
+     - 0.244
    * -
      -
      - banks
      - 10
-     - 2.381
-     - 2.421
-     - 2.489
-     - 0.108
+     - 2.344
+     - 2.392
+     - 2.473
+     - 0.129
    * -
      - typical
      - registers
      - 8,195
-     - 1.534
-     - 1.580
-     - 1.661
-     - 0.128
+     - 1.504
+     - 1.563
+     - 1.636
+     - 0.131
    * -
      -
      - banks
      - 10
-     - 1.533
-     - 1.558
-     - 1.598
-     - 0.065
+     - 1.504
+     - 1.535
+     - 1.581
+     - 0.076
    * -
      - fast
      - registers
      - 8,195
-     - 1.048
-     - 1.083
-     - 1.129
-     - 0.081
+     - 1.017
+     - 1.068
+     - 1.103
+     - 0.086
    * -
      -
      - banks
      - 10
-     - 1.066
-     - 1.083
-     - 1.108
-     - 0.042
+     - 1.041
+     - 1.064
+     - 1.089
+     - 0.048
    * - fe_clk
      - slow
      - registers
      - 388
-     - 2.758
-     - 2.835
-     - 2.906
-     - 0.149
+     - 2.802
+     - 2.836
+     - 2.882
+     - 0.080
    * -
      - typical
      - registers
      - 388
-     - 1.722
-     - 1.764
-     - 1.805
-     - 0.083
+     - 1.749
+     - 1.762
+     - 1.790
+     - 0.041
    * -
      - fast
      - registers
      - 388
-     - 1.135
-     - 1.165
-     - 1.189
-     - 0.054
+     - 1.155
+     - 1.164
+     - 1.182
+     - 0.027
    * - ahb_clk
      - slow
      - registers
      - 99
-     - 2.719
-     - 2.745
-     - 2.769
-     - 0.050
+     - 2.714
+     - 2.732
+     - 2.747
+     - 0.033
    * -
      - typical
      - registers
      - 99
-     - 1.694
-     - 1.712
-     - 1.728
-     - 0.034
+     - 1.693
+     - 1.705
+     - 1.710
+     - 0.017
    * -
      - fast
      - registers
      - 99
-     - 1.137
-     - 1.155
-     - 1.166
-     - 0.029
+     - 1.139
+     - 1.151
+     - 1.157
+     - 0.018
 
 Most core_clk registers stand behind clock gates (specification section
 11), and the tree balances the gated registers, the ungated ones and the
 bank clock pins together: over every core_clk sink the project's clock
-script measured an insertion delay of 2.443 ns and a skew of 0.262 ns at the
-slow corner in run r13 (without the derate). The three clocks are
+script measured an insertion delay of 2.448 ns and a skew of 0.273 ns at the
+slow corner in run r15 (without the derate). The three clocks are
 asynchronous to one another, and every crossing inside the block runs
 through its own synchronizers, so the chip needs no relation between them.
 
@@ -395,7 +395,7 @@ ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
 
 Every flop is a scan flop, stitched into eight chains, each within one
 clock domain, so no chain needs a lockup latch. Chain k runs from
-scan_in[k] to scan_out[k] as the table gives (lengths of run r13).
+scan_in[k] to scan_out[k] as the table gives (lengths of run r15).
 
 ===== ========== ======= ================
 chain clock      flops   ports
@@ -430,14 +430,14 @@ them from its TopMetal2 grid. Inside, Metal1 rails run along the rows, and
 Metal5 straps over each bank join its Metal4 supply stripes (specification
 section 8).
 
-The figures in this table are those of run r13.
+The figures in this table are those of run r15.
 
 ============================== =====================================
 figure                         value
 ============================== =====================================
-workload power, typical corner 27.3 mW (clock 9.1 mW, banks 3.6 mW)
-static IR drop, VDD            0.148% (1.78 mV)
-static IR drop, VSS            0.216% (2.60 mV)
+workload power, typical corner 27.4 mW (clock 9.2 mW, banks 3.6 mW)
+static IR drop, VDD            0.158% (1.89 mV)
+static IR drop, VSS            0.213% (2.55 mV)
 block's share of the chip's    3% of the supply on each rail
 drop budget
 ============================== =====================================
@@ -449,3 +449,44 @@ leaves out glitch power. With 8,411 of the 8,682 registers behind 136
 clock gates, the power follows the activity more closely than in release
 1.0 (54.9 mW, run r10): a workload with more events or triggers than the
 bench's opens the gates more often and draws more.
+
+9 Spare cells
+=============
+
+The block holds 113 groups of spare cells for metal-only changes
+(specification section 12), placed before the clock tree and held in place
+since. Each group has the cells below; every input is tied low to one of
+the group's own three sg13g2_tielo cells and every output is open, so a
+spare flop sits in reset, unclocked and on no scan chain. The figures are
+those of the spare report of run r15 (``make spare_report``).
+
+==================== ===== ==========
+cell                 count in block
+==================== ===== ==========
+sg13g2_sdfrbpq_1     1     113
+sg13g2_mux2_1        1     113
+sg13g2_nand2_1       2     226
+sg13g2_nor2_1        1     113
+sg13g2_inv_1         1     113
+sg13g2_a21oi_1       1     113
+sg13g2_o21ai_1       1     113
+sg13g2_buf_2         1     113
+sg13g2_dlygate4sd3_1 1     113
+sg13g2_tielo         3     339
+==================== ===== ==========
+
+The 1,469 spare cells are 2.66% of the 55,323 placed cells. Every register
+lies within 150 um of a complete group (149.4 um at worst). Each bank channel
+holds three to five groups (38 in all), the spine 75, and the pins of each
+edge have a group within 100 um of their middle. The place of each group is
+listed by ``make spare_report`` in build/pnr/reports/spares_groups.tsv, and
+doc/layout_spares.png marks them on the routed layout.
+
+A change of the block's function after tape-out is made in the block's
+repository as a directory under eco/ with an RTL patch and a metal patch,
+and ``make metal-eco`` rewires the spares in the metal and via layers alone.
+The base layers of the block's GDS, its pins and its outline stay as they
+are, so the chip's base masks are unchanged. The chip then takes a new GDS,
+netlist and SPEF of the block, and a new timing view if the change touches a
+port's path. The stage was rehearsed on a planted change of one register and
+four gates in run r15 (specification section 12.7).

@@ -28,6 +28,8 @@ r10   c6e7ac2  whole sign-off   +1.057(5) 0.00     +0.121   n/a    0          43
 r11   d6c8dd3  routed, slack    +0.927(7) 0.00     +0.122   n/a    n/a        40040 n/a          r11_gating_layout
 r12   d6c8dd3  whole sign-off   n/a (8)   n/a      n/a      n/a    not run    40040 n/a          r12_signoff
 r13   252fe7c  whole sign-off   +1.076(5) 0.00     +0.113   n/a    0          39974 2.498 (4)    r13_signoff
+r14   252fe7c  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r14_release_candidate
+r15   252fe7c  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r15_signoff
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
@@ -39,15 +41,19 @@ Note (3): Sign-off groups slack, electrical and clocks on the routed DEF, with
 extracted parasitics. Hold is the worst of both modes at every corner.
 
 Note (4): Routed cells without fill, and macros, at 58.2% utilization of the core
-(58.8% in r13).
+(58.8% in r13, 59.3% in r14 and r15 with the spare cells).
 
 Note (5): Sign-off slack at the slow corner with extracted parasitics. Runs r04,
 r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
 ended SIGNOFF PASS with 29, r10, the release run of 1.0 (commit ad289df,
 with the reset bypass of RTL commit c6e7ac2), ended SIGNOFF PASS with 30,
-and r13, the release run of 1.1 (commit 0cd61f7, with the clock gating of
-RTL commits up to 252fe7c), ended SIGNOFF PASS with 30. Run r07 ran the
-slack check alone.
+r13, the release run of 1.1 (commit 0cd61f7, with the clock gating of
+RTL commits up to 252fe7c), ended SIGNOFF PASS with 30, r14 (commit
+e7a6d30, the layout with spare cells) ended SIGNOFF PASS with 29 and the
+lock check not applicable, with the project's scan shift check failed, and
+r15, the release run of 1.2 (commit 39968bd), ended SIGNOFF PASS with 30.
+Runs r14 and r15 give the same layout, and their "ovfl" is that of the
+routing stage's global route. Run r07 ran the slack check alone.
 
 Note (6): The project's own checks on the RTL from commit d119faa to the frozen
 RTL of fd98110 and on the layouts built from them; r09 repeats them all on
