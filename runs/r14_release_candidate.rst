@@ -105,7 +105,8 @@ total cells added                1,296   2,079   2,114
 Two thirds of the cells mend hold on scan links, which only shift mode
 times: the launching flop's Q drives the next flop's SCD over a few microns,
 so any clock skew between the two must be covered by buffers. Of the 1,181
-scan links that the new cells of r14 reach, 1,039 join registers behind
+scan links that the new cells of r14 reach (counted by the script of commit
+3b6c563, run on this layout), 1,039 join registers behind
 different clock gates and 141 a gated and an ungated register; one joins two
 ungated leaves and none two registers of one leaf. The chains are stitched
 by place (flow/scan_stitch.tcl), and since release 1.1 neighbours in place

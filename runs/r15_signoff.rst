@@ -281,7 +281,8 @@ and the design rules on the router's extraction:
 What the cells serve, by ``make hold_cells``, and its comparison with r10
 and r13, is in the record of r14, whose layout is this one: 1,394 cells
 mend hold only on scan links, 371 on register data, 100 on both, 121 at bank
-inputs and 128 elsewhere. Of the 1,181 scan links reached, 1,039 join
+inputs and 128 elsewhere. Of the 1,181 scan links reached (counted by the
+script of commit 3b6c563 on the same layout), 1,039 join
 registers behind different clock gates, 141 a gated and an ungated register
 and one two ungated leaves.
 
