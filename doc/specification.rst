@@ -564,13 +564,13 @@ high this timing also sets the latency of section 4.4.
 The three clocks are asynchronous to one another. Their frequencies are given
 in this table.
 
-============ ============ ============= ==========================
-clock        func         shift         domain
-============ ============ ============= ==========================
-core_clk     115 MHz      25 MHz        core
-fe_clk       40 MHz       25 MHz        front end of ``evt_fifo``
-ahb_clk      50 MHz       25 MHz        ``ahb_slave``, bridge side
-============ ============ ============= ==========================
+============ ============ ============= ============= ==========================
+clock        func         shift         capture       domain
+============ ============ ============= ============= ==========================
+core_clk     115 MHz      25 MHz        25 MHz        core
+fe_clk       40 MHz       25 MHz        25 MHz        front end of ``evt_fifo``
+ahb_clk      50 MHz       25 MHz        25 MHz        ``ahb_slave``, bridge side
+============ ============ ============= ============= ==========================
 
 The correlator lanes and the mask ring are clocked through ``clk_gate``,
 which instantiates sg13g2_slgcp_1 with its test enable driven by scan_en. The
@@ -660,19 +660,169 @@ ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
 5.5 Modes
 ---------
 
-The block has two modes. In func, scan_en and test_mode are 0 and the clocks
-run at their functional frequencies. In shift, scan_en and test_mode are held
-at 1 by case analysis, and the three clocks run at 25 MHz. All flops are
-scan flops, and the clock gates are transparent while scan_en is 1.
+The block has three modes, each timed at every corner with its own case
+analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - mode
+     - scan_en, test_mode
+     - resets
+     - clocks
+   * - func
+     - 0, 0 (case analysis)
+     - free, released through ``rst_sync``
+     - 115, 50 and 40 MHz, asynchronous to one another
+   * - shift
+     - 1, 1 (case analysis)
+     - held inactive (case analysis)
+     - all three at 25 MHz, pulsed together in phase
+   * - capture
+     - free (timed as an input), 1 (case analysis)
+     - held inactive (case analysis)
+     - 25 MHz; one domain's clock pulses once, the other two stay low
+
+All flops are scan flops, and the clock gates are transparent while scan_en
+is 1. In capture each gate follows its functional enable, so a register
+behind a closed gate keeps the value that the shift loaded.
 
 There are eight scan chains, each within one clock domain, so no chain needs
 a lockup latch. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 5
 are in the core domain, chain 6 in the front-end domain and chain 7 in the
 fabric domain. No chain ends on any stage of a synchronizer, on a register
 without a reset or on a bank's capture flop. The RTL ties scan_out to 0, and
-the flow stitches the chains after placement. Each scan_out then leaves
+the flow stitches the chains (section 5.6). Each scan_out then leaves
 through an AND gate with test_mode, so that it reads 0 in func mode and never
 shows a register that holds a bank's unknown contents.
+
+5.6 Scan chains and their order
+-------------------------------
+
+The chains are stitched twice. The placement stage stitches them by place,
+so that placement, its repair and the placed netlist's checks see whole
+chains. The clock tree stage stitches them again in clock order once the
+tree is built and its groups are balanced, and before the timing repair
+behind the tree. Only the scan data pins change: no register moves, and the
+tree is not touched. The order is found by query on the database, from the
+registers' clock pins, the clock gates and the tree's leaf buffers, with no
+name or place typed in.
+
+- **Clock groups.** A register belongs to the group of the balancing of
+  section 11.4 whose tree reaches its clock pin: the tree behind one clock
+  gate, the ungated tree of one tap, or the ungated tree of the fe_clk or
+  ahb_clk pin. Its leaf is the clock buffer that drives its clock pin.
+- **Chains of a domain.** The domain's groups are taken in the order of
+  their centre from west to east, each group's registers together, and the
+  list is cut into as many chains as the domain has, of equal length to one
+  register. A group that a cut meets is split between two neighbouring
+  chains. Each chain thus holds the groups of one strip of the block.
+- **Order of the groups in a chain.** A chain visits its groups from the
+  latest mean clock arrival to the earliest, at the slow corner after the
+  balancing. A link between two groups then runs from a later clock to an
+  earlier one: the capturing register is clocked no later than the launching
+  one, by the groups' mean, and the link needs no hold delay beyond the
+  spread of arrivals inside a group.
+- **Order inside a group.** The group's leaves are visited one after the
+  other, each from the leaf nearest the last register placed in the chain,
+  and the registers of a leaf from the one nearest that register. Links
+  inside a leaf share its clock net; links between the leaves of one group
+  differ by the leaf skew of one tree, which the tree builder keeps small.
+  Of the 1,181 scan links that the ECO stage of run r15 mended, one joined
+  two registers behind the same gate.
+- **Chain ends.** Unused spare flops (every input tied low) are on no chain.
+  No chain ends on a synchronizer stage, on a register without a reset or on
+  a bank's capture flop: the last register that may end it is moved to the
+  end.
+
+Where a link must cross between groups whose order is the other way round
+(at a split group, at the moved last register, or where a register's own
+arrival differs from its group's mean) the hold repair behind the tree and
+the ECO stage mend it with delay cells. A lockup latch serves a link between
+two clocks that the tester pulses apart; here every link stays within one
+domain, whose groups share one edge and differ only by skew of a few hundred
+picoseconds, so the order serves and no latch is added. A latch would add a
+cell and a half-cycle path to each of some 150 group crossings.
+
+The order survives what follows. The tree is built before the order is
+found, and neither the timing repair nor the ECO stage changes which leaf
+or gate clocks a register: they add buffers and delay cells on data nets,
+the scan links among them, and resize cells. Legalization moves cells by a
+few micrometres. The placement stage's order is kept in the placed
+netlist's report (scan_chains.txt), and the clock order in the report of
+the clock tree stage (scan_order.txt), which the checks of the routed
+netlist read. ``make handoff`` writes the order of every chain from scan_in
+to scan_out for the chip's test program.
+
+The equivalence proofs follow the two stitchings: the placed netlist equals
+the RTL with scan_en held at 0 and scan_out left out; the netlist of the
+clock tree stage right after the second stitching equals the placed one
+under the same holds; and the routed netlist equals that one with no input
+held, so its chains are those that the second stitching made.
+
+5.7 Capture
+-----------
+
+One capture cycle pulses the clock of one domain. The tester tests the
+core, front-end and fabric domains in turn, each with its own patterns, and
+holds the other two clocks low through the capture.
+
+The procedure of one pattern:
+
+1. test_mode is 1 and every reset pin 1 throughout. The functional inputs
+   (``evt_*``, ``h*``, ``trg_ready``) take the pattern's values before the
+   first shift edge and keep them until the unload has ended.
+2. Load: with scan_en at 1, the three clocks pulse together in phase at
+   25 MHz until the longest chain is full.
+3. scan_en falls at most 10 ns after the last shift edge.
+4. Capture: one pulse of the domain's clock, one shift period (40 ns) after
+   the last shift edge. scan_en is thus settled at the port for 30 ns before
+   the capture edge, and the capture mode's timing shows the worst slack of
+   its fall at every scan enable pin and at every clock gate's test enable.
+5. scan_en rises again no earlier than the capture edge, and at least 10 ns
+   before the next edge. The unload shifts as the load does; the next
+   pattern's load is shifted in at the same time.
+
+The timing of the capture mode:
+
+- Clocks: each at 40 ns, with the shift mode's uncertainty. The three
+  clocks are defined together, but only one pulses in a capture. A path
+  between two domains is then launched at the last shift edge, at least one
+  shift period before the capture edge, and nothing launches on it at the
+  capture edge. It keeps a maximum delay of one shift period, data path
+  only, and has no hold check. A synchronizer's first stage captures a
+  register of the other domain that has been still since the load, so its
+  value is known.
+- Ports: scan_en has an input budget of 10 ns before, and 0 ns after, the
+  mean clock arrival of each domain; scan_in and scan_out keep the budgets
+  of shift (10 ns each side), and the functional interfaces those of func.
+- Banks: the tree clocks the banks with the core domain. While the chains
+  shift, the banks' enables follow the shifting registers, so the banks read
+  and write at random; their read data at the capture edge is that of the
+  last read, unknown to the tester. A capture flop takes it only where its
+  gate is open, which the loaded read flag decides. Those bits are masked.
+- What only capture times: the fall and rise of scan_en at every scan enable
+  pin and, as a clock gating check, at every gate's test enable; every
+  functional path with test_mode at 1 and scan_en at 0 (the reset bypass
+  held inactive, the scan outputs' AND gates open); the scan outputs after
+  the capture edge. Func holds scan_en at 0 and shift at 1, so neither times
+  a change of scan_en.
+
+The capture test (``make scan-capture``) follows this procedure on the
+routed netlist at gate level, with at least 16 patterns for each domain:
+random chain contents and random held inputs. Its reference is the
+synthesized netlist before scan, which equivalence ties to the RTL,
+evaluated by the project's own three-valued evaluator from the cell
+functions of the kit's Liberty: the loaded state and the held inputs give
+each register's next state in the pulsed domain, through its clock gate's
+enable; the other domains keep their state. The banks' read data is unknown
+(X) to the reference, and a bit whose reference value is X is masked; the
+report counts masked bits by kind and cause. Every other bit is compared,
+and the test fails on any mismatch and on an unknown value at an unmasked
+bit. ``make scan-capture-fault`` ties one clock gate's test enable high in a
+copy of the routed netlist, so that its registers capture with the gate
+closed, and the test must fail on it.
 
 6 Floorplan
 ===========
@@ -827,7 +977,7 @@ left to the chip.
 9 Timing plan
 =============
 
-Timing is checked in both modes at the slow corner (1.08 V, 125 C) and the
+Timing is checked in each mode of section 5.5 at the slow corner (1.08 V, 125 C) and the
 fast corner (1.32 V), with extracted parasitics and 5% OCV derate. The slow
 corner sets the 115 MHz target, and hold must also be met at the fast one.
 Clock uncertainty is 3% of the period for setup and 50 ps for hold. The port
@@ -1185,10 +1335,10 @@ groups are balanced to within the skew limit and the remaining hold misses
 at the fast corner are repaired by the hold repair after the tree and by the
 ECO stage on the extracted wires.
 
-In shift mode ``scan_en`` and ``test_mode`` are held at 1 by case analysis,
-so no check times the fall of ``scan_en`` into capture. The tester must
-leave ``scan_en`` settled for at least one shift period before the capture
-edge, as for the scan enable of every flop.
+In func and shift ``scan_en`` is held by case analysis. The capture mode
+(section 5.7) leaves it free, so its fall before the capture edge is timed
+at every gate's test enable as a clock gating check, and at every scan
+enable pin as setup.
 
 12 Spare cells and metal-only changes
 =====================================
@@ -1338,8 +1488,9 @@ clock tree, on the legalized database, so that the free row space is known:
   a tie net and their output is open. The tie nets are ``dont_touch`` too.
   A tie net runs over the group's spread, up to about 40 um.
 - The tree builder sees no spare, since no spare clock pin is on a clock
-  net; the scan chains are stitched in the placement stage, before the
-  spares exist. The clock buffers and the hold cells that come later are
+  net; the scan chains are first stitched in the placement stage, before the
+  spares exist, and the clock tree stage's second stitching passes over
+  the spare flops, whose inputs are all tied low. The clock buffers and the hold cells that come later are
   legalized around the spares.
 
 ``make spare_report`` measures all of this on the routed database, with a
