@@ -4,9 +4,11 @@
 # ------------------------------------------------------------------------------
 # tools/equiv_netlists.sh out=DIR golden=FILE netlist=FILE top=NAME macros=DIR
 #                         threads=N budget=SECONDS clocks=A,B,..
+#                         [hold=PORT=V,..] [removed=PORT,..]
 #
-# Both netlists keep every port, scan included, and no input is held, so the
-# layout's changes are proved in every mode. Only eqcheck's exit 0 passes.
+# Without hold= and removed= both netlists keep every port, scan included,
+# and no input is held, so the layout's changes are proved in every mode.
+# Only eqcheck's exit 0 passes.
 set -euo pipefail
 
 declare -A setting
@@ -32,8 +34,25 @@ done
 work=$(realpath -m "${setting[out]}")
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "${setting[golden]}" "$work/in/golden.v"
-cp "${setting[netlist]}" "$work/in/net.v"
+
+# The removed outputs become inner wires of both copies
+IFS=, read -r -a removed <<< "${setting[removed]:-}"
+for side in golden:golden netlist:net; do
+    python3 - "${setting[${side%%:*}]}" "$work/in/${side#*:}.v" "${removed[@]}" <<'EOF'
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+head, body = text.split(");", 1)
+for port in ports:
+    head = re.sub(r"\s*,\s*\\?%s\b" % re.escape(port), "", head)
+    body, count = re.subn(r"\boutput\s+((?:\[\d+:\d+\]\s*)?)\\?%s\s*;" % re.escape(port), r"wire \1%s;" % port, body, count=1)
+    if count != 1:
+        sys.exit(f"equiv_netlists.sh: no output {port} in {source}")
+open(target, "w").write(head + ");" + body)
+EOF
+done
 
 libs=("$(realpath "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")")
 for macro in $(grep -ohE '^\s*RM_IHPSG13_\w+' "$work/in/golden.v" "$work/in/net.v" | sort -u); do
@@ -49,6 +68,11 @@ quoted() {
     echo "[${list[*]}]"
 }
 IFS=, read -r -a clocks <<< "${setting[clocks]}"
+IFS=, read -r -a holds <<< "${setting[hold]:-}"
+constants=()
+for hold in "${holds[@]}"; do
+    constants+=("${hold%%=*}: ${hold#*=}")
+done
 
 {
     echo "input_paths:"
@@ -62,6 +86,9 @@ IFS=, read -r -a clocks <<< "${setting[clocks]}"
     echo "coarse_cells: true"
     echo "clock: $(quoted "${clocks[@]}")"
     echo "control_rule: off"
+    if (( ${#constants[@]} )); then
+        echo "constants: {$(IFS=,; echo "${constants[*]}")}"
+    fi
     echo "budget_wall_s: ${setting[budget]}"
     echo "threads: ${setting[threads]}"
     echo "report_json: 'report.json'"

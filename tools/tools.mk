@@ -23,6 +23,14 @@ LINK_REFUSED   := tools/link_refused.sh
 # ROUTER_RUN takes one Tcl script in OpenROAD's commands.
 ROUTER_RUN := laypnr -threads $(ROUTER_THREADS) -no_init -no_splash -exit
 
+# The router's own options of the ECO stage's repair. No routed cell moves,
+# and hold repair mends only the ends under the margin: without
+# -hold_missed_only it pads ends that meet it narrowly too, 1,535 cells for 23
+# ends in a trial of the clock-order chains.
+ROUTER_ECO_HOLD  := -skip_cell_moves -hold_missed_only
+ROUTER_ECO_SETUP := -skip_cell_moves
+export ROUTER_ECO_HOLD ROUTER_ECO_SETUP
+
 # ------------------------------------------------------------------------------
 # Simulator
 # ------------------------------------------------------------------------------
