@@ -1,26 +1,29 @@
 # ------------------------------------------------------------------------------
-# cachalote.sdc             timing constraints, modes func and shift
+# cachalote.sdc             timing constraints, modes func, shift and capture
 # ------------------------------------------------------------------------------
 # The sign-off run names the mode in SIGNOFF_MODE; every other reader gets func.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift capture}} {
     error "cachalote.sdc: unknown mode $mode"
 }
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-#                  period   setup   hold
+#                    period   setup   hold
 set clock_table {
-    func  core_clk   8.695   0.261   0.05
-    func  ahb_clk   20.0     0.6     0.05
-    func  fe_clk    25.0     0.75    0.05
-    shift core_clk  40.0     1.2     0.05
-    shift ahb_clk   40.0     1.2     0.05
-    shift fe_clk    40.0     1.2     0.05
+    func    core_clk  8.695    0.261   0.05
+    func    ahb_clk   20.0     0.6     0.05
+    func    fe_clk    25.0     0.75    0.05
+    shift   core_clk  40.0     1.2     0.05
+    shift   ahb_clk   40.0     1.2     0.05
+    shift   fe_clk    40.0     1.2     0.05
+    capture core_clk  40.0     1.2     0.05
+    capture ahb_clk   40.0     1.2     0.05
+    capture fe_clk    40.0     1.2     0.05
 }
 foreach {row_mode name period setup hold} $clock_table {
     if {$row_mode ne $mode} {
@@ -54,6 +57,13 @@ if {$mode eq "shift"} {
 
     # The tester holds every reset inactive while it shifts, and test_mode
     # routes the pins straight to the registers
+    set_case_analysis 1 [get_ports {core_rst_n fe_rst_n ahb_rst_n}]
+}
+
+# Capture mode: one clock pulses with scan_en low, so every scan flop and
+# clock gate takes its functional input. scan_en is timed as an input.
+if {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports {core_rst_n fe_rst_n ahb_rst_n}]
 }
 
@@ -137,7 +147,10 @@ if {$mode eq "func"} {
 # less than one period of either clock, and held data settles before the
 # synchronized toggle that qualifies it. In shift the tester drives the three
 # clocks in phase, so the paths between them are timed as synchronous.
-if {$mode eq "func"} {
+# In capture only one clock pulses, so a crossing is launched at the last
+# shift edge, a whole shift period before the capture edge, and nothing races
+# it: the same bound and no hold check.
+if {$mode in {func capture}} {
     foreach {launch capture} {
         fe_clk   core_clk
         core_clk fe_clk
@@ -164,7 +177,7 @@ set chain_clocks {
     ahb_clk  7
 }
 
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     foreach {name index} $chain_clocks {
         set outside [at_mean_arrival $name]
         set_input_delay {*}$outside -max 10.0 [get_ports scan_in[$index]]
@@ -183,4 +196,16 @@ if {$mode eq "func"} {
 
     # Nothing shifts in func, so the scan inputs have no hold check
     set_false_path -hold -from [get_ports scan_in[*]]
+}
+
+# In capture scan_en falls after the last shift edge and rises after the
+# capture edge, each within a quarter of the period, whichever domain pulses
+if {$mode eq "capture"} {
+    set option {}
+    foreach name {core_clk fe_clk ahb_clk} {
+        set outside [at_mean_arrival $name]
+        set_input_delay {*}$outside -max 10.0 {*}$option [get_ports scan_en]
+        set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+        set option -add_delay
+    }
 }

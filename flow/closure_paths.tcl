@@ -20,8 +20,8 @@ read_liberty [set ${corner}_lib]
 read_liberty [corner_macro_lib $corner]
 read_db $layout_dir/$stage.odb
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  set ::env(SIGNOFF_MODE) shift
+if {$mode ne "func"} {
+  set ::env(SIGNOFF_MODE) $mode
 }
 read_sdc $func_sdc
 read_spef $spef
@@ -48,8 +48,17 @@ set groups [list \
   bank_out [list -from $banks] \
   logic    [list -from $flops -to [get_clocks core_clk]] \
   gate_en  [list -to [get_pins -of_objects $gates -filter "direction == input"]]]
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   lappend groups scan_in [list -from [get_ports scan_in*]] scan_out [list -to [get_ports scan_out*]]
+}
+
+# The fall and rise of scan_en at the scan enable pins and at the gates'
+# test enables
+if {$mode eq "capture"} {
+  set scan_enables [get_pins -of_objects $flops -filter "lib_pin_name == SCE"]
+  set test_enables [get_pins -of_objects $gates -filter "lib_pin_name == SCE"]
+  lappend groups scan_en_se [list -from [get_ports scan_en] -to $scan_enables] \
+    scan_en_te [list -from [get_ports scan_en] -to $test_enables]
 }
 
 proc compare_slack {a b} {

@@ -7,6 +7,8 @@ set eco_hold_margin  [setting_from_env ECO_HOLD_MARGIN  $hold_margin]
 set eco_setup_margin [setting_from_env ECO_SETUP_MARGIN $eco_setup_margin]
 set eco_check_only   [setting_from_env ECO_CHECK_ONLY   0]
 set eco_input        [setting_from_env ECO_INPUT        route]
+set eco_hold_options  [setting_from_env ROUTER_ECO_HOLD  ""]
+set eco_setup_options [setting_from_env ROUTER_ECO_SETUP ""]
 
 read_corner_libraries
 read_db $layout_dir/$eco_input.odb
@@ -33,14 +35,14 @@ proc measure {} {
   set misses {}
   foreach {scene mode corner} $::scenes {
     set slack [worst_slack -min -scene $scene]
-    note [format "  hold   %-11s worst %7.3f ns against %.3f" $scene $slack $::eco_hold_margin]
+    note [format "  hold   %-12s worst %7.3f ns against %.3f" $scene $slack $::eco_hold_margin]
     if {$slack < $::eco_hold_margin} {
       lappend misses hold
     }
   }
-  foreach scene {slow shift_slow} {
+  foreach scene {slow shift_slow capture_slow} {
     set slack [worst_slack -max -scene $scene]
-    note [format "  setup  %-11s worst %7.3f ns against %.3f" $scene $slack $::eco_setup_margin]
+    note [format "  setup  %-12s worst %7.3f ns against %.3f" $scene $slack $::eco_setup_margin]
     if {$slack < $::eco_setup_margin} {
       lappend misses setup
     }
@@ -94,11 +96,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {"hold" in $misses} {
   note "repair: hold to $eco_hold_margin ns"
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 }
 if {"setup" in $misses} {
   note "repair: setup to $eco_setup_margin ns"
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 }
 if {"rules" in $misses} {
   note "repair: slew, capacitance and fanout"

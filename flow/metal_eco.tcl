@@ -378,7 +378,7 @@ read_corner_parasitics fill
 foreach {scene mode corner} $scenes {
   note [format "worst hold  %-11s %7.3f ns" $scene [worst_slack -min -scene $scene]]
 }
-foreach scene {slow shift_slow} {
+foreach scene {slow shift_slow capture_slow} {
   note [format "worst setup %-11s %7.3f ns" $scene [worst_slack -max -scene $scene]]
 }
 foreach {kind command} {

@@ -194,7 +194,7 @@ proc read_libraries {} {
 }
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
-# both, in func and in shift mode. Each mode reads the one SDC.
+# both, in func, shift and capture mode. Each mode reads the one SDC.
 proc read_corner_libraries {} {
   foreach corner {slow fast} {
     read_liberty [set ::${corner}_lib]
@@ -210,16 +210,20 @@ proc corner_macro_lib {corner} {
 proc read_modes {} {
   unset -nocomplain ::env(SIGNOFF_MODE)
   read_sdc -mode func $::func_sdc
-  set ::env(SIGNOFF_MODE) shift
-  read_sdc -mode shift $::func_sdc
+  foreach mode {shift capture} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::func_sdc
+  }
   unset ::env(SIGNOFF_MODE)
 }
 
 set scenes {
-  slow        func   slow
-  fast        func   fast
-  shift_slow  shift  slow
-  shift_fast  shift  fast
+  slow          func     slow
+  fast          func     fast
+  shift_slow    shift    slow
+  shift_fast    shift    fast
+  capture_slow  capture  slow
+  capture_fast  capture  fast
 }
 
 proc load_scenes {} {
@@ -293,7 +297,8 @@ proc report_stage_timing {stage} {
 proc report_corner_timing {stage} {
   file mkdir $::layout_dir/reports
   set file $::layout_dir/reports/$stage.corners.rpt
-  set checks {slow max slow min fast min shift_slow min shift_fast min}
+  set checks {slow max slow min fast min shift_slow min shift_fast min capture_slow max capture_slow min
+              capture_fast min}
   close [open $file w]
   foreach {scene delay} $checks {
     set channel [open $file a]

@@ -6,13 +6,17 @@ include = "signoff/cachalote.limits.toml"
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
-# One SDC serves both modes; it reads SIGNOFF_MODE.
+# One SDC serves the three modes; it reads SIGNOFF_MODE.
 [[mode]]
 name = "func"
 sdc  = ["constraints/cachalote.sdc"]
 
 [[mode]]
 name = "shift"
+sdc  = ["constraints/cachalote.sdc"]
+
+[[mode]]
+name = "capture"
 sdc  = ["constraints/cachalote.sdc"]
 
 # ------------------------------------------------------------------------------
@@ -26,10 +30,10 @@ input_ns = [0.0, 10.0]
 driver   = "sg13g2_buf_2"
 load_ff  = 20
 
-# In shift the functional interfaces keep their func budgets
+# In shift and capture the functional interfaces keep their func budgets
 [[timing.port]]
 name      = "evt_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 11.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
@@ -37,7 +41,7 @@ load_ff   = 20
 
 [[timing.port]]
 name      = "h*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 9.0]
 driver    = "sg13g2_buf_2"
@@ -45,16 +49,17 @@ load_ff   = 20
 
 [[timing.port]]
 name      = "trg_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 3.9]
 output_ns = [0.0, 4.3]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
-# Scan chains against their own clock at 25 MHz
+# Scan chains against their own clock at 25 MHz, and scan_en in capture
+# against each clock
 [[timing.port]]
 name      = "scan_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
@@ -126,8 +131,8 @@ reason = "outside pins that assert at any time and are released through rst_sync
 [[crossing]]
 scheme = "static"
 from   = ["core_rst_n", "fe_rst_n", "ahb_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds every reset inactive while shifting, by case analysis, and test_mode routes the pins straight to the registers"
+modes  = ["shift", "capture"]
+reason = "the tester holds every reset inactive while it shifts and captures, by case analysis, and test_mode routes the pins straight to the registers"
 
 # ------------------------------------------------------------------------------
 # Unread inputs

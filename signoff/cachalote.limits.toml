@@ -51,6 +51,25 @@ modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture: one pulse at the shift rate with scan_en low and test_mode high
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["capture"]
+period_ns      = 40.0              # 25 MHz, as the shift
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name           = "ahb_clk"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name           = "fe_clk"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # ------------------------------------------------------------------------------
 # Port budgets by interface, functional mode
 # ------------------------------------------------------------------------------
