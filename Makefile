@@ -251,18 +251,58 @@ equiv: $(EQUIV_DIR)/passed
 # ------------------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
 # ------------------------------------------------------------------------------
-# Proved in two steps: the placed netlist equals the RTL with scan held off
-# (equiv above), and the routed netlist equals the placed one with no input
-# held. The tree, repair, antenna and fill cells come after placement, and a
-# direct proof against the RTL loses synthesis's hints on the datapath.
+# Proved in three steps, as the chains are stitched twice: the placed netlist
+# equals the RTL with scan held off (equiv above); the netlist of the clock
+# tree stage right after the chains were stitched again in clock order equals
+# the placed one under the same holds; and the routed netlist equals that one
+# with no input held, so its chains are the clock-ordered ones. The tree,
+# repair, ECO and fill cells come after placement, and a direct proof against
+# the RTL loses synthesis's hints on the datapath.
+ORDER_DB      := $(LAYOUT_DIR)/scan_order.odb
+ORDER_NETLIST := $(BUILD)/netlists/scan_order.v
+
+$(eval $(call content_stamp,order-netlist,$(ORDER_DB) scripts/write_netlist.tcl,,$(ORDER_DB)))
+
+$(ORDER_NETLIST): $(BUILD)/stamps/order-netlist
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(ORDER_DB) NETLIST_OUT=$@ $(ROUTER_RUN) scripts/write_netlist.tcl > $(@D)/scan_order.log 2>&1 \
+	    || { tail -20 $(@D)/scan_order.log; exit 1; }
+
+EQUIV_ORDER_DIR    := $(BUILD)/equiv-order
+EQUIV_ORDER_INPUTS := $(ORDER_NETLIST) $(PLACED_NETLIST) tools/equiv_netlists.sh tools/tools.mk
+
+$(eval $(call content_stamp,equiv-order,$(EQUIV_ORDER_INPUTS),$(EQUIV_BUDGET),$(ORDER_NETLIST) $(PLACED_NETLIST)))
+
+$(EQUIV_ORDER_DIR)/passed: $(BUILD)/stamps/equiv-order $(EQUIV_DIR)/passed
+	$(EQUIVALENCE_NETLISTS) out=$(EQUIV_ORDER_DIR) golden=$(PLACED_NETLIST) netlist=$(ORDER_NETLIST) \
+	    top=$(TOP) macros=$(MACRO_DIR) budget=$(EQUIV_BUDGET) clocks=$(subst $(space),$(comma),$(CLOCK_PORTS)) \
+	    hold=scan_en=0 removed=scan_out
+	touch $@
+
+.PHONY: equiv-order equiv-order-fault
+equiv-order: $(EQUIV_ORDER_DIR)/passed
+
+# With scan_en free the two netlists must differ, since only the scan links
+# changed between them
+equiv-order-fault: $(ORDER_NETLIST) $(PLACED_NETLIST)
+	@mkdir -p $(BUILD)/equiv-order-fault
+	@if $(EQUIVALENCE_NETLISTS) out=$(BUILD)/equiv-order-fault/run golden=$(PLACED_NETLIST) netlist=$(ORDER_NETLIST) \
+	    top=$(TOP) macros=$(MACRO_DIR) budget=$(EQUIV_BUDGET) clocks=$(subst $(space),$(comma),$(CLOCK_PORTS)) \
+	    removed=scan_out > $(BUILD)/equiv-order-fault/run.log 2>&1; then \
+	  echo "equiv-order-fault: the chains of both stitchings were proved equal"; exit 1; \
+	fi
+	@grep -q 'differs from' $(BUILD)/equiv-order-fault/run.log
+	@tail -1 $(BUILD)/equiv-order-fault/run.log
+	@echo "equiv-order-fault: with scan_en free the reordered chains differ from the placed ones, as they must"
+
 FINAL_NETLIST      := $(LAYOUT_DIR)/final.v
 EQUIV_FINAL_DIR    := $(BUILD)/equiv-final
-EQUIV_FINAL_INPUTS := $(FINAL_NETLIST) $(PLACED_NETLIST) tools/equiv_netlists.sh tools/tools.mk
+EQUIV_FINAL_INPUTS := $(FINAL_NETLIST) $(ORDER_NETLIST) tools/equiv_netlists.sh tools/tools.mk
 
-$(eval $(call content_stamp,equiv-final,$(EQUIV_FINAL_INPUTS),$(EQUIV_BUDGET),$(FINAL_NETLIST) $(PLACED_NETLIST)))
+$(eval $(call content_stamp,equiv-final,$(EQUIV_FINAL_INPUTS),$(EQUIV_BUDGET),$(FINAL_NETLIST) $(ORDER_NETLIST)))
 
-$(EQUIV_FINAL_DIR)/passed: $(BUILD)/stamps/equiv-final $(EQUIV_DIR)/passed
-	$(EQUIVALENCE_NETLISTS) out=$(EQUIV_FINAL_DIR) golden=$(PLACED_NETLIST) netlist=$(FINAL_NETLIST) \
+$(EQUIV_FINAL_DIR)/passed: $(BUILD)/stamps/equiv-final $(EQUIV_ORDER_DIR)/passed
+	$(EQUIVALENCE_NETLISTS) out=$(EQUIV_FINAL_DIR) golden=$(ORDER_NETLIST) netlist=$(FINAL_NETLIST) \
 	    top=$(TOP) macros=$(MACRO_DIR) budget=$(EQUIV_BUDGET) clocks=$(subst $(space),$(comma),$(CLOCK_PORTS))
 	touch $@
 
@@ -270,12 +310,12 @@ $(EQUIV_FINAL_DIR)/passed: $(BUILD)/stamps/equiv-final $(EQUIV_DIR)/passed
 equiv-final: $(EQUIV_FINAL_DIR)/passed
 
 # A copy of the routed netlist with one NAND turned into a NOR must fail
-equiv-final-fault: $(FINAL_NETLIST) $(PLACED_NETLIST)
+equiv-final-fault: $(FINAL_NETLIST) $(ORDER_NETLIST)
 	@mkdir -p $(BUILD)/equiv-final-fault
 	awk '/^ sg13g2_nand2_1 / && !done { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
 	    $(FINAL_NETLIST) > $(BUILD)/equiv-final-fault/damaged.v
 	@! cmp -s $(FINAL_NETLIST) $(BUILD)/equiv-final-fault/damaged.v
-	@if $(EQUIVALENCE_NETLISTS) out=$(BUILD)/equiv-final-fault/run golden=$(PLACED_NETLIST) \
+	@if $(EQUIVALENCE_NETLISTS) out=$(BUILD)/equiv-final-fault/run golden=$(ORDER_NETLIST) \
 	    netlist=$(BUILD)/equiv-final-fault/damaged.v top=$(TOP) macros=$(MACRO_DIR) budget=$(EQUIV_BUDGET) \
 	    clocks=$(subst $(space),$(comma),$(CLOCK_PORTS)) > $(BUILD)/equiv-final-fault/run.log 2>&1; then \
 	  echo "equiv-final passed a netlist with a NOR for a NAND"; exit 1; \
@@ -374,22 +414,26 @@ stream-time-fault: $(MACRO_SET)
 # Every chain shifts a pattern in shift mode, from X, with the kit's cell
 # models. The routed netlist is the default; SCAN_NETLIST picks another.
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
-SCAN_CHAINS  ?= $(dir $(SCAN_NETLIST))scan_chains.txt
+SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_order.txt
 SCAN_DIR     := $(BUILD)/scan
 SCAN_SEED    ?= 1
 SCAN_MODELS  := $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(MACRO_MODELS)
 SCAN_RUN      = python3 scripts/scan_shift.py --simulator '$(SIMULATOR_GATES)' \
                 --harness tb/scan/scan_shift_tb.sv --seed $(SCAN_SEED) $(addprefix --model ,$(SCAN_MODELS))
 
-.PHONY: scan-shift scan-shift-fault scan-shift-placed scan-shift-spare-fault
+.PHONY: scan-shift scan-shift-fault scan-shift-placed scan-shift-ordered scan-shift-spare-fault
 scan-shift: $(MACRO_SET)
 	@mkdir -p $(SCAN_DIR)/shift
 	$(SCAN_RUN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/shift \
 	    | tee $(SCAN_DIR)/shift/result.txt
 
-# The placed netlist, as far as CI takes the layout
+# The placed netlist with the chains stitched by place, and the clock tree
+# stage's netlist with the chains in clock order, as far as CI takes the layout
 scan-shift-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
+
+scan-shift-ordered: $(ORDER_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ORDER_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_order.txt
 
 # A spare flop that a metal-only change clocks is on no chain, so the check
 # must fail on the netlist of make metal-eco
@@ -421,6 +465,8 @@ scan-shift-fault: $(MACRO_SET)
 	@[[ "$$(grep -E '^chain [0-9]+ .* FAIL$$' $(SCAN_DIR)/fault/result.txt | cut -d' ' -f2 | xargs)" == "3 6" ]] \
 	    || { echo "scan-shift-fault: other chains than 3 and 6 failed"; exit 1; }
 	@echo "scan-shift failed on chains 3 and 6 of the damaged netlist, as it must"
+
+include tb/scan/scan_capture.mk
 
 # ------------------------------------------------------------------------------
 # Unknown outputs after reset, four-state
@@ -469,7 +515,7 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 # The project's own checks follow the command's run, and every one of them
 # runs whatever the others gave. SIGNOFF_FLAGS may add --record.
 OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
-                 equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
+                 scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault \
                  handoff-check handoff-check-fault closure-paths hold_cells
@@ -495,7 +541,7 @@ signoff: handoff
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
-            floorplan-check scan-shift-placed
+            floorplan-check scan-shift-placed scan-shift-ordered equiv-order
 
 .PHONY: ci
 ci:

@@ -468,7 +468,17 @@ foreach group $groups {
 }
 
 detailed_placement
-save_stage cts_tree
+
+# ------------------------------------------------------------------------------
+# Scan chains in clock order
+# ------------------------------------------------------------------------------
+# A link to a far group is long, so the repair buffers those links that
+# break a slew or capacitance limit.
+source flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+save_stage scan_order
 
 # ------------------------------------------------------------------------------
 # Timing behind the tree

@@ -58,9 +58,9 @@ PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(LAYOUT_
                     $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
 SPARES_INPUTS    := flow/spares.tcl flow/spare_geometry.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
 GROUTE_INPUTS    := flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb
-CTS_INPUTS       := flow/cts.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb $(FUNC_SDC)
+CTS_INPUTS       := flow/cts.tcl flow/scan_order.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb $(FUNC_SDC)
 ROUTE_INPUTS     := flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
-ECO_INPUTS       := flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+ECO_INPUTS       := flow/eco.tcl tools/tools.mk $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
 FILL_INPUTS      := flow/fill.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
 FINAL_INPUTS     := flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/fill.odb
 GDS_INPUTS       := flow/merge_gds.py $(LAYOUT_DIR)/final.def
@@ -96,7 +96,7 @@ $(LAYOUT_DIR)/spares.odb $(LAYOUT_DIR)/spares.def &: $(LAYOUT_DIR)/stamps/spares
 $(LAYOUT_DIR)/groute.odb: $(LAYOUT_DIR)/stamps/groute
 	$(call layout_stage,groute)
 
-$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/stamps/cts
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/scan_order.odb $(LAYOUT_DIR)/scan_order.txt &: $(LAYOUT_DIR)/stamps/cts
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: $(LAYOUT_DIR)/stamps/route
@@ -327,7 +327,7 @@ CLOSURE_SPEF ?= build/signoff/cachalote/parasitics
 closure-paths: $(LAYOUT_DIR)/fill.odb
 	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(CLOSURE_DIR)
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_OUT=$(CLOSURE_DIR) \
 	      $(ROUTER_RUN) flow/closure_paths.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log 2>&1 \
