@@ -10,7 +10,7 @@ HANDOFF_CHECK_DIR := build/handoff-check
 HANDOFF_FAULT_DIR := build/handoff-check-fault
 EXTRACT_RUN       ?= openroad -no_splash -no_init -threads 4 -exit
 HANDOFF_TOP       := cachalote
-HANDOFF_MODES     := func shift
+HANDOFF_MODES     := func shift capture
 HANDOFF_CORNERS   := slow typ fast
 export HANDOFF_DIR
 
@@ -29,8 +29,9 @@ HANDOFF_LEF     := $(HANDOFF_DIR)/$(HANDOFF_TOP).lef
 HANDOFF_GDS     := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(HANDOFF_TOP).v
 HANDOFF_PG      := $(HANDOFF_DIR)/$(HANDOFF_TOP)_pg.v
+HANDOFF_CHAINS  := $(HANDOFF_DIR)/$(HANDOFF_TOP)_scan_chains.txt
 HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PG) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
-                   $(HANDOFF_LEF) $(HANDOFF_LIBS)
+                   $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_CHAINS)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -95,8 +96,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 # Liberty, one for each corner
 # ------------------------------------------------------------------------------
 # Each mode and corner is modelled in a session of its own, from the
-# standalone SDC. The scan ports take their arcs from shift, the rest from
-# func.
+# standalone SDC. The scan ports take their arcs from shift, scan_en from
+# capture, the rest from func.
 # $(call handoff_model,MODE,CORNER)
 define handoff_model
 $(eval $(call handoff_stamp,model_$(1)_$(2),flow/handoff_model.tcl $(HANDOFF_COMMON) $(HANDOFF_ROUTED) \
@@ -111,12 +112,15 @@ endef
 # $(call handoff_liberty,CORNER NAME)
 define handoff_liberty
 $(eval $(call handoff_stamp,liberty_$(1),scripts/handoff_liberty.py $(HANDOFF_WORK)/$(HANDOFF_TOP)_func_$(1).lib \
-    $(HANDOFF_WORK)/$(HANDOFF_TOP)_shift_$(1).lib $(HANDOFF_WORK)/cell_func_$(1).txt,\
-    $(HANDOFF_WORK)/$(HANDOFF_TOP)_func_$(1).lib $(HANDOFF_WORK)/$(HANDOFF_TOP)_shift_$(1).lib))
+    $(HANDOFF_WORK)/$(HANDOFF_TOP)_shift_$(1).lib $(HANDOFF_WORK)/$(HANDOFF_TOP)_capture_$(1).lib \
+    $(HANDOFF_WORK)/cell_func_$(1).txt,\
+    $(HANDOFF_WORK)/$(HANDOFF_TOP)_func_$(1).lib $(HANDOFF_WORK)/$(HANDOFF_TOP)_shift_$(1).lib \
+    $(HANDOFF_WORK)/$(HANDOFF_TOP)_capture_$(1).lib))
 
 $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1).lib: $(HANDOFF_DIR)/stamps/liberty_$(1)
 	python3 scripts/handoff_liberty.py --func $(HANDOFF_WORK)/$(HANDOFF_TOP)_func_$(1).lib \
-	    --shift $(HANDOFF_WORK)/$(HANDOFF_TOP)_shift_$(1).lib --cell $(HANDOFF_WORK)/cell_func_$(1).txt --out $$@
+	    --shift $(HANDOFF_WORK)/$(HANDOFF_TOP)_shift_$(1).lib --capture $(HANDOFF_WORK)/$(HANDOFF_TOP)_capture_$(1).lib \
+	    --cell $(HANDOFF_WORK)/cell_func_$(1).txt --out $$@
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
@@ -149,6 +153,16 @@ $(eval $(call handoff_stamp,netlists,$(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_p
 $(HANDOFF_NETLIST) $(HANDOFF_PG) &: $(HANDOFF_DIR)/stamps/netlists
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_NETLIST)
 	cp $(LAYOUT_DIR)/final_pg.v $(HANDOFF_PG)
+
+# ------------------------------------------------------------------------------
+# Scan chain order
+# ------------------------------------------------------------------------------
+# Traced in the routed netlist, for the chip's test program
+$(eval $(call handoff_stamp,chains,scripts/scan_netlist.py $(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/final.def))
+
+$(HANDOFF_CHAINS): $(HANDOFF_DIR)/stamps/chains | $(MACRO_SET)
+	python3 scripts/scan_netlist.py order --netlist $(LAYOUT_DIR)/final.v --out $@ \
+	    $(addprefix --model ,$(SCAN_MODELS))
 
 # ------------------------------------------------------------------------------
 # Sums

@@ -23,6 +23,7 @@ ROUNDING_NS = 0.001
 INTERFACES = {
     "func": [("evt", re.compile(r"^evt_")), ("ahb", re.compile(r"^h")), ("trg", re.compile(r"^trg_"))],
     "shift": [("scan", re.compile(r"^scan_"))],
+    "capture": [("scan_en", re.compile(r"^scan_en$"))],
 }
 
 # Each check of the standalone SDC against the layout's binds at one corner
@@ -401,10 +402,10 @@ def main():
     parser.add_argument("--top", default="cachalote")
     args = parser.parse_args()
 
-    for mode in ("func", "shift"):
+    for mode in INTERFACES:
         for corner in args.corners:
             check_model(args.slacks, mode, corner)
-    for mode in ("func", "shift"):
+    for mode in INTERFACES:
         check_sdc(args.slacks, args.work, mode)
     check_lef(args.lef, args.routed_def)
     check_netlist(args.netlist, args.cdl, args.top)

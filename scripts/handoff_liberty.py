@@ -2,17 +2,19 @@
 # ------------------------------------------------------------------------------
 # handoff_liberty.py        Liberty view of one corner for the hand-off
 # ------------------------------------------------------------------------------
-"""Join the func and shift timing models of one corner into the hand-off view.
+"""Join the func, shift and capture timing models of one corner into the hand-off view.
 
 The scan ports take their arcs from shift, where they are timed against
-their chain's clock. In func the scan inputs have only a bound and the scan
-outputs are held low.
+their chain's clock, and scan_en from capture, where it is timed against
+each clock. In func the scan inputs have only a bound, the scan outputs are
+held low and scan_en is held at 0.
 """
 import argparse
 import re
 import sys
 
 SCAN_PIN = re.compile(r"^scan_(in|out)\[\d+\]$")
+CAPTURE_PIN = re.compile(r"^scan_en$")
 
 
 def fail(message):
@@ -58,45 +60,47 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--func", required=True, help="model written in func")
     parser.add_argument("--shift", required=True, help="model written in shift")
+    parser.add_argument("--capture", required=True, help="model written in capture")
     parser.add_argument("--cell", required=True, help="area and leakage of the corner")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     func = open(args.func).read()
-    shift = open(args.shift).read()
     figures = cell_figures(args.cell)
 
-    # Scan pins from shift, their table templates renamed
+    # Scan pins from shift and scan_en from capture, their table templates
+    # renamed after the mode
     pin_head = r'^    pin\("([^"]+)"\) \{'
     template_head = r"^  lu_table_template\((\w+)\) \{"
     func_pins = groups(func, pin_head)
-    shift_pins = groups(shift, pin_head)
-    shift_templates = groups(shift, template_head)
-    scan_pins = sorted(name for name in func_pins if SCAN_PIN.match(name))
-    if not scan_pins:
-        fail("the func model has no scan pins")
-
-    used = set()
     replacements = []
-    for name in scan_pins:
-        if name not in shift_pins:
-            fail("the shift model has no pin " + name)
-        start, end = shift_pins[name]
-        block = shift[start:end]
-        used.update(re.findall(r"\((template_\d+)\)", block))
-        block = re.sub(r"\((template_\d+)\)", r"(shift_\1)", block)
-        replacements.append((func_pins[name], block))
+    templates = []
+    for mode, path, pattern in (("shift", args.shift, SCAN_PIN), ("capture", args.capture, CAPTURE_PIN)):
+        model = open(path).read()
+        model_pins = groups(model, pin_head)
+        model_templates = groups(model, template_head)
+        names = sorted(name for name in func_pins if pattern.match(name))
+        if not names:
+            fail("the func model has no pin that the %s model gives" % mode)
+        used = set()
+        for name in names:
+            if name not in model_pins:
+                fail("the %s model has no pin %s" % (mode, name))
+            start, end = model_pins[name]
+            block = model[start:end]
+            used.update(re.findall(r"\((template_\d+)\)", block))
+            block = re.sub(r"\((template_\d+)\)", r"(%s_\1)" % mode, block)
+            replacements.append((func_pins[name], block))
+        for name in sorted(used, key=lambda name: int(name.split("_")[1])):
+            if name not in model_templates:
+                fail("the %s model has no template %s" % (mode, name))
+            start, end = model_templates[name]
+            templates.append(model[start:end].replace("lu_table_template(%s)" % name,
+                                                      "lu_table_template(%s_%s)" % (mode, name)))
 
     merged = func
     for (start, end), block in sorted(replacements, reverse=True):
         merged = merged[:start] + block + merged[end:]
-
-    templates = []
-    for name in sorted(used, key=lambda name: int(name.split("_")[1])):
-        if name not in shift_templates:
-            fail("the shift model has no template " + name)
-        start, end = shift_templates[name]
-        templates.append(shift[start:end].replace("lu_table_template(%s)" % name, "lu_table_template(shift_%s)" % name))
     last_template = max(end for start, end in groups(merged, template_head).values())
     merged = merged[:last_template] + "\n" + "\n".join("  " + block.lstrip() for block in templates) + merged[last_template:]
 

@@ -33,6 +33,13 @@ MODE_REASONS = {
         "are open. The tester holds every reset inactive while it shifts, and",
         "test_mode routes the reset pins straight to the registers.",
     ],
+    "capture": [
+        "Capture mode: one clock pulses once with scan_en low, so every scan",
+        "flop and clock gate takes its functional input. scan_en is timed as",
+        "an input against each clock, and the clocks are timed in phase, as",
+        "in shift. The tester holds every reset inactive, and test_mode routes",
+        "the reset pins straight to the registers.",
+    ],
 }
 
 ASYNC_REASON = [
@@ -289,6 +296,14 @@ def write(mode, resolved, slow, fast, widths):
             fail("port %s belongs to no interface" % port)
         groups[(interface, direction, clock, side, budget, round(delay, 3))].append(port)
 
+    # A port timed against several clocks takes its first line without
+    # -add_delay, which would drop the delays set before it, and the rest with
+    order = [name for name, period in resolved.clocks]
+    clocks_of = defaultdict(set)
+    for port, direction, clock, side, budget in resolved.delays:
+        clocks_of[(port, direction)].add(clock)
+    emitted = set()
+
     for key, title, pattern in INTERFACES:
         rows = sorted((group, ports) for group, ports in groups.items() if group[0] == key)
         if not rows:
@@ -307,11 +322,17 @@ def write(mode, resolved, slow, fast, widths):
             out += comment(AHB_RESET_REASON)
         for direction in ("in", "out"):
             for side in ("max", "min"):
-                for group, ports in sorted(rows, key=lambda row: natural(min(row[1], key=natural))):
+                # A port's first clock comes before the clocks added to it
+                for group, ports in sorted(rows, key=lambda row: (order.index(row[0][2]),
+                                                                  natural(min(row[1], key=natural)))):
                     if group[1] != direction or group[3] != side:
                         continue
                     command = "set_input_delay " if direction == "in" else "set_output_delay"
-                    out += ["%s -clock %-8s -%s %7.3f %s" % (command, group[2], side, group[5], port_list(ports, widths))]
+                    added = any(len(clocks_of[(port, direction)]) > 1 and (port, direction) in emitted
+                                for port in ports)
+                    emitted.update((port, direction) for port in ports)
+                    out += ["%s -clock %-8s -%s %7.3f %s%s" % (command, group[2], side, group[5],
+                                                              "-add_delay " if added else "", port_list(ports, widths))]
 
     # Exceptions
     asynchronous = [entry for entry in resolved.max_delays if entry[0]["-from"][0][0] == "ports"]

@@ -36,3 +36,11 @@ built     = "build/handoff/cachalote_func.sdc"
 [[rebuilt]]
 committed = "views/cachalote_shift.sdc"
 built     = "build/handoff/cachalote_shift.sdc"
+
+[[rebuilt]]
+committed = "views/cachalote_capture.sdc"
+built     = "build/handoff/cachalote_capture.sdc"
+
+[[rebuilt]]
+committed = "views/cachalote_scan_chains.txt"
+built     = "build/handoff/cachalote_scan_chains.txt"
