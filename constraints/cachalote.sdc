@@ -145,12 +145,11 @@ if {$mode eq "func"} {
 # synchronizer or is held data qualified by one, and is bounded to one core
 # period, the shorter clock of every pair. A Gray pointer's bits then skew by
 # less than one period of either clock, and held data settles before the
-# synchronized toggle that qualifies it. In shift the tester drives the three
-# clocks in phase, so the paths between them are timed as synchronous.
-# In capture only one clock pulses, so a crossing is launched at the last
-# shift edge, a whole shift period before the capture edge, and nothing races
-# it: the same bound and no hold check.
-if {$mode in {func capture}} {
+# synchronized toggle that qualifies it. In shift and capture the tester
+# drives the three clocks in phase, so the paths between them are timed as
+# synchronous. A capture pulses one clock alone, for which that is the safe
+# side: a crossing's launch is then still since the last shift edge.
+if {$mode eq "func"} {
     foreach {launch capture} {
         fe_clk   core_clk
         core_clk fe_clk
@@ -201,11 +200,11 @@ if {$mode eq "func"} {
 # In capture scan_en falls after the last shift edge and rises after the
 # capture edge, each within a quarter of the period, whichever domain pulses
 if {$mode eq "capture"} {
-    set option {}
+    set added {}
     foreach name {core_clk fe_clk ahb_clk} {
         set outside [at_mean_arrival $name]
-        set_input_delay {*}$outside -max 10.0 {*}$option [get_ports scan_en]
-        set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
-        set option -add_delay
+        set_input_delay {*}$outside -max 10.0 {*}$added [get_ports scan_en]
+        set_input_delay {*}$outside -min 0.0 {*}$added [get_ports scan_en]
+        set added -add_delay
     }
 }

@@ -423,10 +423,10 @@ held are listed after the table.
        hold it constant, so its fall into capture is timed nowhere and a
        late fall could clip the capture pulse.
      - low
-     - Section 11.5 states that the tester leaves ``scan_en`` settled for
-       one shift period before the capture edge. Scan capture is not
-       signed off (README).
-     - Not covered by a run; listed as open in the README.
+     - The capture mode (specification section 5.7) leaves ``scan_en``
+       free and times its fall and rise at every scan enable pin and, as
+       a gating check, at every gate's test enable (section 6, C2).
+     - Capture timing at every corner and ``make scan-capture``, run r17.
    * - G9
      - The plan promised to name the readers checked for each group gated
        by a valid bit, and named none. If a reader ignored the valid bit, a
@@ -639,3 +639,146 @@ chains are stitched and hold their scan enable low, so shift and capture of
 the chains are unchanged; unused spares draw no dynamic power and a used
 flop about 4 uW; the ``evt_*`` and ``h*`` budgets leave room for a gate more;
 and one patch wire fits through a channel mouth.
+
+6 Review of the scan order and capture plan
+===========================================
+
+The plan for stitching the chains in clock order and for the capture mode
+(specification sections 5.5 to 5.7) was reviewed before its scripts were
+run, by working concrete cases through it with only the customer's
+requirements and the specification in hand. The cases that failed are in
+the table below, with what was changed and which test or run covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The groups are ordered by their mean arrival at the slow corner,
+       while hold binds at the fast one; the two registers of a link are
+       picked by place, not by arrival, and the plan's claim that a link
+       between groups needs no hold delay was not shown.
+     - medium
+     - The claim is dropped. The plan states that the order holds only by
+       the groups' means and that hold repair still times every link, and
+       the clock tree stage reports, chain by chain, the links whose
+       capturing register is clocked later than the launching one.
+     - The stage's report (``reports/scan_order.rpt``) and the scan data
+       ends under the hold margin before the ECO stage, run r16; the ECO
+       cells on scan links, runs r16 and r17.
+   * - C2
+     - The procedure let scan_en change at 0 ns after a clock edge at the
+       pin, while the constraints count its budget from the registers'
+       mean clock arrival, about 2.3 ns later, so a register near the
+       south pins could see scan_en change before its own edge with clean
+       timing.
+     - high
+     - The procedure now counts its times from the clock edge as the
+       registers see it, as every port budget does, and gives both edges
+       of scan_en a window of 0 to 10 ns; the integration notes give the
+       arrival against the pin. Timing then checks exactly what the
+       tester does.
+     - Capture timing at the slow, typical and fast corners (scan enable
+       pins and gate test enables), run r17.
+   * - C3
+     - The fall of scan_en at the farthest gate holds, but only because the
+       clocks rest low, which the plan stated for capture and not for
+       shift.
+     - low
+     - Every tester clock is stated to be a return-to-zero pulse, low when
+       idle, in both test modes.
+     - Capture timing, gating checks, run r17.
+   * - C4
+     - If the tester pulsed two clocks together, a Gray pointer launched on
+       the same edge could race the far domain's first stage, and the
+       capture constraints, which drop hold across clocks, would not show
+       it.
+     - low
+     - The capture mode times the paths between domains in phase, setup
+       and hold, as shift does, so that race is checked too. The
+       one-clock rule stays in the procedure of the integration notes, and
+       the capture test pulses one clock a capture.
+     - Capture timing at every corner and ``make scan-capture``, run r17.
+   * - C5
+     - The banks' read data, the wires and hold cells on the banks' inputs
+       and the banks themselves are never observed by a capture.
+     - low
+     - None in this release; the masked bits are counted, and the gap is
+       listed in the README and the integration notes.
+     - The masked counts of ``make scan-capture``.
+   * - C6
+     - A spare flop that a metal-only change uses is clocked during shift
+       with its own functional data, so the rehearsal's sticky flag sets
+       at once and ``hrdata[31]`` captures 1 in every fabric capture; the
+       capture test has no reference for a patched block.
+     - medium
+     - None in this release. The gap was known (review section 5, S7 and
+       the README); splicing a used flop into its neighbour's chain by
+       rewiring is left for a later release.
+     - Listed as open in the README.
+   * - C7
+     - The order's survival after routing is proved only if the proof runs
+       on the netlist after the ECO stage; a metal-only patch could move a
+       scan data or enable pin; three sections still spoke of both modes.
+     - medium
+     - The plan names the netlists of the three proofs (the routed one is
+       final.v, after the ECO stage and fill) and every section speaks of
+       the three modes. A patch that rewires a scan pin is caught by the
+       scan shift of the patched netlist only; no stage refuses it.
+     - ``make equiv-order``, ``make equiv-final``, run r17.
+   * - C8
+     - Ordering by arrival stretches links across a strip, about 100 mm of
+       new wire, some through the channel mouths, and the buffers of the
+       old links were not said to go.
+     - medium
+     - The old links' buffers are removed and the new links repaired
+       (section 5.6). The wire is measured: the scan links grew from
+       170 mm to 263 mm (run r16). Ordering close groups by place was
+       not done.
+     - The stage's report and the route-stage overflow, run r17.
+   * - C9
+     - The scan ports' budgets were given only as 10 ns each side.
+     - low
+     - Section 9 has a table of the scan ports by mode.
+     - Sign-off's sdc check, run r17.
+   * - C10
+     - Holding the inputs until the unload ends contradicts overlapping the
+       unload with the next load.
+     - low
+     - The inputs take their values during the load, at least a period
+       before the capture edge, and keep them until after it.
+     - ``make scan-capture``, which applies each pattern's inputs so.
+   * - C11
+     - The reset networks, the reset bypass and the reset term of the gate
+       wrapper are never exercised by a pattern, since every reset pin is
+       held at 1.
+     - low
+     - None in this release; listed in the README.
+     - None.
+   * - C12
+     - The proofs did not name their netlists or the treatment of spare
+       flops; CI checked only the first stitching; the fault target's text
+       said the gate was closed; a metal-only rebuild of an older release
+       would take the new order if rebuilt from this release's scripts.
+     - low
+     - The netlists and the spares are named (section 5.6); CI shifts the
+       clock-ordered chains of the clock tree stage and proves them equal
+       to the placed netlist; the wording is fixed. A metal-only rebuild
+       always uses its own release's commit (section 12).
+     - ``make ci`` (``scan-shift-ordered``, ``equiv-order``).
+
+The cases that held: the fall of scan_en at the farthest gate leaves tens of
+nanoseconds at the slow corner; with one clock a capture, a crossing and a
+synchronizer's first stage capture a register that has been still since the
+load, so their bits are known; an unused spare flop sits in reset with its
+output open; the chains stay balanced to one register; and the scan ports
+keep most of their 40 ns period.
+
+Design review row G8 (section 4) is now covered: the capture mode times the
+fall and rise of scan_en at every scan enable pin and every gate's test
+enable, and ``make scan-capture`` shows what the chains capture.

@@ -43,7 +43,8 @@ The views are given in this table.
      - the extracted wires at each sign-off corner, with the capacitance
        that sign-off takes there
    * - SDC
-     - views/cachalote_func.sdc, views/cachalote_shift.sdc
+     - views/cachalote_func.sdc, views/cachalote_shift.sdc,
+       views/cachalote_capture.sdc
      - standalone constraints of each mode, with port delays as numbers
        from the clock edge at the block's clock pins
    * - LEF
@@ -56,6 +57,10 @@ The views are given in this table.
        views/cachalote_fast_1p32V_m40C.lib
      - the timing model at each corner: setup and hold at every input,
        clock to output at every output, pin capacitance, area and leakage
+   * - scan order
+     - views/cachalote_scan_chains.txt
+     - the registers of every chain from scan_in to scan_out, for the
+       chip's test program (section 7)
 
 ``make handoff-check`` reads the views back as the chip would. A stand-in
 top that places the block from its LEF and Liberty only gives each
@@ -395,7 +400,9 @@ ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
 
 Every flop is a scan flop, stitched into eight chains, each within one
 clock domain, so no chain needs a lockup latch. Chain k runs from
-scan_in[k] to scan_out[k] as the table gives (lengths of run r15).
+scan_in[k] to scan_out[k] as the table gives (lengths of run r17).
+``views/cachalote_scan_chains.txt`` lists every register of every chain
+from scan_in to scan_out, traced in the routed netlist; no chain inverts.
 
 ===== ========== ======= ================
 chain clock      flops   ports
@@ -410,15 +417,44 @@ chain clock      flops   ports
 7     ahb_clk    99      scan_in[7], scan_out[7]
 ===== ========== ======= ================
 
-scan_en also opens every clock gate, so each chain shifts through gated and
-ungated registers alike. While it shifts, the tester must hold test_mode and
-scan_en at 1 and the
-three resets at 1, and run the three clocks in phase at 25 MHz. The scan
-ports are timed in that mode with 10 ns on each side. In func mode
-test_mode and scan_en must be 0, and every scan_out then reads 0. Only the
-shift is timed and simulated (``make scan-shift``, every chain of the
-routed netlist from unknown). The capture cycle, with scan_en at 0 and
-test_mode at 1, is not part of the sign-off.
+The chains follow the clock tree: a chain visits the registers behind one
+clock gate or one tap's ungated tree together, leaf by leaf, and goes from
+the group clocked latest to the group clocked earliest, so that few scan
+links need hold delay (specification section 5.6). The 113 unused spare
+flops are on no chain.
+
+In func mode test_mode and scan_en must be 0, and every scan_out then reads
+0. In shift and capture test_mode and the three resets must be 1. Every
+clock is a return-to-zero pulse, low when idle. All times below count from
+the clock edge as the registers see it, that is from the mean arrival of
+section 5 after the edge at the clock pin, as every port budget does.
+
+- **Shift.** scan_en is 1, and the three clocks pulse together in phase at
+  25 MHz. scan_en opens every clock gate, so each chain shifts through gated
+  and ungated registers alike. scan_in and scan_out have 10 ns on each side
+  of the chain's clock.
+- **Capture.** One shift period (40 ns) after the last load edge, the clock
+  of one domain pulses once, and the other two stay low. scan_en falls 0 to
+  10 ns after the last load edge and rises 0 to 10 ns after the capture
+  edge, so it is settled at least 30 ns before the capture edge. The
+  functional inputs take the pattern's values during the load, at least one
+  period before the capture edge, and keep them until after it. Never pulse
+  two clocks in one capture: the crossings are timed in capture only for
+  one clock at a time. The core, fe and fabric domains are captured in
+  turn, each with its own patterns.
+- **Unload.** As the load; the next pattern's load shifts in at the same
+  time.
+
+Mask these captured bits: the read data registers of each bank (the 64
+``rdata`` bits of ``sg_a0`` to ``sky2_1``) in a core capture whose loaded
+read flag (``read_q`` of the bank) is 1. The chains' shifting makes the
+banks read and write at random, so their output at the capture edge is
+unknown. No other bit needs a mask. The banks themselves, their read data
+wires and their input wires are therefore not tested by scan.
+
+Capture timing at the slow, typical and fast corners is part of sign-off
+(run r17), and ``make scan-capture`` follows this procedure on the routed
+netlist with 32 patterns a domain against the synthesized netlist.
 
 8 Power
 =======

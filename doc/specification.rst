@@ -721,9 +721,12 @@ name or place typed in.
 - **Order of the groups in a chain.** A chain visits its groups from the
   latest mean clock arrival to the earliest, at the slow corner after the
   balancing. A link between two groups then runs from a later clock to an
-  earlier one: the capturing register is clocked no later than the launching
-  one, by the groups' mean, and the link needs no hold delay beyond the
-  spread of arrivals inside a group.
+  earlier one by the groups' means. The two registers of the link may still
+  be clocked the other way round by the spread inside each group, and the
+  fast corner, where hold binds, may order two close groups differently, so
+  the hold repair still times every link. The stage's report lists, for
+  each chain, the links whose capturing register is clocked later than the
+  launching one, and the latest such step.
 - **Order inside a group.** The group's leaves are visited one after the
   other, each from the leaf nearest the last register placed in the chain,
   and the registers of a leaf from the one nearest that register. Links
@@ -734,7 +737,13 @@ name or place typed in.
 - **Chain ends.** Unused spare flops (every input tied low) are on no chain.
   No chain ends on a synchronizer stage, on a register without a reset or on
   a bank's capture flop: the last register that may end it is moved to the
-  end.
+  end. A chain that holds no such register (a strip of correlator lanes,
+  whose registers have no reset) takes the nearest one from another chain of
+  its domain in exchange for its own last register, so the lengths stay
+  equal.
+- **Old links.** A buffer that the placement stage's repair put on a link
+  that no longer exists is removed, and the repair after the second
+  stitching buffers the new links that break a slew or capacitance limit.
 
 Where a link must cross between groups whose order is the other way round
 (at a split group, at the moved last register, or where a register's own
@@ -757,43 +766,54 @@ to scan_out for the chip's test program.
 
 The equivalence proofs follow the two stitchings: the placed netlist equals
 the RTL with scan_en held at 0 and scan_out left out; the netlist of the
-clock tree stage right after the second stitching equals the placed one
-under the same holds; and the routed netlist equals that one with no input
-held, so its chains are those that the second stitching made.
+clock tree stage right after the second stitching (scan_order.odb) equals
+the placed one under the same holds; and the routed netlist after the ECO
+stage and fill (final.v) equals that one with no input held, so its chains
+are those that the second stitching made. The spare flops, which the
+placed netlist lacks, drive nothing and are left out of the proofs as
+unobservable. With scan_en free the first two differ, as they must
+(``make equiv-order-fault``).
 
 5.7 Capture
 -----------
 
 One capture cycle pulses the clock of one domain. The tester tests the
 core, front-end and fabric domains in turn, each with its own patterns, and
-holds the other two clocks low through the capture.
+holds the other two clocks low through the capture. Every clock is a
+return-to-zero pulse, low when idle, in shift as in capture, so each clock
+gate's latch is open while scan_en and the enables change. Times below
+count from the clock edge as the registers see it, at their mean clock
+arrival, as every port budget of section 9 does; the integration notes
+give that arrival against the clock pin.
 
 The procedure of one pattern:
 
 1. test_mode is 1 and every reset pin 1 throughout. The functional inputs
-   (``evt_*``, ``h*``, ``trg_ready``) take the pattern's values before the
-   first shift edge and keep them until the unload has ended.
+   (``evt_*``, ``h*``, ``trg_ready``) take the pattern's values during the
+   load, at least one shift period before the capture edge, and keep them
+   until after it. They matter only at the capture edge.
 2. Load: with scan_en at 1, the three clocks pulse together in phase at
    25 MHz until the longest chain is full.
-3. scan_en falls at most 10 ns after the last shift edge.
+3. scan_en falls 0 to 10 ns after the last shift edge.
 4. Capture: one pulse of the domain's clock, one shift period (40 ns) after
    the last shift edge. scan_en is thus settled at the port for 30 ns before
    the capture edge, and the capture mode's timing shows the worst slack of
    its fall at every scan enable pin and at every clock gate's test enable.
-5. scan_en rises again no earlier than the capture edge, and at least 10 ns
-   before the next edge. The unload shifts as the load does; the next
-   pattern's load is shifted in at the same time.
+5. scan_en rises again 0 to 10 ns after the capture edge. The unload
+   shifts as the load does; the next pattern's load is shifted in at the
+   same time.
 
 The timing of the capture mode:
 
-- Clocks: each at 40 ns, with the shift mode's uncertainty. The three
-  clocks are defined together, but only one pulses in a capture. A path
-  between two domains is then launched at the last shift edge, at least one
-  shift period before the capture edge, and nothing launches on it at the
-  capture edge. It keeps a maximum delay of one shift period, data path
-  only, and has no hold check. A synchronizer's first stage captures a
-  register of the other domain that has been still since the load, so its
-  value is known.
+- Clocks: each at 40 ns, with the shift mode's uncertainty, timed in phase
+  as in shift, so a path between two domains has its setup and hold checked
+  as a synchronous path. Only one clock pulses in a capture, for which that
+  is the safe side: a crossing's launch register has then been still since
+  the last shift edge, and a synchronizer's first stage captures a known
+  value. Bounding the crossings as in func instead left the scan_en paths
+  that one clock launches into another domain under a bound that ignores
+  clock latency, which no timing view of the block can carry (the
+  read-back check of a trial found the capture model 2.3 ns optimistic).
 - Ports: scan_en has an input budget of 10 ns before, and 0 ns after, the
   mean clock arrival of each domain; scan_in and scan_out keep the budgets
   of shift (10 ns each side), and the functional interfaces those of func.
@@ -821,8 +841,8 @@ enable; the other domains keep their state. The banks' read data is unknown
 report counts masked bits by kind and cause. Every other bit is compared,
 and the test fails on any mismatch and on an unknown value at an unmasked
 bit. ``make scan-capture-fault`` ties one clock gate's test enable high in a
-copy of the routed netlist, so that its registers capture with the gate
-closed, and the test must fail on it.
+copy of the routed netlist, so that its registers capture where the
+functional enable has the gate closed, and the test must fail on it.
 
 6 Floorplan
 ===========
@@ -994,6 +1014,19 @@ trigger stream ``trg_*`` core_clk   east   3.9 ns      4.3 ns
 
 Every output of these interfaces comes straight from a flop. trg_ready, whose
 budget is the shortest, goes only to the output stage of ``trg_out``.
+
+The scan ports are timed in shift and capture against the clock of their
+chain, and scan_en in capture against each clock, as this table gives. The
+functional interfaces keep the budgets above in both test modes. test_mode
+and the reset pins are held by case analysis in shift and capture.
+
+=========== =============== ================ ============== ==============
+port        modes           clock            input delay    output delay
+=========== =============== ================ ============== ==============
+scan_in[k]  shift, capture  chain k's clock  0 to 10.0 ns   .
+scan_out[k] shift, capture  chain k's clock  .              0 to 10.0 ns
+scan_en     capture         each clock       0 to 10.0 ns   .
+=========== =============== ================ ============== ==============
 
 The read path of the macros binds. The kit's slow Liberty gives about 6.5 ns
 from A_CLK to A_DOUT. With 5% derate and 3% uncertainty, 8.695 - 0.261 - 6.5
@@ -1320,7 +1353,7 @@ with a row compare, the accumulate path's address gates, which take the
 FIFO's Gray compare, and the gates that take the test pipe's or the trigger
 formatter's strobes, each about 10 gate levels at the most. Placement times
 them with ideal clocks, so only timing after the tree shows the lead.
-Sign-off times every enable as the gate's clock-gating check in both modes
+Sign-off times every enable as the gate's clock-gating check in every mode
 at both corners, and ``make closure-paths`` reports the worst gate enable of
 each.
 
@@ -1362,7 +1395,7 @@ that are already placed. The targets are:
   ``trg_*`` east and ``scan_*`` south, measured from the middle of that
   edge's pins to the farthest cell of the group;
 - no other target of this specification or of release 1.1 loosened: outline,
-  setup, hold in both modes at both corners, port budgets, insertion at most
+  setup, hold in every mode at both corners, port budgets, insertion at most
   3.0 ns and skew within 0.6 ns over every core_clk sink, IR drop, power at
   most 38 mW and at least 75% of the registers gated.
 
@@ -1585,7 +1618,7 @@ with the metal-only stage:
   database before the patch (the ``frozen`` check with the base layers, the
   pins and the outline kept), the patched netlist against the resynthesized
   changed RTL (``equiv``) and against the changed RTL itself (``rtl``), the
-  routing, antennas, DRC, LVS and every slack in both modes at both corners,
+  routing, antennas, DRC, LVS and every slack in every mode at both corners,
   and the electrical limits. The project's clock script runs on the patched
   block.
 
