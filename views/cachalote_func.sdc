@@ -15,9 +15,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.419       2.189      1.068       0.966
-# ahb_clk         2.732       2.472      1.151       1.042
-# fe_clk          2.836       2.566      1.164       1.053
+# core_clk        2.422       2.192      1.070       0.968
+# ahb_clk         2.734       2.474      1.152       1.043
+# fe_clk          2.854       2.582      1.173       1.061
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -54,10 +54,10 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  13.836 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.053 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.434 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.164 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  13.854 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.061 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.418 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.173 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
@@ -66,19 +66,19 @@ set_output_delay -clock fe_clk   -min  -1.164 [get_ports {evt_ready}]
 # The fabric releases ahb_rst_n from a register of its own on ahb_clk,
 # so its release is timed as recovery and removal with the AHB input
 # budget.
-set_input_delay  -clock ahb_clk  -max  12.732 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.042 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.528 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.151 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.734 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.043 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.526 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.152 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.319 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   0.966 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   2.111 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.068 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.322 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   0.968 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   2.108 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.070 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs

@@ -15,9 +15,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.419       2.189      1.068       0.966
-# ahb_clk         2.732       2.472      1.151       1.042
-# fe_clk          2.836       2.566      1.164       1.053
+# core_clk        2.422       2.192      1.070       0.968
+# ahb_clk         2.734       2.474      1.152       1.043
+# fe_clk          2.854       2.582      1.173       1.061
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -57,42 +57,42 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  13.836 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.053 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.434 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.164 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  13.854 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.061 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.418 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.173 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 9.0, output min 0.0
-set_input_delay  -clock ahb_clk  -max  12.732 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.042 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.528 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.151 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.734 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.043 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.526 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.152 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.319 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   0.966 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   2.111 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.068 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.322 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   0.968 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   2.108 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.070 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Scan chains, core_clk, ahb_clk, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock core_clk -max  12.419 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock fe_clk   -max  12.836 [get_ports {scan_in[6]}]
-set_input_delay  -clock ahb_clk  -max  12.732 [get_ports {scan_in[7]}]
-set_input_delay  -clock core_clk -min   0.966 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock fe_clk   -min   1.053 [get_ports {scan_in[6]}]
-set_input_delay  -clock ahb_clk  -min   1.042 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max   7.811 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock fe_clk   -max   7.434 [get_ports {scan_out[6]}]
-set_output_delay -clock ahb_clk  -max   7.528 [get_ports {scan_out[7]}]
-set_output_delay -clock core_clk -min  -1.068 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock fe_clk   -min  -1.164 [get_ports {scan_out[6]}]
-set_output_delay -clock ahb_clk  -min  -1.151 [get_ports {scan_out[7]}]
+set_input_delay  -clock core_clk -max  12.422 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -max  12.734 [get_ports {scan_in[7]}]
+set_input_delay  -clock fe_clk   -max  12.854 [get_ports {scan_in[6]}]
+set_input_delay  -clock core_clk -min   0.968 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -min   1.043 [get_ports {scan_in[7]}]
+set_input_delay  -clock fe_clk   -min   1.061 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max   7.808 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -max   7.526 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -max   7.418 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min  -1.070 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -min  -1.152 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -min  -1.173 [get_ports {scan_out[6]}]

@@ -226,7 +226,7 @@ the synthesis, layout, simulation and equivalence tools named in
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutation sign-off, the withdrawn shape at link, the latency bench, the four-state reset check of the RTL, synthesis, the layout through global placement, equivalence, the early sign-off, the floorplan check and the scan shift of the placed netlist |
+| `make ci` | the test command: lock, design, bench and mutation sign-off, the withdrawn shape at link, the latency bench, the four-state reset check of the RTL, synthesis, the layout through the clock tree stage, equivalence, the early sign-off, the floorplan check, the scan shift of the placed netlist and of the clock-ordered chains, and the proof of the clock-ordered netlist against the placed one |
 | `make synth` | netlist and cell count by unit in build/synth/ |
 | `make bench` | every bench run under the simulator |
 | `make final` | every layout stage to the routed DEF, netlist and GDS in build/pnr/: floorplan, scan, grid, placement, clock tree, routing, the ECO stage on extracted wires (`make eco`, report in build/pnr/reports/eco.rpt), fill and final views |
@@ -236,8 +236,9 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make latency` | every bank access against the reference model's cycles (specification section 2.5) |
 | `make bench-floor` | the run outside the regression that drives the 1.024 s stack to its negative floor over 371 windows, with its fault target `bench-floor-fault` (16 minutes each; not part of `make signoff`) |
 | `make scan-shift` | patterns through the eight chains of the routed netlist, from X; unused spare flops (every input tied, output open) are listed apart and any other flop off the chains fails it |
+| `make scan-capture` | the capture procedure of specification section 5.7 on the routed netlist, 32 random patterns for each clock, every captured bit against the synthesized netlist before scan; masked bits counted by kind |
 | `make xcheck` | no control output unknown after reset, RTL and routed netlist, four-state |
-| `make equiv-final` | the routed netlist proved equal to the placed one, which `make equiv` proves equal to the RTL |
+| `make equiv-final` | the routed netlist proved equal to the clock-ordered netlist of the clock tree stage with no input held; that one equal to the placed netlist with scan_en held at 0 (`make equiv-order`), and the placed one to the RTL (`make equiv`) |
 | `make clock_report` | insertion delay and skew over every core_clk sink, macro clock pins included |
 | `make doc-image` | the layout picture doc/layout.png, which is generated: the routed layout drawn by OpenROAD, 800 pixels across |
 | `make gating_report` | the clock gates of the routed database, the registers behind each (listed in build/pnr/reports/gating_members.tsv) and their share of all registers (at least 75%) |
@@ -248,11 +249,11 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make metal-eco-proof` | the rehearsal: the RTL patch on a copy, its synthesis, the metal patch and sign-off with signoff/metal_eco_proof.toml and its frozen table (about 45 minutes; not part of `make signoff`) |
 | `make hold_cells` | what the ECO stage's new cells serve, by the pins they reach and by the clocks of each scan link |
 | `make spare-image` | doc/layout_spares.png, the routed layout with the spare groups marked, which is generated |
-| `make handoff` | the hand-off views of the routed block in build/handoff/ (GDS, netlists, SPEF by corner, standalone SDC by mode, LEF, Liberty by corner); the small ones are committed in [views/](views/README.rst) |
+| `make handoff` | the hand-off views of the routed block in build/handoff/ (GDS, netlists, SPEF by corner, standalone SDC by mode, LEF, Liberty by corner, the scan chain order); the small ones are committed in [views/](views/README.rst) |
 | `make handoff-check` | the views read back as the chip reads them: a stand-in top on the LEF and Liberty against the flat extracted block, the LEF against the routed DEF, the netlist with supplies against the kit's CDL |
 
 Each own check has a fault target (`latency-fault`, `stream-time-fault`,
-`scan-shift-fault`, `xcheck-fault`, `equiv-final-fault`,
+`scan-shift-fault`, `scan-capture-fault`, `xcheck-fault`, `equiv-order-fault`, `equiv-final-fault`,
 `clock_report_fault`, `gating_report_fault`, `check_floorplan_fault`, `eco-proof-fault`,
 `spare_report_fault`, `metal-eco-fault`, `scan-shift-spare-fault`,
 `handoff-check-fault`, `bench-floor-fault`) that passes only if the check
