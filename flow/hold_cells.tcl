@@ -93,7 +93,8 @@ proc gate_above {inst} {
   return ""
 }
 
-# Launching register of a chain link, back through buffers
+# Launching register of a chain link, back through buffers and the
+# inverter pairs that repair puts on long links
 proc launch_of {net} {
   for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
     set driver [net_driver $net]
@@ -101,7 +102,7 @@ proc launch_of {net} {
       return ""
     }
     set source [$driver getInst]
-    if {![is_buffer [$source getMaster]]} {
+    if {![is_buffer [$source getMaster]] && ![regexp {^sg13g2_inv_} [[$source getMaster] getName]]} {
       return $source
     }
     set net [[$source findITerm A] getNet]
@@ -189,6 +190,23 @@ dict for {name kind} $links {
   dict incr link_counts $kind
 }
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $link_counts] {
+  puts $report [format "  %6d  %s" $count $kind]
+}
+puts $report ""
+puts $report "every scan link of the chains, by the clocks of its two ends"
+set all_links [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop [$inst getMaster]] || [is_spare $inst]} {
+    continue
+  }
+  set launch [launch_of [[$inst findITerm SCD] getNet]]
+  if {$launch eq "" || ![is_scan_flop [$launch getMaster]]} {
+    dict incr all_links "from a scan input"
+    continue
+  }
+  dict incr all_links [link_kind $launch $inst]
+}
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $all_links] {
   puts $report [format "  %6d  %s" $count $kind]
 }
 puts $report ""
