@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {"hold" in $misses} {
   note "repair: hold to $eco_hold_margin ns"
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+  repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_hold_allowance}] {*}$eco_hold_options
 }
 if {"setup" in $misses} {
   note "repair: setup to $eco_setup_margin ns"

@@ -185,6 +185,11 @@ set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 # Setup is repaired there below this margin only.
 set eco_setup_margin       0.1
 
+# The ECO stage's hold repair aims this far past its margin, because the
+# detailed routing of the new cells moved the worst hold end by up to 4 ps
+# when the repair mended only the ends under the margin
+set eco_hold_allowance     0.02
+
 # ------------------------------------------------------------------------------
 # Shared procedures
 # ------------------------------------------------------------------------------
