@@ -426,7 +426,7 @@ held are listed after the table.
      - The capture mode (specification section 5.7) leaves ``scan_en``
        free and times its fall and rise at every scan enable pin and, as
        a gating check, at every gate's test enable (section 6, C2).
-     - Capture timing at every corner and ``make scan-capture``, run r17.
+     - Capture timing at every corner and ``make scan-capture``, run r18.
    * - G9
      - The plan promised to name the readers checked for each group gated
        by a valid bit, and named none. If a reader ignored the valid bit, a
@@ -670,7 +670,7 @@ the table below, with what was changed and which test or run covers each.
        capturing register is clocked later than the launching one.
      - The stage's report (``reports/scan_order.rpt``) and the scan data
        ends under the hold margin before the ECO stage, run r16; the ECO
-       cells on scan links, runs r16 and r17.
+       cells on scan links, runs r16 and r18.
    * - C2
      - The procedure let scan_en change at 0 ns after a clock edge at the
        pin, while the constraints count its budget from the registers'
@@ -684,7 +684,7 @@ the table below, with what was changed and which test or run covers each.
        arrival against the pin. Timing then checks exactly what the
        tester does.
      - Capture timing at the slow, typical and fast corners (scan enable
-       pins and gate test enables), run r17.
+       pins and gate test enables), run r18.
    * - C3
      - The fall of scan_en at the farthest gate holds, but only because the
        clocks rest low, which the plan stated for capture and not for
@@ -692,7 +692,7 @@ the table below, with what was changed and which test or run covers each.
      - low
      - Every tester clock is stated to be a return-to-zero pulse, low when
        idle, in both test modes.
-     - Capture timing, gating checks, run r17.
+     - Capture timing, gating checks, run r18.
    * - C4
      - If the tester pulsed two clocks together, a Gray pointer launched on
        the same edge could race the far domain's first stage, and the
@@ -703,7 +703,7 @@ the table below, with what was changed and which test or run covers each.
        and hold, as shift does, so that race is checked too. The
        one-clock rule stays in the procedure of the integration notes, and
        the capture test pulses one clock a capture.
-     - Capture timing at every corner and ``make scan-capture``, run r17.
+     - Capture timing at every corner and ``make scan-capture``, run r18.
    * - C5
      - The banks' read data, the wires and hold cells on the banks' inputs
        and the banks themselves are never observed by a capture.
@@ -730,7 +730,7 @@ the table below, with what was changed and which test or run covers each.
        final.v, after the ECO stage and fill) and every section speaks of
        the three modes. A patch that rewires a scan pin is caught by the
        scan shift of the patched netlist only; no stage refuses it.
-     - ``make equiv-order``, ``make equiv-final``, run r17.
+     - ``make equiv-order``, ``make equiv-final``, run r18.
    * - C8
      - Ordering by arrival stretches links across a strip, about 100 mm of
        new wire, some through the channel mouths, and the buffers of the
@@ -740,12 +740,12 @@ the table below, with what was changed and which test or run covers each.
        (section 5.6). The wire is measured: the scan links grew from
        170 mm to 263 mm (run r16). Ordering close groups by place was
        not done.
-     - The stage's report and the route-stage overflow, run r17.
+     - The stage's report and the route-stage overflow, run r18.
    * - C9
      - The scan ports' budgets were given only as 10 ns each side.
      - low
      - Section 9 has a table of the scan ports by mode.
-     - Sign-off's sdc check, run r17.
+     - Sign-off's sdc check, run r18.
    * - C10
      - Holding the inputs until the unload ends contradicts overlapping the
        unload with the next load.

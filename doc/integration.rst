@@ -10,8 +10,8 @@ with ten RM_IHPSG13_1P_512x64 banks inside and one supply. Its core clock runs
 at 115 MHz, the event stream at 40 MHz and the AHB-Lite slave at 50 MHz. The
 chip places it as a macro from the views of section 2, leaves TopMetal2 over
 it free for its own grid, and feeds VDD and VSS on the block's TopMetal1
-straps. The figures below come from the whole sign-off run r15 of the
-release commit of release 1.2 unless another run is named (the table of runs in runs/
+straps. The figures below come from the whole sign-off run r18 of the
+release commit of release 1.3 unless another run is named (the table of runs in runs/
 gives its commit).
 
 2 Views
@@ -81,7 +81,7 @@ the pins (A_MEN, A_WEN, A_ADDR, A_DIN); specification section 2.5 describes
 each cause. The specified figures are those of the reference model. The
 measured figures were taken by the latency testbench (``make latency``), which
 watches the pins of all ten banks through the sustained workload and
-matches every access to its cause, in run r15. Every access met its figure.
+matches every access to its cause, in run r18. Every access met its figure.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ own skew.
 
 The table gives the late arrival of the rising edge from each clock pin at
 the registers and at the bank clock pins, with the 5% derate, on sign-off's
-extraction of run r15 (``make closure-paths``).
+extraction of run r18 (``make closure-paths``).
 
 .. list-table::
    :header-rows: 1
@@ -259,108 +259,109 @@ extraction of run r15 (``make closure-paths``).
      - mean (ns)
      - max (ns)
      - spread (ns)
+
    * - core_clk
      - slow
      - registers
      - 8,195
-     - 2.318
-     - 2.419
-     - 2.562
-     - 0.244
+     - 2.315
+     - 2.422
+     - 2.558
+     - 0.243
    * -
      -
      - banks
      - 10
-     - 2.344
-     - 2.392
-     - 2.473
-     - 0.129
+     - 2.353
+     - 2.399
+     - 2.468
+     - 0.115
    * -
      - typical
      - registers
      - 8,195
      - 1.504
-     - 1.563
-     - 1.636
+     - 1.565
+     - 1.635
      - 0.131
    * -
      -
      - banks
      - 10
-     - 1.504
-     - 1.535
-     - 1.581
-     - 0.076
+     - 1.511
+     - 1.540
+     - 1.577
+     - 0.066
    * -
      - fast
      - registers
      - 8,195
-     - 1.017
-     - 1.068
-     - 1.103
-     - 0.086
+     - 1.016
+     - 1.070
+     - 1.113
+     - 0.096
    * -
      -
      - banks
      - 10
-     - 1.041
-     - 1.064
-     - 1.089
-     - 0.048
+     - 1.046
+     - 1.068
+     - 1.087
+     - 0.041
    * - fe_clk
      - slow
      - registers
      - 388
-     - 2.802
-     - 2.836
-     - 2.882
-     - 0.080
+     - 2.785
+     - 2.854
+     - 2.896
+     - 0.112
    * -
      - typical
      - registers
      - 388
-     - 1.749
-     - 1.762
-     - 1.790
-     - 0.041
+     - 1.736
+     - 1.775
+     - 1.801
+     - 0.064
    * -
      - fast
      - registers
      - 388
-     - 1.155
-     - 1.164
-     - 1.182
-     - 0.027
+     - 1.167
+     - 1.173
+     - 1.188
+     - 0.021
    * - ahb_clk
      - slow
      - registers
      - 99
-     - 2.714
-     - 2.732
-     - 2.747
-     - 0.033
+     - 2.707
+     - 2.737
+     - 2.754
+     - 0.047
    * -
      - typical
      - registers
      - 99
-     - 1.693
-     - 1.705
-     - 1.710
-     - 0.017
+     - 1.688
+     - 1.708
+     - 1.720
+     - 0.032
    * -
      - fast
      - registers
      - 99
-     - 1.139
-     - 1.151
-     - 1.157
-     - 0.018
+     - 1.133
+     - 1.152
+     - 1.161
+     - 0.028
 
 Most core_clk registers stand behind clock gates (specification section
 11), and the tree balances the gated registers, the ungated ones and the
 bank clock pins together: over every core_clk sink the project's clock
-script measured an insertion delay of 2.448 ns and a skew of 0.273 ns at the
-slow corner in run r15 (without the derate). The three clocks are
+script measured an insertion delay of 2.437 ns and a skew of 0.265 ns at the
+slow corner in run r18 (without the derate). The three clocks are
 asynchronous to one another, and every crossing inside the block runs
 through its own synchronizers, so the chip needs no relation between them.
 
@@ -400,7 +401,7 @@ ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
 
 Every flop is a scan flop, stitched into eight chains, each within one
 clock domain, so no chain needs a lockup latch. Chain k runs from
-scan_in[k] to scan_out[k] as the table gives (lengths of run r17).
+scan_in[k] to scan_out[k] as the table gives (lengths of run r18).
 ``views/cachalote_scan_chains.txt`` lists every register of every chain
 from scan_in to scan_out, traced in the routed netlist; no chain inverts.
 
@@ -453,7 +454,7 @@ unknown. No other bit needs a mask. The banks themselves, their read data
 wires and their input wires are therefore not tested by scan.
 
 Capture timing at the slow, typical and fast corners is part of sign-off
-(run r17), and ``make scan-capture`` follows this procedure on the routed
+(run r18), and ``make scan-capture`` follows this procedure on the routed
 netlist with 32 patterns a domain against the synthesized netlist.
 
 8 Power
@@ -466,14 +467,14 @@ them from its TopMetal2 grid. Inside, Metal1 rails run along the rows, and
 Metal5 straps over each bank join its Metal4 supply stripes (specification
 section 8).
 
-The figures in this table are those of run r15.
+The figures in this table are those of run r18.
 
 ============================== =====================================
 figure                         value
 ============================== =====================================
 workload power, typical corner 27.4 mW (clock 9.2 mW, banks 3.6 mW)
-static IR drop, VDD            0.158% (1.89 mV)
-static IR drop, VSS            0.213% (2.55 mV)
+static IR drop, VDD            0.189% (2.27 mV)
+static IR drop, VSS            0.186% (2.23 mV)
 block's share of the chip's    3% of the supply on each rail
 drop budget
 ============================== =====================================
@@ -494,7 +495,7 @@ The block holds 113 groups of spare cells for metal-only changes
 since. Each group has the cells below; every input is tied low to one of
 the group's own three sg13g2_tielo cells and every output is open, so a
 spare flop sits in reset, unclocked and on no scan chain. The figures are
-those of the spare report of run r15 (``make spare_report``).
+those of the spare report of run r18 (``make spare_report``).
 
 ==================== ===== ==========
 cell                 count in block
@@ -511,7 +512,7 @@ sg13g2_dlygate4sd3_1 1     113
 sg13g2_tielo         3     339
 ==================== ===== ==========
 
-The 1,469 spare cells are 2.66% of the 55,323 placed cells. Every register
+The 1,469 spare cells are 2.73% of the 53,769 placed cells. Every register
 lies within 150 um of a complete group (149.4 um at worst). Each bank channel
 holds three to five groups (38 in all), the spine 75, and the pins of each
 edge have a group within 100 um of their middle. The place of each group is
@@ -525,4 +526,4 @@ The base layers of the block's GDS, its pins and its outline stay as they
 are, so the chip's base masks are unchanged. The chip then takes a new GDS,
 netlist and SPEF of the block, and a new timing view if the change touches a
 port's path. The stage was rehearsed on a planted change of one register and
-four gates in run r15 (specification section 12.7).
+four gates in runs r15 and r18 (specification section 12.7).

@@ -30,6 +30,9 @@ r12   d6c8dd3  whole sign-off   n/a (8)   n/a      n/a      n/a    not run    40
 r13   252fe7c  whole sign-off   +1.076(5) 0.00     +0.113   n/a    0          39974 2.498 (4)    r13_signoff
 r14   252fe7c  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r14_release_candidate
 r15   252fe7c  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r15_signoff
+r16   252fe7c  routed, timing   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r16_clock_order
+r17   252fe7c  whole sign-off   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r17_release_candidate
+r18   252fe7c  whole sign-off   +1.097(5) 0.00     +0.101   6      0          39974 2.507 (4)    r18_signoff
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
@@ -41,7 +44,8 @@ Note (3): Sign-off groups slack, electrical and clocks on the routed DEF, with
 extracted parasitics. Hold is the worst of both modes at every corner.
 
 Note (4): Routed cells without fill, and macros, at 58.2% utilization of the core
-(58.8% in r13, 59.3% in r14 and r15 with the spare cells).
+(58.8% in r13, 59.3% in r14 and r15 with the spare cells, 59.0% in r17 and
+r18 with the clock-ordered chains).
 
 Note (5): Sign-off slack at the slow corner with extracted parasitics. Runs r04,
 r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
@@ -52,8 +56,12 @@ RTL commits up to 252fe7c), ended SIGNOFF PASS with 30, r14 (commit
 e7a6d30, the layout with spare cells) ended SIGNOFF PASS with 29 and the
 lock check not applicable, with the project's scan shift check failed, and
 r15, the release run of 1.2 (commit 39968bd), ended SIGNOFF PASS with 30.
-Runs r14 and r15 give the same layout, and their "ovfl" is that of the
-routing stage's global route. Run r07 ran the slack check alone.
+r17 (commit 6141807, the clock-ordered chains and the capture mode) ended
+SIGNOFF PASS with 30, with the project's ECO proof failed, and r18, the
+release run of 1.3 (commit c8d1ebf), ended SIGNOFF PASS with 30. Run r16 ran
+the timing and crossing checks alone on the layout that r17 rebuilt. Runs
+r14 and r15 give the same layout, r16 and r17 another, and their "ovfl" is
+that of the routing stage's global route. Run r07 ran the slack check alone.
 
 Note (6): The project's own checks on the RTL from commit d119faa to the frozen
 RTL of fd98110 and on the layouts built from them; r09 repeats them all on

@@ -11,7 +11,7 @@ reports local maxima of the 3x3 excess on a 32-bit trigger stream. An
 AHB-Lite slave configures the block. Memory is ten RM_IHPSG13_1P_512x64
 macros, which replace the withdrawn 1024x64 two banks for one.
 
-![Routed layout of release 1.2, run r15](doc/layout.png)
+![Routed layout of release 1.3, run r18](doc/layout.png)
 
 ## Releases
 
@@ -20,43 +20,47 @@ macros, which replace the withdrawn 1024x64 two banks for one.
 | 1.0 | ad289df | r10, SIGNOFF PASS, 30 checks passed | [runs/r10_signoff.rst](runs/r10_signoff.rst) |
 | 1.1 | 0cd61f7 | r13, SIGNOFF PASS, 30 checks passed | [runs/r13_signoff.rst](runs/r13_signoff.rst) |
 | 1.2 | 39968bd | r15, SIGNOFF PASS, 30 checks passed | [runs/r15_signoff.rst](runs/r15_signoff.rst) |
+| 1.3 | c8d1ebf | r18, SIGNOFF PASS, 30 checks passed | [runs/r18_signoff.rst](runs/r18_signoff.rst) |
 
 Each release is named by its commit; the repository holds no release tag.
 
-Release 1.2 is release 1.1 with 113 groups of spare cells spread over the
-cell area and a scripted stage that changes the function in the metal and
-via layers alone (specification section 12), on the frozen outline; the RTL
-and its function are those of release 1.1. Its whole sign-off, run r15
-(`make signoff` from a clean checkout of commit 39968bd, which builds the
-hand-off views first), rebuilt every level to GDS and ended with SIGNOFF
-PASS: 30 checks passed, the lock of the testbench, the outline goal and the
-rebuilt views among them, and frozen, levels, faults and record had nothing
-to judge. The project's own checks that follow the command all passed, and
-each of their fault targets failed as it must. The spares are 2.66% of the
-placed cells and every register lies within 150 um of a complete group. The
-rehearsal of a metal-only change (`make metal-eco-proof`, a sticky error flag
-of one register and four gates at the AHB port) passed sign-off's frozen,
-equivalence, rtl, routing, antenna, DRC, LVS, slack, electrical and clock
-checks with no cell added, removed, moved or resized. The run record, with
-the figures against r13, the spare report, the rehearsal, the ECO stage's
-cells and what they serve, the timing paths and the sums of the views, is
-[runs/r15_signoff.rst](runs/r15_signoff.rst); run r14, the first whole run
-of the same layout, failed only the project's scan shift check, which then
-counted unused spare flops as flops off the chains
-([runs/r14_release_candidate.rst](runs/r14_release_candidate.rst)). Every
-figure of this README comes from r15 unless the table names another. Later
-commits change only records, documents and report scripts.
+Release 1.3 is release 1.2 with the scan chains stitched again in clock
+order after the clock tree and a third timed mode, capture (specification
+sections 5.5 to 5.7); the RTL, the outline and the spare cells are those of
+release 1.2. Its whole sign-off, run r18 (`make signoff` from a clean
+checkout of commit c8d1ebf, which builds the hand-off views first), rebuilt
+every level to GDS and ended with SIGNOFF PASS: 30 checks passed, with
+func, shift and capture timed at the slow, typical and fast corners, the
+lock of the testbench and limits, the outline goal and the rebuilt views
+among them; frozen, levels, faults and record had nothing to judge. The
+project's own checks that follow the command all passed, and each of their
+fault targets failed as it must. Every chain now visits the registers of
+one clock gate or tap together, from the latest clock to the earliest, so
+150 of the 8,682 scan links join different clock branches (3,391 in r15),
+and the ECO stage added 205 cells, 13 of them mending hold on scan links
+alone (2,114 and 1,394 in r15). `make scan-capture` loads random states into every
+chain of the routed netlist, pulses one clock, and compares every captured
+bit with the synthesized netlist; it masks only the banks' read data. The
+rehearsal of a metal-only change passed again on the new layout. The run
+record is [runs/r18_signoff.rst](runs/r18_signoff.rst). The trial layouts
+that led to it are in [runs/r16_clock_order.rst](runs/r16_clock_order.rst),
+and run r17, the first whole run of the clock-ordered layout, passed the
+command but failed the project's ECO proof, which led to the ECO stage's
+aim past its margin
+([runs/r17_release_candidate.rst](runs/r17_release_candidate.rst)). Every
+figure of this README comes from r18 unless the table names another.
 
 The chip takes the block as views, not as a flow: the LEF, the Liberty
-models at three corners and the standalone SDC of each mode are committed
+models at three corners, the standalone SDC of each mode and the order of
+every scan chain are committed
 in [views/](views/README.rst), and `make handoff` builds them with the GDS,
 both netlists and the SPEF of each corner. The note to the chip is
 [doc/integration.rst](doc/integration.rst).
 
 **Closed:** every target of the specification below, the power and gating
 targets of release 1.1, the spare cell and metal-only change targets of
-release 1.2, the outline of the RTL freeze, the hand-off views and their
-read-back. **Open:** the items of the last section, among them the
+release 1.2, the scan order, capture and ECO cell targets of release 1.3,
+the outline of the RTL freeze, the hand-off views and their read-back. **Open:** the items of the last section, among them the
 planned size, which the specification corrects, and the surviving mutants
 with their reasons.
 
@@ -87,6 +91,7 @@ netlist, so that no later change moves the outline.
 | The peak finder's indexed reads bounded to their arrays (commit 3dbd37c): the bank and timescale folds written as compares, the decided centre's flag and threshold bit taken by step, the replay's row mark read from a 32-entry view | Synthesis of release 1.0 warned on thirteen indexed reads of the unit that could pass the end of their arrays; synthesis of this RTL gives none | the bench runs, equivalence of the placed and routed netlists with the RTL, the whole sign-off run r13 |
 | Clock gating of the idle register groups (release 1.1, specification section 11, commits 35cd22b to 252fe7c): 133 new gates beside the three of release 1.0, each through the clk_gate wrapper and the kit's sg13g2_slgcp_1, the hold mux of each gated register removed, every gate open in shift (scan_en) and while its domain is in reset; the clock tree puts each gate at the centre of its registers on a branch of the nearest tap and balances gated, ungated and bank sinks; synthesis now gives 39,984 cells with the banks, 39,974 without | The power check of r10 summed by unit gave 54.9 mW, of which the 8,672 scan flops drew 34.6 mW and the clock tree 13.4 mW (scripts/power_units.py); 6,982 registers changed in fewer than 5% of the workload's core cycles and drew 26.2 mW between them, each taking every clock edge and holding its value through an enable mux | every bench run with the locked testbench in both simulators, the latency bench, the four-state check of the RTL and the routed netlist, equivalence of the placed and routed netlists, the design review of the plan (design review, section 4), the whole sign-off run r13 |
 | Spare cell groups (release 1.2, specification section 12, commits add7458 to 39968bd): 113 groups of 13 kit cells (a scan flop, mux, two NAND2, NOR2, inverter, AOI, OAI, buffer, delay cell and three tie cells) placed into free row space after placement, every input tied low and every output open, and the metal-only change stage; the RTL is unchanged | A change of function after tape-out needed every mask and a new layout, since the routed block of release 1.1 held no spare logic | the spare report, the rehearsal of a metal-only change with its own sign-off, the design review of the plan (design review, section 5), the whole sign-off runs r14 and r15 |
+| Scan chains stitched again in clock order after the tree, and the capture mode (release 1.3, specification sections 5.5 to 5.7, commits f1df35e to c8d1ebf); the RTL is unchanged | The chains stitched by place joined different clock branches in 3,391 links, and 1,394 ECO cells mended hold only on scan links; the fall of scan_en into capture was timed nowhere (design review, case G8) | the design review of the plan (design review, section 6), the scan shift and capture tests, the proofs of both stitchings, the rehearsal, the whole sign-off runs r17 and r18 |
 
 The outline stays that of the freeze: the floorplan takes the frozen cell
 area, not the netlist's, and the locked limits hold the die area to
@@ -95,35 +100,39 @@ area, not the netlist's, and the locked limits hold the die area to
 ## Targets
 
 Each figure names the run of runs/ that made it; the table of runs gives each
-run's commit. Run r15 is the whole sign-off of commit 39968bd, release 1.2.
+run's commit. Run r18 is the whole sign-off of commit c8d1ebf, release 1.3.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner 1.08 V 125 C | 8.695 ns, 3% uncertainty, 5% derate | +1.063 ns worst slack, extracted (the peak finder, iteration_column to pending) | r15 |
-| hold, every corner, both modes | 50 ps uncertainty, met | +0.112 ns at worst (fast corner, both modes) | r15 |
+| core clock setup, slow corner 1.08 V 125 C | 8.695 ns, 3% uncertainty, 5% derate | +1.097 ns worst slack, extracted (bank sg_b0's read data into its capture flop) | r18 |
+| hold, every corner, every mode | 50 ps uncertainty, met | +0.101 ns at worst (fast corner, func, shift and capture) | r18 |
 | placed slack before the first full pass | no worse than -0.435 ns | +0.35 ns | r02 |
-| fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in either mode | r15 |
-| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival | sdc, constrained and slack checks pass; worst port setup slack +1.879 ns (trg_valid) | r15 |
-| clock gate enables | met at the slow corner against each gate's own clock | sign-off's slack check; worst +2.142 ns (trg_ready into the trigger port's gate) | r15 |
-| outline, locked goal | die area 4,340,000 to 4,340,200 um2; 3:2 at 53% starting utilization | 4,340,101.5 um2 (2,551.50 x 1,701.00 um, 1.500), 52.92% at the floorplan | r15 |
-| clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns | 2.448 ns, 0.273 ns over gated, ungated and bank sinks (own script, routed) | r15 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r15 |
-| static IR drop | 3% per rail | 0.158% (1.89 mV) VDD, 0.213% (2.55 mV) VSS | r15 |
-| DRC, LVS | clean | clean (banks as black boxes) | r15 |
-| size | planned 31,000 cells, ceiling 62,000 | 39,974 synthesized without the banks (43,391 in r10), 55,323 placed with 1,469 spares; plan corrected | r15 |
-| sustained input | at most 1.0 fe_clk cycle per event | 1.000 | r15 bench |
-| window close to frame record | under 48,000 cycles | 45,007 | r15 bench |
-| record timing | each record's first word in the model's cycle | every record of every bench run | r15 bench |
-| store port latencies | as the earlier architecture | every access at all ten banks as specified (integration notes, section 3) | r15 |
-| coverage | 90% of lines and branches | 98.35% of lines, 95.93% of branches | r15 |
-| mutants | caught by the bench | 90.0%, 27 of 30 (control 90.0%, 18 of 20); five survivors, listed below | r15 |
-| power, workload, typical corner (release 1.1) | at most 38 mW | 27.4 mW (r13: 27.3 mW); registers 11.7 mW, clock tree 6.7 mW, spares 0.24 uW | r15 |
-| registers behind a clock gate (release 1.1) | at least 75% | 96.9%, 8,411 of 8,682 behind 136 gates; the 113 unclocked spare flops listed apart (own report) | r15 |
-| spare cells (release 1.2) | 1% to 3% of the placed cells | 2.66%, 1,469 of 55,323 in 113 groups of 13 (own report) | r15 |
-| spare reach (release 1.2) | every register within 150 um of a complete group | all 8,682; largest 149.4 um, to the farthest cell of the group | r15 |
-| spare spread (release 1.2) | a group in each channel, one within 100 um of each edge's pins | 3 to 5 groups in each of the ten channels; edges 40.8 (west), 75.9 (north), 45.0 (east), 73.4 um (south) | r15 |
-| metal-only change (release 1.2) | rehearsal passes sign-off with no cell added, moved or resized | frozen, equiv, rtl, routing, antenna, DRC, LVS, slack, electrical, clocks and placement passed; cells added, removed, resized and moved 0, 12 nets rerouted | r15 |
-| cells added by the ECO stage | recorded, with what they serve | 2,114 (r13: 2,079); 1,394 mend hold on scan links only, 371 on register data, 121 at bank inputs | r15 |
+| fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in any mode | r18 |
+| scan capture at 25 MHz (release 1.3) | setup and hold met at the slow, typical and fast corners | setup +22.189 ns (slow), hold +0.101 ns (fast); scan_en at a scan enable pin +22.191 ns setup (slow), +0.276 ns hold (fast); at a gate's test enable +22.566 ns setup (slow), +0.583 ns hold (fast) | r18 |
+| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival | sdc, constrained and slack checks pass; worst port setup slack +1.738 ns (trg_data[21]) | r18 |
+| clock gate enables | met at the slow corner against each gate's own clock | sign-off's slack check; worst +2.289 ns (trg_ready into the trigger port's gate) | r18 |
+| outline, locked goal | die area 4,340,000 to 4,340,200 um2; 3:2 at 53% starting utilization | 4,340,101.5 um2 (2,551.50 x 1,701.00 um, 1.500), 52.92% at the floorplan | r18 |
+| clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns | 2.437 ns, 0.265 ns over gated, ungated and bank sinks (own script, routed) | r18 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r18 |
+| static IR drop | 3% per rail | 0.189% (2.27 mV) VDD, 0.186% (2.23 mV) VSS | r18 |
+| DRC, LVS | clean | clean (banks as black boxes) | r18 |
+| size | planned 31,000 cells, ceiling 62,000 | 39,974 synthesized without the banks (43,391 in r10), 53,769 placed with 1,469 spares; plan corrected | r18 |
+| sustained input | at most 1.0 fe_clk cycle per event | 1.000 | r18 bench |
+| window close to frame record | under 48,000 cycles | 45,007 | r18 bench |
+| record timing | each record's first word in the model's cycle | every record of every bench run | r18 bench |
+| store port latencies | as the earlier architecture | every access at all ten banks as specified (integration notes, section 3) | r18 |
+| coverage | 90% of lines and branches | 98.35% of lines, 95.93% of branches | r18 |
+| mutants | caught by the bench | 90.0%, 27 of 30 (control 90.0%, 18 of 20); five survivors, listed below | r18 |
+| power, workload, typical corner (release 1.1) | at most 38 mW | 27.4 mW (r15: 27.4 mW); sign-off's sequential group 11.8 mW, clock network 9.2 mW, banks 3.6 mW | r18 |
+| registers behind a clock gate (release 1.1) | at least 75% | 96.9%, 8,411 of 8,682 behind 136 gates; the 113 unclocked spare flops listed apart (own report) | r18 |
+| spare cells (release 1.2) | 1% to 3% of the placed cells | 2.73%, 1,469 of 53,769 in 113 groups of 13 (own report) | r18 |
+| spare reach (release 1.2) | every register within 150 um of a complete group | all 8,682; largest 149.4 um, to the farthest cell of the group | r18 |
+| spare spread (release 1.2) | a group in each channel, one within 100 um of each edge's pins | 3 to 5 groups in each of the ten channels; edges 40.8 (west), 75.9 (north), 45.0 (east), 73.4 um (south) | r18 |
+| metal-only change (release 1.2) | rehearsal passes sign-off with no cell added, moved or resized | frozen, equiv, rtl, routing, antenna, DRC, LVS, slack, electrical, clocks and placement passed on the clock-ordered layout; cells added, removed, resized and moved 0, 14 nets rerouted | r18 |
+| ECO cells that mend hold only on scan links (release 1.3) | at most 300 | 13 (r15: 1,394), by `make hold_cells` | r18 |
+| cells added by the ECO stage (release 1.3) | at most 1,100 | 205 (r15: 2,114); 166 on register data, 13 on scan data, 17 at bank inputs | r18 |
+| scan links across clock branches (release 1.3) | recorded | 150 of 8,682 join different gates or a gated and an ungated branch (r15: 3,391) | r18 |
+| scan capture test (release 1.3) | passes, at least 16 patterns a domain, only unknowable bits masked | 32 patterns for each clock, 822,400 bits compared, no mismatch or unknown; 11,072 bits (1.33%) masked, all bank read data behind an open capture gate | r18 |
 
 ## Open items and weaknesses
 
@@ -134,7 +143,7 @@ signoff/pending holds the rows that sign-off reads.
   planned 31,000 (43,391 in r10, before the gating removed the hold muxes).
   No lane count from 24 to 48 comes nearer, so specification section 10
   corrects the plan; signoff/pending lists it as the project's own row.
-- Five mutants survive sign-off's mutation check of runs r13 and r15, each listed
+- Five mutants survive sign-off's mutation check of runs r13, r15 and r18, each listed
   with its reason in the run record. Three are equivalent in effect by
   reasoning alone, not by proof: the default arm of the peak finder's
   bank_word, which only the idle timescale selects (rtl/peak_find.sv line
@@ -157,13 +166,32 @@ signoff/pending holds the rows that sign-off reads.
 - The mutation score fell from 93.3% (control 100%) in r10 to 90.0% (control
   90.0%) in r13, above the 85% limit; the draws differ because the RTL
   changed.
-- Hold cells: the ECO stage added 2,114 cells (r13: 2,079, r10: 1,296).
-  `make hold_cells` shows that 1,394 of them mend hold only on scan links,
-  whose launching and capturing flops hang, in 1,180 of 1,181 links, on
-  different clock gates or on a gated and an ungated branch, since the
-  chains are stitched by place. Stitching each chain in the order of the
-  tree's leaves would remove most of them; it changes the scan netlist and
-  is left for a later release (run record of r14).
+- Scan order: the clock-ordered chains run 263.6 mm between register
+  centres against 170.1 mm for the chains stitched by place (the clock tree
+  stage's report, run r16); the routed wire grew from 3.64 m to 3.78 m, and
+  global routing left 6 gcells over capacity (r15: 3), with detailed routing
+  clean. Groups of close arrival are not ordered by place (design review,
+  case C8).
+- The ECO stage mends only the ends under its 0.1 ns margin, aiming 0.02 ns
+  past it, where the router's repair padded every narrow end before; hold
+  at the fast corner is therefore +0.101 ns at sign-off (r15: +0.112 ns).
+- Scan capture tests the chains and every register's next state, but not
+  the banks: their read data is masked, and the wires and hold cells on
+  their inputs and the banks themselves are observed by no capture (design
+  review, case C5). The reset networks, the reset bypass and the reset term
+  of the gate wrapper are never exercised, since every reset pin is held at
+  1 in shift and capture (case C11). The capture test's 32 random patterns
+  for each clock change few bits in the fe_clk and ahb_clk domains (641 and
+  179 bits against 55,443 in core_clk), and a gate changed in the routed
+  netlist (a NAND2 for a NOR2 in the register file's write decode, tried by
+  hand) went unseen, since random states reach it rarely; the test is no
+  fault-coverage measure, and no ATPG was run.
+- A spare flop that a metal-only change uses is on no chain and is clocked
+  while the chains shift, so the rehearsal's sticky flag sets at once and
+  hrdata[31] captures 1 in every fabric capture; the capture test has no
+  reference for a patched block, and the metal-only stage does not refuse a
+  patch that rewires a scan data or enable pin (design review, cases C6 and
+  C7).
 - Metal-only changes: the rehearsal exercised one port-level change at the
   north edge (one flop, four gates). A change at a bank input, whose hold
   needs several delay cells from more than one group, and a spare flop
@@ -180,10 +208,6 @@ signoff/pending holds the rows that sign-off reads.
 - The fe_clk and ahb_clk gates each have a string of padding buffers of
   their own, about 200 in all, where one string ahead of each port branch
   would serve (run record of r11, attempt D). They toggle at 40 and 50 MHz.
-- The fall of scan_en into capture, which opens or closes every gate, is
-  timed in neither mode (design review, case G8). Scan capture (scan_en 0
-  with test_mode 1) is neither timed nor simulated; only the shift is signed
-  off.
 - trg_data stays unknown after a reset until the first word (it carries
   meaning only while trg_valid is 1; design review, case G7).
 - Widening a gate's enable changes no output, so a mutant that widens an
@@ -202,17 +226,18 @@ signoff/pending holds the rows that sign-off reads.
 - The rtl check proves all but 76 of 28,928 compare points (70 of 28,931 on
   the rehearsal's changed RTL); those (test
   pipe multipliers and the mean) rest on its 20,000 random cycles.
-- The routed netlist is proved equal to the RTL in two steps (routed
-  against placed, placed against the RTL). A direct proof ended undecided
-  (tools/logs/equiv_final.txt).
+- The routed netlist is proved equal to the RTL in three steps (routed
+  against the clock-ordered netlist with nothing held, clock-ordered against
+  placed and placed against the RTL with scan_en held at 0). A direct proof
+  ended undecided (tools/logs/equiv_final.txt).
 - The random bench run drives fe_clk at 6 ns for one burst, above the
   specified 40 MHz, since only then does the event FIFO fill.
 - evt_ready falls up to 3 fe_clk cycles after core_rst_n rather than at
   once, and events taken in that time are discarded (second design review,
   case 1).
-- The bench runs take 52 s in all in sign-off's simulator (r13; 75 s in r15,
-  with the rehearsal running beside it), over the 40 s above which the
-  command notes that gatesim and mutants are slow.
+- The bench runs take 52 s in all in sign-off's simulator (r13; 75 s in r15
+  and 64 s in r18, with the rehearsal running beside them), over the 40 s
+  above which the command notes that gatesim and mutants are slow.
 - DRC and LVS treat the banks as black boxes; the IR drop is static with
   ideal supplies at the TopMetal1 pins; power leaves out glitches.
 
