@@ -24,7 +24,7 @@ other own checks passed and their fault targets failed as they must.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock folder beside this checkout, so nothing was compared]
    PASS  rebuilt      6 of 6 items passed, 1 s
    ...                (27 more checks passed; the lines are those of r15)
    PASS  drc          3 of 3 items passed, 2506 s
@@ -34,7 +34,8 @@ other own checks passed and their fault targets failed as they must.
    SCAN FAIL (0 of 8 chains failed)
    signoff: the command exited 0; own checks failed: scan-shift
 
-The run's figures equal those of r15 (the same layout, see below).
+The lock line is given in brackets in the words of this record, not the
+command's. The run's figures equal those of r15 (the same layout, see below).
 
 Rehearsal of a metal-only change
 ================================
@@ -47,7 +48,7 @@ configuration, a frozen table against the routed block before the patch):
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock folder beside this checkout, so nothing was compared]
    PASS  placement    3 of 3 items passed, 33 s
    PASS  antenna      1 of 1 items passed, 79 s
    PASS  equiv        6 of 6 items passed, 147 s
