@@ -814,9 +814,10 @@ The timing of the capture mode:
   that one clock launches into another domain under a bound that ignores
   clock latency, which no timing view of the block can carry (the
   read-back check of a trial found the capture model 2.3 ns optimistic).
-- Ports: scan_en has an input budget of 10 ns before, and 0 ns after, the
-  mean clock arrival of each domain; scan_in and scan_out keep the budgets
-  of shift (10 ns each side), and the functional interfaces those of func.
+- Ports: scan_en changes 0 to 10 ns after the mean clock arrival of each
+  domain (input delays of 0 and 10 ns against each clock); scan_in and
+  scan_out keep the budgets of shift (10 ns each side), and the functional
+  interfaces those of func (table in section 9).
 - Banks: the tree clocks the banks with the core domain. While the chains
   shift, the banks' enables follow the shifting registers, so the banks read
   and write at random; their read data at the capture edge is that of the
