@@ -976,8 +976,9 @@ and each is then hung on the leaf buffer of its nearest ungated register.
 Insertion delay must be at most 3.0 ns at the slow corner, and skew within
 0.6 ns over every core_clk sink, macro clock pins included. Both are measured
 by the project's clock script, because the sign-off command's figures leave
-out the macro clock pins. The macro clock pins are balanced with the
-registers and get no deliberate lead. The fe_clk and ahb_clk trees are
+out the macro clock pins. The macro clock pins are balanced to
+arrive 0.3 ns ahead of the latest register group, for the read path of the
+fast grade (section 13.3). The fe_clk and ahb_clk trees are
 small and stay near the west and north edges.
 
 8 Power grid and routing layers
@@ -1000,8 +1001,11 @@ left to the chip.
 
 Timing is checked in each mode of section 5.5 at the slow corner (1.08 V, 125 C) and the
 fast corner (1.32 V), with extracted parasitics and 5% OCV derate. The slow
-corner sets the 115 MHz target, and hold must also be met at the fast one.
-Clock uncertainty is 3% of the period for setup and 50 ps for hold. The port
+corner sets the core clock target of each speed grade (section 13): 115 MHz
+(8.695 ns) for the base grade and 130 MHz (7.692 ns) for the fast grade, which
+the layout is closed at. Hold must also be met at the fast corner. Clock
+uncertainty is 0.261 ns for setup at both grades (3% of 8.695 ns) and 50 ps
+for hold. The port
 budgets below apply in func mode, as maximum delays outside the block, with
 a minimum of 0 ns for hold. Each port is driven by sg13g2_buf_2 and loaded with 20 fF.
 
@@ -1029,10 +1033,14 @@ scan_out[k] shift, capture  chain k's clock  .              0 to 10.0 ns
 scan_en     capture         each clock       0 to 10.0 ns   .
 =========== =============== ================ ============== ==============
 
-The read path of the macros binds. The kit's slow Liberty gives about 6.5 ns
-from A_CLK to A_DOUT. With 5% derate and 3% uncertainty, 8.695 - 0.261 - 6.5
-x 1.05 = 1.61 ns remain for the wire, the setup of the capture flop and the
-skew between the macro and that flop. A_DOUT therefore goes straight into a
+The read path of the macros binds. The kit's slow Liberty gives about 6.45 ns
+from A_CLK to A_DOUT, 6.77 ns with the 5% late derate. With the setup
+uncertainty, 8.695 - 0.261 - 6.77 = 1.66 ns remain at 115 MHz for the wire,
+the setup of the capture flop and the skew between the macro and that flop,
+and 7.692 - 0.261 - 6.77 = 0.66 ns at 130 MHz. The capture flop's setup
+through its scan mux is about 0.33 ns, and the derates on the two clock
+paths take about 0.23 ns, so the fast grade needs the bank's clock ahead of
+its capture flops (section 13.3). A_DOUT therefore goes straight into a
 flop in the channel under its pin, with no logic between. The hold times of
 the macro inputs in the kit's Liberty exceed the clock-to-output of a flop,
 so the data, address and enable inputs of the ten macros get hold delay
@@ -1044,7 +1052,7 @@ uncertainty, is within 5% of the period before the first full pass.
 
 Paths between the clock domains run only through the synchronizers of
 section 5.2. They are constrained by a maximum delay of one period of the
-faster clock, data path only, instead of being cut, so that a Gray pointer
+faster clock (the core clock of the grade), data path only, instead of being cut, so that a Gray pointer
 changes one bit at a time at its receiver and the held access data settle
 before the toggle arrives.
 
@@ -1650,3 +1658,161 @@ north edge, joins the flop's clock to the leaf of the ``hresp`` register and
 its reset to that register's reset, and moves the D pin of the ``hrdata[31]``
 register to the new OR. The change is not part of the block's function: the
 RTL patch is applied only to a copy in the build folder.
+
+13 Speed grades
+===============
+
+13.1 Grades
+-----------
+
+The block is sold in two speed grades of one layout, RTL and outline. The
+layout is closed at the fast grade, and the base grade is timed on the same
+routed block. Only the functional core clock differs. The fabric and front-end
+clocks, the test clocks and every port budget stay as in section 9. The
+grades are given in this table.
+
+========== ========== ============ =========== ============= ==============
+grade      core clock period       setup       WINDOW for    reset WINDOW
+                                   uncertainty 4 ms          (460,000)
+========== ========== ============ =========== ============= ==============
+base       115 MHz    8.695 ns     0.261 ns    460,000       4.000 ms
+fast       130 MHz    7.692 ns     0.261 ns    520,000       3.538 ms
+========== ========== ============ =========== ============= ==============
+
+The setup uncertainty stays at the base grade's 0.261 ns, which is 3.4% of
+7.692 ns. WINDOW accepts 65,536 to 524,288 cycles, so a window spans 0.504 to
+4.033 ms at the fast grade, and a 4 ms window fits up to 131.07 MHz. At the
+fast grade the reset value gives a 3.538 ms window, and the timescales of
+section 3.4 then last 3.538 ms, 56.6 ms and 0.906 s until software writes
+520,000. The bounds of section 3.6 hold with room to spare: a window of
+2^19 cycles holds at most 524,288 x 40 / 130 = 161,319 events, and a stack
+stays below 2^26 for 416 windows. Every latency of the specification and
+of the interface document is counted in cycles and does not change. The
+window close to the frame record's last word (45,007 cycles in the
+workload of run r18) takes 391 us at 115 MHz and 346 us at 130 MHz.
+
+The constraints take the grade from one setting (``CACHALOTE_GRADE``, 130 by
+default), which selects the core period. Synthesis and layout read the
+default. The locked limits keep the base grade's 8.695 ns as the longest
+core period, so sign-off accepts 7.692 ns as tighter.
+
+13.2 Timing of the released layout at 7.692 ns
+----------------------------------------------
+
+The routed block of release 1.3 (run r18) was timed at 7.692 ns on sign-off's
+extraction of it, with no layout change (run r19, ``make closure-paths`` at
+the fast grade). No setup endpoint is under 0 ns at the slow corner, and the
+60 endpoints under 0.1 ns are all read captures of bank sg_b0. The worst
+slack of each class is given in this table.
+
+======================== ============ =================================================
+class                    setup slack  worst path
+======================== ============ =================================================
+bank read                +0.093 ns    sg_b0 A_DOUT[62] into its capture flop
+bank input               +2.703 ns    peak finder write data into sky2_0 A_DIN[57]
+register to register     +0.117 ns    peak finder, replay_timescale to block_sum[30]
+clock gate enable        +1.286 ns    trg_ready into the trigger port's gate
+trigger port, output     +0.735 ns    trg_data[21]
+trigger port, input      +1.286 ns    trg_ready
+======================== ============ =================================================
+
+Register-to-register paths by capturing unit, worst first: peak finder
++0.117 ns, test pipe +0.188 ns, correlator +0.264 ns, shadow accumulator
++0.524 ns, event FIFO +1.177 ns, register file +1.256 ns, frame control
++1.315 ns, trigger output +1.466 ns, register bridge +1.498 ns, mask ring
++1.814 ns and AHB slave +6.149 ns. Hold does not depend on the period and
+stays as run r18 gave it (+0.101 ns at the fast corner).
+
+The bank read path carries 6.78 ns from the bank's clock pin to its
+capture flop's D pin, for a budget of 7.431 ns less the flop's setup of
+0.326 ns. The rest is taken by the clock paths: the bank's clock pin,
+derated late, arrives 0.232 ns after its capture flop's, derated early, net
+of the common path. The capture flops already stand under the pins, with no
+wire to speak of (a slew of 58 ps at D).
+
+13.3 Closure at 7.692 ns
+------------------------
+
+Every class meets 130 MHz already, but the bank read path does so by only
+93 ps, and a new placement can lose that. The fixes act at the causes:
+
+* **Synthesis and placement at the new period.** The constraints give
+  synthesis and every layout stage the 7.692 ns period, so that the logic
+  classes keep their margin. Repair keeps its 0.4 ns setup margin at the
+  clock tree stage.
+* **Bank clock lead.** Each bank's clock pin is balanced to arrive 0.3 ns
+  ahead of the latest register group instead of with it (useful skew on
+  the bank clocks). The read path gains the lead, about 0.39 ns of slack at
+  130 MHz. The bank inputs lose it in setup (about +2.4 ns left) and gain it
+  in hold, so they need fewer hold cells. The read captures lose it in hold,
+  where they had 2.1 ns at the fast corner.
+* **Capture flop placement.** The read capture flops keep their place within
+  two rows under each bank's output pins (section 6.2).
+* **Pipeline.** No pipeline change is made. A register between A_DOUT and
+  the capture flop would add a cycle to every bank read.
+
+The trigger port budgets are absolute: 7.692 - 0.261 - 3.9 = 3.53 ns stay
+inside the block for trg_ready, which reaches only the output stage and its
+clock gate, and 7.692 - 0.261 - 4.3 = 3.13 ns for the clock-to-output of the
+trg_ register and its wire to the pin. Crossings are bounded to 7.692 ns,
+the core period of the grade. Every clock gate enable is timed against the
+grade's period as a setup check at the gate.
+
+13.4 Clock tree
+---------------
+
+The tree of section 7 stays, with the bank clock lead. Insertion must be at
+most 3.0 ns and skew within 0.6 ns over gated, ungated and bank sinks, by
+the project's clock script, with the lead counted in the skew. The banks
+become the earliest sinks: with registers spread over 2.17 to 2.44 ns and
+the banks about 0.3 ns ahead of the latest group's mean, the skew is
+expected near 0.45 ns. Hold is repaired after the lead at the fast corner
+in func and shift, and checked in capture, as before.
+
+13.5 Synchronizers
+------------------
+
+A metastable first stage has, to resolve, the setup slack of the link into
+the next stage, with uncertainty and derates taken off. At the slow corner
+on the released layout at 7.692 ns (run r19), the synchronizers into the core
+clock leave the following.
+
+================================= ======== ====== ============ ==============
+synchronizer                      clock    stages first link   all links
+================================= ======== ====== ============ ==============
+core reset (rst_sync)             core_clk 2      6.73 ns      6.73 ns
+event queue write pointer (Gray)  core_clk 4      6.65 ns      20.02 ns
+register bridge request toggle    core_clk 4      6.70 ns      20.16 ns
+reset state of fe and AHB sides   core_clk 2      6.66 ns      6.66 ns
+================================= ======== ====== ============ ==============
+
+The fe_clk and ahb_clk synchronizers do not change with the grade (23.5 ns
+and 18.7 ns on their first links). The kit's Liberty gives no metastability
+time constant or window for its flops, so no MTBF is computed. A figure
+would need a transient characterization of sg13g2_sdfrbpq_1 at the slow
+corner, which has not been run.
+
+13.6 Power and IR drop
+----------------------
+
+Dynamic power scales with the core clock for the core domain, which carries
+nearly all of the 27.4 mW of the workload at 115 MHz (run r18), so about 31 mW
+is expected at 130 MHz at the typical corner, against a target of 38 mW, with
+at least 75% of the registers gated. The static drop, 0.19% on each rail in
+r18, scales alike to about 0.22%, within 3%. Sign-off measures power on the
+workload run at the period of design.json, which gives the fast grade.
+
+13.7 Sign-off of both grades
+----------------------------
+
+``make signoff`` runs the whole sign-off at 130 MHz, with design.json at
+7.692 ns and the constraints at their default grade. The base grade is
+timed on the same routed block by ``make signoff-base``, with its own
+configuration (signoff/cachalote_base.toml). It runs sign-off's timing,
+power and IR checks in an output folder of its own, with the constraints at
+grade 115 and a copy of design.json at 8.695 ns, from which the workload's
+power at 115 MHz comes. ``make closure-paths GRADE=115`` reports the base
+grade's paths. The hand-off carries the functional constraints of each grade
+(views/cachalote_func.sdc at 130 MHz and views/cachalote_func_115.sdc), and
+the rebuilt check covers both. The shift and capture constraints and the
+Liberty views serve both grades. Their headers state the grade.
