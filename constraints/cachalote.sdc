@@ -11,11 +11,32 @@ if {$mode ni {func shift capture}} {
 }
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# The block is sold in two grades of one layout. CACHALOTE_GRADE names the
+# grade, as a Tcl or environment variable; the flow closes the fast grade and
+# sign-off times the base grade on the same layout. Only the functional core
+# period follows the grade: ports keep their absolute budgets, and the setup
+# uncertainty stays at the specification's 0.261 ns (3% of 8.695 ns), which
+# is 3.4% of 7.692 ns, 30 ps more than 3% at the fast grade.
+set grade 130
+if {[info exists ::CACHALOTE_GRADE] && $::CACHALOTE_GRADE ne ""} {
+    set grade $::CACHALOTE_GRADE
+} elseif {[info exists ::env(CACHALOTE_GRADE)] && $::env(CACHALOTE_GRADE) ne ""} {
+    set grade $::env(CACHALOTE_GRADE)
+}
+set core_period_of_grade {130 7.692 115 8.695}
+if {![dict exists $core_period_of_grade $grade]} {
+    error "cachalote.sdc: unknown speed grade $grade"
+}
+set core_period [dict get $core_period_of_grade $grade]
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-#                    period   setup   hold
-set clock_table {
-    func    core_clk  8.695    0.261   0.05
+#                    period        setup   hold
+set clock_table [subst {
+    func    core_clk  $core_period  0.261   0.05
     func    ahb_clk   20.0     0.6     0.05
     func    fe_clk    25.0     0.75    0.05
     shift   core_clk  40.0     1.2     0.05
@@ -24,7 +45,7 @@ set clock_table {
     capture core_clk  40.0     1.2     0.05
     capture ahb_clk   40.0     1.2     0.05
     capture fe_clk    40.0     1.2     0.05
-}
+}]
 foreach {row_mode name period setup hold} $clock_table {
     if {$row_mode ne $mode} {
         continue
