@@ -325,7 +325,8 @@ foreach {name port} $port_branches {
 # The read capture flops under the pins stand behind their bank's clock gate,
 # which a bank's clock must never follow, since it writes while its capture
 # is closed. The tap reaches the pin about a tree level ahead of the tap's
-# registers, so the balancing puts the bank back among them.
+# registers, and the balancing brings it to the bank clock lead ahead of the
+# latest group.
 set bank_nets {}
 foreach pin $bank_pins {
   set macro   [$pin getInst]
@@ -408,11 +409,15 @@ foreach group $groups {
 }
 puts [format "latest group at %.3f ns" $latest]
 
+# Bank clock pins aim ahead of the latest group by the bank clock lead
 set stage_delay [dict create]
 set added [dict create]
+set aim [dict create]
 foreach group $groups {
-  dict set stage_delay [lindex $group 0] $gate_buffer_delay
-  dict set added [lindex $group 0] 0
+  set target [lindex $group 0]
+  dict set stage_delay $target $gate_buffer_delay
+  dict set added $target 0
+  dict set aim $target [expr {$target in $bank_nets ? $latest - $bank_clock_lead : $latest}]
 }
 
 for {set round 0} {$round < $balance_stages} {incr round} {
@@ -420,7 +425,7 @@ for {set round 0} {$round < $balance_stages} {incr round} {
   foreach group $groups {
     lassign $group target kind place registers
     set before [mean_arrival $registers]
-    if {$latest - $before < 0.5 * [dict get $stage_delay $target]} {
+    if {[dict get $aim $target] - $before < 0.5 * [dict get $stage_delay $target]} {
       continue
     }
     regsub -all {\W} [plain_name $target] _ name
@@ -449,7 +454,7 @@ for {set round 0} {$round < $balance_stages} {incr round} {
     set nearest ""
     foreach cell $balance_buffers {
       replace_cell $buffer $cell
-      set gap [expr {abs($latest - [mean_arrival $registers])}]
+      set gap [expr {abs([dict get $aim [lindex $group 0]] - [mean_arrival $registers])}]
       if {$nearest eq "" || $gap < $best} {
         set nearest $cell
         set best $gap
@@ -464,7 +469,8 @@ for {set round 0} {$round < $balance_stages} {incr round} {
 foreach group $groups {
   lassign $group target kind place registers
   puts [format "clock group %s: %d registers, %d buffers, at %.3f ns against %.3f ns" \
-    [plain_name $target] [llength $registers] [dict get $added $target] [mean_arrival $registers] $latest]
+    [plain_name $target] [llength $registers] [dict get $added $target] [mean_arrival $registers] \
+    [dict get $aim $target]]
 }
 
 detailed_placement

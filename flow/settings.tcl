@@ -147,6 +147,10 @@ set gate_buffer_delay      0.1
 set balance_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_stages         32
 
+# Each bank's clock pin is balanced this far ahead of the latest register
+# group, for the read path at 130 MHz (useful skew)
+set bank_clock_lead        0.3
+
 # Repair margins. The banks' input hold at the slow corner is 1.05 ns, above
 # a flop's clock-to-output, so every bank input gets hold cells. The repair
 # leaves a path alone once it has the setup margin: at 0.1 ns the test pipe's
