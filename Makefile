@@ -517,8 +517,8 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
-                 spare_report spare_report_fault metal-eco-fault \
-                 handoff-check handoff-check-fault closure-paths hold_cells
+                 spare_report spare_report_fault metal-eco-fault metal-eco-read-fault \
+                 handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
@@ -530,12 +530,35 @@ signoff: handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in signoff-base $(OWN_CHECKS); do \
 	    echo "=== signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "signoff: the command exited $$status; own checks failed:$${failed:- none}"; \
+	echo "signoff: the command exited $$status; base grade and own checks failed:$${failed:- none}"; \
 	(( status == 0 )) && [[ -z $$failed ]]
+
+# ------------------------------------------------------------------------------
+# Base grade
+# ------------------------------------------------------------------------------
+# The routed block of the 130 MHz grade is timed at 115 MHz with sign-off's
+# timing, power and IR checks, from a copy of design.json at 8.695 ns
+BASE_DIR     := $(BUILD)/base-grade
+BASE_CONFIG  := signoff/cachalote_base.toml
+BASE_PERIOD  := 8.695
+BASE_CHECKS  := lock,timing,power,ir
+
+.PHONY: signoff-base
+$(BASE_DIR)/design.json: design.json
+	@mkdir -p $(BASE_DIR)
+	python3 -c 'import json; design = json.load(open("design.json")); \
+	    clock = next(clock for clock in design["clocks"] if clock["port"] == "core_clk"); \
+	    clock["period_ns"] = clock["target_ns"] = $(BASE_PERIOD); \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+signoff-base: $(BASE_DIR)/design.json
+	$(call require,FINAL_TARGET)
+	$(MAKE) --no-print-directory $(FINAL_TARGET)
+	signoff run $(BASE_CONFIG) --only $(BASE_CHECKS) --out $(BUILD)/signoff/base -j $(SIGNOFF_CORES) $(SIGNOFF_BASE_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

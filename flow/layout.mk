@@ -320,16 +320,21 @@ eco-proof-fault: $(LAYOUT_DIR)/route.odb
 # Each mode and corner in a session of its own, on sign-off's extraction of
 # the routed block, which must have run first; then the insertion delay of
 # each clock at the slow, typical and fast corners
-CLOSURE_DIR  := build/closure
+# GRADE gives the speed grade, 130 or 115 MHz
+GRADE        ?= 130
+CLOSURE_DIR  := build/closure$(if $(filter 130,$(GRADE)),,_$(GRADE))
 CLOSURE_SPEF ?= build/signoff/cachalote/parasitics
 
-.PHONY: closure-paths
+.PHONY: closure-paths closure-paths-base
+closure-paths-base:
+	@$(MAKE) --no-print-directory closure-paths GRADE=115
+
 closure-paths: $(LAYOUT_DIR)/fill.odb
 	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(CLOSURE_DIR)
 	@for mode in func shift capture; do \
 	  for corner in slow fast; do \
-	    CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_OUT=$(CLOSURE_DIR) \
+	    CACHALOTE_GRADE=$(GRADE) CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_OUT=$(CLOSURE_DIR) \
 	      $(ROUTER_RUN) flow/closure_paths.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(CLOSURE_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	    echo "=== $$mode $$corner"; \
@@ -337,7 +342,7 @@ closure-paths: $(LAYOUT_DIR)/fill.odb
 	  done; \
 	done
 	@for corner in slow typ fast; do \
-	  CLOSURE_CORNER=$$corner CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_OUT=$(CLOSURE_DIR) \
+	  CACHALOTE_GRADE=$(GRADE) CLOSURE_CORNER=$$corner CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_OUT=$(CLOSURE_DIR) \
 	    $(ROUTER_RUN) flow/clock_insertion.tcl > $(CLOSURE_DIR)/clocks_$$corner.log 2>&1 \
 	    || { tail -20 $(CLOSURE_DIR)/clocks_$$corner.log; exit 1; }; \
 	done

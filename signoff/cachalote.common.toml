@@ -1,23 +1,7 @@
 # ------------------------------------------------------------------------------
-# cachalote.common.toml     modes, ports, scan and crossings of every run
+# cachalote.common.toml     ports, scan and crossings of every run
 # ------------------------------------------------------------------------------
 include = "signoff/cachalote.limits.toml"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-# One SDC serves the three modes; it reads SIGNOFF_MODE.
-[[mode]]
-name = "func"
-sdc  = ["constraints/cachalote.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cachalote.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/cachalote.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the locked limits

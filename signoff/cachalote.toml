@@ -4,6 +4,26 @@
 include = "signoff/cachalote.common.toml"
 design  = "design.json"
 
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# One SDC serves the three modes; it reads SIGNOFF_MODE, and CACHALOTE_GRADE
+# selects the core period of the speed grade
+[[mode]]
+name = "func"
+sdc  = ["constraints/cachalote.sdc"]
+vars = { CACHALOTE_GRADE = "130" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cachalote.sdc"]
+vars = { CACHALOTE_GRADE = "130" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/cachalote.sdc"]
+vars = { CACHALOTE_GRADE = "130" }
+
 [files]
 synth = "build/synth/cachalote.v"
 def   = "build/pnr/final.def"
@@ -32,6 +52,10 @@ built     = "build/handoff/cachalote_fast_1p32V_m40C.lib"
 [[rebuilt]]
 committed = "views/cachalote_func.sdc"
 built     = "build/handoff/cachalote_func.sdc"
+
+[[rebuilt]]
+committed = "views/cachalote_func_115.sdc"
+built     = "build/handoff/cachalote_func_115.sdc"
 
 [[rebuilt]]
 committed = "views/cachalote_shift.sdc"

@@ -4,6 +4,26 @@
 include = "signoff/cachalote.common.toml"
 design  = "build/metal-eco-proof/design.json"
 
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# One SDC serves the three modes; it reads SIGNOFF_MODE, and CACHALOTE_GRADE
+# selects the core period of the speed grade
+[[mode]]
+name = "func"
+sdc  = ["constraints/cachalote.sdc"]
+vars = { CACHALOTE_GRADE = "130" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cachalote.sdc"]
+vars = { CACHALOTE_GRADE = "130" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/cachalote.sdc"]
+vars = { CACHALOTE_GRADE = "130" }
+
 [files]
 synth = "build/metal-eco-proof/synth/cachalote.v"
 def   = "build/metal-eco-proof/layout/final.def"
