@@ -11,6 +11,12 @@ HANDOFF_FAULT_DIR := build/handoff-check-fault
 EXTRACT_RUN       ?= openroad -no_splash -no_init -threads 4 -exit
 HANDOFF_TOP       := cachalote
 HANDOFF_MODES     := func shift capture
+
+# Standalone SDC views: each mode at the 130 MHz grade, and func at 115 MHz
+HANDOFF_SDC_VIEWS := func func_115 shift capture
+handoff_view_mode  = $(firstword $(subst _, ,$(1)))
+handoff_view_grade = $(or $(word 2,$(subst _, ,$(1))),130)
+handoff_view_env   = HANDOFF_MODE=$(call handoff_view_mode,$(1)) HANDOFF_GRADE=$(call handoff_view_grade,$(1)) HANDOFF_VIEW=$(1)
 HANDOFF_CORNERS   := slow typ fast
 export HANDOFF_DIR
 
@@ -24,7 +30,7 @@ HANDOFF_ROUTED  := $(LAYOUT_DIR)/fill.odb
 HANDOFF_HELPER  := /opt/signoff/sdc.tcl
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(HANDOFF_NAME_$(corner)).spef)
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(HANDOFF_NAME_$(corner)).lib)
-HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(mode).sdc)
+HANDOFF_SDCS    := $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(view).sdc)
 HANDOFF_LEF     := $(HANDOFF_DIR)/$(HANDOFF_TOP).lef
 HANDOFF_GDS     := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(HANDOFF_TOP).v
@@ -68,29 +74,30 @@ $(HANDOFF_SPEFS) $(HANDOFF_WORK)/ports.txt &: $(HANDOFF_DIR)/stamps/parasitics
 # ------------------------------------------------------------------------------
 # The layout's SDC is resolved at the slow and the fast corner, with the clock
 # arrivals at its reference registers.
-# $(call handoff_arrivals,MODE,CORNER)
+# $(call handoff_arrivals,VIEW,CORNER)
 define handoff_arrivals
 $(eval $(call handoff_stamp,arrivals_$(1)_$(2),flow/handoff_arrivals.tcl $(HANDOFF_COMMON) $(FUNC_SDC) \
     $(HANDOFF_HELPER) $(HANDOFF_ROUTED) $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(HANDOFF_NAME_$(2)).spef,$(HANDOFF_SPEFS)))
 
 $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_WORK)/project_$(1)_$(2).sdc &: $(HANDOFF_DIR)/stamps/arrivals_$(1)_$(2)
-	$$(call handoff_run,$(ROUTER_RUN),flow/handoff_arrivals.tcl,arrivals_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
+	$$(call handoff_run,$(ROUTER_RUN),flow/handoff_arrivals.tcl,arrivals_$(1)_$(2),$(call handoff_view_env,$(1)) HANDOFF_CORNER=$(2))
 endef
 
-# $(call handoff_sdc,MODE)
+# $(call handoff_sdc,VIEW)
 define handoff_sdc
 $(eval $(call handoff_stamp,sdc_$(1),scripts/handoff_sdc.py $(HANDOFF_WORK)/project_$(1)_slow.sdc \
     $(HANDOFF_WORK)/arrivals_$(1)_slow.txt $(HANDOFF_WORK)/arrivals_$(1)_fast.txt $(HANDOFF_WORK)/ports.txt,\
     $(HANDOFF_WORK)/arrivals_$(1)_slow.txt $(HANDOFF_WORK)/arrivals_$(1)_fast.txt))
 
 $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1).sdc: $(HANDOFF_DIR)/stamps/sdc_$(1)
-	python3 scripts/handoff_sdc.py --mode $(1) --resolved $(HANDOFF_WORK)/project_$(1)_slow.sdc \
+	python3 scripts/handoff_sdc.py --mode $(call handoff_view_mode,$(1)) --grade $(call handoff_view_grade,$(1)) \
+	    --resolved $(HANDOFF_WORK)/project_$(1)_slow.sdc \
 	    --slow $(HANDOFF_WORK)/arrivals_$(1)_slow.txt --fast $(HANDOFF_WORK)/arrivals_$(1)_fast.txt \
 	    --ports $(HANDOFF_WORK)/ports.txt --out $$@
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call handoff_arrivals,$(mode),$(corner)))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+$(foreach view,$(HANDOFF_SDC_VIEWS),$(foreach corner,slow fast,$(eval $(call handoff_arrivals,$(view),$(corner)))))
+$(foreach view,$(HANDOFF_SDC_VIEWS),$(eval $(call handoff_sdc,$(view))))
 
 # ------------------------------------------------------------------------------
 # Liberty, one for each corner

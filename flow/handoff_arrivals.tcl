@@ -1,14 +1,17 @@
 # ------------------------------------------------------------------------------
 # handoff_arrivals.tcl         port budgets and their clock reference
 # ------------------------------------------------------------------------------
-# HANDOFF_MODE and HANDOFF_CORNER name the mode and corner. The constraints of
-# the layout are read as sign-off reads them, and written back resolved, with
-# the clock arrival at each reference register that they count from.
+# HANDOFF_MODE and HANDOFF_CORNER name the mode and corner, HANDOFF_GRADE the
+# speed grade and HANDOFF_VIEW the files. The constraints of the layout are
+# read as sign-off reads them, and written back resolved, with the clock
+# arrival at each reference register that they count from.
 source flow/settings.tcl
 source flow/handoff_settings.tcl
 
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set view   [setting_from_env HANDOFF_VIEW $mode]
+set ::env(CACHALOTE_GRADE) [setting_from_env HANDOFF_GRADE 130]
 
 load_handoff_corner $corner
 
@@ -18,14 +21,14 @@ read_sdc $func_sdc
 unset ::env(SIGNOFF_MODE)
 
 file mkdir $handoff_work
-write_sdc -digits 4 $handoff_work/project_${mode}_$corner.sdc
+write_sdc -digits 4 $handoff_work/project_${view}_$corner.sdc
 
 # ------------------------------------------------------------------------------
 # Reference registers
 # ------------------------------------------------------------------------------
 # Input budgets with -max count from the late arrival and those with -min
 # from the early one. Outputs take them the other way round.
-set channel [open $handoff_work/arrivals_${mode}_$corner.txt w]
+set channel [open $handoff_work/arrivals_${view}_$corner.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set reference [lindex [at_mean_arrival $name] 3]
