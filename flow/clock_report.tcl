@@ -110,6 +110,39 @@ if {$skew <= $skew_limit} {
   incr failures
 }
 
+# ------------------------------------------------------------------------------
+# Bank clock lead
+# ------------------------------------------------------------------------------
+# Each bank's clock pin against the mean arrival of its own read capture
+# flops; the read path gains what the bank leads by
+set lead_least [setting_from_env CLOCK_BANK_LEAD_LEAST 0.1]
+foreach pin $sinks {
+  set inst [get_property $pin instance]
+  if {[get_property $inst ref_name] ne $macro_master} {
+    continue
+  }
+  set bank [lindex [split [get_full_name $inst] .] 0]
+  set captures [get_pins -quiet -of_objects [get_cells -quiet $bank.rdata*] -filter "name == CLK"]
+  if {[llength $captures] == 0} {
+    puts "FAIL  bank $bank has no read capture flops"
+    incr failures
+    continue
+  }
+  set sum 0.0
+  foreach capture $captures {
+    set sum [expr {$sum + [get_property $capture arrival_max_rise]}]
+  }
+  set lead [expr {$sum / [llength $captures] - [get_property $pin arrival_max_rise]}]
+  if {$lead >= $lead_least} {
+    puts [format "ok    bank %s leads its %d capture flops by %.3f ns, at least %.3f ns" \
+      $bank [llength $captures] $lead $lead_least]
+  } else {
+    puts [format "FAIL  bank %s leads its %d capture flops by %.3f ns, under %.3f ns" \
+      $bank [llength $captures] $lead $lead_least]
+    incr failures
+  }
+}
+
 if {$failures > 0} {
   puts "$failures clock checks failed"
   exit 1

@@ -8,7 +8,7 @@ METAL_ECO_DIR   ?= $(BUILD)/metal-eco
 METAL_PATCH     ?= eco/$(METAL_ECO_NAME)/metal.patch
 METAL_ECO_INPUT ?= $(LAYOUT_DIR)/fill.odb
 
-.PHONY: metal-eco metal-eco-fault metal-eco-proof
+.PHONY: metal-eco metal-eco-fault metal-eco-read-fault metal-eco-proof
 
 # The patch on a copy of the routed database, with the patched GDS
 metal-eco: $(LAYOUT_DIR)/fill.odb $(LAYOUT_DIR)/final.def
@@ -41,6 +41,26 @@ metal-eco-fault: $(LAYOUT_DIR)/fill.odb
 	@test ! -e $(METAL_FAULT_DIR)/fill.odb || { echo "metal-eco-fault: the stage wrote a database"; exit 1; }
 	@grep '^stop' $(METAL_FAULT_DIR)/reports/metal_eco.rpt
 	@echo "metal-eco-fault: the stage stopped on a spare out of reach, as it must"
+
+# The patch with one input joined to a bank's read data must stop
+METAL_READ_FAULT_DIR := $(BUILD)/metal-eco-read-fault
+METAL_READ_FAULT_PIN := sg_b0.u_macro.u_macro/A_DOUT[62]
+
+metal-eco-read-fault: $(LAYOUT_DIR)/fill.odb
+	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
+	rm -rf $(METAL_READ_FAULT_DIR)
+	mkdir -p $(METAL_READ_FAULT_DIR)/logs
+	sed 's|^join   pin:u_ahb_slave.hrdata\[31\]\$$_DFF_PN0_/D  read_nor  A$$|join   pin:$(METAL_READ_FAULT_PIN)  read_nor  A|' \
+	    $(METAL_PATCH) > $(METAL_READ_FAULT_DIR)/read.patch
+	@grep -qF 'pin:$(METAL_READ_FAULT_PIN)' $(METAL_READ_FAULT_DIR)/read.patch || { echo "metal-eco-read-fault: no line to change"; exit 1; }
+	@if METAL_ECO_DIR=$(METAL_READ_FAULT_DIR) METAL_PATCH=$(METAL_READ_FAULT_DIR)/read.patch METAL_ECO_INPUT=$(METAL_ECO_INPUT) \
+	    $(ROUTER_RUN) flow/metal_eco.tcl > $(METAL_READ_FAULT_DIR)/logs/metal_eco.log 2>&1; then \
+	  echo "metal-eco-read-fault: the stage joined a bank's read data"; exit 1; \
+	fi
+	@grep -q "^stop: line [0-9]*: .* is a bank's read data" $(METAL_READ_FAULT_DIR)/reports/metal_eco.rpt
+	@test ! -e $(METAL_READ_FAULT_DIR)/fill.odb || { echo "metal-eco-read-fault: the stage wrote a database"; exit 1; }
+	@grep '^stop' $(METAL_READ_FAULT_DIR)/reports/metal_eco.rpt
+	@echo "metal-eco-read-fault: the stage refused a load on a bank's read data, as it must"
 
 # ------------------------------------------------------------------------------
 # Rehearsal

@@ -146,6 +146,18 @@ proc load_count {net} {
   return $count
 }
 
+# A net that clocks a bank or a clock gate is no leaf for a spare flop: bank
+# clocks lead the registers by design, and gates own their branch
+proc clocks_block_or_gate {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && ([$master isBlock] || [string match *lgcp* [$master getName]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The net itself if it has a free place, else the nearest net with a free
 # place that the same parent net drives through one buffer
 proc free_leaf {net inst} {
@@ -167,7 +179,7 @@ proc free_leaf {net inst} {
       continue
     }
     set leaf [[lindex [signal_outputs_of $sibling] 0] getNet]
-    if {$leaf eq "NULL" || [load_count $leaf] >= $::leaf_limit} {
+    if {$leaf eq "NULL" || [load_count $leaf] >= $::leaf_limit || [clocks_block_or_gate $leaf]} {
       continue
     }
     lassign [inst_centre_um $::block $sibling] sx sy
@@ -247,6 +259,12 @@ while {[gets $channel text] >= 0} {
     join {
       lassign $words - name cell pin
       set net [net_of $name]
+
+      # The read path leaves no room for another load on a bank's output
+      set source [net_driver $net]
+      if {$source ne "NULL" && [[[$source getInst] getMaster] isBlock]} {
+        fail "line $number: [$net getName] is a bank's read data; take it from the capture flop's Q"
+      }
       move_input [pin_of_cell $cell $pin] $net
       note "line $number: $cell/$pin joins [$net getName]"
     }
