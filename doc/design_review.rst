@@ -782,3 +782,90 @@ keep most of their 40 ns period.
 Design review row G8 (section 4) is now covered: the capture mode times the
 fall and rise of scan_en at every scan enable pin and every gate's test
 enable, and ``make scan-capture`` shows what the chains capture.
+
+7 Review of the 130 MHz speed grade plan
+========================================
+
+The plan for the fast grade (specification section 13, with the changed
+sections 7 and 9) was reviewed before its scripts were run, by working
+concrete cases through it with only the customer's requirements and the
+changed specification in hand. No finding was serious. The cases that
+failed are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - After a core reset a 130 MHz part holds WINDOW = 460,000, so the
+       timescales last 3.538 ms, 56.6 ms and 0.906 s instead of 4 ms,
+       64 ms and 1.024 s, and no rule required software to write WINDOW.
+     - medium
+     - The interface document and the integration notes state that
+       software must write 520,000 at the fast grade before the first
+       enable. The RTL keeps one reset value, since it serves both
+       grades, and a strap input would change the ports.
+     - The window length in cycles is compared with the reference model
+       by the locked bench's stream checks, in sign-off at 8.695 ns and in
+       ``make bench-130`` at 7.692 ns, where the saturation run fails for
+       a cause of its own (specification section 13.7).
+   * - D2
+     - The balancing only adds buffers, so a bank at 2.26 to 2.38 ns could
+       not be brought 0.3 ns ahead of a latest group at 2.44 ns; and the
+       lead was set against the latest group, not against the bank's own
+       capture flops, so the read slack was not bounded.
+     - medium
+     - The first case does not hold: the bank's buffer from its tap
+       reaches the pin about 1 ns early, and the balancing added ten
+       buffers to each bank in the trial without the lead, seven or eight
+       with it. The second is taken: the clock script now gives each
+       bank's lead over the mean of its 64 capture flops and fails a bank
+       under 0.1 ns. It failed all ten banks of release 1.3's layout.
+     - ``make clock_report`` in ``make signoff``, run r20.
+   * - D3
+     - A metal-only change that clocks a spare flop "like" a register on a
+       full leaf could take the nearest free net under the same tap, which
+       may be a bank's clock net, and run 0.3 ns early against the bank's
+       input hold cells.
+     - medium
+     - The leaf search skips every net that clocks a bank or a clock gate
+       (specification section 12.6).
+     - ``make metal-eco-proof`` on the new layout, run r20; the rule was
+       not seen to act, since the rehearsal's leaf has room.
+   * - D4
+     - Section 12.6 still gave the read path 1.6 ns, the 115 MHz figure,
+       and did not forbid a new load on A_DOUT, which at 130 MHz could
+       take the whole slack without the lead.
+     - low
+     - The figure is 0.66 ns at 130 MHz, and the metal stage stops on a
+       patch that joins a net driven by a bank.
+     - ``make metal-eco-read-fault``, which joins A_DOUT[62] of sg_b0 and
+       must stop, run r20.
+   * - D5
+     - The 3.53 ns given to trg_ready inside the block ignores the lead of
+       the port and skid gates' clock pins, for which section 11.5's
+       formula leaves 2.6 ns.
+     - low
+     - Sections 11.5 and 13.3 give 2.6 ns at the gates and 5.4 ns for an
+       enable launched inside the block at 7.692 ns.
+     - Sign-off's gating check at 7.692 ns and the closure report's worst
+       gate enable, run r20.
+
+The cases that held: the read path of every bank once the lead exists;
+clock gate enables with 5.4 ns for a decode of about ten levels; the
+crossings' 7.692 ns bound against the 25 and 20 ns periods that pace the
+pointers and toggles, and the first stages' 6.65 to 6.73 ns of resolution
+time; hold in func, shift and capture, where the lead helps the bank inputs
+and leaves the read captures about 1.8 ns; the trigger outputs' 3.13 ns;
+power near 31 mW and IR drop near 0.22%; skew within 0.6 ns with the banks
+earliest; and the base grade on the same layout, whose setup checks are all
+looser and whose hold does not depend on the period. The banks' minimum
+period and pulse width at 7.692 ns were not worked by the review. The
+macro's slow Liberty gives a minimum pulse width of 0.4 ns on A_CLK and no
+minimum period, and sign-off's slack check times the pulse width at every
+corner.

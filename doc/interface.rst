@@ -373,13 +373,19 @@ address   name        access reset        content
 0x080     MASK        PORT   not reset    mask word at MASKPTR
 ========= =========== ====== ============ ============================================
 
-The reset values give a window of 460,000 cycles (4.000 ms), F1 = F2 = 16, all
+The reset values give a window of 460,000 cycles (4.000 ms at 115 MHz), F1 = F2 = 16, all
 four bands, bands starting at channels 0, 1,024, 2,048 and 3,072, m = 5 (m^2
 = 400/16) and a variance floor of 64 counts^2. The codes and the arithmetic
 that use these registers are in sections 2.4 and 3 of the specification.
 Unused bits read as 0 and are ignored on write. The range check of WINDOW
 takes the whole 32-bit word, so a value with any of bits 31:20 set is out of
 range.
+
+The block is sold in two speed grades, 115 and 130 MHz, which differ only in
+the core clock. At 130 MHz the reset value gives a 3.538 ms window, so
+software must write 520,000 to WINDOW before the first enable for a 4 ms
+window. Every latency in this document is counted in core cycles and holds
+at both grades.
 
 4.2 Fields
 ----------

@@ -1356,7 +1356,7 @@ therefore has up to about 1 ns less of the 8.695 ns period, and the
 launching register may itself be up to the skew late. With the 0.261 ns of
 uncertainty, about 0.2 ns of latch setup and the 5% derate,
 (8.695 - 0.261 - 0.2 - 1.0 - 0.6) / 1.05 = 6.3 ns remain for the clock-to-output and the
-enable's logic. Most enables are a flop or a decode of a few flops. The
+enable's logic, and 5.4 ns at the fast grade's 7.692 ns. Most enables are a flop or a decode of a few flops. The
 deepest are the peak finder's request gate, which ORs the request sources
 with a row compare, the accumulate path's address gates, which take the
 FIFO's Gray compare, and the gates that take the test pipe's or the trigger
@@ -1369,7 +1369,8 @@ each.
 The enables that take a port are timed against the port's budget. The
 trigger port and skid gates take ``trg_ready`` after its 3.9 ns input delay,
 which leaves (8.695 - 0.261 - 3.9 - 0.2 - 0.6) / 1.05 = 3.6 ns for the
-wire from the east edge and two or three gate levels. ``evt_valid`` has
+wire from the east edge and two or three gate levels, and 2.6 ns at the
+7.692 ns period of the fast grade (section 13.3). ``evt_valid`` has
 25 - 11 ns and the AHB inputs 20 - 10 ns before their gates.
 
 Hold between a gated and an ungated group is timed like any other path. The
@@ -1616,9 +1617,13 @@ with the metal-only stage:
   buffer. A patch joins a bank input ahead of its hold cells. A path that
   the patch cannot meet so is a reason to choose another spare, not to add a
   cell.
-- A patch never puts logic between a bank's A_DOUT and its capture flop,
-  whose read path leaves about 1.6 ns (section 9); it may change what the
-  capture flop drives.
+- A patch never puts logic or another load on a bank's A_DOUT, whose read
+  path leaves about 0.66 ns at 130 MHz before the capture flop's setup and
+  the clock derates (section 9). The metal stage stops on a patch that joins
+  a net driven by a bank. A patch may change what the capture flop drives.
+- A spare flop's clock never joins a net that clocks a bank or a clock
+  gate. The leaf search skips those nets, because a bank's clock leads the
+  registers by 0.3 ns (section 13.3).
 - A used spare flop is on no scan chain, and its faults are not covered by
   scan. A patch may take up to about ten gates and two flops within its
   reach; a larger change, such as a wider compare in the peak finder, needs
@@ -1683,8 +1688,10 @@ The setup uncertainty stays at the base grade's 0.261 ns, which is 3.4% of
 7.692 ns. WINDOW accepts 65,536 to 524,288 cycles, so a window spans 0.504 to
 4.033 ms at the fast grade, and a 4 ms window fits up to 131.07 MHz. At the
 fast grade the reset value gives a 3.538 ms window, and the timescales of
-section 3.4 then last 3.538 ms, 56.6 ms and 0.906 s until software writes
-520,000. The bounds of section 3.6 hold with room to spare: a window of
+section 3.4 then last 3.538 ms, 56.6 ms and 0.906 s. Software must
+therefore write 520,000 to WINDOW before the first enable at the fast
+grade, which the interface document and the integration notes state. The
+RTL keeps one reset value, since it serves both grades. The bounds of section 3.6 hold with room to spare: a window of
 2^19 cycles holds at most 524,288 x 40 / 130 = 161,319 events, and a stack
 stays below 2^26 for 416 windows. Every latency of the specification and
 of the interface document is counted in cycles and does not change. The
@@ -1742,8 +1749,13 @@ Every class meets 130 MHz already, but the bank read path does so by only
   clock tree stage.
 * **Bank clock lead.** Each bank's clock pin is balanced to arrive 0.3 ns
   ahead of the latest register group instead of with it (useful skew on
-  the bank clocks). The read path gains the lead, about 0.39 ns of slack at
-  130 MHz. The bank inputs lose it in setup (about +2.4 ns left) and gain it
+  the bank clocks). The bank's own buffer, fed from its tap, reaches the
+  pin about 1 ns ahead of the latest group before balancing (ten balance
+  buffers brought each bank back to the latest group in the first trial at
+  7.692 ns), so the balancing reaches the lead by adding fewer buffers. The
+  read capture flops stand behind their bank's clock gate, whose group is
+  balanced to the latest group, so the lead against them is about 0.3 ns.
+  The read path gains it, about 0.39 ns of slack at 130 MHz. The bank inputs lose it in setup (about +2.4 ns left) and gain it
   in hold, so they need fewer hold cells. The read captures lose it in hold,
   where they had 2.1 ns at the fast corner.
 * **Capture flop placement.** The read capture flops keep their place within
@@ -1752,9 +1764,12 @@ Every class meets 130 MHz already, but the bank read path does so by only
   the capture flop would add a cycle to every bank read.
 
 The trigger port budgets are absolute: 7.692 - 0.261 - 3.9 = 3.53 ns stay
-inside the block for trg_ready, which reaches only the output stage and its
-clock gate, and 7.692 - 0.261 - 4.3 = 3.13 ns for the clock-to-output of the
-trg_ register and its wire to the pin. Crossings are bounded to 7.692 ns,
+inside the block for trg_ready at the output stage's registers, and
+7.692 - 0.261 - 4.3 = 3.13 ns for the clock-to-output of the trg_ register
+and its wire to the pin. trg_ready also enables the port and skid gates,
+whose clock pins lead the registers, so the formula of section 11.5 leaves
+(7.692 - 0.261 - 3.9 - 0.2 - 0.6) / 1.05 = 2.6 ns at the gates, and 5.4 ns
+for an enable launched inside the block. Crossings are bounded to 7.692 ns,
 the core period of the grade. Every clock gate enable is timed against the
 grade's period as a setup check at the gate.
 
@@ -1766,7 +1781,9 @@ most 3.0 ns and skew within 0.6 ns over gated, ungated and bank sinks, by
 the project's clock script, with the lead counted in the skew. The banks
 become the earliest sinks: with registers spread over 2.17 to 2.44 ns and
 the banks about 0.3 ns ahead of the latest group's mean, the skew is
-expected near 0.45 ns. Hold is repaired after the lead at the fast corner
+expected near 0.45 ns. The clock script also gives each bank's lead against
+the mean arrival of its own 64 capture flops, and fails a bank that leads
+by less than 0.1 ns. Hold is repaired after the lead at the fast corner
 in func and shift, and checked in capture, as before.
 
 13.5 Synchronizers
@@ -1800,18 +1817,34 @@ nearly all of the 27.4 mW of the workload at 115 MHz (run r18), so about 31 mW
 is expected at 130 MHz at the typical corner, against a target of 38 mW, with
 at least 75% of the registers gated. The static drop, 0.19% on each rail in
 r18, scales alike to about 0.22%, within 3%. Sign-off measures power on the
-workload run at the period of design.json, which gives the fast grade.
+workload run, which its configuration runs at 7.692 ns for the fast grade.
 
-13.7 Sign-off of both grades
+13.7 Testbench at both periods
+------------------------------
+
+The locked bench counts cycles, and its checks follow the reference model
+cycle by cycle, but one run depends on the ratio of the clocks. The
+saturation run drives 65,600 events into one pixel within a window of
+196,608 core cycles, at most one event per fe_clk cycle, and expects the
+band count to saturate in that window. This needs 65,600 x 25 ns = 1.64 ms,
+a core period of at least 8.34 ns, so at 7.692 ns the window closes first
+and the run fails on the missing shadow_sat flag (run r20). The block
+behaves as specified, since a window of 196,608 cycles at 130 MHz holds at
+most 60,480 events. design.json therefore gives the bench the base grade's
+8.695 ns, at which every run passes, and the timing target of 7.692 ns.
+``make bench-130`` runs every bench run at 7.692 ns and stays a listed
+miss for the saturation run.
+
+13.8 Sign-off of both grades
 ----------------------------
 
-``make signoff`` runs the whole sign-off at 130 MHz, with design.json at
-7.692 ns and the constraints at their default grade. The base grade is
+``make signoff`` runs the whole sign-off at 130 MHz, with the constraints at
+their default grade and design.json's timing target at 7.692 ns. The base grade is
 timed on the same routed block by ``make signoff-base``, with its own
 configuration (signoff/cachalote_base.toml). It runs sign-off's timing,
 power and IR checks in an output folder of its own, with the constraints at
-grade 115 and a copy of design.json at 8.695 ns, from which the workload's
-power at 115 MHz comes. ``make closure-paths GRADE=115`` reports the base
+grade 115 and a copy of design.json with its target at 8.695 ns; the
+workload's power then comes at 115 MHz. ``make closure-paths GRADE=115`` reports the base
 grade's paths. The hand-off carries the functional constraints of each grade
 (views/cachalote_func.sdc at 130 MHz and views/cachalote_func_115.sdc), and
 the rebuilt check covers both. The shift and capture constraints and the
