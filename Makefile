@@ -143,6 +143,33 @@ $(BENCH_DIR)/passed: $(BUILD)/stamps/bench
 .PHONY: bench
 bench: $(BENCH_DIR)/passed
 
+# Every run of the bench at the 130 MHz grade's core period. The saturation
+# run drives 65,600 events into one pixel within a window of 196,608 core
+# cycles, which needs a core period of 8.34 ns or more at one event per
+# fe_clk cycle, so it fails at 7.692 ns; this target is a listed miss and
+# stays out of make signoff.
+FAST_GRADE_PERIOD_NS := 7.692
+BENCH_FAST_DIR       := $(BUILD)/bench-130
+
+.PHONY: bench-130
+bench-130: $(BENCH_DIR)/passed
+	rm -rf $(BENCH_FAST_DIR)
+	mkdir -p $(BENCH_FAST_DIR)
+	@failed=0; \
+	run() { \
+	    local log=$(BENCH_FAST_DIR)/run_$$2.log status=0; \
+	    $(SIMULATOR) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $$2 \
+	        $$1 +period_ns=$(FAST_GRADE_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	    if (( status == 0 )) && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "bench-130: $$1 passed"; \
+	    else \
+	        echo "bench-130: $$1 FAILED (exit $$status, $$log)"; grep -m 3 'ERROR\|BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	$(foreach run,$(BENCH_RUNS),run "$(BENCH_PLUSARGS_$(run))" $(run);) \
+	echo "bench-130: $$failed runs failed at $(FAST_GRADE_PERIOD_NS) ns"; \
+	(( failed == 0 ))
+
 # Default stack factors of 16 and 16, 257 windows: too long for CI
 .PHONY: bench-long
 bench-long: $(BENCH_DIR)/passed

@@ -24,6 +24,15 @@ name = "capture"
 sdc  = ["constraints/cachalote.sdc"]
 vars = { CACHALOTE_GRADE = "130" }
 
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# design.json gives the bench the base grade's 8.695 ns, at which every run of
+# the locked bench passes; the workload that gives power runs at the fast
+# grade's period, which the first +period_ns sets
+[power]
+workload = "test=workload +period_ns=7.692"
+
 [files]
 synth = "build/synth/cachalote.v"
 def   = "build/pnr/final.def"
