@@ -159,31 +159,34 @@ if {$mode eq "func"} {
   puts $summary "synchronizers: clock, stages, first link slack, sum over links"
   set sync_stages {}
   foreach cell [get_cells -quiet -filter "is_sequential == 1" *stage*] {
-    if {[regexp {^(.*\.)stage\[([0-9]+)\]} [get_full_name $cell] -> prefix index]} {
-      dict set sync_stages $prefix $index $cell
+    if {[regexp {^(.*\.)stage\[([0-9]+)\]} [get_full_name $cell] -> sync_name index]} {
+      dict set sync_stages $sync_name $index $cell
     }
   }
-  foreach prefix [lsort [dict keys $sync_stages]] {
-    set stages [dict size [dict get $sync_stages $prefix]]
-    set first [dict get $sync_stages $prefix 0]
+  foreach sync_name [lsort [dict keys $sync_stages]] {
+    set stages [dict size [dict get $sync_stages $sync_name]]
+    set first [dict get $sync_stages $sync_name 0]
     set clock [get_full_name [get_property [get_pins -of_objects $first -filter "name == CLK"] clocks]]
     set links {}
     for {set index 0} {$index < $stages - 1} {incr index} {
-      set path [find_timing_paths -from [dict get $sync_stages $prefix $index] \
-        -to [dict get $sync_stages $prefix [expr {$index + 1}]] -path_delay max]
+      set path [find_timing_paths -from [dict get $sync_stages $sync_name $index] \
+        -to [dict get $sync_stages $sync_name [expr {$index + 1}]] -path_delay max]
       lappend links [get_property $path slack]
     }
-    puts $summary [format "  %-40s %-8s %d %7.3f %7.3f" [string trimright $prefix .] $clock $stages \
+    puts $summary [format "  %-40s %-8s %d %7.3f %7.3f" [string trimright $sync_name .] $clock $stages \
       [lindex $links 0] [tcl::mathop::+ {*}$links]]
   }
 }
 
 # ------------------------------------------------------------------------------
-# Setup of the main clock by endpoint
+# Ten worst setup endpoints, with their class
 # ------------------------------------------------------------------------------
 puts $summary ""
-puts $summary "core_clk setup, worst endpoints"
+puts $summary "ten worst setup endpoints: slack, class, startpoint, endpoint"
+set worst [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange [lsort -command compare_slack $worst] 0 9] {
+  puts $summary [format "  %7.3f  %-14s %-40s %s" [get_property $path slack] [path_class $path] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $summary
-report_checks -path_delay max -to [get_clocks core_clk] -group_path_count 12 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -format summary >> $prefix.summary
 puts [exec cat $prefix.summary]
