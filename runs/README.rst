@@ -33,6 +33,9 @@ r15   252fe7c  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39
 r16   252fe7c  routed, timing   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r16_clock_order
 r17   252fe7c  whole sign-off   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r17_release_candidate
 r18   252fe7c  whole sign-off   +1.097(5) 0.00     +0.101   6      0          39974 2.507 (4)    r18_signoff
+r19   252fe7c  timing at 130    +0.093(9) 0.00     +0.101   6      n/a        39974 2.507 (4)    r19_grade_130
+r20   252fe7c  whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r20_grade_130
+r21   252fe7c  whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r21_signoff
 ===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
@@ -74,6 +77,15 @@ Cells are synthesized cells without the banks.
 
 Note (8): Stopped after 28 checks, with the bench failed and DRC still running;
 the failure led to RTL commit 252fe7c.
+
+Note (9): Sign-off slack at the slow corner with extracted parasitics, at the
+130 MHz grade's 7.692 ns. Run r19 timed the routed block of r18 at that
+period with no layout change. Run r20, in the working tree with design.json
+at 7.692 ns, ended SIGNOFF FAIL with 26 checks passed, the locked bench's
+saturation run failed at that period. Run r21, the release run of 1.4
+(commit aae0769), ended SIGNOFF PASS with 30 at 7.692 ns, and its base
+grade run passed its eleven checks at 8.695 ns with +1.448 ns. Runs r20 and
+r21 give the same layout.
 
 "ovfl" counts global-route gcells over capacity. Hold is judged only after
 the clock tree. Run r01 was made with the lane
