@@ -7,12 +7,40 @@ Cachalote-IMT integration notes
 
 Cachalote-IMT is a hardened block of 2,551.50 x 1,701.00 um on IHP SG13G2,
 with ten RM_IHPSG13_1P_512x64 banks inside and one supply. Its core clock runs
-at 115 MHz, the event stream at 40 MHz and the AHB-Lite slave at 50 MHz. The
+at 130 MHz or 115 MHz by speed grade (section 1.1), the event stream at
+40 MHz and the AHB-Lite slave at 50 MHz. The
 chip places it as a macro from the views of section 2, leaves TopMetal2 over
 it free for its own grid, and feeds VDD and VSS on the block's TopMetal1
-straps. The figures below come from the whole sign-off run r18 of the
-release commit of release 1.3 unless another run is named (the table of runs in runs/
+straps. The figures below come from the whole sign-off run r21 of the
+release commit of release 1.4 unless another run is named (the table of runs in runs/
 gives its commit).
+
+1.1 Speed grades
+----------------
+
+One layout serves two speed grades, which differ only in the core clock.
+The fast grade is the one the layout is closed at; the base grade is timed
+on the same routed block by its own sign-off run. Both are given in this
+table, with the figures of run r21 (slow corner for setup, typical corner
+for power).
+
+============ ========== ============ ============= ============ ============
+grade        core_clk   functional   WINDOW for    setup slack  workload
+             period     SDC          4 ms                       power
+============ ========== ============ ============= ============ ============
+130 MHz      7.692 ns   func.sdc     520,000       +0.445 ns    30.7 mW
+115 MHz      8.695 ns   func_115.sdc 460,000       +1.448 ns    28.0 mW
+============ ========== ============ ============= ============ ============
+
+WINDOW resets to 460,000 cycles, a 4 ms window at 115 MHz. At 130 MHz that
+value gives 3.538 ms, so software must write 520,000 before the first
+enable for 4 ms windows. Every latency of the interface document is counted
+in core cycles and holds at both grades; the window close to the frame
+record's last word, 45,007 cycles in the bench's workload, takes 391 us at
+115 MHz and 346 us at 130 MHz. The Liberty views serve both grades, since
+no arc depends on the period, and the shift and capture constraints are
+the same for both. Only the functional SDC differs, in the core period and
+in the crossing bounds, which are one core period.
 
 2 Views
 =======
@@ -43,10 +71,10 @@ The views are given in this table.
      - the extracted wires at each sign-off corner, with the capacitance
        that sign-off takes there
    * - SDC
-     - views/cachalote_func.sdc, views/cachalote_shift.sdc,
-       views/cachalote_capture.sdc
-     - standalone constraints of each mode, with port delays as numbers
-       from the clock edge at the block's clock pins
+     - views/cachalote_func.sdc, views/cachalote_func_115.sdc,
+       views/cachalote_shift.sdc, views/cachalote_capture.sdc
+     - standalone constraints of each mode, func at each speed grade, with
+       port delays as numbers from the clock edge at the block's clock pins
    * - LEF
      - views/cachalote.lef
      - the outline, the pins, VDD and VSS on TopMetal1, and obstructions on
@@ -81,7 +109,7 @@ the pins (A_MEN, A_WEN, A_ADDR, A_DIN); specification section 2.5 describes
 each cause. The specified figures are those of the reference model. The
 measured figures were taken by the latency testbench (``make latency``), which
 watches the pins of all ten banks through the sustained workload and
-matches every access to its cause, in run r18. Every access met its figure.
+matches every access to its cause, in run r21. Every access met its figure.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +273,8 @@ own skew.
 
 The table gives the late arrival of the rising edge from each clock pin at
 the registers and at the bank clock pins, with the 5% derate, on sign-off's
-extraction of run r18 (``make closure-paths``).
+extraction of run r21 (``make closure-paths``). The bank clock pins lead
+the registers by design (specification section 13.3).
 
 .. list-table::
    :header-rows: 1
@@ -264,104 +293,105 @@ extraction of run r18 (``make closure-paths``).
      - slow
      - registers
      - 8,195
-     - 2.315
-     - 2.422
-     - 2.558
-     - 0.243
+     - 2.437
+     - 2.532
+     - 2.682
+     - 0.245
    * -
      -
      - banks
      - 10
-     - 2.353
-     - 2.399
-     - 2.468
-     - 0.115
+     - 2.103
+     - 2.194
+     - 2.233
+     - 0.130
    * -
      - typical
      - registers
      - 8,195
-     - 1.504
-     - 1.565
-     - 1.635
-     - 0.131
+     - 1.574
+     - 1.632
+     - 1.725
+     - 0.151
    * -
      -
      - banks
      - 10
-     - 1.511
-     - 1.540
-     - 1.577
-     - 0.066
+     - 1.356
+     - 1.413
+     - 1.444
+     - 0.088
    * -
      - fast
      - registers
      - 8,195
-     - 1.016
-     - 1.070
-     - 1.113
-     - 0.096
+     - 1.075
+     - 1.115
+     - 1.173
+     - 0.098
    * -
      -
      - banks
      - 10
-     - 1.046
-     - 1.068
-     - 1.087
-     - 0.041
+     - 0.942
+     - 0.980
+     - 1.009
+     - 0.067
    * - fe_clk
      - slow
      - registers
      - 388
-     - 2.785
-     - 2.854
-     - 2.896
-     - 0.112
+     - 2.755
+     - 2.865
+     - 2.915
+     - 0.159
    * -
      - typical
      - registers
      - 388
-     - 1.736
-     - 1.775
-     - 1.801
-     - 0.064
+     - 1.722
+     - 1.789
+     - 1.818
+     - 0.097
    * -
      - fast
      - registers
      - 388
-     - 1.167
-     - 1.173
-     - 1.188
-     - 0.021
+     - 1.166
+     - 1.194
+     - 1.211
+     - 0.045
    * - ahb_clk
      - slow
      - registers
      - 99
-     - 2.707
-     - 2.737
-     - 2.754
-     - 0.047
+     - 2.792
+     - 2.834
+     - 2.873
+     - 0.081
    * -
      - typical
      - registers
      - 99
-     - 1.688
-     - 1.708
-     - 1.720
-     - 0.032
+     - 1.737
+     - 1.768
+     - 1.795
+     - 0.058
    * -
      - fast
      - registers
      - 99
-     - 1.133
-     - 1.152
-     - 1.161
-     - 0.028
+     - 1.163
+     - 1.193
+     - 1.212
+     - 0.050
 
 Most core_clk registers stand behind clock gates (specification section
 11), and the tree balances the gated registers, the ungated ones and the
-bank clock pins together: over every core_clk sink the project's clock
-script measured an insertion delay of 2.437 ns and a skew of 0.265 ns at the
-slow corner in run r18 (without the derate). The three clocks are
+bank clock pins together, with the banks 0.3 ns ahead: over every core_clk
+sink the project's clock script measured an insertion delay of 2.546 ns and
+a skew of 0.544 ns at the slow corner in run r21 (without the derate), and
+each bank led its own capture flops by 0.249 to 0.472 ns. The three clocks are
 asynchronous to one another, and every crossing inside the block runs
 through its own synchronizers, so the chip needs no relation between them.
 
@@ -401,7 +431,7 @@ ahb_rst_n   4 ahb_clk + 8 core_clk                149.6 ns
 
 Every flop is a scan flop, stitched into eight chains, each within one
 clock domain, so no chain needs a lockup latch. Chain k runs from
-scan_in[k] to scan_out[k] as the table gives (lengths of run r18).
+scan_in[k] to scan_out[k] as the table gives (lengths of run r21).
 ``views/cachalote_scan_chains.txt`` lists every register of every chain
 from scan_in to scan_out, traced in the routed netlist; no chain inverts.
 
@@ -454,7 +484,7 @@ unknown. No other bit needs a mask. The banks themselves, their read data
 wires and their input wires are therefore not tested by scan.
 
 Capture timing at the slow, typical and fast corners is part of sign-off
-(run r18), and ``make scan-capture`` follows this procedure on the routed
+(run r21), and ``make scan-capture`` follows this procedure on the routed
 netlist with 32 patterns a domain against the synthesized netlist.
 
 8 Power
@@ -467,17 +497,18 @@ them from its TopMetal2 grid. Inside, Metal1 rails run along the rows, and
 Metal5 straps over each bank join its Metal4 supply stripes (specification
 section 8).
 
-The figures in this table are those of run r18.
+The figures in this table are those of run r21, at each speed grade.
 
-============================== =====================================
-figure                         value
-============================== =====================================
-workload power, typical corner 27.4 mW (clock 9.2 mW, banks 3.6 mW)
-static IR drop, VDD            0.189% (2.27 mV)
-static IR drop, VSS            0.186% (2.23 mV)
-block's share of the chip's    3% of the supply on each rail
-drop budget
-============================== =====================================
+============================== ====================== ======================
+figure                         130 MHz                115 MHz
+============================== ====================== ======================
+workload power, typical corner 30.7 mW (clock 10.9,   28.0 mW (clock 9.8,
+                               banks 3.6)             banks 3.6)
+static IR drop, VDD            0.264% (3.16 mV)       0.235% (2.82 mV)
+static IR drop, VSS            0.223% (2.67 mV)       0.198% (2.37 mV)
+block's share of the chip's    3% of the supply on    3% of the supply on
+drop budget                    each rail              each rail
+============================== ====================== ======================
 
 The IR drop is static, with the supply held ideal at every TopMetal1 pin
 shape. The chip's own drop to those pins adds to it. The power comes from
@@ -490,31 +521,31 @@ bench's opens the gates more often and draws more.
 9 Spare cells
 =============
 
-The block holds 113 groups of spare cells for metal-only changes
+The block holds 114 groups of spare cells for metal-only changes
 (specification section 12), placed before the clock tree and held in place
 since. Each group has the cells below; every input is tied low to one of
 the group's own three sg13g2_tielo cells and every output is open, so a
 spare flop sits in reset, unclocked and on no scan chain. The figures are
-those of the spare report of run r18 (``make spare_report``).
+those of the spare report of run r21 (``make spare_report``).
 
 ==================== ===== ==========
 cell                 count in block
 ==================== ===== ==========
-sg13g2_sdfrbpq_1     1     113
-sg13g2_mux2_1        1     113
-sg13g2_nand2_1       2     226
-sg13g2_nor2_1        1     113
-sg13g2_inv_1         1     113
-sg13g2_a21oi_1       1     113
-sg13g2_o21ai_1       1     113
-sg13g2_buf_2         1     113
-sg13g2_dlygate4sd3_1 1     113
-sg13g2_tielo         3     339
+sg13g2_sdfrbpq_1     1     114
+sg13g2_mux2_1        1     114
+sg13g2_nand2_1       2     228
+sg13g2_nor2_1        1     114
+sg13g2_inv_1         1     114
+sg13g2_a21oi_1       1     114
+sg13g2_o21ai_1       1     114
+sg13g2_buf_2         1     114
+sg13g2_dlygate4sd3_1 1     114
+sg13g2_tielo         3     342
 ==================== ===== ==========
 
-The 1,469 spare cells are 2.73% of the 53,769 placed cells. Every register
-lies within 150 um of a complete group (149.4 um at worst). Each bank channel
-holds three to five groups (38 in all), the spine 75, and the pins of each
+The 1,482 spare cells are 2.77% of the 53,431 placed cells. Every register
+lies within 150 um of a complete group (149.9 um at worst). Each bank channel
+holds three to five groups (37 in all), the spine 77, and the pins of each
 edge have a group within 100 um of their middle. The place of each group is
 listed by ``make spare_report`` in build/pnr/reports/spares_groups.tsv, and
 doc/layout_spares.png marks them on the routed layout.
@@ -526,4 +557,4 @@ The base layers of the block's GDS, its pins and its outline stay as they
 are, so the chip's base masks are unchanged. The chip then takes a new GDS,
 netlist and SPEF of the block, and a new timing view if the change touches a
 port's path. The stage was rehearsed on a planted change of one register and
-four gates in runs r15 and r18 (specification section 12.7).
+four gates in runs r15, r18 and r21 (specification section 12.7).

@@ -1755,7 +1755,8 @@ Every class meets 130 MHz already, but the bank read path does so by only
   7.692 ns), so the balancing reaches the lead by adding fewer buffers. The
   read capture flops stand behind their bank's clock gate, whose group is
   balanced to the latest group, so the lead against them is about 0.3 ns.
-  The read path gains it, about 0.39 ns of slack at 130 MHz. The bank inputs lose it in setup (about +2.4 ns left) and gain it
+  The read path gains it, about 0.39 ns of slack at 130 MHz. Run r21 gave
+  +0.445 ns, with leads of 0.249 to 0.472 ns over the capture flops. The bank inputs lose it in setup (about +2.4 ns left) and gain it
   in hold, so they need fewer hold cells. The read captures lose it in hold,
   where they had 2.1 ns at the fast corner.
 * **Capture flop placement.** The read capture flops keep their place within
@@ -1781,7 +1782,9 @@ most 3.0 ns and skew within 0.6 ns over gated, ungated and bank sinks, by
 the project's clock script, with the lead counted in the skew. The banks
 become the earliest sinks: with registers spread over 2.17 to 2.44 ns and
 the banks about 0.3 ns ahead of the latest group's mean, the skew is
-expected near 0.45 ns. The clock script also gives each bank's lead against
+expected near 0.45 ns. Run r21 measured 2.546 ns of insertion and 0.544 ns
+of skew on the routed block, with the banks at 2.103 to 2.233 ns and the
+registers at 2.437 to 2.682 ns (late, with derate). The clock script also gives each bank's lead against
 the mean arrival of its own 64 capture flops, and fails a bank that leads
 by less than 0.1 ns. Hold is repaired after the lead at the fast corner
 in func and shift, and checked in capture, as before.
@@ -1803,7 +1806,9 @@ register bridge request toggle    core_clk 4      6.70 ns      20.16 ns
 reset state of fe and AHB sides   core_clk 2      6.66 ns      6.66 ns
 ================================= ======== ====== ============ ==============
 
-The fe_clk and ahb_clk synchronizers do not change with the grade (23.5 ns
+On the layout of release 1.4 (run r21) the first links into core_clk keep
+6.20 ns (core reset) to 6.75 ns, and the four-stage ones 19.9 to 20.2 ns over
+their links. The fe_clk and ahb_clk synchronizers do not change with the grade (23.5 ns
 and 18.7 ns on their first links). The kit's Liberty gives no metastability
 time constant or window for its flops, so no MTBF is computed. A figure
 would need a transient characterization of sg13g2_sdfrbpq_1 at the slow
@@ -1815,7 +1820,8 @@ corner, which has not been run.
 Dynamic power scales with the core clock for the core domain, which carries
 nearly all of the 27.4 mW of the workload at 115 MHz (run r18), so about 31 mW
 is expected at 130 MHz at the typical corner, against a target of 38 mW, with
-at least 75% of the registers gated. The static drop, 0.19% on each rail in
+at least 75% of the registers gated. Run r21 measured 30.7 mW at 130 MHz and
+28.0 mW at 115 MHz, with 0.264% and 0.235% of static drop on VDD. The static drop, 0.19% on each rail in
 r18, scales alike to about 0.22%, within 3%. Sign-off measures power on the
 workload run, which its configuration runs at 7.692 ns for the fast grade.
 
