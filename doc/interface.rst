@@ -309,7 +309,12 @@ A read that gets ERROR has no side effect either.
        STATUS.busy is 1
      - core
      - yes
-   * - write to CTRL that sets enable while enable is 0 and busy is 1
+   * - write to CTRL that sets enable while enable is 0 and busy is 1, or
+       while the memory test runs
+     - core
+     - yes
+   * - write to MBIST_CTRL or MBIST_CHECK while the memory test runs, or to
+       MBIST_CTRL with START at 1 while CTRL.enable or STATUS.busy is 1
      - core
      - yes
 
@@ -371,6 +376,13 @@ address   name        access reset        content
 0x064     THRESH_1    CFG    0x0000_0000  [31:0] signed threshold of timescale 1
 0x068     THRESH_2    CFG    0x0000_0000  [31:0] signed threshold of timescale 2
 0x080     MASK        PORT   not reset    mask word at MASKPTR
+0x0C0     MBIST_CTRL  RW     0x03FF_0000  memory test start, check and banks
+0x0C4     MBIST_CHECK RW     0x0000_0000  word that a check test expects inverted
+0x0C8     MBIST_STAT  RO     0x0000_0000  memory test state and first failure
+0x0CC     MBIST_FAILS RO     0x0000_0000  [9:0] banks that failed
+0x0D0     MBIST_BITS0 RO     0x0000_0000  [31:0] failing bits 31:0 of the first failure
+0x0D4     MBIST_BITS1 RO     0x0000_0000  [31:0] failing bits 63:32 of the first failure
+0x0D8     MBIST_CYC   RO     0x0000_0000  [16:0] core cycles of the last memory test
 ========= =========== ====== ============ ============================================
 
 The reset values give a window of 460,000 cycles (4.000 ms at 115 MHz), F1 = F2 = 16, all
@@ -467,6 +479,106 @@ MASKPTR is specified only while busy is 0, and it is 0 when busy falls.
 core_rst_n sets MASKPTR to 0 but does not reset the ring, whose content and
 position are then unknown. The 32 words must be written after a core reset
 before the block is enabled.
+
+4.6 Memory test
+---------------
+
+The memory test of section 14 of the specification runs March C- over the
+selected banks, one bank at a time, while the block is stopped. Bank k
+(0 to 9) is ``sg_a0``, ``sg_a1``, ``sg_b0``, ``sg_b1``, ``sky0_0``,
+``sky0_1``, ``sky1_0``, ``sky1_1``, ``sky2_0``, ``sky2_1`` in this order. The
+fields of its registers are given in this table.
+
+============ ====== ========== ===============================================
+register     bits   field      meaning
+============ ====== ========== ===============================================
+MBIST_CTRL   0      START      write 1 to start the test, reads 0
+MBIST_CTRL   1      CHECK      1 makes the test expect the complement at the
+                               word of MBIST_CHECK
+MBIST_CTRL   25:16  BANKS      bank k is tested when bit 16 + k is 1
+MBIST_CHECK  8:0    ADDR       address of the checked word
+MBIST_CHECK  19:16  BANK       bank of the checked word, 10 to 15 name none
+MBIST_STAT   0      RUNNING    1 while the test runs
+MBIST_STAT   1      DONE       1 after a test has ended, 0 while one runs
+MBIST_STAT   2      FAIL       1 when a compare has failed in this test
+MBIST_STAT   6:4    ELEMENT    March element of the first failure, 1 to 5
+MBIST_STAT   7      BACKGROUND background of the first failure, 0 solid,
+                               1 alternating
+MBIST_STAT   11:8   BANK       bank of the first failure
+MBIST_STAT   24:16  ADDR       address of the first failure
+============ ====== ========== ===============================================
+
+The field layout of MBIST_CTRL matches the table, with bits 15:2 and 31:26
+unused. The elements and backgrounds are those of section 14.2 of the
+specification. The first failure is the earliest read of the test whose
+word differed from the expected word in any bit, and MBIST_BITS1 and
+MBIST_BITS0 give the bits in which it differed, bit i of the word at bit i
+of the pair. ELEMENT, BACKGROUND, BANK, ADDR and the two BITS registers are 0
+while FAIL is 0. MBIST_FAILS bit k is 1 when some read of bank k failed.
+
+A test is run by this sequence:
+
+1. Stop the block (CTRL.enable 0) and wait until STATUS.busy reads 0.
+2. Optionally write MBIST_CHECK, and write MBIST_CTRL with BANKS, CHECK and
+   START at 1.
+3. Poll MBIST_STAT until DONE is 1.
+4. Read FAIL, MBIST_FAILS and the first failure. A test with CHECK at 0 passes
+   when FAIL is 0.
+5. Enable the block, whose clear sweeps remove the test data from every
+   bank.
+
+A write to MBIST_CTRL with START at 1 that is not refused starts the test
+in the core cycle after it arrives. BANKS and CHECK take the written values,
+RUNNING rises, and DONE, FAIL, MBIST_FAILS, the first failure, both BITS
+registers and MBIST_CYC are cleared. RUNNING stays 1 for 10,240 core cycles
+for each selected bank plus 4, 102,404 cycles with all ten banks. It then
+falls in the cycle that DONE rises, and the whole result is written in that
+same cycle. MBIST_CYC counts the cycles with RUNNING at 1 and holds the count
+after the test. A start with BANKS at 0 runs the 4 cycles and passes. A
+write to MBIST_CTRL with START at 0 sets BANKS and CHECK without a start.
+
+With CHECK at 1, every read of word ADDR of bank BANK of MBIST_CHECK expects
+the complement of its word. If that bank is selected and has no fault before
+that word, the test fails with ELEMENT 1, BACKGROUND 0, that bank and address,
+and all 64 BITS at 1. This shows that the compare and the failure record
+work before a pass is trusted.
+
+The outcomes of requests that meet the test are given in this table. Each
+access reaches the core alone through the register bridge and is decided on
+the state in the core cycle in which it arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - request
+     - outcome
+   * - START at 1 while CTRL.enable or STATUS.busy is 1, which includes the
+       clear sweeps of an enable and a stopped block that is still busy
+     - ERROR; BANKS, CHECK and the result are unchanged
+   * - write to MBIST_CTRL or MBIST_CHECK, with any START, while RUNNING is 1
+     - ERROR; the test runs on unchanged
+   * - write to CTRL with enable at 1 while RUNNING is 1
+     - ERROR; CTRL keeps its value
+   * - write to CTRL with enable at 0, or to a CFG register, while RUNNING
+       is 1
+     - taken as usual; the test runs on
+   * - access to MASK while RUNNING is 1
+     - taken as usual (section 4.5); the ring is not a bank
+   * - read of a test register while RUNNING is 1
+     - OKAY; MBIST_CYC and the failure fields may change between two reads
+   * - access in the cycle in which RUNNING falls
+     - decided with RUNNING at 1; a status read returns the state before the
+       result is written
+   * - core_rst_n asserted, in any cycle of the test
+     - the test stops; every test register returns to its reset value, so
+       DONE reads 0; the banks keep part of the test data
+   * - ahb_rst_n asserted while the test runs
+     - the test runs on; an access cut by it follows section 3.3
+
+No clear sweep runs after a reset: the banks hold unknown data until the next
+enable clears them, and a test may start at once after a reset. MBIST_CTRL,
+MBIST_CHECK and the result registers are reset by core_rst_n only.
 
 5 Trigger stream
 ================

@@ -823,6 +823,8 @@ The timing of the capture mode:
   and write at random; their read data at the capture edge is that of the
   last read, unknown to the tester. A capture flop takes it only where its
   gate is open, which the loaded read flag decides. Those bits are masked.
+  From release 1.5 the memory test's multiplexer select also comes from a
+  shifting register, which changes nothing of this (section 14.8).
 - What only capture times: the fall and rise of scan_en at every scan enable
   pin and, as a clock gating check, at every gate's test enable; every
   functional path with test_mode at 1 and scan_en at 0 (the reset bypass
@@ -915,7 +917,9 @@ macro      column orient x (um)      y (um)       pins face
 Across the spine the flow runs from west to east. The event FIFO and
 ``shadow_acc`` sit beside the shadowgram channels, ``corr_ctrl``, the lanes
 and ``mask_ring`` in the western spine, and ``test_pipe``, ``peak_find`` and
-``trg_out`` in the eastern spine beside the sky channels. The floorplan script
+``trg_out`` in the eastern spine beside the sky channels. The memory test's controller sits in the spine and
+its column registers at the mouths of the ``sg_b0`` and ``sky1_0`` channels
+(section 14.9). The floorplan script
 finds the macros and pins by query and derives the coordinates from the
 macro size, the halo and the outline.
 
@@ -1041,7 +1045,9 @@ and 7.692 - 0.261 - 6.77 = 0.66 ns at 130 MHz. The capture flop's setup
 through its scan mux is about 0.33 ns, and the derates on the two clock
 paths take about 0.23 ns, so the fast grade needs the bank's clock ahead of
 its capture flops (section 13.3). A_DOUT therefore goes straight into a
-flop in the channel under its pin, with no logic between. The hold times of
+flop in the channel under its pin, with no logic between. The memory test
+compares that flop's output one cycle later and adds only a multiplexer to
+the bank inputs (section 14.9). The hold times of
 the macro inputs in the kit's Liberty exceed the clock-to-output of a flop,
 so the data, address and enable inputs of the ten macros get hold delay
 cells. Hold is repaired last on the extracted wires, with their capacitance
@@ -1824,6 +1830,8 @@ at least 75% of the registers gated. Run r21 measured 30.7 mW at 130 MHz and
 28.0 mW at 115 MHz, with 0.264% and 0.235% of static drop on VDD. The static drop, 0.19% on each rail in
 r18, scales alike to about 0.22%, within 3%. Sign-off measures power on the
 workload run, which its configuration runs at 7.692 ns for the fast grade.
+The memory test's power and IR drop are measured by the project's own
+script on the test's activity (section 14.10).
 
 13.7 Testbench at both periods
 ------------------------------
@@ -1855,3 +1863,281 @@ grade's paths. The hand-off carries the functional constraints of each grade
 (views/cachalote_func.sdc at 130 MHz and views/cachalote_func_115.sdc), and
 the rebuilt check covers both. The shift and capture constraints and the
 Liberty views serve both grades. Their headers state the grade.
+
+14 Memory test
+==============
+
+14.1 Reason and targets
+-----------------------
+
+The ten banks take 1.501 mm2 of the 4.340 mm2 die, and up to release 1.4 no
+production test reached them. Scan capture masks their read data (section
+5.7), no capture observes the wires and hold cells at their inputs, and the
+macros' own BIST ports are tied off in ``sram_512x64``. From release 1.5 a
+memory BIST, ``mem_bist``, tests every bank in the core domain at the
+functional clock. It is started and read through registers of the interface
+document (section 4.6) and adds no port, clock or mode.
+
+The function and every latency of release 1.4 are kept, and so are the
+outline, the modes and every target of sections 9, 11, 12 and 13 at both
+grades. The targets of the test are a pass on good banks at RTL and at gate
+level, each injected fault class of section 14.11 found with its bank and
+address, the cycle count of section 14.5, and during the test a power of at
+most 38 mW at 130 MHz at the typical corner and a static IR drop within 3%
+per rail.
+
+14.2 Algorithm
+--------------
+
+The test runs March C- over the 512 words of each bank. Each element visits
+every address in its order and makes its operations on one word before it
+moves on, as this table gives. Reads compare with the whole expected word.
+
+======= ====== =========== ========= ===========
+element order  operations  per word  read expects
+======= ====== =========== ========= ===========
+0       up     w0          1         .
+1       up     r0, w1      2         0
+2       up     r1, w0      2         1
+3       down   r0, w1      2         0
+4       down   r1, w0      2         1
+5       up     r0          1         0
+======= ====== =========== ========= ===========
+
+Up runs from address 0 to 511 and down from 511 to 0. The two elements that
+March C- leaves free in order (0 and 5) run up. A word of logical value v
+is written and expected as the data word D(v, b) of background b, with bit
+i of D(v, b) equal to v XOR (b AND i[0]):
+
+============ ============== ======================== ========================
+background   b              D(0, b)                  D(1, b)
+============ ============== ======================== ========================
+solid        0              0x0000_0000_0000_0000    0xFFFF_FFFF_FFFF_FFFF
+alternating  1              0xAAAA_AAAA_AAAA_AAAA    0x5555_5555_5555_5555
+============ ============== ======================== ========================
+
+Each bank is tested with the solid background and then the alternating
+one, each a full March C- of 10 x 512 = 5,120 operations, one operation a
+cycle. A read followed by a write to the same word takes two cycles, since
+the macro has one port.
+
+14.3 Fault classes
+------------------
+
+March C- finds, in every word and bit of the array and in the path from the
+controller to the array and back:
+
+- stuck-at faults of a cell, of a data input, write driver, sense amplifier
+  or read data wire, and of a bit of the read capture register;
+- transition faults, a cell that fails to rise or to fall;
+- address decoder faults: an address that reaches no word, a word reached
+  by no address, two addresses that reach one word, and one address that
+  reaches two words;
+- unlinked coupling faults between two cells of different words (inversion,
+  idempotent and state coupling), in either address order, because each
+  transition is made once in up and once in down order with a read of the
+  victim after the aggressor's write.
+
+The alternating background adds a test of every pair of neighbouring bits
+of one word at opposite values, for shorts between the data bits of a word,
+between its wires and in the capture register, which the solid background
+writes at equal values.
+
+The test does not cover:
+
+- data retention, since no element waits between a write and its read;
+- a physical checkerboard or neighbourhood pattern sensitive faults, because
+  the kit gives no bit map from logical address and bit to the cell's place
+  in the array;
+- linked, dynamic and read disturb faults beyond what March C- finds;
+- the byte mask (A_BM, tied to all ones) and the read timing select (A_DLY,
+  tied to 1), which the design never changes;
+- the macros' BIST port, which stays tied (section 14.6);
+- the functional side of the input multiplexer of section 14.6, which the
+  functional logic drives and scan cannot observe, since the bank is a black
+  box to scan.
+
+14.4 Groups and power
+---------------------
+
+Banks are tested one group at a time, with every other bank's enable low.
+A bank under test makes five reads and five writes per word. The kit's
+typical Liberty gives about 74.5 pJ a cycle on average for that mix, or
+9.7 mW at 130 MHz, so all ten banks at once would draw about 100 mW. The rest
+of the block draws 27.1 mW in the workload at 130 MHz (run r21), and during
+the test its functional logic is idle behind its clock gates, so it draws
+less. With the rest at its workload level, one bank draws 9.7 + 27.1 =
+36.8 mW, within the 38 mW target, while two banks could reach 46.5 mW.
+
+The group is therefore one bank. The power and IR runs of section 14.10 on
+the test's own activity measure the rest of the block during the test, and
+state what group a later release could take. A group of two would halve
+the test time and needs each column's compare to serve two banks. It is not
+taken in this release.
+
+14.5 Test time
+--------------
+
+MBIST_CTRL.BANKS selects the banks to test, all ten after reset. The banks
+are tested in the order of their bit in BANKS (section 14.7), and a bank
+that is not selected takes no cycle. RUNNING is 1 for exactly
+
+::
+
+   cycles = 10,240 x (banks selected) + 4
+
+core cycles, the last four being the drain of the compare pipeline
+(section 14.6). MBIST_CYC counts them. For all ten banks the test takes
+102,404 cycles, 0.788 ms at 130 MHz and 0.890 ms at 115 MHz.
+
+14.6 Datapath
+-------------
+
+Each bank is driven through its functional port. A multiplexer inside
+``sram_if`` selects, ahead of the hold cells and the macro pins, either the
+functional request or the test's request. Its select is 1 only while the
+test runs. The macros' BIST port stays tied, because the kit's Liberty
+gives A_DOUT no arc from A_BIST_CLK and gives A_BIST_EN no check, so a read
+through that port would go untimed. The functional path through the capture
+register is the one that the test reads, so the test covers the path that
+the function uses.
+
+The controller sits in the spine. Its address, bank enables, write enable,
+data value v and background b are registered once in each column, in a
+column register at the mouth of the column's middle channel, and fan out
+from there to the five banks of the column. A bank builds its write word
+D(v, b) from the two bits, so no 64-bit bus leaves the controller.
+
+The operation issued in cycle c passes through the stages of this table.
+
+======= ================================================================
+cycle   stage
+======= ================================================================
+c       the controller's state gives the operation
+c + 1   the column register drives the multiplexer and the macro pins
+c + 2   the macro has taken the operation; a read's data is on A_DOUT,
+        and the bank holds the expected v and b and a read flag
+c + 3   the read capture register holds the word; the bank compares it
+        with D(v, b)
+c + 4   the bank's sticky fail flag and the column's fail register hold
+        the result; the controller sees a new fail
+c + 5   the controller holds the first failure
+======= ================================================================
+
+So nothing stands between A_DOUT and its capture register, which keeps the
+read path of section 9. The compare takes the capture register's output,
+one cycle after the capture, in the bank's channel beside the 64 capture
+flops. Its 64 mismatch bits, gated by the bank's read flag, set the bank's
+sticky fail flag and go to the column's fail register. The fail register
+holds 64 bits and takes the OR of its five banks' mismatch bits while it
+is still zero, so it keeps the bits of the column's first failing read. The
+controller records the bank, address, element and background of the first
+failure from a four-stage copy of each operation and the column it came
+from, and MBIST_BITS0 and MBIST_BITS1 read that column's fail register.
+
+While the test runs the functional units issue no bank access. A start is
+taken only while the block is stopped and idle, and an enable is refused
+while the test runs (section 14.7). An assertion checks that no functional
+request reaches a bank while its select is 1.
+
+After the test the banks hold test data. The next enable clears all ten in
+its sweeps, as after a reset, so the first frame after a test is the same as
+the first frame after a reset.
+
+14.7 Registers and rules
+------------------------
+
+The test has the registers MBIST_CTRL, MBIST_CHECK, MBIST_STAT,
+MBIST_FAILS, MBIST_BITS0, MBIST_BITS1 and MBIST_CYC, whose fields and
+outcomes are given in section 4.6 of the interface document. Bank k of
+BANKS, FAILS and of the status's bank field is, in this order, ``sg_a0``,
+``sg_a1``, ``sg_b0``, ``sg_b1``, ``sky0_0``, ``sky0_1``, ``sky1_0``,
+``sky1_1``, ``sky2_0`` and ``sky2_1`` (k = 0 to 9). The rules are:
+
+- A start (MBIST_CTRL.START written 1) is refused with ERROR while
+  CTRL.enable or STATUS.busy is 1, or while the test runs. STATUS.busy is 1
+  through the clear sweeps of an enable and until a stopped block is idle,
+  so a start never meets a sweep. No sweep runs after a reset: the banks
+  are cleared by the next enable.
+- A write to MBIST_CTRL or MBIST_CHECK while the test runs is refused with
+  ERROR, whatever START holds.
+- A write to CTRL that sets enable while the test runs is refused with
+  ERROR, and CTRL keeps its value.
+- Register accesses reach the core one at a time through the register
+  bridge, so two requests never meet in one cycle. Each access is decided on
+  the state in the core cycle in which it arrives.
+- A core reset stops the test at once and clears every test register to its
+  reset value, including DONE and the failure record, so a test cut by a
+  reset reads as never run. The banks then hold part of the test's data,
+  which the next enable clears.
+- A fabric reset does not touch the test, which runs on. A status read cut by
+  a fabric reset has no effect, since a read has no side effect, and a start
+  cut by it either took effect whole or not at all, which MBIST_STAT shows.
+- MBIST_CTRL.CHECK makes the test expect the complement at the word that
+  MBIST_CHECK names, in every read of it. A test with CHECK set must fail at
+  that word in element 1 with all 64 bits, which shows before a pass is
+  trusted that the compare, the fail flags and the failure record work.
+
+14.8 Resets and scan
+--------------------
+
+Every register of the test is reset by the core reset. The controller's,
+the column registers' and the banks' test flops are scan flops on the core
+chains, and each group is behind a clock gate that is open only while the
+test runs, for the cycle that starts it, for a write to its registers, and,
+in a bank, until its compare pipeline is empty. In shift and capture the
+banks are as in release 1.3 (section 5.7): the multiplexer's select and the
+bank enables come from shifting registers, so the banks read and write at
+random during shift, as they did before, and their read data stays masked.
+The test flops of a bank take the capture register's output and so are
+observed in capture wherever that register's loaded value decides them.
+
+14.9 Floorplan and timing
+-------------------------
+
+The outline of section 6.1 is kept. The compare of each bank is placed by
+its capture flops in the bank's channel, the controller in the spine, and
+the two column registers at the mouths of the channels of ``sg_b0`` and
+``sky1_0``, in the middle of each column. The multiplexer adds one gate to
+the bank input paths, which had 2.888 ns of setup slack at 130 MHz in run
+r21, and it adds delay to their hold paths, which only helps hold. The
+column registers reach the farthest bank pin of their column in under
+1,000 um. The compare path from the capture register through 64 XOR gates,
+the read flag's AND and an OR across five banks to the column's fail
+register stays within one cycle and ends in a register, so the path of
+section 9 from A_DOUT to the capture register is unchanged. The clock lead
+of the banks (section 13.3) is kept. The metal-only stage still refuses any
+join to a bank's read data (section 12.6), and the compare's inputs are
+cells of the synthesized netlist, not joins.
+
+14.10 Power and IR during the test
+----------------------------------
+
+The power of the test is measured by the project's own script on the
+routed database at the typical corner at 130 MHz, with the activity of the
+bench's test run, over one bank's solid and alternating March C- in the
+middle of the test. The static IR drop of both rails is computed with the
+same activity. ``make bist-power`` runs both, and fails above 38 mW or
+above 3% on either rail.
+
+14.11 Verification
+------------------
+
+The bench run ``+test=bist``, written from this section and the interface
+document by an engineer who did not write ``mem_bist``, checks a pass on good
+banks with the status and the cycle count against the reference model, a
+test with CHECK set, the refused starts and enables, a core reset in mid-test,
+and the workload after a test, whose frames must equal those after a
+reset.
+
+Faults are injected into the kit's behavioral model of the macro by
+``make bist-faults``, which builds the bench with a copy of the kit's model
+that a hook of the project modifies at build time, each fault in a different
+bank and so in a different group: a stuck bit, a transition fault, an
+address decoder fault (two addresses that reach one word) and a coupling
+fault that shows in one address order only. For each, the failing bank,
+address, element, background and bits in MBIST_STAT and MBIST_BITS0 and MBIST_BITS1 are
+checked against the bench's own March C- model of the faulty bank.
+Sign-off's bench reaches nothing inside the design, so its gate-level runs
+test the good banks and the CHECK test, and ``make bist-faults-gates`` runs
+the injected faults on the synthesized and the final netlist.
