@@ -869,3 +869,145 @@ period and pulse width at 7.692 ns were not worked by the review. The
 macro's slow Liberty gives a minimum pulse width of 0.4 ns on A_CLK and no
 minimum period, and sign-off's slack check times the pulse width at every
 corner.
+
+8 Review of the memory test plan
+================================
+
+The plan for the memory test (specification section 14, with the changed
+sections 4.1, 5.7, 6.2, 9, 12.6 and 13.6, and interface section 4.6) was
+reviewed before its RTL was committed, by working concrete cases through it
+with only the customer's requirements and the changed specification in
+hand. Two findings were serious, and the plan and the RTL carry the fix of
+each. The cases that failed are in the table below, and the runs that
+cover them are named in the release's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The power bound left out the data pins. One v carried both the write
+       data and the expected value, so all 64 A_DIN bits of the bank under
+       test toggled in 80% of the cycles, 1.1 mW more, and with one select
+       for the whole column every bank's A_DIN followed, 9.8 mW more. The
+       bound then reached 38.3 mW with the select per bank and about 48 mW
+       without, against 38 mW.
+     - serious
+     - Each bank has its own select, 1 only while it is under test, so
+       idle banks keep their idle functional inputs. A_DIN holds the
+       element's write word through its reads, and the expected value
+       travels on a bit of its own, so A_DIN moves only at element
+       changes. Section 14.4 gives the pin energies.
+     - ``make bist-power`` on the bist run's activity at 130 MHz,
+       typical corner.
+   * - M2
+     - The metal-only rule joined a bank input ahead of its hold cells,
+       which now lie after the test's multiplexer. A patch to A_DIN[5] of
+       ``sky0_0`` would cut the test from that pin, and every good part
+       would then fail the test at address 0 with bit 5.
+     - serious
+     - A patch to a bank input joins the multiplexer's functional input.
+       The metal stage stops on any join to a net that reaches a bank
+       input through buffers and delay cells alone (section 12.6).
+     - ``make metal-eco-mux-fault``, which joins A_DIN[5] of ``sg_b0``
+       and must stop; ``make metal-eco-proof`` keeps its change.
+   * - M3
+     - The capture register's read flag was described as a flop on the
+       functional request. The test's reads would then never open the
+       capture gate, and a good bank would fail in element 2.
+     - low
+     - The flag samples the enable and write enable at the macro pins,
+       after the multiplexer (section 14.6).
+     - The bist run's pass on good banks.
+   * - M4
+     - The column registers were said to reach the farthest pin in under
+       1,000 um. The farthest control pin is 1,155 um away and the
+       farthest A_DIN bit 1,537 um, and the two new long paths had no
+       budget.
+     - low
+     - Section 14.9 gives the distances and a budget for each path.
+     - Sign-off's timing at 7.692 ns and the closure report.
+   * - M5
+     - A short from A_DIN[i] to A_DOUT[i], which the LEF puts side by
+       side, passed every read while A_DIN carried the expected word.
+     - low
+     - Fixed with M1: A_DIN holds the write word, the complement of the
+       expected read in elements 1 to 4, so the short fails in element 1.
+     - Not injected; the kit's model has no pin shorts.
+   * - M6
+     - A stuck bit of a read capture register was claimed as covered but
+       never injected.
+     - low
+     - ``make bist-faults`` forces one capture flop bit as well.
+     - ``make bist-faults`` and ``make bist-faults-gates``.
+   * - M7
+     - Four faults in one run give only the lowest bank's record, so the
+       other three were not checked by bank, address and bits.
+     - low
+     - Each fault runs with BANKS selecting its bank alone, and one run
+       with all faults checks MBIST_FAILS and the earliest record.
+     - ``make bist-faults``.
+   * - M8
+     - CHECK always failed in element 1 with background 0, on one bank. No
+       bench run could then show a stuck ELEMENT or BACKGROUND field, and
+       the outcome needed conditions that were not stated.
+     - low
+     - MBIST_CHECK names the element and background of the checked read
+       as well as its bank and address, and the outcome states its
+       conditions. The check proves the compare of the bank it names, so
+       production test runs it on each bank.
+     - The bist run's checks with CHECK set.
+   * - M9
+     - The outcome of an access in the cycle in which RUNNING falls
+       contradicted the rule that an access is decided on the state of
+       its own cycle.
+     - low
+     - The row names the last cycle with RUNNING at 1, and the next one.
+     - The bist run's status polling against the model.
+   * - M10
+     - Interface section 4.3 still started the block on an enable while
+       enable and busy were 0, even with a test running.
+     - low
+     - Interface section 4.3 and specification section 4.1 add the
+       condition.
+     - The bist run's refused enable.
+   * - M11
+     - A start cut by a fabric reset could not be told from an earlier
+       test with the same BANKS, against the claim that MBIST_STAT shows
+       it.
+     - low
+     - Software writes START again: ERROR means the cut start runs, OKAY
+       that a new test starts.
+     - Not run; the locked bench's bridge resets cover the cut access.
+   * - M12
+     - Power and IR were measured over one bank's window only, and no IR
+       estimate was given.
+     - low
+     - Section 14.10 gives the estimate, 0.3 to 0.5% by current, and
+       states that the grid is alike over every bank.
+     - ``make bist-power``.
+   * - M13
+     - The compare had to stand in the channel, under a soft blockage,
+       with no rule for its placement.
+     - low
+     - The placement script moves each compare gate beside its capture
+       flop and sets the column registers at their mouths (section 14.9).
+     - The placement log's counts; the layout picture.
+
+The cases that held: a start in the cycle of an enable, which the bridge's
+one access at a time rules out; a start after a reset, since no sweep runs
+then; a start while busy after a stop; a core reset in the test's last
+cycle, after which every test register reads its reset value; a fabric
+reset during a status read; an enable right after the test, whose sweeps
+write all 512 words of all ten banks; a stuck bit in word 511 of ``sky2_1``
+(element 1 or 2, background 0); a coupling fault in either address order;
+two addresses that reach one word; a failing bank after passing ones, whose
+column register is still empty; the multiplexer in shift and capture; the
+cycle count of 10,240 a bank plus 4; the first failure across columns and
+bank boundaries; the multiplexer's setup and hold at 7.692 ns; and a group
+of one bank.

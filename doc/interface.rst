@@ -377,7 +377,7 @@ address   name        access reset        content
 0x068     THRESH_2    CFG    0x0000_0000  [31:0] signed threshold of timescale 2
 0x080     MASK        PORT   not reset    mask word at MASKPTR
 0x0C0     MBIST_CTRL  RW     0x03FF_0000  memory test start, check and banks
-0x0C4     MBIST_CHECK RW     0x0000_0000  word that a check test expects inverted
+0x0C4     MBIST_CHECK RW     0x0000_0000  read that a check test expects inverted
 0x0C8     MBIST_STAT  RO     0x0000_0000  memory test state and first failure
 0x0CC     MBIST_FAILS RO     0x0000_0000  [9:0] banks that failed
 0x0D0     MBIST_BITS0 RO     0x0000_0000  [31:0] failing bits 31:0 of the first failure
@@ -422,8 +422,8 @@ STACK      15:8   F2           64 ms stacks per 1.024 s stack, 1 to 255
 4.3 Control
 -----------
 
-Writing CTRL with enable at 1 while enable is 0 and busy is 0 starts the
-block as section 4.1 of the specification describes. busy rises in the cycle
+Writing CTRL with enable at 1 while enable is 0, busy is 0 and no memory
+test runs (section 4.6) starts the block as section 4.1 of the specification describes. busy rises in the cycle
 the write takes effect, and clearing is 1 until the clear sweeps of all ten
 banks have ended. The sticky flags, FRAME, DROPPED and OVERRUN are cleared at
 that point. CTRL.export_arm is not changed by an enable, so an export armed
@@ -493,11 +493,14 @@ fields of its registers are given in this table.
 register     bits   field      meaning
 ============ ====== ========== ===============================================
 MBIST_CTRL   0      START      write 1 to start the test, reads 0
-MBIST_CTRL   1      CHECK      1 makes the test expect the complement at the
-                               word of MBIST_CHECK
+MBIST_CTRL   1      CHECK      1 makes the test expect the complement in the
+                               read that MBIST_CHECK names
 MBIST_CTRL   25:16  BANKS      bank k is tested when bit 16 + k is 1
-MBIST_CHECK  8:0    ADDR       address of the checked word
-MBIST_CHECK  19:16  BANK       bank of the checked word, 10 to 15 name none
+MBIST_CHECK  8:0    ADDR       address of the checked read
+MBIST_CHECK  19:16  BANK       bank of the checked read, 10 to 15 name none
+MBIST_CHECK  22:20  ELEMENT    March element of the checked read, 1 to 5
+                               (0, 6 and 7 name none)
+MBIST_CHECK  23     BACKGROUND background of the checked read
 MBIST_STAT   0      RUNNING    1 while the test runs
 MBIST_STAT   1      DONE       1 after a test has ended, 0 while one runs
 MBIST_STAT   2      FAIL       1 when a compare has failed in this test
@@ -537,11 +540,13 @@ same cycle. MBIST_CYC counts the cycles with RUNNING at 1 and holds the count
 after the test. A start with BANKS at 0 runs the 4 cycles and passes. A
 write to MBIST_CTRL with START at 0 sets BANKS and CHECK without a start.
 
-With CHECK at 1, every read of word ADDR of bank BANK of MBIST_CHECK expects
-the complement of its word. If that bank is selected and has no fault before
-that word, the test fails with ELEMENT 1, BACKGROUND 0, that bank and address,
-and all 64 BITS at 1. This shows that the compare and the failure record
-work before a pass is trusted.
+With CHECK at 1, the read of word ADDR of bank BANK in element ELEMENT with
+background BACKGROUND, as MBIST_CHECK names them, expects the complement of
+its word. If that bank is selected, has no fault, and no earlier selected
+bank fails, the test fails with that element, background, bank and address,
+and all 64 BITS at 1. This shows that the compare and the failure record of
+that bank work before a pass is trusted, and production test runs it once
+for each bank.
 
 The outcomes of requests that meet the test are given in this table. Each
 access reaches the core alone through the register bridge and is decided on
@@ -567,14 +572,19 @@ the state in the core cycle in which it arrives.
      - taken as usual (section 4.5); the ring is not a bank
    * - read of a test register while RUNNING is 1
      - OKAY; MBIST_CYC and the failure fields may change between two reads
-   * - access in the cycle in which RUNNING falls
-     - decided with RUNNING at 1; a status read returns the state before the
-       result is written
+   * - access in the last cycle with RUNNING at 1, at whose end the result
+       is written
+     - decided with RUNNING at 1; a status read returns RUNNING 1 and DONE
+       0. An access in the next cycle sees RUNNING 0, DONE 1 and the result
    * - core_rst_n asserted, in any cycle of the test
      - the test stops; every test register returns to its reset value, so
        DONE reads 0; the banks keep part of the test data
    * - ahb_rst_n asserted while the test runs
      - the test runs on; an access cut by it follows section 3.3
+   * - START cut by ahb_rst_n
+     - either the test started or nothing changed, and MBIST_STAT may not
+       tell which after an earlier test with the same BANKS; a second START
+       gets ERROR if the first one runs and starts a test if it did not
 
 No clear sweep runs after a reset: the banks hold unknown data until the next
 enable clears them, and a test may start at once after a reset. MBIST_CTRL,

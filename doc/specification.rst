@@ -444,7 +444,8 @@ All cycles in this section are core_clk cycles.
 4.1 Enable and windows
 ----------------------
 
-Setting CTRL.enable is accepted only while ``busy`` is 0. In the cycle it
+Setting CTRL.enable is accepted only while ``busy`` is 0 and no memory test
+runs (section 14.7). In the cycle it
 takes effect, ``busy`` rises, the stack counters, the frame number, DROPPED,
 OVERRUN and the sticky flags are reset, and three jobs start together: the
 clear sweep of the four shadowgram banks (512 cycles), the clear sweep of the
@@ -1620,7 +1621,10 @@ with the metal-only stage:
   reports the worst setup and hold slack of every patched path and of the
   whole block. Hold and setup are met with spares only: a short path gets a
   group's delay cell or a buffer and inverter pair, and a long patch wire the
-  buffer. A patch joins a bank input ahead of its hold cells. A path that
+  buffer. A patch to a bank input joins the functional input of the memory
+  test's multiplexer, ahead of the multiplexer and its hold cells. The stage
+  stops on a join to any net between the multiplexer and the macro pin,
+  since that would cut the test's path to the pin. A path that
   the patch cannot meet so is a reason to choose another spare, not to add a
   cell.
 - A patch never puts logic or another load on a bank's A_DOUT, whose read
@@ -1960,14 +1964,24 @@ The test does not cover:
 14.4 Groups and power
 ---------------------
 
-Banks are tested one group at a time, with every other bank's enable low.
-A bank under test makes five reads and five writes per word. The kit's
-typical Liberty gives about 74.5 pJ a cycle on average for that mix, or
-9.7 mW at 130 MHz, so all ten banks at once would draw about 100 mW. The rest
-of the block draws 27.1 mW in the workload at 130 MHz (run r21), and during
-the test its functional logic is idle behind its clock gates, so it draws
-less. With the rest at its workload level, one bank draws 9.7 + 27.1 =
-36.8 mW, within the 38 mW target, while two banks could reach 46.5 mW.
+Banks are tested one group at a time. Only the bank under test has its
+multiplexer select at 1, so every other bank keeps its idle functional
+inputs, and none of its pins moves. A bank under test makes five reads and
+five writes per word. The kit's typical Liberty gives 68.9 pJ for a read and
+80.0 pJ for a write at the clock pin, 74.5 pJ a cycle on average for that
+mix, or 9.7 mW at 130 MHz, so all ten banks at once would draw about 100 mW.
+The data inputs cost about 0.23 pJ for each rising and 0.10 pJ for each
+falling bit, whether the bank is enabled or not. The test therefore holds
+A_DIN at the element's write word through its reads, and carries the
+expected value of a read on a bit of its own, so A_DIN moves only at the
+element changes. Were A_DIN to follow the expected word too, all 64 bits
+would toggle in 80% of the cycles, 1.1 mW more on the bank under test, and
+9.8 mW more with every bank's select at 1. The rest of the block draws
+27.1 mW in the workload at 130 MHz (run r21), and during the test its
+functional logic is idle behind its clock gates, so it draws less. With the
+rest at its workload level, one bank draws 9.7 + 27.1 = 36.8 mW, plus about
+0.4 mW for the test's own logic and wires, within the 38 mW target, while
+two banks could reach 46.5 mW.
 
 The group is therefore one bank. The power and IR runs of section 14.10 on
 the test's own activity measure the rest of the block during the test, and
@@ -2002,11 +2016,18 @@ through that port would go untimed. The functional path through the capture
 register is the one that the test reads, so the test covers the path that
 the function uses.
 
-The controller sits in the spine. Its address, bank enables, write enable,
-data value v and background b are registered once in each column, in a
-column register at the mouth of the column's middle channel, and fan out
+The controller sits in the spine. Its address, the select of each bank of
+the column, the write enable, the element's write value, the read's
+expected value and the background b are registered once in each column, in
+a column register at the mouth of the column's middle channel, and fan out
 from there to the five banks of the column. A bank builds its write word
-D(v, b) from the two bits, so no 64-bit bus leaves the controller.
+and its expected word from these bits, so no 64-bit bus leaves the
+controller. The select of a bank is 1 only while the test issues its
+operations to that bank, and the bank is then enabled in every cycle. The
+bank's read flag, which opens the capture register's clock gate (section
+11.3), samples the enable and write enable that the multiplexer presents to
+the macro pins, so it follows the test's reads as well as the functional
+ones.
 
 The operation issued in cycle c passes through the stages of this table.
 
@@ -2073,10 +2094,20 @@ BANKS, FAILS and of the status's bank field is, in this order, ``sg_a0``,
 - A fabric reset does not touch the test, which runs on. A status read cut by
   a fabric reset has no effect, since a read has no side effect, and a start
   cut by it either took effect whole or not at all, which MBIST_STAT shows.
-- MBIST_CTRL.CHECK makes the test expect the complement at the word that
-  MBIST_CHECK names, in every read of it. A test with CHECK set must fail at
-  that word in element 1 with all 64 bits, which shows before a pass is
-  trusted that the compare, the fail flags and the failure record work.
+- MBIST_CTRL.CHECK makes the test expect the complement in the one read
+  that MBIST_CHECK names by bank, address, element and background. On a
+  bank without a fault, and with no earlier selected bank failing, the test
+  then fails at that read with all 64 bits, which shows before a pass is
+  trusted that the compare, the fail flags and the failure record of that
+  bank work. Production test runs the check on each bank.
+- A start written in the cycle of an enable cannot happen, because the
+  bridge passes one access at a time and the next access reaches the core
+  about 15 core cycles later at the least. The same round trip covers the
+  accumulate writes of up to 5 cycles that are still in flight when busy
+  falls after a stop.
+- A start cut by a fabric reset cannot be told from an earlier test with
+  the same BANKS by MBIST_STAT alone. Software writes START again: ERROR
+  means that the cut start runs, OKAY that a new test starts.
 
 14.8 Resets and scan
 --------------------
@@ -2095,20 +2126,37 @@ observed in capture wherever that register's loaded value decides them.
 14.9 Floorplan and timing
 -------------------------
 
-The outline of section 6.1 is kept. The compare of each bank is placed by
-its capture flops in the bank's channel, the controller in the spine, and
-the two column registers at the mouths of the channels of ``sg_b0`` and
-``sky1_0``, in the middle of each column. The multiplexer adds one gate to
-the bank input paths, which had 2.888 ns of setup slack at 130 MHz in run
-r21, and it adds delay to their hold paths, which only helps hold. The
-column registers reach the farthest bank pin of their column in under
-1,000 um. The compare path from the capture register through 64 XOR gates,
-the read flag's AND and an OR across five banks to the column's fail
-register stays within one cycle and ends in a register, so the path of
-section 9 from A_DOUT to the capture register is unchanged. The clock lead
+The outline of section 6.1 is kept. The placement script moves each
+bank's compare gates, the cells that take a capture flop's output other
+than the functional units' loads, into the rows above the capture flops,
+each by its own flop, after global placement and before legalization. The
+two column registers and their clock gates are set just in front of the
+channel blockage of ``sg_b0`` and ``sky1_0``, in the middle of each column,
+and the controller is placed in the spine by the placer. The multiplexer
+adds one gate to the bank input paths, which had 2.888 ns of setup slack at
+130 MHz in run r21, and it adds delay to their hold paths, which only helps
+hold.
+
+The two new long paths are budgeted as this table gives, at the slow
+corner at 7.692 ns, from the ``sg_b0`` mouth at about (815, 746) um. The
+farthest control pin is 1,155 um away (``sg_a0``), the farthest A_DIN bit
+1,537 um, and the east column is alike.
+
+============================= ========== ============= ===========
+path                          distance   estimate      budget
+============================= ========== ============= ===========
+column register to bank pin   1,537 um   about 3.5 ns  6.8 ns
+capture flop to fail register 1,540 um   about 2.8 ns  7.0 ns
+============================= ========== ============= ===========
+
+The compare path ends in a register, so the path of section 9 from A_DOUT
+to the capture register is unchanged. The clock lead
 of the banks (section 13.3) is kept. The metal-only stage still refuses any
 join to a bank's read data (section 12.6), and the compare's inputs are
-cells of the synthesized netlist, not joins.
+cells of the synthesized netlist, not joins. A metal change to a bank input
+joins the functional input of the multiplexer, ahead of it, and the stage
+refuses any join on the nets from the multiplexer to the macro pin, which
+would cut the test's path to the pin (section 12.6).
 
 14.10 Power and IR during the test
 ----------------------------------
@@ -2118,7 +2166,12 @@ routed database at the typical corner at 130 MHz, with the activity of the
 bench's test run, over one bank's solid and alternating March C- in the
 middle of the test. The static IR drop of both rails is computed with the
 same activity. ``make bist-power`` runs both, and fails above 38 mW or
-above 3% on either rail.
+above 3% on either rail. The drop is local to the bank under test, about
+8 mA into one macro, against a workload drop of 0.26% at 130 MHz (run r21)
+spread over the die. Scaled by current, one bank's drop is expected at
+about 0.3 to 0.5%, within 3% unless the grid over that bank is about seven
+times weaker than the average. The grid is the same over every bank
+(section 8), so one bank's window stands for all ten.
 
 14.11 Verification
 ------------------
@@ -2135,9 +2188,13 @@ Faults are injected into the kit's behavioral model of the macro by
 that a hook of the project modifies at build time, each fault in a different
 bank and so in a different group: a stuck bit, a transition fault, an
 address decoder fault (two addresses that reach one word) and a coupling
-fault that shows in one address order only. For each, the failing bank,
-address, element, background and bits in MBIST_STAT and MBIST_BITS0 and MBIST_BITS1 are
-checked against the bench's own March C- model of the faulty bank.
+fault that shows in one address order only. A stuck bit of a read capture
+register is forced on the design's flop. Each fault is run with BANKS
+selecting its bank alone, and the failing bank, address, element,
+background and bits in MBIST_STAT, MBIST_BITS0 and MBIST_BITS1 are checked
+against the bench's own March C- model of the faulty bank. One more run
+with every fault and all ten banks checks MBIST_FAILS and that the record
+is the earliest failure.
 Sign-off's bench reaches nothing inside the design, so its gate-level runs
 test the good banks and the CHECK test, and ``make bist-faults-gates`` runs
 the injected faults on the synthesized and the final netlist.
