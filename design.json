@@ -7,6 +7,7 @@
     "rtl/clk_gate.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_if.sv",
+    "rtl/mem_bist.sv",
     "rtl/evt_fifo.sv",
     "rtl/shadow_acc.sv",
     "rtl/frame_ctrl.sv",

@@ -62,6 +62,9 @@ module ahb_slave
       ADDR_M2_0, ADDR_M2_0 + 10'd1, ADDR_M2_0 + 10'd2: ;
       ADDR_VFLOOR_0, ADDR_VFLOOR_0 + 10'd1, ADDR_VFLOOR_0 + 10'd2: ;
       ADDR_THRESH_0, ADDR_THRESH_0 + 10'd1, ADDR_THRESH_0 + 10'd2: ;
+      ADDR_MBIST_CTRL, ADDR_MBIST_CHECK: ;
+      ADDR_MBIST_STAT, ADDR_MBIST_FAILS, ADDR_MBIST_BITS0, ADDR_MBIST_BITS1, ADDR_MBIST_CYC:
+        address_read_only = 1'b1;
       default:
         address_known = 1'b0;
     endcase

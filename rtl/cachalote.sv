@@ -108,6 +108,16 @@ module cachalote
   logic [15:0] overrun_total;
   logic        shadow_sat_sticky;
   logic        sky_sat_sticky;
+  logic        test_start;
+  logic        test_ctrl_write;
+  logic        test_check_write;
+  logic        test_running;
+  logic [31:0] test_ctrl;
+  logic [31:0] test_check;
+  logic [31:0] test_status;
+  logic [9:0]  test_fails;
+  logic [63:0] test_bits;
+  logic [16:0] test_cycles;
 
   ahb_slave u_ahb_slave (
     .ahb_clk       (ahb_clk),
@@ -182,7 +192,46 @@ module cachalote
     .dropped_total     (dropped_total),
     .overrun_total     (overrun_total),
     .shadow_sat_sticky (shadow_sat_sticky),
-    .sky_sat_sticky    (sky_sat_sticky)
+    .sky_sat_sticky    (sky_sat_sticky),
+    .test_start        (test_start),
+    .test_ctrl_write   (test_ctrl_write),
+    .test_check_write  (test_check_write),
+    .test_running      (test_running),
+    .test_ctrl         (test_ctrl),
+    .test_check        (test_check),
+    .test_status       (test_status),
+    .test_fails        (test_fails),
+    .test_bits         (test_bits),
+    .test_cycles       (test_cycles)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+  // Bank k of the test is, in order, sg_a0, sg_a1, sg_b0, sg_b1, sky0_0,
+  // sky0_1, sky1_0, sky1_1, sky2_0 and sky2_1.
+  test_req_t   bank_test     [10];
+  logic [63:0] bank_mismatch [10];
+  logic [9:0]  bank_failed;
+
+  mem_bist u_mem_bist (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (test_start),
+    .ctrl_write    (test_ctrl_write),
+    .check_write   (test_check_write),
+    .write_data    (access_wdata),
+    .running       (test_running),
+    .ctrl_word     (test_ctrl),
+    .check_word    (test_check),
+    .status_word   (test_status),
+    .fails         (test_fails),
+    .fail_bits     (test_bits),
+    .cycles        (test_cycles),
+    .bank_test     (bank_test),
+    .bank_mismatch (bank_mismatch),
+    .bank_failed   (bank_failed)
   );
 
   // ---------------------------------------------------------------------------
@@ -244,10 +293,14 @@ module cachalote
   );
 
   // shadowgram banks, even pixels in bank 0
-  sram_if sg_a0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[0]), .rdata (sg_rdata[0]));
-  sram_if sg_a1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[1]), .rdata (sg_rdata[1]));
-  sram_if sg_b0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[2]), .rdata (sg_rdata[2]));
-  sram_if sg_b1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[3]), .rdata (sg_rdata[3]));
+  sram_if sg_a0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[0]), .rdata (sg_rdata[0]),
+                 .test (bank_test[0]), .mismatch (bank_mismatch[0]), .failed (bank_failed[0]));
+  sram_if sg_a1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[1]), .rdata (sg_rdata[1]),
+                 .test (bank_test[1]), .mismatch (bank_mismatch[1]), .failed (bank_failed[1]));
+  sram_if sg_b0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[2]), .rdata (sg_rdata[2]),
+                 .test (bank_test[2]), .mismatch (bank_mismatch[2]), .failed (bank_failed[2]));
+  sram_if sg_b1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sg_req[3]), .rdata (sg_rdata[3]),
+                 .test (bank_test[3]), .mismatch (bank_mismatch[3]), .failed (bank_failed[3]));
 
   // ---------------------------------------------------------------------------
   // Frame control
@@ -454,12 +507,18 @@ module cachalote
   );
 
   // sky state banks, timescale t in sky_req[2t] (even pixels) and [2t+1]
-  sram_if sky0_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[0]), .rdata (sky_rdata[0]));
-  sram_if sky0_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[1]), .rdata (sky_rdata[1]));
-  sram_if sky1_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[2]), .rdata (sky_rdata[2]));
-  sram_if sky1_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[3]), .rdata (sky_rdata[3]));
-  sram_if sky2_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[4]), .rdata (sky_rdata[4]));
-  sram_if sky2_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[5]), .rdata (sky_rdata[5]));
+  sram_if sky0_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[0]), .rdata (sky_rdata[0]),
+                  .test (bank_test[4]), .mismatch (bank_mismatch[4]), .failed (bank_failed[4]));
+  sram_if sky0_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[1]), .rdata (sky_rdata[1]),
+                  .test (bank_test[5]), .mismatch (bank_mismatch[5]), .failed (bank_failed[5]));
+  sram_if sky1_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[2]), .rdata (sky_rdata[2]),
+                  .test (bank_test[6]), .mismatch (bank_mismatch[6]), .failed (bank_failed[6]));
+  sram_if sky1_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[3]), .rdata (sky_rdata[3]),
+                  .test (bank_test[7]), .mismatch (bank_mismatch[7]), .failed (bank_failed[7]));
+  sram_if sky2_0 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[4]), .rdata (sky_rdata[4]),
+                  .test (bank_test[8]), .mismatch (bank_mismatch[8]), .failed (bank_failed[8]));
+  sram_if sky2_1 (.clk (core_clk), .rst_n (rst_n), .scan_en (scan_en), .req (sky_req[5]), .rdata (sky_rdata[5]),
+                  .test (bank_test[9]), .mismatch (bank_mismatch[9]), .failed (bank_failed[9]));
 
   trg_out u_trg_out (
     .clk               (core_clk),

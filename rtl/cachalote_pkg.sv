@@ -27,6 +27,13 @@ package cachalote_pkg;
   localparam logic [9:0] ADDR_VFLOOR_0 = 10'h014;
   localparam logic [9:0] ADDR_THRESH_0 = 10'h018;
   localparam logic [9:0] ADDR_MASK     = 10'h020;
+  localparam logic [9:0] ADDR_MBIST_CTRL  = 10'h030;
+  localparam logic [9:0] ADDR_MBIST_CHECK = 10'h031;
+  localparam logic [9:0] ADDR_MBIST_STAT  = 10'h032;
+  localparam logic [9:0] ADDR_MBIST_FAILS = 10'h033;
+  localparam logic [9:0] ADDR_MBIST_BITS0 = 10'h034;
+  localparam logic [9:0] ADDR_MBIST_BITS1 = 10'h035;
+  localparam logic [9:0] ADDR_MBIST_CYC   = 10'h036;
 
   // window length limits in core cycles
   localparam logic [19:0] WINDOW_MIN     = 20'd65536;
@@ -53,5 +60,16 @@ package cachalote_pkg;
     logic [8:0]  addr;
     logic [63:0] wdata;
   } sram_req_t;
+
+  // memory test access of one bank, from its column register
+  typedef struct packed {
+    logic       select;
+    logic       clear;
+    logic       we;
+    logic [8:0] addr;
+    logic       data;
+    logic       expected;
+    logic       background;
+  } test_req_t;
 
 endpackage

@@ -32,7 +32,18 @@ module regfile
   input  logic [31:0] dropped_total,
   input  logic [15:0] overrun_total,
   input  logic        shadow_sat_sticky,
-  input  logic        sky_sat_sticky
+  input  logic        sky_sat_sticky,
+
+  output logic        test_start,
+  output logic        test_ctrl_write,
+  output logic        test_check_write,
+  input  logic        test_running,
+  input  logic [31:0] test_ctrl,
+  input  logic [31:0] test_check,
+  input  logic [31:0] test_status,
+  input  logic [9:0]  test_fails,
+  input  logic [63:0] test_bits,
+  input  logic [16:0] test_cycles
 );
 
   localparam logic [19:0] WINDOW_MAX = 20'd524288;
@@ -59,6 +70,9 @@ module regfile
   logic        hit_thresh;
   logic        hit_mask;
   logic        hit_config;
+  logic        hit_test_ctrl;
+  logic        hit_test_check;
+  logic        test_refused;
   logic        locked;
   logic        window_bad;
   logic        stack_bad;
@@ -84,6 +98,8 @@ module regfile
   assign hit_vfloor    = (access_addr[9:2] == ADDR_VFLOOR_0[9:2]) & (access_addr[1:0] != 2'd3);
   assign hit_thresh    = (access_addr[9:2] == ADDR_THRESH_0[9:2]) & (access_addr[1:0] != 2'd3);
   assign hit_mask      = access_addr == ADDR_MASK;
+  assign hit_test_ctrl  = access_addr == ADDR_MBIST_CTRL;
+  assign hit_test_check = access_addr == ADDR_MBIST_CHECK;
   assign hit_config    = hit_window | hit_stack | hit_bandsel | hit_edge | hit_m2
                        | hit_vfloor | hit_thresh | hit_mask;
 
@@ -99,7 +115,11 @@ module regfile
                         | (access_wdata[19:0] < WINDOW_MIN)
                         | (access_wdata[19:0] > WINDOW_MAX);
   assign stack_bad      = (access_wdata[7:0] == 8'd0) | (access_wdata[15:8] == 8'd0);
-  assign enable_refused = access_wdata[0] & ~config_q.enable & busy;
+  assign enable_refused = access_wdata[0] & ~config_q.enable & (busy | test_running);
+
+  // The memory test starts only on a stopped, idle block, and its registers
+  // hold while it runs.
+  assign test_refused   = test_running | (hit_test_ctrl & access_wdata[0] & locked);
 
   always_comb begin
     error = 1'b0;
@@ -118,9 +138,16 @@ module regfile
     if (access_write & hit_ctrl & enable_refused) begin
       error = 1'b1;
     end
+    if (access_write & (hit_test_ctrl | hit_test_check) & test_refused) begin
+      error = 1'b1;
+    end
   end
 
   assign update     = access_valid & access_write & ~error;
+
+  assign test_ctrl_write  = update & hit_test_ctrl;
+  assign test_check_write = update & hit_test_check;
+  assign test_start       = test_ctrl_write & access_wdata[0];
   assign mask_start = access_valid & hit_mask & ~error;
 
   // ---------------------------------------------------------------------------
@@ -152,6 +179,13 @@ module regfile
       ADDR_THRESH_0:        read_value        = config_q.peak_thresh[0];
       ADDR_THRESH_0 + 10'd1: read_value       = config_q.peak_thresh[1];
       ADDR_THRESH_0 + 10'd2: read_value       = config_q.peak_thresh[2];
+      ADDR_MBIST_CTRL:      read_value        = test_ctrl;
+      ADDR_MBIST_CHECK:     read_value        = test_check;
+      ADDR_MBIST_STAT:      read_value        = test_status;
+      ADDR_MBIST_FAILS:     read_value[9:0]   = test_fails;
+      ADDR_MBIST_BITS0:     read_value        = test_bits[31:0];
+      ADDR_MBIST_BITS1:     read_value        = test_bits[63:32];
+      ADDR_MBIST_CYC:       read_value[16:0]  = test_cycles;
       default:              read_value        = '0;
     endcase
   end
