@@ -8,7 +8,7 @@ METAL_ECO_DIR   ?= $(BUILD)/metal-eco
 METAL_PATCH     ?= eco/$(METAL_ECO_NAME)/metal.patch
 METAL_ECO_INPUT ?= $(LAYOUT_DIR)/fill.odb
 
-.PHONY: metal-eco metal-eco-fault metal-eco-read-fault metal-eco-proof
+.PHONY: metal-eco metal-eco-fault metal-eco-read-fault metal-eco-mux-fault metal-eco-proof
 
 # The patch on a copy of the routed database, with the patched GDS
 metal-eco: $(LAYOUT_DIR)/fill.odb $(LAYOUT_DIR)/final.def
@@ -61,6 +61,27 @@ metal-eco-read-fault: $(LAYOUT_DIR)/fill.odb
 	@test ! -e $(METAL_READ_FAULT_DIR)/fill.odb || { echo "metal-eco-read-fault: the stage wrote a database"; exit 1; }
 	@grep '^stop' $(METAL_READ_FAULT_DIR)/reports/metal_eco.rpt
 	@echo "metal-eco-read-fault: the stage refused a load on a bank's read data, as it must"
+
+# The patch with one input joined to a bank's data input, after the memory
+# test's multiplexer, must stop
+METAL_MUX_FAULT_DIR := $(BUILD)/metal-eco-mux-fault
+METAL_MUX_FAULT_PIN := sg_b0.u_macro.u_macro/A_DIN[5]
+
+metal-eco-mux-fault: $(LAYOUT_DIR)/fill.odb
+	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
+	rm -rf $(METAL_MUX_FAULT_DIR)
+	mkdir -p $(METAL_MUX_FAULT_DIR)/logs
+	sed 's|^join   pin:u_ahb_slave.hrdata\[31\]\$$_DFF_PN0_/D  read_nor  A$$|join   pin:$(METAL_MUX_FAULT_PIN)  read_nor  A|' \
+	    $(METAL_PATCH) > $(METAL_MUX_FAULT_DIR)/mux.patch
+	@grep -qF 'pin:$(METAL_MUX_FAULT_PIN)' $(METAL_MUX_FAULT_DIR)/mux.patch || { echo "metal-eco-mux-fault: no line to change"; exit 1; }
+	@if METAL_ECO_DIR=$(METAL_MUX_FAULT_DIR) METAL_PATCH=$(METAL_MUX_FAULT_DIR)/mux.patch METAL_ECO_INPUT=$(METAL_ECO_INPUT) \
+	    $(ROUTER_RUN) flow/metal_eco.tcl > $(METAL_MUX_FAULT_DIR)/logs/metal_eco.log 2>&1; then \
+	  echo "metal-eco-mux-fault: the stage joined a net after the memory test's multiplexer"; exit 1; \
+	fi
+	@grep -q "^stop: line [0-9]*: .* lies between the memory test's multiplexer and a bank input" $(METAL_MUX_FAULT_DIR)/reports/metal_eco.rpt
+	@test ! -e $(METAL_MUX_FAULT_DIR)/fill.odb || { echo "metal-eco-mux-fault: the stage wrote a database"; exit 1; }
+	@grep '^stop' $(METAL_MUX_FAULT_DIR)/reports/metal_eco.rpt
+	@echo "metal-eco-mux-fault: the stage refused a join after the memory test's multiplexer, as it must"
 
 # ------------------------------------------------------------------------------
 # Rehearsal

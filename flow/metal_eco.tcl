@@ -146,6 +146,36 @@ proc load_count {net} {
   return $count
 }
 
+# A net that reaches a bank input through buffers and delay cells alone lies
+# between the memory test's multiplexer and the macro pin
+proc feeds_bank_input {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 16} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [$iterm getInst]
+    if {[[$cell getMaster] isBlock]} {
+      return 1
+    }
+    set inputs 0
+    set output "NULL"
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal]} {
+        incr inputs
+      } elseif {[$pin isOutputSignal]} {
+        set output [$pin getNet]
+      }
+    }
+    if {$inputs == 1 && [feeds_bank_input $output [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A net that clocks a bank or a clock gate is no leaf for a spare flop: bank
 # clocks lead the registers by design, and gates own their branch
 proc clocks_block_or_gate {net} {
@@ -265,7 +295,13 @@ while {[gets $channel text] >= 0} {
       if {$source ne "NULL" && [[[$source getInst] getMaster] isBlock]} {
         fail "line $number: [$net getName] is a bank's read data; take it from the capture flop's Q"
       }
-      move_input [pin_of_cell $cell $pin] $net
+      # A join after the test's multiplexer would cut the test's path to the
+      # bank, so a bank input is changed ahead of the multiplexer
+      set iterm [pin_of_cell $cell $pin]
+      if {[feeds_bank_input $net] || [feeds_bank_input [$iterm getNet]] || [[[$iterm getInst] getMaster] isBlock]} {
+        fail "line $number: $cell/$pin or [$net getName] lies between the memory test's multiplexer and a bank input; join ahead of the multiplexer"
+      }
+      move_input $iterm $net
       note "line $number: $cell/$pin joins [$net getName]"
     }
     clock {

@@ -91,6 +91,71 @@ foreach bank [concat $west_column $east_column] {
 # Global placement
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Memory test cells
+# ------------------------------------------------------------------------------
+# The compare gates of each bank stand in the rows above its capture flops,
+# each by the flop whose output it takes. The functional loads of a capture
+# flop belong to the units (u_*), so the others are the compare.
+set compare_moved 0
+foreach bank [concat $west_column $east_column] {
+  set macro [find_macro $block $bank]
+  foreach pin [$macro getITerms] {
+    if {![regexp {^A_DOUT\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} {
+      continue
+    }
+    foreach load [[$pin getNet] getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] ne "D" || ![is_scan_flop [$flop getMaster]]} {
+        continue
+      }
+      set q_net [[$flop findITerm Q] getNet]
+      set row [expr {$capture_rows + $bit % $capture_rows}]
+      set y [dbu $block [capture_row $block $bank $row]]
+      lassign [$flop getLocation] x
+      foreach sink [$q_net getITerms] {
+        set cell [$sink getInst]
+        if {$cell eq $flop || ![$sink isInputSignal] || [is_scan_flop [$cell getMaster]]} {
+          continue
+        }
+        if {[string match "u_*" [plain_name [$cell getName]]]} {
+          continue
+        }
+        $cell setOrient [row_orient $block $y]
+        $cell setLocation $x $y
+        incr compare_moved
+      }
+    }
+  }
+}
+puts "$compare_moved compare cells moved beside their capture flops"
+if {$compare_moved < 640} {
+  error "only $compare_moved compare cells found for 640 capture flops"
+}
+
+# The two column registers of the test, and their clock gates, stand just
+# in front of the middle channel of each column, beyond the channel blockage.
+foreach {column bank} {0 sg_b0 1 sky1_0} {
+  lassign [bank_channel $block $bank] llx lly urx ury
+  set y [expr {($lly + $ury) / 2.0}]
+  if {$bank in $west_column} {
+    set x [expr {$urx + $mouth_depth_spine + 5.0}]
+  } else {
+    set x [expr {$llx - $mouth_depth_spine - 15.0}]
+  }
+  set placed 0
+  foreach cell [$block getInsts] {
+    if {[string match "u_mem_bist.g_column\\\[$column\\\].*" [plain_name [$cell getName]]]} {
+      $cell setLocation [dbu $block $x] [dbu $block $y]
+      incr placed
+    }
+  }
+  puts "$placed cells of column register $column placed at the mouth of $bank"
+  if {$placed < 16} {
+    error "column register $column: only $placed cells found"
+  }
+}
 save_stage place_global
 
 # ------------------------------------------------------------------------------
