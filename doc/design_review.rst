@@ -995,9 +995,12 @@ cover them are named in the release's run record.
      - The compare had to stand in the channel, under a soft blockage,
        with no rule for its placement.
      - low
-     - The placement script moves each compare gate beside its capture
-       flop and sets the column registers at their mouths (section 14.9).
-     - The placement log's counts; the layout picture.
+     - The placement script sets the column registers at their mouths.
+       The compare gates stay at the channel mouth where placement puts
+       them, on the capture flops' wires: moved beside each flop they
+       cost 0.37 ns and 16 more overflowing gcells at global route
+       (section 14.9).
+     - The placement log's distances, run r22.
 
 The cases that held: a start in the cycle of an enable, which the bridge's
 one access at a time rules out; a start after a reset, since no sweep runs

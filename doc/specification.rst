@@ -2126,11 +2126,15 @@ observed in capture wherever that register's loaded value decides them.
 14.9 Floorplan and timing
 -------------------------
 
-The outline of section 6.1 is kept. The placement script moves each
-bank's compare gates, the cells that take a capture flop's output other
-than the functional units' loads, into the rows above the capture flops,
-each by its own flop, after global placement and before legalization. The
-two column registers and their clock gates are set just in front of the
+The outline of section 6.1 is kept. Each bank's compare gates, the cells
+that take a capture flop's output other than the functional units' loads,
+stand where timing-driven placement puts them, at the mouth of the bank's
+channel on the capture flops' wires, and the placement script reports their
+distance to their flops. Moved into the rows above the capture flops, each
+beside its own flop, they cost 0.37 ns of setup and 16 more overflowing
+gcells at global route in a trial (run r22), because each of the 64
+mismatch bits then runs the channel's length beside the read data that
+leaves it anyway. The two column registers and their clock gates are set just in front of the
 channel blockage of ``sg_b0`` and ``sky1_0``, in the middle of each column,
 and the controller is placed in the spine by the placer. The multiplexer
 adds one gate to the bank input paths, which had 2.888 ns of setup slack at

@@ -95,14 +95,20 @@ global_placement -timing_driven -density $place_density
 # ------------------------------------------------------------------------------
 # Memory test cells
 # ------------------------------------------------------------------------------
-# The compare gates of each bank stand in the rows above its capture flops,
-# each by the flop whose output it takes. The functional loads of a capture
-# flop belong to the units (u_*), so the others are the compare.
-set compare_moved 0
+# The compare gates of each bank are left where timing-driven placement puts
+# them, at the mouth of the bank's channel on the capture flops' wires. Moved
+# into the rows above their flops, each beside its own, they cost 0.37 ns of
+# setup and 16 more overflowing gcells at global route, because each of the
+# 64 mismatch bits then runs the channel's length beside the read data. The
+# functional loads of a capture flop belong to the units (u_*), so the
+# others are the compare; their distance to their flops is reported.
 foreach bank [concat $west_column $east_column] {
   set macro [find_macro $block $bank]
+  set count 0
+  set total 0.0
+  set worst 0.0
   foreach pin [$macro getITerms] {
-    if {![regexp {^A_DOUT\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} {
+    if {![regexp {^A_DOUT\[(\d+)\]$} [[$pin getMTerm] getName]]} {
       continue
     }
     foreach load [[$pin getNet] getITerms] {
@@ -110,11 +116,8 @@ foreach bank [concat $west_column $east_column] {
       if {[[$load getMTerm] getName] ne "D" || ![is_scan_flop [$flop getMaster]]} {
         continue
       }
-      set q_net [[$flop findITerm Q] getNet]
-      set row [expr {$capture_rows + $bit % $capture_rows}]
-      set y [dbu $block [capture_row $block $bank $row]]
-      lassign [$flop getLocation] x
-      foreach sink [$q_net getITerms] {
+      lassign [$flop getLocation] flop_x flop_y
+      foreach sink [[[$flop findITerm Q] getNet] getITerms] {
         set cell [$sink getInst]
         if {$cell eq $flop || ![$sink isInputSignal] || [is_scan_flop [$cell getMaster]]} {
           continue
@@ -122,16 +125,19 @@ foreach bank [concat $west_column $east_column] {
         if {[string match "u_*" [plain_name [$cell getName]]]} {
           continue
         }
-        $cell setOrient [row_orient $block $y]
-        $cell setLocation $x $y
-        incr compare_moved
+        lassign [$cell getLocation] x y
+        set distance [microns $block [expr {abs($x - $flop_x) + abs($y - $flop_y)}]]
+        set total [expr {$total + $distance}]
+        set worst [expr {max($worst, $distance)}]
+        incr count
       }
     }
   }
-}
-puts "$compare_moved compare cells moved beside their capture flops"
-if {$compare_moved < 640} {
-  error "only $compare_moved compare cells found for 640 capture flops"
+  if {$count < 64} {
+    error "$bank: only $count compare cells found for 64 capture flops"
+  }
+  puts [format "%-7s %3d compare cells, %6.1f um from their flops on average, %6.1f um at most" \
+    $bank $count [expr {$total / $count}] $worst]
 }
 
 # The two column registers of the test, and their clock gates, stand just
