@@ -7,36 +7,39 @@ Runs
 ================
 
 Each row is one run of the flow on a committed RTL, with the stage it reached
-and its figures. Slacks are at the slow corner (1.08 V, 125 C) with 5% derate
+and its figures. The column RTL gives the last commit that changed the RTL,
+and the column built the commit that the run built, or tree for a run of a
+working tree with uncommitted changes to the flow or the documents (several
+for r08, which ran on each commit from d119faa to fd98110). Slacks are at the slow corner (1.08 V, 125 C) with 5% derate
 and 3% setup uncertainty, estimated from placement with ideal clocks unless
 the stage says otherwise. A record of each run that decided something is in
 the file named in the last column.
 
-===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
-run   RTL      stage reached    WNS (ns)  TNS (ns) hold     ovfl   DRC        cells area (mm2)   record
-===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
-r01   a6816bb  synthesis, 32    -1.43 (1) -260.8   n/a      n/a    n/a        44456 2.270 (2)    r01_synthesis
-r02   a6816bb  global route     +0.35     0.00     n/a      2209   not run    42493 2.232 (2)    r02_placement
-r03   a6816bb  routed, GDS      +0.54 (3) 0.00     +0.025   6      0          53486 2.449 (4)    r03_route
-r04   a34e82e  whole sign-off   +0.865(5) 0.00     +0.024   n/a    0          42601 2.449 (4)    r04_signoff
-r05   25158fd  whole sign-off   +0.413(5) 0.00     +0.014   n/a    0          42671 2.447 (4)    r05_signoff
-r06   45035c4  whole sign-off   +0.913(5) 0.00     -0.004   n/a    0          42671 2.449 (4)    r06_signoff
-r07   45035c4  routed, slack    +1.047(5) 0.00     +0.115   3      0          42681 2.456 (4)    r07_clock_hold
-r08   fd98110  own checks (6)   n/a       n/a      n/a      n/a    n/a        43502 n/a          r08_own_checks
-r09   fd98110  whole sign-off   +1.059(5) 0.00     +0.116   n/a    0          43492 2.473 (4)    r09_signoff
-r10   c6e7ac2  whole sign-off   +1.057(5) 0.00     +0.121   n/a    0          43391 2.472 (4)    r10_signoff
-r11   d6c8dd3  routed, slack    +0.927(7) 0.00     +0.122   n/a    n/a        40040 n/a          r11_gating_layout
-r12   d6c8dd3  whole sign-off   n/a (8)   n/a      n/a      n/a    not run    40040 n/a          r12_signoff
-r13   252fe7c  whole sign-off   +1.076(5) 0.00     +0.113   n/a    0          39974 2.498 (4)    r13_signoff
-r14   252fe7c  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r14_release_candidate
-r15   252fe7c  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r15_signoff
-r16   252fe7c  routed, timing   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r16_clock_order
-r17   252fe7c  whole sign-off   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r17_release_candidate
-r18   252fe7c  whole sign-off   +1.097(5) 0.00     +0.101   6      0          39974 2.507 (4)    r18_signoff
-r19   252fe7c  timing at 130    +0.093(9) 0.00     +0.101   6      n/a        39974 2.507 (4)    r19_grade_130
-r20   252fe7c  whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r20_grade_130
-r21   252fe7c  whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r21_signoff
-===== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
+===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
+run   RTL      built    stage reached    WNS (ns)  TNS (ns) hold     ovfl   DRC        cells area (mm2)   record
+===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
+r01   a6816bb  tree     synthesis, 32    -1.43 (1) -260.8   n/a      n/a    n/a        44456 2.270 (2)    r01_synthesis
+r02   a6816bb  a6816bb  global route     +0.35     0.00     n/a      2209   not run    42493 2.232 (2)    r02_placement
+r03   a6816bb  a6816bb  routed, GDS      +0.54 (3) 0.00     +0.025   6      0          53486 2.449 (4)    r03_route
+r04   a34e82e  a34e82e  whole sign-off   +0.865(5) 0.00     +0.024   n/a    0          42601 2.449 (4)    r04_signoff
+r05   25158fd  25158fd  whole sign-off   +0.413(5) 0.00     +0.014   n/a    0          42671 2.447 (4)    r05_signoff
+r06   45035c4  45035c4  whole sign-off   +0.913(5) 0.00     -0.004   n/a    0          42671 2.449 (4)    r06_signoff
+r07   45035c4  45035c4  routed, slack    +1.047(5) 0.00     +0.115   3      0          42681 2.456 (4)    r07_clock_hold
+r08   fd98110  several  own checks (6)   n/a       n/a      n/a      n/a    n/a        43502 n/a          r08_own_checks
+r09   fd98110  3cbdc4d  whole sign-off   +1.059(5) 0.00     +0.116   n/a    0          43492 2.473 (4)    r09_signoff
+r10   c6e7ac2  ad289df  whole sign-off   +1.057(5) 0.00     +0.121   n/a    0          43391 2.472 (4)    r10_signoff
+r11   d6c8dd3  tree     routed, slack    +0.927(7) 0.00     +0.122   n/a    n/a        40040 n/a          r11_gating_layout
+r12   d6c8dd3  05274af  whole sign-off   n/a (8)   n/a      n/a      n/a    not run    40040 n/a          r12_signoff
+r13   252fe7c  0cd61f7  whole sign-off   +1.076(5) 0.00     +0.113   n/a    0          39974 2.498 (4)    r13_signoff
+r14   252fe7c  e7a6d30  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r14_release_candidate
+r15   252fe7c  39968bd  whole sign-off   +1.063(5) 0.00     +0.112   3      0          39974 2.517 (4)    r15_signoff
+r16   252fe7c  tree     routed, timing   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r16_clock_order
+r17   252fe7c  6141807  whole sign-off   +1.097(5) 0.00     +0.094   6      0          39974 2.506 (4)    r17_release_candidate
+r18   252fe7c  c8d1ebf  whole sign-off   +1.097(5) 0.00     +0.101   6      0          39974 2.507 (4)    r18_signoff
+r19   252fe7c  c8d1ebf  timing at 130    +0.093(9) 0.00     +0.101   6      n/a        39974 2.507 (4)    r19_grade_130
+r20   252fe7c  tree     whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r20_grade_130
+r21   252fe7c  aae0769  whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r21_signoff
+===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
 
@@ -48,10 +51,10 @@ extracted parasitics. Hold is the worst of both modes at every corner.
 
 Note (4): Routed cells without fill, and macros, at 58.2% utilization of the core
 (58.8% in r13, 59.3% in r14 and r15 with the spare cells, 59.0% in r17 and
-r18 with the clock-ordered chains).
+r18 with the clc8d1ebf  ock-ordered chains).
 
 Note (5): Sign-off slack at the slow corner with extracted parasitics. Runs r04,
-r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
+r05 and r06 end25158fd  ed SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
 ended SIGNOFF PASS with 29, r10, the release run of 1.0 (commit ad289df,
 with the reset bypass of RTL commit c6e7ac2), ended SIGNOFF PASS with 30,
 r13, the release run of 1.1 (commit 0cd61f7, with the clock gating of
@@ -59,11 +62,11 @@ RTL commits up to 252fe7c), ended SIGNOFF PASS with 30, r14 (commit
 e7a6d30, the layout with spare cells) ended SIGNOFF PASS with 29 and the
 lock check not applicable, with the project's scan shift check failed, and
 r15, the release run of 1.2 (commit 39968bd), ended SIGNOFF PASS with 30.
-r17 (commit 6141807, the clock-ordered chains and the capture mode) ended
+r17 (commit 6146141807  1807, the clock-ordered chains and the capture mode) ended
 SIGNOFF PASS with 30, with the project's ECO proof failed, and r18, the
 release run of 1.3 (commit c8d1ebf), ended SIGNOFF PASS with 30. Run r16 ran
 the timing and crossing checks alone on the layout that r17 rebuilt. Runs
-r14 and r15 give the same layout, r16 and r17 another, and their "ovfl" is
+r14 and r15 give7a6d30  e the same layout, r16 and r17 another, and their "ovfl" is
 that of the routing stage's global route. Run r07 ran the slack check alone.
 
 Note (6): The project's own checks on the RTL from commit d119faa to the frozen
@@ -85,7 +88,7 @@ at 7.692 ns, ended SIGNOFF FAIL with 26 checks passed, the locked bench's
 saturation run failed at that period. Run r21, the release run of 1.4
 (commit aae0769), ended SIGNOFF PASS with 30 at 7.692 ns, and its base
 grade run passed its eleven checks at 8.695 ns with +1.448 ns. Runs r20 and
-r21 give the same layout.
+r21 give the saaae0769  me layout.
 
 "ovfl" counts global-route gcells over capacity. Hold is judged only after
 the clock tree. Run r01 was made with the lane
