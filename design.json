@@ -48,7 +48,8 @@
       "+test=bridge",
       "+test=fifo",
       "+test=saturation",
-      "+test=random"
+      "+test=random",
+      "+test=bist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1845,4 +1845,249 @@ package cachalote_model;
     endfunction
   endclass
 
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+  // March C- over one bank, one operation a cycle, solid background and then
+  // alternating. The test of a selection ends with a drain of 4 cycles.
+  localparam int BANKS             = 10;
+  localparam int BANK_WORDS        = 512;
+  localparam int MARCH_ELEMENTS    = 6;
+  localparam int MARCH_OPERATIONS  = 10;
+  localparam int BANK_TEST_CYCLES  = 2 * MARCH_OPERATIONS * BANK_WORDS;
+  localparam int TEST_DRAIN_CYCLES = 4;
+
+  function automatic string bank_name(int bank);
+    case (bank)
+      0:       return "sg_a0";
+      1:       return "sg_a1";
+      2:       return "sg_b0";
+      3:       return "sg_b1";
+      4:       return "sky0_0";
+      5:       return "sky0_1";
+      6:       return "sky1_0";
+      7:       return "sky1_1";
+      8:       return "sky2_0";
+      9:       return "sky2_1";
+      default: return "none";
+    endcase
+  endfunction
+
+  function automatic int bank_index(string name);
+    for (int k = 0; k < BANKS; k++)
+      if (bank_name(k) == name)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic longint memory_test_cycles(bit [BANKS-1:0] banks);
+    return longint'(BANK_TEST_CYCLES) * longint'($countones(banks)) + longint'(TEST_DRAIN_CYCLES);
+  endfunction
+
+  // Elements 3 and 4 run down. An element reads its value, or -1 for none,
+  // before it writes.
+  function automatic bit march_down(int element);
+    return element == 3 || element == 4;
+  endfunction
+
+  function automatic int march_read(int element);
+    case (element)
+      1, 3, 5: return 0;
+      2, 4:    return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int march_write(int element);
+    case (element)
+      0, 2, 4: return 0;
+      1, 3:    return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  // D(v, b): bit i is v XOR (b AND i[0])
+  function automatic word_t march_word(bit value, bit background);
+    word_t pattern = background ? 64'hAAAA_AAAA_AAAA_AAAA : 64'h0;
+    return value ? ~pattern : pattern;
+  endfunction
+
+  typedef enum int {FAULT_STUCK, FAULT_TRANSITION, FAULT_DECODER, FAULT_COUPLING, FAULT_CAPTURE} fault_kind_e;
+
+  // A cell is a word and a bit of the array. value is the stuck value, 1 for
+  // a cell that fails to rise and 0 for one that fails to fall, or the value
+  // that a rising aggressor writes into its victim. A capture fault holds
+  // one bit of the bank's read capture register, whatever the word.
+  class memory_fault;
+    fault_kind_e kind;
+    int          bank;
+    int          word;
+    int          bit_index;
+    bit          value;
+    int          other_word;         // word that the address reaches, or the victim
+    int          other_bit;
+
+    function string describe();
+      case (kind)
+        FAULT_STUCK:
+          return $sformatf("%s word %0d bit %0d stuck at %0d", bank_name(bank), word, bit_index, value);
+        FAULT_TRANSITION:
+          return $sformatf("%s word %0d bit %0d fails to %s", bank_name(bank), word, bit_index,
+                           value ? "rise" : "fall");
+        FAULT_DECODER:
+          return $sformatf("%s address %0d reaches word %0d", bank_name(bank), word, other_word);
+        FAULT_CAPTURE:
+          return $sformatf("%s capture bit %0d stuck at %0d", bank_name(bank), bit_index, value);
+        default:
+          return $sformatf("%s word %0d bit %0d rising sets word %0d bit %0d to %0d", bank_name(bank),
+                           word, bit_index, other_word, other_bit, value);
+      endcase
+    endfunction
+  endclass
+
+  // The cells of one bank with its faults. They start unknown and keep their
+  // content from one test to the next, as the macro does.
+  class march_bank;
+    logic [63:0] cells [BANK_WORDS];
+    memory_fault faults [$];
+
+    function new();
+      for (int a = 0; a < BANK_WORDS; a++)
+        cells[a] = 'x;
+    endfunction
+
+    function int word_of(int address);
+      foreach (faults[i])
+        if (faults[i].kind == FAULT_DECODER && faults[i].word == address)
+          return faults[i].other_word;
+      return address;
+    endfunction
+
+    function void write(int address, word_t value);
+      int          word = word_of(address);
+      logic [63:0] old = cells[word];
+      logic [63:0] stored = value;
+      foreach (faults[i]) begin
+        memory_fault f = faults[i];
+        if (f.word != word)
+          continue;
+        if (f.kind == FAULT_STUCK)
+          stored[f.bit_index] = f.value;
+        if (f.kind == FAULT_TRANSITION && old[f.bit_index] === !f.value && stored[f.bit_index] === f.value)
+          stored[f.bit_index] = old[f.bit_index];
+      end
+      cells[word] = stored;
+      foreach (faults[i]) begin
+        memory_fault f = faults[i];
+        if (f.kind == FAULT_COUPLING && f.word == word && old[f.bit_index] === 1'b0 &&
+            stored[f.bit_index] === 1'b1)
+          cells[f.other_word][f.other_bit] = f.value;
+      end
+    endfunction
+
+    function logic [63:0] read(int address);
+      int          word = word_of(address);
+      logic [63:0] value = cells[word];
+      foreach (faults[i])
+        if ((faults[i].kind == FAULT_STUCK && faults[i].word == word) || faults[i].kind == FAULT_CAPTURE)
+          value[faults[i].bit_index] = faults[i].value;
+      return value;
+    endfunction
+  endclass
+
+  // The outcome of a test as its registers read after DONE. cycle is the
+  // test's cycle of the first failing read, counted from the start.
+  class memory_test_result;
+    bit [BANKS-1:0] banks;
+    bit [BANKS-1:0] fails = '0;
+    bit             failed = 1'b0;
+    int             element = 0;
+    bit             background = 1'b0;
+    int             bank = 0;
+    int             address = 0;
+    word_t          bits = '0;
+    longint         cycle = -1;
+    longint         cycles;
+
+    function bit [31:0] status();
+      bit [31:0] word = 32'h0000_0002;
+      if (failed) begin
+        word[2]     = 1'b1;
+        word[6:4]   = 3'(element);
+        word[7]     = background;
+        word[11:8]  = 4'(bank);
+        word[24:16] = 9'(address);
+      end
+      return word;
+    endfunction
+
+    function string describe();
+      if (!failed)
+        return $sformatf("pass in %0d cycles", cycles);
+      return $sformatf("first failure %s address %0d element %0d background %0d bits 0x%016h, fails 0x%03h",
+                       bank_name(bank), address, element, background, bits, fails);
+    endfunction
+  endclass
+
+  class memory_test_reference;
+    march_bank bank [BANKS];
+
+    function new();
+      for (int k = 0; k < BANKS; k++)
+        bank[k] = new();
+    endfunction
+
+    function void add_fault(memory_fault f);
+      bank[f.bank].faults.push_back(f);
+    endfunction
+
+    // The compare sees every bit of the read word against the expected one,
+    // so an unknown bit counts as failing. With check set, the one read that
+    // check_word names as MBIST_CHECK does (address, bank, element and
+    // background) expects the complement.
+    function memory_test_result run(bit [BANKS-1:0] banks, bit check = 1'b0, bit [31:0] check_word = '0);
+      memory_test_result result = new();
+      longint cycle = 0;
+      result.banks = banks;
+      result.cycles = memory_test_cycles(banks);
+      for (int k = 0; k < BANKS; k++) begin
+        if (!banks[k])
+          continue;
+        for (int b = 0; b < 2; b++)
+          for (int e = 0; e < MARCH_ELEMENTS; e++)
+            for (int step = 0; step < BANK_WORDS; step++) begin
+              int address = march_down(e) ? BANK_WORDS - 1 - step : step;
+              if (march_read(e) >= 0) begin
+                logic [63:0] seen = bank[k].read(address);
+                word_t expected = march_word(1'(march_read(e)), 1'(b));
+                word_t differs;
+                if (check && check_word[19:16] == k && check_word[8:0] == address &&
+                    check_word[22:20] == e && check_word[23] == b)
+                  expected = ~expected;
+                for (int i = 0; i < 64; i++)
+                  differs[i] = (seen[i] !== expected[i]);
+                if (differs != 0) begin
+                  result.fails[k] = 1'b1;
+                  if (!result.failed) begin
+                    result.failed     = 1'b1;
+                    result.element    = e;
+                    result.background = 1'(b);
+                    result.bank       = k;
+                    result.address    = address;
+                    result.bits       = differs;
+                    result.cycle      = cycle;
+                  end
+                end
+                cycle++;
+              end
+              if (march_write(e) >= 0) begin
+                bank[k].write(address, march_word(1'(march_write(e)), 1'(b)));
+                cycle++;
+              end
+            end
+      end
+      return result;
+    endfunction
+  endclass
+
 endpackage

@@ -243,11 +243,127 @@ module cachalote_model_check;
     expect_equal("second header", result.frame_words[0], 32'h2000_0001);
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+  function automatic memory_fault fault(fault_kind_e kind, int bank, int word, int bit_index, bit value,
+                                        int other_word = 0, int other_bit = 0);
+    memory_fault f = new();
+    f.kind       = kind;
+    f.bank       = bank;
+    f.word       = word;
+    f.bit_index  = bit_index;
+    f.value      = value;
+    f.other_word = other_word;
+    f.other_bit  = other_bit;
+    return f;
+  endfunction
+
+  task automatic expect_failure(string what, memory_test_result result, int bank, int address,
+                                int element, bit background, word_t bits);
+    expect_equal({what, " failed"}, result.failed, 1);
+    expect_equal({what, " bank"}, result.bank, bank);
+    expect_equal({what, " address"}, result.address, address);
+    expect_equal({what, " element"}, result.element, element);
+    expect_equal({what, " background"}, result.background, background);
+    expect_equal({what, " bits"}, result.bits, bits);
+    expect_equal({what, " fails"}, result.fails, 1 << bank);
+  endtask
+
+  task automatic check_memory_test();
+    memory_test_reference reference = new();
+    memory_test_result result;
+
+    expect_equal("cycles of ten banks", memory_test_cycles(10'h3FF), 102404);
+    expect_equal("cycles of one bank", memory_test_cycles(10'h200), 10244);
+    expect_equal("cycles of none", memory_test_cycles(10'h000), 4);
+    expect_equal("solid one", march_word(1, 0), 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_equal("alternating zero", march_word(0, 1), 64'hAAAA_AAAA_AAAA_AAAA);
+    expect_equal("alternating one", march_word(1, 1), 64'h5555_5555_5555_5555);
+
+    // good banks, then checks: the read of element 1 at address 511 comes
+    // after 512 writes and 511 read-write pairs, and that of element 4 in
+    // the alternating background at address 3 after 5,120 + 3,584 cycles
+    // and 508 pairs
+    result = reference.run(10'h3FF);
+    expect_equal("good banks", result.failed, 0);
+    expect_equal("good status", result.status(), 32'h0000_0002);
+    result = reference.run(10'h200, 1, 32'h0019_01FF);
+    expect_failure("check", result, 9, 511, 1, 0, '1);
+    expect_equal("check cycle", result.cycle, 512 + 2 * 511);
+    expect_equal("check status", result.status(), 32'h01FF_0916);
+    result = reference.run(10'h200, 1, 32'h00C9_0003);
+    expect_failure("late check", result, 9, 3, 4, 1, '1);
+    expect_equal("late check cycle", result.cycle, 5120 + 3584 + 2 * 508);
+    expect_equal("late check status", result.status(), 32'h0003_09C6);
+    result = reference.run(10'h201, 1, 32'h001A_01FF);
+    expect_equal("check of no bank", result.failed, 0);
+    result = reference.run(10'h200, 1, 32'h0009_01FF);
+    expect_equal("check of element 0", result.failed, 0);
+    result = reference.run(10'h200, 1, 32'h0069_01FF);
+    expect_equal("check of element 6", result.failed, 0);
+
+    // the first failing bank in bit order holds the record
+    result = reference.run(10'h003, 1, 32'h0011_0007);
+    expect_equal("second bank cycle", result.cycle, 10240 + 512 + 14);
+    expect_equal("second bank status", result.status(), 32'h0007_0116);
+
+    // stuck-at 0 shows at the first read of a 1, in element 2
+    reference = new();
+    reference.add_fault(fault(FAULT_STUCK, 9, 511, 45, 0));
+    expect_failure("stuck-at 0", reference.run(10'h200), 9, 511, 2, 0, 64'h1 << 45);
+    reference = new();
+    reference.add_fault(fault(FAULT_STUCK, 9, 511, 45, 1));
+    expect_failure("stuck-at 1", reference.run(10'h200), 9, 511, 1, 0, 64'h1 << 45);
+
+    // a cell that fails to rise keeps the 0 of element 0
+    reference = new();
+    reference.add_fault(fault(FAULT_TRANSITION, 4, 200, 3, 1));
+    expect_failure("no rise", reference.run(10'h010), 4, 200, 2, 0, 64'h8);
+
+    // address 300 writes and reads word 44, whose 1 of element 1 it reads;
+    // the other way round word 300 is read at its own address
+    reference = new();
+    reference.add_fault(fault(FAULT_DECODER, 1, 300, 0, 0, 44));
+    expect_failure("decoder down", reference.run(10'h002), 1, 300, 1, 0, '1);
+    reference = new();
+    reference.add_fault(fault(FAULT_DECODER, 1, 44, 0, 0, 300));
+    expect_failure("decoder up", reference.run(10'h002), 1, 300, 1, 0, '1);
+
+    // An aggressor above its victim sets it after the victim's write in the
+    // up elements, so only element 3, running down, sees it; an aggressor
+    // below is seen in element 1.
+    reference = new();
+    reference.add_fault(fault(FAULT_COUPLING, 6, 400, 7, 1, 100, 7));
+    expect_failure("coupling from above", reference.run(10'h040), 6, 100, 3, 0, 64'h80);
+    reference = new();
+    reference.add_fault(fault(FAULT_COUPLING, 6, 100, 7, 1, 400, 7));
+    expect_failure("coupling from below", reference.run(10'h040), 6, 400, 1, 0, 64'h80);
+
+    // a rise that clears a victim below it is seen by the next read of a 1
+    reference = new();
+    reference.add_fault(fault(FAULT_COUPLING, 6, 400, 7, 0, 100, 7));
+    expect_failure("clearing coupling", reference.run(10'h040), 6, 100, 2, 0, 64'h80);
+
+    // a capture bit stuck at 0 fails the first read of a 1, at address 0
+    reference = new();
+    reference.add_fault(fault(FAULT_CAPTURE, 3, 0, 12, 0));
+    expect_failure("capture", reference.run(10'h008), 3, 0, 2, 0, 64'h1000);
+
+    // the cells keep their content into the next test
+    reference = new();
+    reference.add_fault(fault(FAULT_TRANSITION, 4, 200, 3, 0));
+    expect_failure("no fall", reference.run(10'h010), 4, 200, 3, 0, 64'h8);
+    expect_failure("no fall again", reference.run(10'h010), 4, 200, 1, 0, 64'h8);
+  endtask
+
   initial begin
     check_codes();
     check_test_pipe();
     check_peaks();
     check_frames();
+    check_memory_test();
     if (failures == 0)
       $display("MODEL PASS");
     else

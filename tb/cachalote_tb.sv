@@ -115,6 +115,7 @@ module cachalote_tb;
   `include "tb_events.svh"
   `include "tb_stream.svh"
   `include "tb_control.svh"
+  `include "tb_bist.svh"
   `include "tb_tests.svh"
 
 endmodule

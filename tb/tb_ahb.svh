@@ -5,25 +5,32 @@
   // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
-  localparam bit [11:0] A_CTRL     = 12'h000;
-  localparam bit [11:0] A_STATUS   = 12'h004;
-  localparam bit [11:0] A_FRAME    = 12'h008;
-  localparam bit [11:0] A_DROPPED  = 12'h00C;
-  localparam bit [11:0] A_OVERRUN  = 12'h010;
-  localparam bit [11:0] A_MASKPTR  = 12'h014;
-  localparam bit [11:0] A_WINDOW   = 12'h020;
-  localparam bit [11:0] A_STACK    = 12'h024;
-  localparam bit [11:0] A_BANDSEL  = 12'h028;
-  localparam bit [11:0] A_EDGE0    = 12'h030;
-  localparam bit [11:0] A_M2_0     = 12'h040;
-  localparam bit [11:0] A_M2_1     = 12'h044;
-  localparam bit [11:0] A_VFLOOR_0 = 12'h050;
-  localparam bit [11:0] A_THRESH_0 = 12'h060;
-  localparam bit [11:0] A_THRESH_1 = 12'h064;
-  localparam bit [11:0] A_THRESH_2 = 12'h068;
-  localparam bit [11:0] A_MASK     = 12'h080;
+  localparam bit [11:0] A_CTRL        = 12'h000;
+  localparam bit [11:0] A_STATUS      = 12'h004;
+  localparam bit [11:0] A_FRAME       = 12'h008;
+  localparam bit [11:0] A_DROPPED     = 12'h00C;
+  localparam bit [11:0] A_OVERRUN     = 12'h010;
+  localparam bit [11:0] A_MASKPTR     = 12'h014;
+  localparam bit [11:0] A_WINDOW      = 12'h020;
+  localparam bit [11:0] A_STACK       = 12'h024;
+  localparam bit [11:0] A_BANDSEL     = 12'h028;
+  localparam bit [11:0] A_EDGE0       = 12'h030;
+  localparam bit [11:0] A_M2_0        = 12'h040;
+  localparam bit [11:0] A_M2_1        = 12'h044;
+  localparam bit [11:0] A_VFLOOR_0    = 12'h050;
+  localparam bit [11:0] A_THRESH_0    = 12'h060;
+  localparam bit [11:0] A_THRESH_1    = 12'h064;
+  localparam bit [11:0] A_THRESH_2    = 12'h068;
+  localparam bit [11:0] A_MASK        = 12'h080;
+  localparam bit [11:0] A_MBIST_CTRL  = 12'h0C0;
+  localparam bit [11:0] A_MBIST_CHECK = 12'h0C4;
+  localparam bit [11:0] A_MBIST_STAT  = 12'h0C8;
+  localparam bit [11:0] A_MBIST_FAILS = 12'h0CC;
+  localparam bit [11:0] A_MBIST_BITS0 = 12'h0D0;
+  localparam bit [11:0] A_MBIST_BITS1 = 12'h0D4;
+  localparam bit [11:0] A_MBIST_CYC   = 12'h0D8;
 
-  typedef enum int {R_UNMAPPED, R_CTRL, R_RO, R_CONFIG, R_MASK} register_class_e;
+  typedef enum int {R_UNMAPPED, R_CTRL, R_RO, R_CONFIG, R_MASK, R_TEST} register_class_e;
 
   localparam int EXPECT_OKAY   = 0;
   localparam int EXPECT_ERROR  = 1;
@@ -42,6 +49,9 @@
       12'h050, 12'h054, 12'h058:               return R_CONFIG;
       12'h060, 12'h064, 12'h068:               return R_CONFIG;
       A_MASK:                                  return R_MASK;
+      A_MBIST_CTRL, A_MBIST_CHECK:             return R_TEST;
+      A_MBIST_STAT, A_MBIST_FAILS, A_MBIST_BITS0,
+      A_MBIST_BITS1, A_MBIST_CYC:              return R_RO;
       default:                                 return R_UNMAPPED;
     endcase
   endfunction
@@ -58,6 +68,9 @@
       mask_known[i] = 1'b0;
   int  mask_ptr = 0;
   int  busy_state = 0;          // 0 idle, 1 busy, 2 not known
+  bit  test_running = 1'b0;
+  bit [31:0] test_ctrl  = 32'h03FF_0000;
+  bit [31:0] test_check = 32'h0000_0000;
 
   function automatic void mirror_reset();
     model_config fresh = new();
@@ -67,6 +80,9 @@
     ctrl_enable = 1'b0;
     mask_ptr = 0;
     busy_state = 0;
+    test_running = 1'b0;
+    test_ctrl = 32'h03FF_0000;
+    test_check = 32'h0000_0000;
   endfunction
 
   function automatic bit [31:0] config_field_mask(bit [11:0] addr);
@@ -140,8 +156,15 @@
     else if (write && kind == R_RO)
       rule = EXPECT_ERROR;
     else if (write && kind == R_CTRL) begin
-      if (value[0] && !ctrl_enable)
+      if (value[0] && test_running)
+        rule = EXPECT_ERROR;
+      else if (value[0] && !ctrl_enable)
         rule = (busy_state == 1) ? EXPECT_ERROR : (busy_state == 2) ? EXPECT_EITHER : EXPECT_OKAY;
+    end else if (write && kind == R_TEST) begin
+      if (test_running || (addr == A_MBIST_CTRL && value[0] && (ctrl_enable || busy_state == 1)))
+        rule = EXPECT_ERROR;
+      else if (addr == A_MBIST_CTRL && value[0] && busy_state == 2)
+        rule = EXPECT_EITHER;
     end else if ((write && kind == R_CONFIG) || kind == R_MASK) begin
       if (ctrl_enable || busy_state == 1)
         rule = EXPECT_ERROR;
@@ -323,6 +346,13 @@
       return;
     if (t.write && kind == R_CONFIG)
       config_store(t.addr, t.wdata);
+    if (t.write && t.addr == A_MBIST_CTRL) begin
+      test_ctrl = t.wdata & 32'h03FF_0002;
+      if (t.wdata[0])
+        test_running = 1'b1;
+    end
+    if (t.write && t.addr == A_MBIST_CHECK)
+      test_check = t.wdata & 32'h00FF_01FF;
     if (kind == R_MASK) begin
       if (t.write) begin
         mirror.mask_word[mask_ptr] = t.wdata;

@@ -469,7 +469,9 @@
     bit [11:0] config_addresses [$] = '{A_WINDOW, A_STACK, A_BANDSEL, 12'h030, 12'h034, 12'h038,
                                        12'h03C, 12'h040, 12'h044, 12'h048, 12'h050, 12'h054,
                                        12'h058, 12'h060, 12'h064, 12'h068};
-    bit [11:0] mapped [$] = '{A_CTRL, A_STATUS, A_FRAME, A_DROPPED, A_OVERRUN, A_MASKPTR, A_MASK};
+    bit [11:0] mapped [$] = '{A_CTRL, A_STATUS, A_FRAME, A_DROPPED, A_OVERRUN, A_MASKPTR, A_MASK,
+                              A_MBIST_CTRL, A_MBIST_CHECK, A_MBIST_STAT, A_MBIST_FAILS, A_MBIST_BITS0,
+                              A_MBIST_BITS1, A_MBIST_CYC};
 
     // every configuration register, with junk above its fields
     foreach (config_addresses[i]) begin
@@ -1019,8 +1021,10 @@
       "fifo":       run_fifo();
       "saturation": run_saturation();
       "random":     run_random();
+      "bist":       run_bist();
       "long":       run_long();
       "floor":      run_floor();
+      "bist_fault": run_bist_fault();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_ns(1000.0);
