@@ -535,10 +535,14 @@ in the core cycle after it arrives. BANKS and CHECK take the written values,
 RUNNING rises, and DONE, FAIL, MBIST_FAILS, the first failure, both BITS
 registers and MBIST_CYC are cleared. RUNNING stays 1 for 10,240 core cycles
 for each selected bank plus 4, 102,404 cycles with all ten banks. It then
-falls in the cycle that DONE rises, and the whole result is written in that
-same cycle. MBIST_CYC counts the cycles with RUNNING at 1 and holds the count
-after the test. A start with BANKS at 0 runs the 4 cycles and passes. A
-write to MBIST_CTRL with START at 0 sets BANKS and CHECK without a start.
+falls in the cycle that DONE rises. FAIL, the first failure, both BITS
+registers and MBIST_FAILS are written as the failures are found, and are
+final when DONE rises. MBIST_CYC counts the cycles with RUNNING at 1 and
+holds the count after the test. A start with BANKS at 0 runs the 4 cycles
+and passes. A write to MBIST_CTRL with START at 0 sets BANKS and CHECK
+without a start, also while CTRL.enable or STATUS.busy is 1, and is refused
+only while the test runs. STATUS.busy stays 0 through a test, which is not
+a frame.
 
 With CHECK at 1, the read of word ADDR of bank BANK in element ELEMENT with
 background BACKGROUND, as MBIST_CHECK names them, expects the complement of
