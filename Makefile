@@ -219,6 +219,133 @@ bench-floor-fault: $(BENCH_DIR)/passed
 	@grep -q '^BENCH FAIL' $(FLOOR_FAULT_DIR)/floor.log
 	@echo "bench-floor-fault: the run fails on a stack that leaves its floor"
 
+# ------------------------------------------------------------------------------
+# Memory test on faulty banks
+# ------------------------------------------------------------------------------
+# The bench's bist_fault run, built with a copy of the kit's array model into
+# which tb/bist_fault_hook.svh plants one fault in each of four banks: a stuck
+# bit in the last word of the farthest bank, a cell that fails to rise, an
+# address that reaches another word, and an aggressor above its victim, which
+# only the down elements find. A fifth bank has a bit of its read capture
+# flop forced. The run checks each bank alone and then all ten against the
+# bench's own March C- model of the faulty banks.
+BIST_FAULT_DIR     := $(BUILD)/bist-faults
+BIST_KIT_ARRAY     := $(MACRO_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BIST_CAPTURE       := sg_b1,12,0
+BIST_FAULTS        := +bist_stuck=sky2_1,511,45,1 +bist_transition=sky0_0,200,3,1 \
+                      +bist_decoder=sg_a1,300,44 +bist_coupling=sky1_0,400,7,100,7,1 \
+                      +bist_capture=$(BIST_CAPTURE)
+BIST_FAULT_ARGS    := +test=bist_fault +period_ns=$(MAIN_PERIOD_NS)
+BIST_GATE_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_NETLIST)
+
+bist_capture_bank := $(word 1,$(subst $(comma),$(space),$(BIST_CAPTURE)))
+bist_capture_bit  := $(word 2,$(subst $(comma),$(space),$(BIST_CAPTURE)))
+bist_capture_zero := $(filter 0,$(word 3,$(subst $(comma),$(space),$(BIST_CAPTURE))))
+
+# $(call bist_array,FOLDER)
+define bist_array
+sed -e '/^reg \[P_DATA_WIDTH-1:0\] *dr_r;$$/a `include "bist_fault_hook.svh"' \
+    -e 's/^\([[:space:]]*\)memory\[ADDR_MUX\] <= (memory\[ADDR_MUX\] & ~BM_MUX) | (DIN_MUX & BM_MUX);$$/\1`BIST_FAULT_WRITE/' \
+    -e 's/^\([[:space:]]*\)dr_r<=memory\[ADDR_MUX\];$$/\1`BIST_FAULT_READ/' \
+    $(BIST_KIT_ARRAY) > $(1)/$(notdir $(BIST_KIT_ARRAY))
+@[[ $$(grep -c 'bist_fault_hook.svh\|`BIST_FAULT_WRITE\|`BIST_FAULT_READ' $(1)/$(notdir $(BIST_KIT_ARRAY))) == 3 ]] \
+    || { echo "$@: the kit's array model lacks the write or read that the hook replaces"; exit 1; }
+endef
+
+# $(call bist_capture_force,FILE,SIGNAL): a module bound into the bench that
+# forces the flop's output from the start
+define bist_capture_force
+printf '%s\n' 'module bist_capture_force;' '  initial begin' \
+    "    force cachalote_tb.dut.$(2) = 1'b$(if $(bist_capture_zero),0,1);" \
+    '    $$display("FAULT planted in $(bist_capture_bank) capture bit $(bist_capture_bit): stuck at $(if $(bist_capture_zero),0,1)");' \
+    '  end' 'endmodule' 'bind cachalote_tb bist_capture_force u_bist_capture_force ();' > $(1)
+endef
+
+# $(call bist_list,LIST,ARRAY MODEL,DESIGN FILES)
+define bist_list
+printf '%s\n' -DFUNCTIONAL $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(2) \
+    $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(3) $(BENCH_FILES) > $(1)
+endef
+
+# $(call bist_verdict,LOG,EXIT STATUS)
+bist_verdict = (( $(2) == 0 )) && [[ $$(grep -c '^FAULT planted' $(1)) == 5 ]] && \
+               grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: bist-faults bist-faults-gates bist-faults-fault
+bist-faults: $(MACRO_SET)
+	rm -rf $(BIST_FAULT_DIR)/rtl
+	mkdir -p $(BIST_FAULT_DIR)/rtl
+	$(call bist_array,$(BIST_FAULT_DIR)/rtl)
+	$(call bist_capture_force,$(BIST_FAULT_DIR)/rtl/capture_force.sv,$(bist_capture_bank).rdata[$(bist_capture_bit)])
+	$(call bist_list,$(BIST_FAULT_DIR)/rtl/files.f,$(BIST_FAULT_DIR)/rtl/$(notdir $(BIST_KIT_ARRAY)),$(RTL_FILES) \
+	    $(BIST_FAULT_DIR)/rtl/capture_force.sv)
+	@status=0; \
+	$(SIMULATOR) -f $(BIST_FAULT_DIR)/rtl/files.f --top $(BENCH_TOP) --seed 1 $(BIST_FAULT_ARGS) $(BIST_FAULTS) \
+	    > $(BIST_FAULT_DIR)/rtl/faults.log 2>&1 || status=$$?; \
+	grep -E '^(FAULT planted|NOTE .*(fault:|the model gives)|ERROR|BENCH)' $(BIST_FAULT_DIR)/rtl/faults.log || true; \
+	$(call bist_verdict,$(BIST_FAULT_DIR)/rtl/faults.log,$$status) \
+	    || { echo "bist-faults: the RTL run failed (exit $$status)"; exit 1; }
+
+# The synthesized and the routed netlist, from X, with the cells' functional
+# models. The capture flop keeps its name in both, and its Q net is forced.
+bist-faults-gates: $(MACRO_SET)
+	rm -rf $(BIST_FAULT_DIR)/gates
+	mkdir -p $(BIST_FAULT_DIR)/gates
+	$(call bist_array,$(BIST_FAULT_DIR)/gates)
+	@failed=0; \
+	for netlist in $(BIST_GATE_NETLISTS); do \
+	    folder=$(BIST_FAULT_DIR)/gates/$$(basename $$netlist .v); \
+	    mkdir -p $$folder; \
+	    if [[ ! -f $$netlist ]]; then \
+	        echo "bist-faults-gates: $$netlist is missing"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    flop_q=$$(awk -v flop='\\$(bist_capture_bank).rdata[$(bist_capture_bit)]$$' \
+	        'index($$0, flop) { found = 1 } \
+	         found && (at = index($$0, ".Q(")) { rest = substr($$0, at + 3); print substr(rest, 1, index(rest, ")") - 1); exit }' \
+	        $$netlist); \
+	    if [[ -z $$flop_q ]]; then \
+	        echo "bist-faults-gates: $$netlist has no flop $(bist_capture_bank).rdata[$(bist_capture_bit)]"; \
+	        failed=$$((failed + 1)); continue; \
+	    fi; \
+	    $(call bist_capture_force,$$folder/capture_force.sv,$$flop_q); \
+	    $(call bist_list,$$folder/files.f,$(BIST_FAULT_DIR)/gates/$(notdir $(BIST_KIT_ARRAY)),$$netlist \
+	        $$folder/capture_force.sv); \
+	    status=0; start=$$SECONDS; \
+	    $(SIMULATOR_GATES) -f $$folder/files.f --top $(BENCH_TOP) --seed 1 $(BIST_FAULT_ARGS) $(BIST_FAULTS) \
+	        > $$folder/faults.log 2>&1 || status=$$?; \
+	    grep -E '^(FAULT planted|ERROR|BENCH)' $$folder/faults.log || true; \
+	    if $(call bist_verdict,$$folder/faults.log,$$status); then \
+	        echo "bist-faults-gates: $$netlist passed in $$((SECONDS - start)) s"; \
+	    else \
+	        echo "bist-faults-gates: $$netlist FAILED (exit $$status, $$folder/faults.log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	(( failed == 0 ))
+
+# The check must fail on a fault plusarg that names no bank, and on the kit's
+# own model with no forced flop, where the five faults are absent.
+bist-faults-fault: $(MACRO_SET)
+	rm -rf $(BIST_FAULT_DIR)/fault
+	mkdir -p $(BIST_FAULT_DIR)/fault
+	$(call bist_array,$(BIST_FAULT_DIR)/fault)
+	$(call bist_list,$(BIST_FAULT_DIR)/fault/hooked.f,$(BIST_FAULT_DIR)/fault/$(notdir $(BIST_KIT_ARRAY)),$(RTL_FILES))
+	$(call bist_list,$(BIST_FAULT_DIR)/fault/kit.f,$(BIST_KIT_ARRAY),$(RTL_FILES))
+	$(SIMULATOR) -f $(BIST_FAULT_DIR)/fault/hooked.f --top $(BENCH_TOP) --seed 1 $(BIST_FAULT_ARGS) \
+	    +bist_stuck=sky2_9,511,45,1 > $(BIST_FAULT_DIR)/fault/no_bank.log 2>&1 || true
+	$(SIMULATOR) -f $(BIST_FAULT_DIR)/fault/kit.f --top $(BENCH_TOP) --seed 1 $(BIST_FAULT_ARGS) $(BIST_FAULTS) \
+	    > $(BIST_FAULT_DIR)/fault/absent.log 2>&1 || true
+	@grep -E '^(FAULT planted|ERROR|BENCH)' $(BIST_FAULT_DIR)/fault/no_bank.log || true
+	@! grep -q '^FAULT planted' $(BIST_FAULT_DIR)/fault/no_bank.log
+	@grep -q '^ERROR .* +bist_stuck=sky2_9,511,45,1 names no bank' $(BIST_FAULT_DIR)/fault/no_bank.log
+	@grep -q '^BENCH FAIL' $(BIST_FAULT_DIR)/fault/no_bank.log
+	@grep -E '^ERROR .*MBIST_STAT of' $(BIST_FAULT_DIR)/fault/absent.log || true
+	@for bank in sky2_1 sky0_0 sg_a1 sky1_0 $(bist_capture_bank); do \
+	    grep -q "^ERROR .* MBIST_STAT of $$bank 0x0c8: expected" $(BIST_FAULT_DIR)/fault/absent.log \
+	        || { echo "bist-faults-fault: the missing fault of $$bank went unseen"; exit 1; }; \
+	done
+	@grep -q '^BENCH FAIL' $(BIST_FAULT_DIR)/fault/absent.log
+	@echo "bist-faults-fault: the run fails on a bank that does not exist and on banks without their faults"
+
 # Hand-computed cases of the reference model alone
 .PHONY: model-check
 model-check:
@@ -494,6 +621,7 @@ scan-shift-fault: $(MACRO_SET)
 	@echo "scan-shift failed on chains 3 and 6 of the damaged netlist, as it must"
 
 include tb/scan/scan_capture.mk
+include flow/bist_power.mk
 
 # ------------------------------------------------------------------------------
 # Unknown outputs after reset, four-state
@@ -541,10 +669,10 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 
 # The project's own checks follow the command's run, and every one of them
 # runs whatever the others gave. SIGNOFF_FLAGS may add --record.
-OWN_CHECKS    := latency latency-fault stream-time-fault scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
+OWN_CHECKS    := latency latency-fault stream-time-fault bist-faults bist-faults-fault bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
-                 spare_report spare_report_fault metal-eco-fault metal-eco-read-fault \
+                 spare_report spare_report_fault metal-eco-fault metal-eco-read-fault metal-eco-mux-fault bist-power bist-power-fault \
                  handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells
 SIGNOFF_FLAGS ?=
 
@@ -590,7 +718,7 @@ signoff-base: $(BASE_DIR)/design.json
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
+CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
             floorplan-check scan-shift-placed scan-shift-ordered equiv-order
 
 .PHONY: ci
