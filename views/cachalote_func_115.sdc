@@ -17,9 +17,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.532       2.290      1.115       1.009
-# ahb_clk         2.834       2.564      1.195       1.081
-# fe_clk          2.864       2.592      1.194       1.080
+# core_clk        2.769       2.505      1.224       1.108
+# ahb_clk         3.074       2.781      1.295       1.171
+# fe_clk          3.174       2.872      1.309       1.185
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -56,10 +56,10 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  13.864 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.080 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.408 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.194 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  14.174 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.185 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.128 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.309 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
@@ -68,19 +68,19 @@ set_output_delay -clock fe_clk   -min  -1.194 [get_ports {evt_ready}]
 # The fabric releases ahb_rst_n from a register of its own on ahb_clk,
 # so its release is timed as recovery and removal with the AHB input
 # budget.
-set_input_delay  -clock ahb_clk  -max  12.834 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.081 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.436 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.195 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  13.074 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.171 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.219 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.295 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.432 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   1.009 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   2.010 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.115 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.669 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   1.108 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   1.795 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.224 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
