@@ -114,9 +114,12 @@ set spare_tie_fanout       8
 set spare_prefix           spare_
 
 # Every register within spare_reach um of each cell of a group; centres are
-# chosen for spare_centre_reach, leaving room for the spread of the cells
+# chosen for spare_centre_reach, leaving room for the spread of the cells.
+# At 125 um one register of the layout with the memory test ended 151.1 um
+# from its group's farthest cell (run r23), where legalization spread the
+# group further in the denser spine.
 set spare_reach            150.0
-set spare_centre_reach     125.0
+set spare_centre_reach     120.0
 set spare_candidate_step   15.0
 set spare_edge_reach       100.0
 set spare_edge_ports       {west evt_* north h* east trg_* south scan_*}
