@@ -17,9 +17,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.769       2.505      1.224       1.108
-# ahb_clk         3.074       2.781      1.295       1.171
-# fe_clk          3.174       2.872      1.309       1.185
+# core_clk        2.837       2.567      1.238       1.120
+# ahb_clk         3.149       2.850      1.327       1.201
+# fe_clk          3.267       2.955      1.344       1.216
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -56,10 +56,10 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  14.174 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.185 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.128 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.309 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  14.267 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.216 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.045 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.344 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
@@ -68,19 +68,19 @@ set_output_delay -clock fe_clk   -min  -1.309 [get_ports {evt_ready}]
 # The fabric releases ahb_rst_n from a register of its own on ahb_clk,
 # so its release is timed as recovery and removal with the AHB input
 # budget.
-set_input_delay  -clock ahb_clk  -max  13.074 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.171 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.219 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.295 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  13.149 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.201 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.150 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.327 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.669 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   1.108 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   1.795 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.224 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.737 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   1.120 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   1.733 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.238 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
