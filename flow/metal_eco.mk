@@ -50,7 +50,7 @@ metal-eco-read-fault: $(LAYOUT_DIR)/fill.odb
 	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
 	rm -rf $(METAL_READ_FAULT_DIR)
 	mkdir -p $(METAL_READ_FAULT_DIR)/logs
-	sed 's|^join   pin:u_ahb_slave.hrdata\[31\]\$$_DFF_PN0_/D  read_nor  A$$|join   pin:$(METAL_READ_FAULT_PIN)  read_nor  A|' \
+	sed 's|^join   pin:u_ahb_slave.hrdata\[31\]\$$_DFF_PN0_/D  read_mux  A0$$|join   pin:$(METAL_READ_FAULT_PIN)  read_mux  A0|' \
 	    $(METAL_PATCH) > $(METAL_READ_FAULT_DIR)/read.patch
 	@grep -qF 'pin:$(METAL_READ_FAULT_PIN)' $(METAL_READ_FAULT_DIR)/read.patch || { echo "metal-eco-read-fault: no line to change"; exit 1; }
 	@if METAL_ECO_DIR=$(METAL_READ_FAULT_DIR) METAL_PATCH=$(METAL_READ_FAULT_DIR)/read.patch METAL_ECO_INPUT=$(METAL_ECO_INPUT) \
@@ -71,7 +71,7 @@ metal-eco-mux-fault: $(LAYOUT_DIR)/fill.odb
 	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set (tools/tools.mk)"; exit 1; }
 	rm -rf $(METAL_MUX_FAULT_DIR)
 	mkdir -p $(METAL_MUX_FAULT_DIR)/logs
-	sed 's|^join   pin:u_ahb_slave.hrdata\[31\]\$$_DFF_PN0_/D  read_nor  A$$|join   pin:$(METAL_MUX_FAULT_PIN)  read_nor  A|' \
+	sed 's|^join   pin:u_ahb_slave.hrdata\[31\]\$$_DFF_PN0_/D  read_mux  A0$$|join   pin:$(METAL_MUX_FAULT_PIN)  read_mux  A0|' \
 	    $(METAL_PATCH) > $(METAL_MUX_FAULT_DIR)/mux.patch
 	@grep -qF 'pin:$(METAL_MUX_FAULT_PIN)' $(METAL_MUX_FAULT_DIR)/mux.patch || { echo "metal-eco-mux-fault: no line to change"; exit 1; }
 	@if METAL_ECO_DIR=$(METAL_MUX_FAULT_DIR) METAL_PATCH=$(METAL_MUX_FAULT_DIR)/mux.patch METAL_ECO_INPUT=$(METAL_ECO_INPUT) \

@@ -18,13 +18,13 @@ join   error_seen_next                         flag      D
 clock  flag  like  u_ahb_slave.hresp$_DFFE_PN0P_
 reset  flag  like  u_ahb_slave.hresp$_DFFE_PN0P_
 
-# Bit 31 of the read data register takes the OR of the flag
-anchor u_ahb_slave.hrdata[31]$_DFF_PN0_
-use    read_nor     sg13g2_nor2_1
-use    read_inv     sg13g2_inv_1
-new    hrdata_31_n      read_nor  Y
-new    hrdata_31_next   read_inv  Y
-join   pin:u_ahb_slave.hrdata[31]$_DFF_PN0_/D  read_nor  A
-join   error_seen                              read_nor  B
-join   hrdata_31_n                             read_inv  A
+# Bit 31 of the read data register takes the OR of the flag, as a mux whose
+# select and upper input are the flag. The groups near the read data
+# register have no second nor2 within reach since the memory test's layout.
+anchor u_ahb_slave.hresp$_DFFE_PN0P_
+use    read_mux     sg13g2_mux2_1
+new    hrdata_31_next   read_mux  X
+join   pin:u_ahb_slave.hrdata[31]$_DFF_PN0_/D  read_mux  A0
+join   error_seen                              read_mux  S
+join   error_seen                              read_mux  A1
 join   hrdata_31_next   u_ahb_slave.hrdata[31]$_DFF_PN0_  D
