@@ -13,7 +13,10 @@ chip places it as a macro from the views of section 2, leaves TopMetal2 over
 it free for its own grid, and feeds VDD and VSS on the block's TopMetal1
 straps. The figures below come from the whole sign-off run r21 of the
 release commit of release 1.4 unless another run is named (the table of runs in runs/
-gives its commit).
+gives its commit). Release 1.5 adds the memory test on the same outline;
+its own run r25 gives the power and IR figures of section 8 and the memory
+test's figures of section 13, and the README's targets table gives its
+timing, clock and size figures.
 
 1.1 Speed grades
 ----------------
@@ -497,15 +500,16 @@ them from its TopMetal2 grid. Inside, Metal1 rails run along the rows, and
 Metal5 straps over each bank join its Metal4 supply stripes (specification
 section 8).
 
-The figures in this table are those of run r21, at each speed grade.
+The figures in this table are those of run r25 (release 1.5), at each
+speed grade.
 
 ============================== ====================== ======================
 figure                         130 MHz                115 MHz
 ============================== ====================== ======================
-workload power, typical corner 30.7 mW (clock 10.9,   28.0 mW (clock 9.8,
+workload power, typical corner 33.5 mW (clock 13.5,   30.5 mW (clock 12.1,
                                banks 3.6)             banks 3.6)
-static IR drop, VDD            0.264% (3.16 mV)       0.235% (2.82 mV)
-static IR drop, VSS            0.223% (2.67 mV)       0.198% (2.37 mV)
+static IR drop, VDD            0.251% (3.01 mV)       0.232% (2.78 mV)
+static IR drop, VSS            0.326% (3.91 mV)       0.289% (3.46 mV)
 block's share of the chip's    3% of the supply on    3% of the supply on
 drop budget                    each rail              each rail
 ============================== ====================== ======================
@@ -558,3 +562,650 @@ are, so the chip's base masks are unchanged. The chip then takes a new GDS,
 netlist and SPEF of the block, and a new timing view if the change touches a
 port's path. The stage was rehearsed on a planted change of one register and
 four gates in runs r15, r18 and r21 (specification section 12.7).
+
+10 Releases and RTL freeze
+==========================
+
+10.1 Release 1.4
+----------------
+
+Release 1.4 is release 1.3 closed at 130 MHz (core_clk at 7.692 ns), beside
+the 115 MHz base grade on the same layout (section 1.1; specification
+section 13). The RTL, the outline, the spare cells, the scan order and the
+three modes are those of release 1.3. The constraints take the core period
+from one setting, and synthesis and layout read the 130 MHz grade. Each
+bank's clock pin is balanced 0.3 ns ahead of the latest register group,
+which gives the banks' read path, the worst path of release 1.3, its slack
+at the faster clock (specification sections 13.1 and 13.3).
+
+Its whole sign-off, run r21 (``make signoff`` from a clean checkout of
+commit aae0769, which builds the hand-off views first), rebuilt every level
+to GDS and ended with SIGNOFF PASS. 30 checks passed, among them func,
+shift and capture timed at the slow, typical and fast corners at 7.692 ns,
+the lock of the testbench and limits, the outline goal and the nine rebuilt
+views; frozen, levels, faults and record had nothing to judge. The base
+grade's run on the same routed block (``make signoff-base``) passed
+sign-off's timing, power and IR checks at 8.695 ns. Every own check passed,
+and each of their fault targets failed as it must. The locked bench runs at
+8.695 ns in sign-off; at 7.692 ns its saturation run fails and the other
+nine pass (section 12.1). The rehearsal of a metal-only change passed again
+on the new layout.
+
+The run record is runs/r21_signoff.rst. Run r19 timed release 1.3's layout
+at 7.692 ns (runs/r19_grade_130.rst), and run r20 was the first whole run of
+the new layout, with the bench at 7.692 ns (runs/r20_grade_130.rst).
+
+10.2 RTL freeze and outline
+---------------------------
+
+The RTL was frozen at commit fd98110. The outline of section 1 comes from
+the synthesis of the frozen RTL, as specification section 6.1 derives it
+(run r09); that synthesis counted 43,502 cells with the ten banks and 43,492
+without them. The outline has joined the locked limits as a goal on the die
+area, which they hold to 4,340,000 to 4,340,200 um2. The floorplan takes the
+cell area of the frozen netlist (747,070 um2, in the flow settings) rather
+than measuring the netlist, so that no later change moves the outline.
+
+10.3 Changes after freeze
+-------------------------
+
+The changes after freeze are given in this table, each with its reason and
+the checks run after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - change
+     - reason
+     - checks run after it
+   * - The test_mode bypass of rst_sync is the kit's mux cell
+       (sg13g2_mux2_1), placed in the wrapper as the clock gate wrapper
+       places its cell (commit c6e7ac2). Synthesis now gives 43,401 cells
+       with the banks, 43,391 without.
+     - Synthesis reported the bypass built of loose gates ahead of the
+       synchronizer's clear (its MAP-008 warning), which may glitch when
+       test_mode and the reset pin turn together.
+     - Equivalence of the placed and routed netlists, the four-state check
+       of the RTL and the routed netlist, the bench's reset runs, the whole
+       sign-off run r10.
+   * - The peak finder's indexed reads bounded to their arrays (commit
+       3dbd37c): the bank and timescale folds written as compares, the
+       decided centre's flag and threshold bit taken by step, the replay's
+       row mark read from a 32-entry view.
+     - Synthesis of release 1.0 warned on thirteen indexed reads of the unit
+       that could pass the end of their arrays; synthesis of this RTL gives
+       none.
+     - The bench runs, equivalence of the placed and routed netlists with
+       the RTL, the whole sign-off run r13.
+   * - Clock gating of the idle register groups (release 1.1, specification
+       section 11, commits 35cd22b to 252fe7c): 133 new gates beside the
+       three of release 1.0, each through the clk_gate wrapper and the
+       kit's sg13g2_slgcp_1, the hold mux of each gated register removed,
+       every gate open in shift (scan_en) and while its domain is in reset.
+       The clock tree puts each gate at the centre of its registers on a
+       branch of the nearest tap and balances gated, ungated and bank
+       sinks. Synthesis now gives 39,984 cells with the banks, 39,974
+       without.
+     - The power check of r10 summed by unit gave 54.9 mW, of which the
+       8,672 scan flops drew 34.6 mW and the clock tree 13.4 mW
+       (scripts/power_units.py). 6,982 registers changed in fewer than 5%
+       of the workload's core cycles and drew 26.2 mW between them, each
+       taking every clock edge and holding its value through an enable
+       mux.
+     - Every bench run with the locked testbench in both simulators, the
+       latency bench, the four-state check of the RTL and the routed
+       netlist, equivalence of the placed and routed netlists, the design
+       review of the plan (design review, section 4), the whole sign-off
+       run r13.
+   * - Spare cell groups (release 1.2, specification section 12, commits
+       add7458 to 39968bd): 113 groups of 13 kit cells (a scan flop, mux,
+       two NAND2, NOR2, inverter, AOI, OAI, buffer, delay cell and three tie
+       cells) placed into free row space after placement, every input tied
+       low and every output open, and the metal-only change stage. The RTL
+       is unchanged.
+     - A change of function after tape-out needed every mask and a new
+       layout, since the routed block of release 1.1 held no spare logic.
+     - The spare report, the rehearsal of a metal-only change with its own
+       sign-off, the design review of the plan (design review, section 5),
+       the whole sign-off runs r14 and r15.
+   * - Scan chains stitched again in clock order after the tree, and the
+       capture mode (release 1.3, specification sections 5.5 to 5.7,
+       commits f1df35e to c8d1ebf). The RTL is unchanged.
+     - The chains stitched by place joined different clock branches in
+       3,391 links, and 1,394 ECO cells mended hold only on scan links. The
+       fall of scan_en into capture was timed nowhere (design review, case
+       G8).
+     - The design review of the plan (design review, section 6), the scan
+       shift and capture tests, the proofs of both stitchings, the
+       rehearsal, the whole sign-off runs r17 and r18.
+   * - The 130 MHz speed grade (release 1.4, specification section 13,
+       commits b10b19b to aae0769): the core period taken from the grade
+       setting, synthesis and layout at 7.692 ns, the bank clock pins
+       0.3 ns ahead of the latest register group. The RTL is unchanged, and
+       synthesis now gives 40,422 cells without the banks.
+     - Release 1.3 left +1.097 ns of setup at 115 MHz; at 7.692 ns its
+       layout kept +0.093 ns on bank sg_b0's read path (run r19).
+     - The design review of the plan (design review, section 7), every
+       bench run at 8.695 ns and nine of ten at 7.692 ns, the scan tests,
+       the proofs, the rehearsal, the whole sign-off runs r20 and r21 and
+       the base grade's run.
+   * - The memory BIST (release 1.5, specification section 14, interface
+       section 4.6, commits 3589ac0 to 818a1fd): rtl/mem_bist.sv, the
+       multiplexer and compare in ``sram_if``, seven registers. The RTL
+       changes after freeze, and synthesis gives 45,115 cells without the
+       banks.
+     - No production test reached the banks: scan capture masks their read
+       data (design review, case C5), and their BIST ports are tied.
+     - The design review of the plan (design review, section 8), every
+       bench run with the new bist run, the fault runs at RTL and on both
+       netlists, the power and IR run of the test, the scan tests, the
+       proofs, the rehearsal, the whole sign-off runs r23 and r25 and the
+       base grade's run.
+
+The outline stays that of the freeze, since the floorplan takes the frozen
+cell area, not the netlist's (section 10.2).
+
+11 Commands
+===========
+
+The project's commands are given in this table. ``make ci`` is the test
+command that continuous integration calls (.ci/run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - command
+     - result
+   * - ``make ci``
+     - The test command: lock, design, bench and mutation sign-off, the
+       withdrawn shape at link, the latency bench, the four-state reset
+       check of the RTL, synthesis, the layout through the clock tree stage,
+       equivalence, the early sign-off, the floorplan check, the scan shift
+       of the placed netlist and of the clock-ordered chains, and the proof
+       of the clock-ordered netlist against the placed one.
+   * - ``make synth``
+     - The netlist and the cell count by unit in build/synth/.
+   * - ``make bench``
+     - Every bench run under the simulator.
+   * - ``make final``
+     - Every layout stage to the routed DEF, netlist and GDS in build/pnr/:
+       floorplan, scan, grid, placement, clock tree, routing, the ECO stage
+       on extracted wires (``make eco``, report in build/pnr/reports/eco.rpt),
+       fill and final views.
+   * - ``make eco-proof``
+     - The ECO stage on a copy of the routed database with a planted 0.2 ns
+       hold margin: it must repair the miss, and the check must then pass.
+   * - ``make closure-paths``
+     - On sign-off's extraction, in build/closure/: the worst setup and hold
+       paths of each mode at the slow and fast corners, by interface, into
+       and out of the banks and by unit; the setup endpoints under 0 and
+       0.1 ns by class; the ten worst setup endpoints; each synchronizer's
+       resolution time; and each clock's insertion at three corners.
+       ``GRADE=115`` (or ``make closure-paths-base``) gives the base grade
+       in build/closure_115/.
+   * - ``make signoff``
+     - Every level from a clean checkout to GDS, the whole sign-off run at
+       130 MHz, the base grade's run, then the project's own checks below.
+   * - ``make signoff-base``
+     - The base grade: sign-off's timing, power and IR checks of the routed
+       block at 115 MHz (signoff/cachalote_base.toml), in
+       build/signoff/base/.
+   * - ``make bench-130``
+     - Every bench run at the 130 MHz grade's 7.692 ns. It is a listed miss,
+       since the saturation run fails at that period (section 12.1), and
+       not part of ``make signoff``.
+   * - ``make latency``
+     - Every bank access against the reference model's cycles
+       (specification section 2.5).
+   * - ``make bench-floor``
+     - The run outside the regression that drives the 1.024 s stack to its
+       negative floor over 371 windows, with its fault target
+       ``bench-floor-fault`` (16 minutes each; not part of ``make
+       signoff``).
+   * - ``make scan-shift``
+     - Patterns through the eight chains of the routed netlist, from X.
+       Unused spare flops (every input tied, output open) are listed apart,
+       and any other flop off the chains fails it.
+   * - ``make scan-capture``
+     - The capture procedure of specification section 5.7 on the routed
+       netlist, 32 random patterns for each clock, every captured bit
+       against the synthesized netlist before scan; masked bits counted by
+       kind.
+   * - ``make xcheck``
+     - No control output unknown after reset, RTL and routed netlist,
+       four-state.
+   * - ``make equiv-final``
+     - The routed netlist proved equal to the clock-ordered netlist of the
+       clock tree stage with no input held; that one equal to the placed
+       netlist with scan_en held at 0 (``make equiv-order``), and the placed
+       one to the RTL (``make equiv``).
+   * - ``make clock_report``
+     - Insertion delay and skew over every core_clk sink, macro clock pins
+       included, and each bank's lead over its capture flops.
+   * - ``make doc-image``
+     - The layout picture doc/layout.png, which is generated: the routed
+       layout drawn by OpenROAD, 800 pixels across.
+   * - ``make gating_report``
+     - The clock gates of the routed database, the registers behind each
+       (listed in build/pnr/reports/gating_members.tsv) and their share of
+       all registers (at least 75%).
+   * - ``make floorplan-check``
+     - Utilization, outline, keep-outs, pin sides, macro orientation, layers
+       and chains of the placed design.
+   * - ``make spares``
+     - The spare cell groups placed into free row space after placement
+       (build/pnr/spares.odb).
+   * - ``make spare_report``
+     - The spare groups of the routed database: share, kinds, reach,
+       channels, edges, ties and open outputs
+       (build/pnr/reports/spares.rpt).
+   * - ``make metal-eco``
+     - The metal-only change of eco/error_flag/metal.patch (or
+       METAL_PATCH) on a copy of the routed database, in build/metal-eco/.
+   * - ``make metal-eco-proof``
+     - The rehearsal: the RTL patch on a copy, its synthesis, the metal
+       patch and sign-off with signoff/metal_eco_proof.toml and its frozen
+       table (about 45 minutes; not part of ``make signoff``).
+   * - ``make hold_cells``
+     - What the ECO stage's new cells serve, by the pins they reach and by
+       the clocks of each scan link.
+   * - ``make spare-image``
+     - doc/layout_spares.png, the routed layout with the spare groups
+       marked, which is generated.
+   * - ``make handoff``
+     - The hand-off views of the routed block in build/handoff/ (section 2):
+       GDS, netlists, SPEF by corner, standalone SDC by mode, LEF, Liberty
+       by corner and the scan chain order. The small ones are committed in
+       views/.
+   * - ``make handoff-check``
+     - The views read back as the chip reads them: a stand-in top on the LEF
+       and Liberty against the flat extracted block, the LEF against the
+       routed DEF, and the netlist with supplies against the kit's CDL.
+
+Each own check has a fault target (``latency-fault``,
+``stream-time-fault``, ``scan-shift-fault``, ``scan-capture-fault``,
+``xcheck-fault``, ``equiv-order-fault``, ``equiv-final-fault``,
+``clock_report_fault``, ``gating_report_fault``, ``check_floorplan_fault``,
+``eco-proof-fault``, ``spare_report_fault``, ``metal-eco-fault``,
+``metal-eco-read-fault``, ``scan-shift-spare-fault``,
+``handoff-check-fault``, ``bench-floor-fault``) that passes only if the
+check fails on a bad input. build/ is a scratch folder. Every stage redoes
+itself when the content of its inputs changes, and not when only their
+dates do.
+
+12 Known limits
+===============
+
+Each item below is open or a known weakness of the block, with its reason.
+signoff/pending holds the rows that sign-off reads.
+
+12.1 Locked bench at 130 MHz
+----------------------------
+
+Nine of the locked bench's ten runs pass at 7.692 ns, and the saturation
+run fails (``make bench-130``, run r20). The run drives 65,600 events into
+one pixel, one per fe_clk cycle, and expects the band count to saturate
+within a window of 196,608 core cycles, which lasts long enough only at a
+core period of 8.34 ns or more. At 7.692 ns the window holds at most 60,480
+events and shadow_sat stays 0, as the specification asks (specification
+section 13.7). Sign-off therefore runs the bench at the base grade's
+8.695 ns (design.json's period), where every run passes, with the timing
+target at 7.692 ns and the power workload run at 7.692 ns. signoff/pending
+lists it as the project's row bench_130mhz. The claim that the bench holds
+at any period because it counts cycles does not hold for this run.
+
+12.2 Clock skew margin
+----------------------
+
+The skew over every core_clk sink is 0.544 ns against the 0.6 ns limit,
+since the bank clock pins lead by design (section 5). A metal-only change
+that loads a leaf has 56 ps before the clock script fails.
+
+12.3 WINDOW at 130 MHz
+----------------------
+
+At 130 MHz the WINDOW reset value gives 3.538 ms windows, so software must
+write 520,000 (section 1.1; interface document, section 4.1; design review,
+case D1). No test writes 520,000 at 7.692 ns. The bench checks the window
+length in cycles against the model.
+
+12.4 Synchronizer MTBF
+----------------------
+
+The synchronizers' MTBF is not computed. The kit's Liberty gives no
+metastability time constant or window, and no transient characterization of
+the flop was run. Their resolution time is stated instead (specification
+section 13.5).
+
+12.5 Base grade
+---------------
+
+The base grade is timed on the same layout with sign-off's timing, power
+and IR checks alone, so its verdict is PARTIAL by design (specification
+section 13.8). The other checks do not depend on the period.
+
+12.6 Planned size
+-----------------
+
+Synthesis gives 45,115 cells without the banks at 7.692 ns with the memory
+test (run r25), and gave 40,422 before it (run r21), against the planned
+31,000 (39,974 at 8.695 ns in runs r13 to r18, and 43,391 in run
+r10, before the gating removed the hold muxes). No lane count from 24 to 48
+comes nearer, so specification section 10 corrects the plan.
+signoff/pending lists it as the project's own row.
+
+12.7 Surviving mutants
+----------------------
+
+Five mutants survived sign-off's mutation check of runs r13 to r21. The
+memory test's RTL (release 1.5) changed the draw, and six survive in run
+r23, four of the 30 drawn over all modules and two of the 20 in control
+logic, each listed with its reason in the run record. These are equivalent
+in effect by reasoning alone, not by proof:
+
+- the default arm of the peak finder's bank_word, which only the idle
+  timescale selects (rtl/peak_find.sv line 59);
+- the end of the correlator's export_on on a last word that waits at the
+  head of the export buffer (rtl/corr_ctrl.sv line 490, control draw),
+  which moves it one cycle earlier; no bench run reads busy at that cycle;
+- the reset of a bank's compare_read_q (rtl/sram_if.sv line 99, control
+  draw), a flop that reloads in the first cycle after a reset, when the
+  capture register and the expected value are at their reset values too.
+
+The reset of hrdata (rtl/ahb_slave.sv line 131) is unobservable to the
+bench, which reads hrdata only in the OKAY cycle of a read, as the
+interface document specifies. The project's four-state check (``make
+xcheck-rtl``) failed on a copy of the RTL with that reset removed by hand.
+
+Two survivors lie beyond the bench's time. The negative saturation of the
+1.024 s stack (rtl/test_pipe.sv line 356) needs 369 windows of 524,288
+cycles at the least (design review, section 3, case 2). ``make
+bench-floor``, a run of its own outside the regression, drives one sky pixel
+there over 371 windows and checks the saturated stack and every frame
+against the model. On the gated RTL it passed (saturation in frame 368 of
+371, held in the next two), and its fault target, a stack that gives -1 at
+the floor, failed as it must (run record of r13). The mutant of the
+register file's DROPPED decode (rtl/regfile.sv line 163) changes only the
+compare of read data bits 23:20, so it shows only once DROPPED reaches
+2^20, 26.2 ms of events at the port's full rate, against about 31 ms for
+all eleven runs together. A copy of the RTL with the whole DROPPED label
+moved, tried by hand, failed the config, workload and closes runs on
+their DROPPED checks; a copy that changes only bits 23:20 passed them, as
+sign-off's own build of the mutant does.
+
+12.8 Mutation score
+-------------------
+
+The mutation score fell from 93.3% (control 100%) in run r10 to 90.0%
+(control 90.0%) in run r13, and to 86.7% (26 of 30, control 90.0%) in run
+r25, at the bar of 26 of 30. The draws differ because the RTL changed.
+
+12.9 Scan chain wire
+--------------------
+
+The clock-ordered chains run 277.7 mm between register centres, against
+170.1 mm for the chains stitched by place (the clock tree stage's report,
+runs r21 and r16). The routed wire is 3.82 m against 3.64 m in run r15, and
+global routing left 3 gcells over capacity, with detailed routing clean.
+Groups of close arrival are not ordered by place (design review, case C8).
+
+12.10 Hold margin of the ECO stage
+----------------------------------
+
+The ECO stage mends only the ends under its 0.1 ns margin, aiming 0.02 ns
+past it, where the router's repair padded every narrow end before. Hold at
+the fast corner is therefore +0.101 ns at sign-off (run r15: +0.112 ns).
+
+12.11 Reach of the scan capture test
+------------------------------------
+
+Scan capture tests the chains and every register's next state, but not the
+banks. Their read data is masked (section 7), and the wires and hold cells
+on their inputs and the banks themselves are observed by no capture (design
+review, case C5). From release 1.5 the memory test covers the banks, their
+input wires and hold cells and the read capture registers (section 13). The reset networks, the reset bypass and the reset term
+of the gate wrapper are never exercised, since every reset pin is held at 1
+in shift and capture (case C11). The capture test's 32 random patterns for
+each clock change few bits in the fe_clk and ahb_clk domains (629 and 244
+bits, against 55,676 in core_clk). A gate changed in the routed netlist (a
+NAND2 for a NOR2 in the register file's write decode, tried by hand) went
+unseen, since random states reach it rarely. The test is no fault-coverage
+measure, and no ATPG was run.
+
+12.12 Used spare flops and scan
+-------------------------------
+
+A spare flop that a metal-only change uses is on no chain, so its faults
+are not covered by scan (specification section 12.6). It is clocked while
+the chains shift, so the rehearsal's sticky flag sets at once and
+hrdata[31] captures 1 in every fabric capture, and the capture test has no
+reference for a patched block (design review, case C6). The metal-only
+stage does not refuse a patch that rewires a scan data or enable pin (case
+C7).
+
+12.13 Scope of the metal-only rehearsal
+---------------------------------------
+
+The rehearsal exercised one port-level change at the north edge, one flop
+and four gates (specification section 12.7). A change at a bank input,
+whose hold needs several delay cells from more than one group, and a spare
+flop joined to a gated leaf were not rehearsed (design review, cases S1 and
+S7). The spare flop leaf rule that skips bank and gate clock nets was not
+seen to act, since the rehearsal's leaf has room (case D3). A group holds
+one flop and one delay cell and no antenna diode (section 9), so a larger
+change takes cells from neighbouring groups or needs new base layers.
+
+12.14 Rebuild of a released base
+--------------------------------
+
+The rebuild of a released base from the repository, which a later
+metal-only release needs, is shown only by two builds of the same commit
+giving the same DEF, netlist and GDS (run r14). The comparison with an
+archived GDS is left to the chip's tape-out flow (specification section
+12.6).
+
+12.15 Padding buffers of the fe_clk and ahb_clk gates
+-----------------------------------------------------
+
+The fe_clk and ahb_clk gates each have a string of padding buffers of their
+own, about 200 in all, where one string ahead of each port branch would
+serve (run record of r11, attempt D). They toggle at 40 and 50 MHz.
+
+12.16 trg_data after reset
+--------------------------
+
+The trigger data trg_data stays unknown after a reset until the first word.
+It carries meaning only while trg_valid is 1 (design review, case G7).
+
+12.17 Widened gate enables
+--------------------------
+
+Widening a gate's enable changes no output, so a mutant that widens an
+enable survives or is proved equivalent (design review, case G4). RTL
+assertions check that each gate is open for every load of its group.
+
+12.18 Extraction of the ECO stage
+---------------------------------
+
+The ECO stage times the router's own extraction, which gives about a
+quarter of the resistance that sign-off's extraction gives. Its figures lay
+within 4 ps (hold) and 114 ps (setup) of sign-off's in run r13, both on the
+safe side. The hand-off SPEF is sign-off's extraction (tools/README.rst,
+section 2.4).
+
+12.19 Standalone SDC and LEF
+----------------------------
+
+The standalone SDC of each mode holds exactly where each check binds, and
+reads hold and outputs more pessimistically elsewhere. views/README.rst
+lists the known limits of the views. The LEF obstructs TopMetal1 over the
+block but for the supply pins (section 4), and no chip-level route over it
+was tried.
+
+12.20 Compare points of the rtl check
+-------------------------------------
+
+The rtl check proves all but 74 of 28,928 compare points in run r21 (76 in
+r18), and on the rehearsal's changed RTL all but 254 of 28,931 in r21 (70
+in r18). Those points, the test pipe multipliers and the mean, rest on its
+20,000 random cycles.
+
+12.21 Proof of the routed netlist
+---------------------------------
+
+The routed netlist is proved equal to the RTL in three steps: routed
+against the clock-ordered netlist with nothing held, clock-ordered against
+placed, and placed against the RTL, the last two with scan_en held at 0. A
+direct proof ended undecided (tools/logs/equiv_final.txt; tools/README.rst,
+section 2.2).
+
+12.22 Event clock of the random bench run
+-----------------------------------------
+
+The random bench run drives fe_clk at 6 ns for one burst, above the
+specified 40 MHz, since only then does the event FIFO fill.
+
+12.23 evt_ready after a core reset
+----------------------------------
+
+evt_ready falls up to 3 fe_clk cycles after core_rst_n rather than at once,
+and events taken in that time are discarded (design review, section 2,
+case 1).
+
+12.24 Bench run time
+--------------------
+
+The bench runs take 52 s in all in sign-off's simulator (run r13; 75 s in
+r15, 64 s in r18 and 87 s in r21, the last two with other runs beside
+them), over the 40 s above which the command notes that gatesim and mutants
+are slow.
+
+12.25 Models of the checks
+--------------------------
+
+DRC and LVS treat the banks as black boxes (section 3). The IR drop is
+static, with ideal supplies at the TopMetal1 pins, and the power leaves out
+glitches (section 8).
+
+12.26 Memory test
+-----------------
+
+The memory test has these known limits:
+
+- It covers no data retention, no neighbourhood pattern faults, the byte
+  mask and read timing pins (tied), the macros' own BIST port (tied) or the
+  functional side of the input multiplexer (specification section 14.3).
+- Sign-off's bench reaches nothing inside the design, so its gate-level runs
+  see only good banks and the check test. Faults in the kit's model and a
+  stuck capture flop are injected by ``make bist-faults`` at RTL and by
+  ``make bist-faults-gates`` on the synthesized and the routed netlist.
+- The compare gates stand at the channel mouths, 337 to 825 um from their
+  capture flops on average, not beside each flop as first planned: beside
+  the flops they cost 0.37 ns and 16 more overflowing gcells at global
+  route (run r22, specification section 14.9).
+- The group is one bank. The power run measured 20.7 mW for one bank, so a
+  group of two would stay near 28.5 mW by scaling, but no run has tried it.
+- Power and IR drop were measured over one bank's window (``sky0_0``), with
+  the kit's typical macro model, which has no data dependence, and without
+  glitches.
+- Sign-off's rtl check found the next states of the 21 registers of the
+  first-failure record (column_seen_q, failed_q, first_east_q, first_q)
+  different from the RTL's in freely chosen matching states (run r23). The
+  equivalence checker proves the placed netlist equal to the RTL, and the
+  bench's check test reads the record at gate level, so the sign-off
+  configuration lists those registers under ``[[retimed]]``. What
+  synthesis changed in their next-state logic was not analysed.
+- The mutant of ``sram_if`` that leaves compare_read_q without a reset
+  survives. The flop reloads in the first cycle after a reset, when the
+  capture register and the expected value are at their reset values too, so
+  it is equivalent by reasoning, not proved.
+
+12.27 Spare reach
+-----------------
+
+One register of 9,075 lies 150.5 um from the farthest cell of its nearest
+complete spare group, against the 150 um target of release 1.2 (run r25).
+Group centres chosen for 125 um left 151.1 um (run r23), and for 120 um
+150.5 um: the registers move in the legalization after the spare stage, and
+the group's cells spread further in the spine, denser since the memory
+test (60.8% utilization). No third layout was tried before the release.
+A metal-only change at that register takes a spare 0.5 um beyond the
+reach, or the next group.
+
+13 Memory test
+==============
+
+The block tests its ten banks by itself, in the core domain at the
+functional clock, with March C- over every word, once with a solid and
+once with an alternating background (specification section 14). The test
+is started and read through the registers of interface section 4.6, needs
+no port, clock or mode, and runs only while the block is stopped.
+
+13.1 Sequence
+-------------
+
+A test of all ten banks is run by this sequence of register accesses:
+
+1. Write CTRL with enable at 0 and poll STATUS until busy reads 0.
+2. Write MBIST_CTRL with 0x03FF_0001 (all banks, START).
+3. Poll MBIST_STAT until DONE (bit 1) reads 1.
+4. Read MBIST_STAT and MBIST_FAILS. FAIL (bit 2) at 0 is a pass.
+5. On a fail, read MBIST_BITS0 and MBIST_BITS1. MBIST_STAT gives the first
+   failure's bank, address, element and background.
+6. Write CTRL with enable at 1. Its clear sweeps remove the test data from
+   every bank, and the first frame is the same as after a reset.
+
+Before a pass is trusted, production test runs the check once for each
+bank: MBIST_CHECK names one read by bank, address, element and background,
+and a test started with 0x03FF_0003 must then fail at exactly that read
+with all 64 BITS at 1 and only that bank in MBIST_FAILS.
+
+13.2 Time and power
+-------------------
+
+The test takes 10,240 core cycles for each selected bank plus 4, as this
+table gives for all ten banks, with the power and static IR drop that the
+project's script measured on the test's activity (run r23).
+
+============================== ====================== ======================
+figure                         130 MHz                115 MHz
+============================== ====================== ======================
+test of all ten banks          102,404 cycles,        102,404 cycles,
+                               0.788 ms               0.890 ms
+power, typical corner          20.7 mW (bank under    about 18.3 mW,
+                               test 7.8 mW)           estimate (1)
+static IR drop, VDD            0.59% (7.1 mV)         not run
+static IR drop, VSS            0.70% (8.4 mV)         not run
+============================== ====================== ======================
+
+(1) Scaled from 130 MHz by the clock, since nearly all of the test's power
+is dynamic in the core domain. No run was made at 115 MHz. The figures
+at 130 MHz are those of ``make bist-power`` in run r25.
+
+The power and drop are those of one bank's solid and alternating March C-
+(``sky0_0``), from the routed netlist's activity at gate level, with the
+grid fed only at the ends of each TopMetal1 strap, the case that the grid
+is sized for. The test draws less than the workload, since the
+functional logic is idle behind its gates, and its drop is local to the
+bank under test. Sign-off measured the workload at 33.5 mW in run r25.
+
+13.3 What a fail reports and what the test covers
+-------------------------------------------------
+
+MBIST_FAILS has a bit for each bank that failed any read. The first
+failure is the earliest failing read of the test, and MBIST_BITS0 and
+MBIST_BITS1 give the bits in which its word differed. A fail names the
+bank, the logical address and bit, not a place in the array, since the kit
+gives no bit map.
+
+The test covers stuck-at and transition faults of every cell, the
+address decoder (no word, two words or a shared word for an address),
+coupling faults between words in either address order, shorts between
+neighbouring bits of a word, and the whole path from the block's registers
+through the input multiplexer, the hold cells and the macro pins to the
+read capture register. It does not cover data retention, neighbourhood
+pattern faults, the byte mask and read timing pins (tied), the macros' own
+BIST port (tied), and the functional side of the input multiplexer
+(specification section 14.3).

@@ -1989,6 +1989,11 @@ state what group a later release could take. A group of two would halve
 the test time and needs each column's compare to serve two banks. It is not
 taken in this release.
 
+Release 1.5's power run (run r25) measured 20.7 mW for the whole block
+with one bank under test (7.8 mW in that bank) and the rest of the
+block idle, so a group of two would stay near 28.5 mW by scaling, within
+the target, though no run has tried it.
+
 14.5 Test time
 --------------
 

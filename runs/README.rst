@@ -39,6 +39,10 @@ r18   252fe7c  c8d1ebf  whole sign-off   +1.097(5) 0.00     +0.101   6      0   
 r19   252fe7c  c8d1ebf  timing at 130    +0.093(9) 0.00     +0.101   6      n/a        39974 2.507 (4)    r19_grade_130
 r20   252fe7c  tree     whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r20_grade_130
 r21   252fe7c  aae0769  whole sign-off   +0.445(9) 0.00     +0.101   3      0          40422 2.507 (4)    r21_signoff
+r22   7f1b0d1  tree     routed, slack    +0.406(9) 0.00     +0.111   10     0          45115 2.582 (4)    r22_memory_test
+r23   7f1b0d1  2de022a  whole sign-off   +0.406(9) 0.00     +0.111   n/a    0          45115 2.582 (4)    r23_signoff
+r24   7f1b0d1  818a1fd  stopped (10)     n/a       n/a      n/a      n/a    n/a        n/a   n/a          r23_signoff
+r25   7f1b0d1  a8856c8  whole sign-off   +0.403(9) 0.00     +0.101   n/a    0          45115 2.594 (4)    r25_signoff
 ===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
@@ -51,10 +55,10 @@ extracted parasitics. Hold is the worst of both modes at every corner.
 
 Note (4): Routed cells without fill, and macros, at 58.2% utilization of the core
 (58.8% in r13, 59.3% in r14 and r15 with the spare cells, 59.0% in r17 and
-r18 with the clc8d1ebf  ock-ordered chains).
+r18 with the clock-ordered chains).
 
 Note (5): Sign-off slack at the slow corner with extracted parasitics. Runs r04,
-r05 and r06 end25158fd  ed SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
+r05 and r06 ended SIGNOFF FAIL, with 20, 26 and 27 checks passed, r09
 ended SIGNOFF PASS with 29, r10, the release run of 1.0 (commit ad289df,
 with the reset bypass of RTL commit c6e7ac2), ended SIGNOFF PASS with 30,
 r13, the release run of 1.1 (commit 0cd61f7, with the clock gating of
@@ -62,11 +66,11 @@ RTL commits up to 252fe7c), ended SIGNOFF PASS with 30, r14 (commit
 e7a6d30, the layout with spare cells) ended SIGNOFF PASS with 29 and the
 lock check not applicable, with the project's scan shift check failed, and
 r15, the release run of 1.2 (commit 39968bd), ended SIGNOFF PASS with 30.
-r17 (commit 6146141807  1807, the clock-ordered chains and the capture mode) ended
+r17 (commit 6141807, the clock-ordered chains and the capture mode) ended
 SIGNOFF PASS with 30, with the project's ECO proof failed, and r18, the
 release run of 1.3 (commit c8d1ebf), ended SIGNOFF PASS with 30. Run r16 ran
 the timing and crossing checks alone on the layout that r17 rebuilt. Runs
-r14 and r15 give7a6d30  e the same layout, r16 and r17 another, and their "ovfl" is
+r14 and r15 give the same layout, r16 and r17 another, and their "ovfl" is
 that of the routing stage's global route. Run r07 ran the slack check alone.
 
 Note (6): The project's own checks on the RTL from commit d119faa to the frozen
@@ -88,9 +92,18 @@ at 7.692 ns, ended SIGNOFF FAIL with 26 checks passed, the locked bench's
 saturation run failed at that period. Run r21, the release run of 1.4
 (commit aae0769), ended SIGNOFF PASS with 30 at 7.692 ns, and its base
 grade run passed its eleven checks at 8.695 ns with +1.448 ns. Runs r20 and
-r21 give the saaae0769  me layout.
+r21 give the same layout.
+Run r22 timed a working layout of the memory test RTL with sign-off's
+slack and electrical checks alone. Run r23 (commit 2de022a) ended SIGNOFF
+FAIL with 29 checks passed, the rtl check failed on the memory test's
+first-failure record, and run r25, the release run of 1.5 (commit
+a8856c8), ended SIGNOFF PASS with 30 at 7.692 ns, and its base grade run passed its eleven checks at 8.695 ns with +1.406 ns.
 
 "ovfl" counts global-route gcells over capacity. Hold is judged only after
 the clock tree. Run r01 was made with the lane
 count at 32 on the RTL that became commit a6816bb, whose only change is the
 lane count.
+
+Note (10): Started from commit 818a1fd and stopped after seven minutes,
+before its layout was done, since the spare reach of r23 needed a new
+layout (record of r23).

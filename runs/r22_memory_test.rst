@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. r22_memory_test_layout.rst  first layouts of the memory test RTL
+.. r22_memory_test.rst      first layouts of the memory test RTL
 .. ----------------------------------------------------------------------------
 
 ==============================================
