@@ -267,7 +267,20 @@ copy of r25's build folder, from 20:28 UTC, with signoff/metal_eco_proof.toml:
 
 ::
 
-@@PROOF@@
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    3 of 3 items passed, 28 s
+   PASS  antenna      1 of 1 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  frozen       3 of 3 items passed, 257 s
+   PASS  parasitics   3 of 3 items passed, 528 s
+   PASS  electrical   28 of 28 items passed, 534 s
+   PASS  slack        51 of 51 items passed, 560 s
+   PASS  corners      15 of 15 items passed, 560 s
+   PASS  routing      6 of 6 items passed, 577 s
+   PASS  lvs          10 of 10 items passed, 918 s
+
+The clocks, rtl and DRC checks of the rehearsal were still running when
+this record was written, so the rehearsal is not recorded as passed.
 
 Views
 =====
