@@ -278,9 +278,10 @@ copy of r25's build folder, from 20:28 UTC, with signoff/metal_eco_proof.toml:
    PASS  corners      15 of 15 items passed, 560 s
    PASS  routing      6 of 6 items passed, 577 s
    PASS  lvs          10 of 10 items passed, 918 s
+   PASS  clocks       33 of 33 items passed, 1434 s
 
-The clocks, rtl and DRC checks of the rehearsal were still running when
-this record was written, so the rehearsal is not recorded as passed.
+The rtl and DRC checks of the rehearsal were still running at 21:09 UTC,
+when this record was written, so the rehearsal is not recorded as passed.
 
 Views
 =====

@@ -82,7 +82,7 @@ reach (150.5 um against 150 um), the metal-only rehearsal on this layout
 | spare cells (release 1.2) | 1% to 3% of the placed cells | 2.63%, 122 groups of 13 | r25 |
 | spare reach (release 1.2) | every register within 150 um of a complete group | **missed**: one register at 150.5 um (open items) | r25 |
 | spare spread (release 1.2) | a group in each channel, one within 100 um of each edge's pins | met (own report) | r25 |
-| metal-only change (release 1.2) | rehearsal passes sign-off with no cell added, moved or resized | rehearsal on the release 1.5 layout with the patch of commit 8d8d68f: lock, placement, antenna, equiv, frozen (cells added, removed, resized and moved 0), parasitics, electrical, slack, corners, routing and LVS passed; rtl and DRC were still running when this release landed (run record of r25); 14 of 14 passed on release 1.4 (r21) | r25 |
+| metal-only change (release 1.2) | rehearsal passes sign-off with no cell added, moved or resized | rehearsal on the release 1.5 layout with the patch of commit 8d8d68f: lock, placement, antenna, equiv, frozen (cells added, removed, resized and moved 0), parasitics, electrical, slack, corners, routing, LVS and clocks passed; rtl and DRC were still running when this release landed (run record of r25); 14 of 14 passed on release 1.4 (r21) | r25 |
 | ECO cells that mend hold only on scan links (release 1.3) | at most 300 | 4, by `make hold_cells` | r25 |
 | cells added by the ECO stage (release 1.3) | at most 1,100 | 144; 120 on register data, 4 on scan data, 16 at bank inputs | r25 |
 | scan capture test (release 1.3) | passes, at least 16 patterns a domain, only unknowable bits masked | 32 patterns for each clock, 860,768 bits compared, no mismatch or unknown; 10,432 bits (1.20%) masked, all bank read data behind an open capture gate | r25 |
@@ -120,7 +120,7 @@ sign-off reads.
 - DRC and LVS with banks as black boxes, static IR, power without glitches (integration notes, section 12.25).
 - Memory test: coverage gaps, faults injected outside sign-off, compare gates at the channel mouths, one bank a group, rtl check with its record registers listed as moved (integration notes, section 12.26).
 - Spare reach 150.5 um against 150 um for one register (integration notes, section 12.27).
-- Metal-only rehearsal on the release 1.5 layout not finished: the release run stopped on its patch, and the rerun's rtl, clocks and DRC checks were still running (runs/r25_signoff.rst, section Rehearsal).
+- Metal-only rehearsal on the release 1.5 layout not finished: the release run stopped on its patch, and the rerun's rtl and DRC checks were still running (runs/r25_signoff.rst, section Rehearsal).
 
 ## Building
 
