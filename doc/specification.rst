@@ -1483,8 +1483,8 @@ three groups lie within 150 um of a point of the spine.
 
 The groups are as few as the reach of 150 um allows. A Manhattan circle of
 150 um covers 45,000 um2, but the distance is measured to the farthest cell
-of a group, whose cells spread over about 20 x 20 um where the rows are
-full, so centres are chosen for a reach of 125 um (31,250 um2 each). The
+of a group, whose packed cells span about 14 x 14 um, so centres are chosen
+for a reach of 120 um (28,800 um2 each). The
 spine of about 922 x 1,678 um then needs about 60 groups, and each channel,
 whose registers are the 64 capture flops in the two rows under the pins along
 784 um of bank, four, since a group below the capture rows reaches about
@@ -1499,16 +1499,16 @@ database, with no coordinate typed in:
 2. The capture flops of each channel are reached first, from the core edge
    inwards along their rows.
 3. The spine takes the points of a square lattice turned by 45 degrees, from
-   the inner edge of the west column, whose diamonds of 125 um tile the plane,
+   the inner edge of the west column, whose diamonds of 120 um tile the plane,
    wherever a point reaches a register still out of reach. A register that
    no lattice point reaches takes the candidate that reaches the most such
    registers. Centres whose registers all have another centre in reach are
    dropped.
 4. Each edge without a centre near the middle of its pins gets one there.
-5. Each group is placed (section 12.4), and the distances are measured again
-   from the placed cells. A register still out of reach gets a group at the
-   candidate within 63 um of it that reaches the most such registers, and the
-   measure is repeated.
+5. Each group is placed and legalized (section 12.4), and the distances are
+   measured again from the legal cells. A register still out of reach gets a
+   group at the candidate within 60 um of it that reaches the most such
+   registers, and the measure is repeated after its legalization.
 
 On the placed database of release 1.2 this gives 113 groups and 1,469 cells,
 2.66% of the 55,323 placed cells of the routed block (run r14). The largest
@@ -1517,30 +1517,35 @@ distance from a register to its nearest complete group is 149.4 um.
 12.4 Placement
 --------------
 
-The spares are inserted by their own layout stage between placement and the
-clock tree, on the legalized database, so that the free row space is known:
+The spares are inserted by their own layout stage between the clock tree
+stage and routing. Up to release 1.5 the stage came before the tree, and the
+tree's legalization then moved 1,308 registers by up to 31 um, and the
+route stage's 230 by up to 3.8 um (run r25), so the reach measured by the
+stage was not the reach of the routed block. The stage now works on the
+database after the tree and its repairs:
 
-- The stage maps the free space of each row from the placed cells, the banks
-  with their halos and the hard placement blockages. The soft blockages over
-  the channels only steer global placement, so spares may stand in the
-  channels; the two capture rows under each bank's pins are left to the
-  capture flops.
+- The stage maps the free space of each row from the fixed cells (the clock
+  trunk, taps and gates), the banks with their halos and the hard placement
+  blockages. Logic cells that legalization may still move leave their sites
+  free. The soft blockages over the channels only steer global placement, so
+  spares may stand in the channels; the two capture rows under each bank's
+  pins are left to the capture flops.
 - Each cell of a group, widest first and its tie cells last, goes into the
-  free gap nearest its centre, on the site grid and in the row's
-  orientation. ``detailed_placement`` then legalizes the whole design, which
-  moves no cell since every spare stands in free space, and
-  ``check_placement`` confirms it. The spares are then FIRM, so that later
-  legalization around the clock tree, the repairs and the ECO stage leaves
-  them where they are.
+  free site nearest its centre, on the site grid and in the row's
+  orientation, so that a group's cells abut over about 14 x 14 um. The spares
+  are then FIRM, and ``detailed_placement`` moves the logic out of their
+  sites. The reach is measured after this legalization.
+- The route stage locks every cell that its repair leaves unchanged while it
+  legalizes the repair's buffers, as the ECO stage does for its hold cells,
+  so that no register moves after the spare stage unless the repair resizes
+  it.
 - Every spare gate and tie cell is ``dont_touch``, so that no repair resizes,
   buffers or removes it. A ``dont_touch`` flop stops the tree builder, so the
   spare flops are not marked; no repair acts on them, since their clock is on
   a tie net and their output is open. The tie nets are ``dont_touch`` too.
   A tie net runs over the group's spread, up to about 40 um.
-- The tree builder sees no spare, since no spare clock pin is on a clock
-  net; the scan chains are first stitched in the placement stage, before the
-  spares exist, and the clock tree stage's second stitching passes over
-  the spare flops, whose inputs are all tied low. The clock buffers and the hold cells that come later are
+- The tree builder and both stitchings of the scan chains come before the
+  spares exist. The repair buffers and the hold cells that come later are
   legalized around the spares.
 
 ``make spare_report`` measures all of this on the routed database, with a

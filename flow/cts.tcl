@@ -5,7 +5,7 @@ source flow/settings.tcl
 source flow/trace.tcl
 
 read_corner_libraries
-read_db $layout_dir/spares.odb
+read_db $layout_dir/place.odb
 load_scenes
 
 set db    [ord::get_db]

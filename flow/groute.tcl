@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
 
-load_stage spares
+load_stage place
 load_timing
 
 foreach {layer adjustment} $layer_adjustments {

@@ -56,10 +56,10 @@ SCAN_INPUTS      := flow/scan_insert.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorpla
 PDN_INPUTS       := flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/scan.odb
 PLACE_INPUTS     := flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(LAYOUT_COMMON) \
                     $(LAYOUT_DIR)/pdn.odb $(FUNC_SDC)
-SPARES_INPUTS    := flow/spares.tcl flow/spare_geometry.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
-GROUTE_INPUTS    := flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb
-CTS_INPUTS       := flow/cts.tcl flow/scan_order.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb $(FUNC_SDC)
-ROUTE_INPUTS     := flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
+GROUTE_INPUTS    := flow/groute.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+CTS_INPUTS       := flow/cts.tcl flow/scan_order.tcl flow/trace.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb $(FUNC_SDC)
+SPARES_INPUTS    := flow/spares.tcl flow/spare_geometry.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb $(FUNC_SDC)
+ROUTE_INPUTS     := flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb
 ECO_INPUTS       := flow/eco.tcl tools/tools.mk $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
 FILL_INPUTS      := flow/fill.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
 FINAL_INPUTS     := flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/fill.odb
@@ -69,10 +69,10 @@ $(eval $(call layout_stamp,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST)))
 $(eval $(call layout_stamp,scan_insert,$(SCAN_INPUTS),$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stamp,pdn,$(PDN_INPUTS),$(LAYOUT_DIR)/scan.odb))
 $(eval $(call layout_stamp,place,$(PLACE_INPUTS),$(LAYOUT_DIR)/pdn.odb))
-$(eval $(call layout_stamp,spares,$(SPARES_INPUTS),$(LAYOUT_DIR)/place.odb))
-$(eval $(call layout_stamp,groute,$(GROUTE_INPUTS),$(LAYOUT_DIR)/spares.odb))
-$(eval $(call layout_stamp,cts,$(CTS_INPUTS),$(LAYOUT_DIR)/spares.odb))
-$(eval $(call layout_stamp,route,$(ROUTE_INPUTS),$(LAYOUT_DIR)/cts.odb))
+$(eval $(call layout_stamp,groute,$(GROUTE_INPUTS),$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stamp,cts,$(CTS_INPUTS),$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stamp,spares,$(SPARES_INPUTS),$(LAYOUT_DIR)/cts.odb))
+$(eval $(call layout_stamp,route,$(ROUTE_INPUTS),$(LAYOUT_DIR)/spares.odb))
 $(eval $(call layout_stamp,eco,$(ECO_INPUTS),$(LAYOUT_DIR)/route.odb))
 $(eval $(call layout_stamp,fill,$(FILL_INPUTS),$(LAYOUT_DIR)/eco.odb))
 $(eval $(call layout_stamp,final,$(FINAL_INPUTS),$(LAYOUT_DIR)/fill.odb))

@@ -9,6 +9,7 @@ set eco_dir     [setting_from_env METAL_ECO_DIR   build/metal-eco]
 set patch_file  [setting_from_env METAL_PATCH     ""]
 set input_db    [setting_from_env METAL_ECO_INPUT $layout_dir/fill.odb]
 set leaf_limit  8
+set reset_levels 4
 
 if {$patch_file eq ""} {
   error "METAL_PATCH names no patch"
@@ -188,41 +189,55 @@ proc clocks_block_or_gate {net} {
   return 0
 }
 
+# Nets that a net drives through buffers alone, itself left out
+proc buffered_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_buffer [$inst getMaster]]} {
+      continue
+    }
+    set below [[lindex [signal_outputs_of $inst] 0] getNet]
+    if {$below ne "NULL"} {
+      lappend found $below {*}[buffered_nets $below]
+    }
+  }
+  return $found
+}
+
 # The net itself if it has a free place, else the nearest net with a free
-# place that the same parent net drives through one buffer
-proc free_leaf {net inst} {
+# place that the same parent net drives through buffers. A reset may climb
+# more levels of its buffer tree than a clock, whose leaves are balanced.
+proc free_leaf {net inst {levels 1}} {
   if {[load_count $net] < $::leaf_limit} {
     return $net
   }
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    fail "[$net getName] is full and has no driver"
-  }
-  set input [lindex [signal_inputs_of [$driver getInst]] 0]
-  set parent [$input getNet]
   lassign [inst_centre_um $::block $inst] x y
-  set best ""
-  set best_distance 1e9
-  foreach iterm [$parent getITerms] {
-    set sibling [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![is_buffer [$sibling getMaster]]} {
-      continue
+  set ancestor $net
+  for {set level 1} {$level <= $levels} {incr level} {
+    set driver [net_driver $ancestor]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+      break
     }
-    set leaf [[lindex [signal_outputs_of $sibling] 0] getNet]
-    if {$leaf eq "NULL" || [load_count $leaf] >= $::leaf_limit || [clocks_block_or_gate $leaf]} {
-      continue
+    set ancestor [[lindex [signal_inputs_of [$driver getInst]] 0] getNet]
+    set best ""
+    set best_distance 1e9
+    foreach leaf [buffered_nets $ancestor] {
+      if {[load_count $leaf] >= $::leaf_limit || [clocks_block_or_gate $leaf]} {
+        continue
+      }
+      lassign [inst_centre_um $::block [[net_driver $leaf] getInst]] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
-    lassign [inst_centre_um $::block $sibling] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    if {$best ne ""} {
+      return $best
     }
   }
-  if {$best eq ""} {
-    fail "[$net getName] is full and no net beside it under [$parent getName] has a free place"
-  }
-  return $best
+  fail "[$net getName] is full and no net of its tree within $levels levels above it has a free place"
 }
 
 set channel [open $patch_file]
@@ -254,12 +269,16 @@ while {[gets $channel text] >= 0} {
       lassign [inst_centre_um $block $anchor] ax ay
       set best ""
       set best_distance 1e9
+      set within 0
       foreach inst [$block getInsts] {
         if {![is_spare $inst] || [[$inst getMaster] getName] ne $kind || $inst in $used || ![is_free $inst]} {
           continue
         }
         lassign [inst_centre_um $block $inst] x y
         set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$distance <= $reach} {
+          incr within
+        }
         if {$distance < $best_distance} {
           set best $inst
           set best_distance $distance
@@ -271,6 +290,8 @@ while {[gets $channel text] >= 0} {
       dict set labels $label $best
       lappend used $best
       note [format "line %d: %s is %s, %.1f um from the anchor" $number $label [$best getName] $best_distance]
+      note [format "line %d: %d free %s within %.0f um of the anchor, %d once %s is taken" \
+        $number $within $kind $reach [expr {$within - 1}] $label]
     }
     new {
       lassign $words - name label pin
@@ -316,7 +337,7 @@ while {[gets $channel text] >= 0} {
       lassign $words - label how source
       set flop [cell_of $label]
       if {$how eq "like"} {
-        set net [free_leaf [[pin_of_cell $source RESET_B] getNet] $flop]
+        set net [free_leaf [[pin_of_cell $source RESET_B] getNet] $flop $::reset_levels]
       } elseif {$how eq "high"} {
         set net [net_of $source]
       } else {

@@ -4,7 +4,7 @@
 source flow/settings.tcl
 
 read_corner_libraries
-read_db $layout_dir/cts.odb
+read_db $layout_dir/spares.odb
 set ::clock_tree_built 1
 load_scenes
 set_thread_count $route_threads
@@ -43,10 +43,28 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_corner_timing groute_cts
 
+# Cells that the repair leaves alone are locked while its buffers are
+# legalized, so the registers keep their distance to the spare groups.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 check_placement -verbose
 save_stage route_global

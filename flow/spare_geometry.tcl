@@ -129,7 +129,9 @@ proc tie_output {inst} {
 # ------------------------------------------------------------------------------
 # ::free_gaps(ROW) holds the free intervals of a row in database units, and
 # ::row_info(ROW) its lower edge, upper edge, orientation, start and site width.
-proc free_row_space {block keepouts} {
+# With movable 1, logic cells that legalization may still move leave their
+# sites free, so that each group packs tightly and the logic makes room.
+proc free_row_space {block keepouts {movable 0}} {
   array unset ::free_gaps
   array unset ::row_info
   set rows [$block getRows]
@@ -145,6 +147,9 @@ proc free_row_space {block keepouts} {
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    if {$movable && [$inst getPlacementStatus] eq "PLACED" && ![is_spare $inst]} {
       continue
     }
     set box [$inst getBBox]

@@ -4,7 +4,7 @@
 source flow/settings.tcl
 source flow/spare_geometry.tcl
 
-load_stage place
+load_stage cts
 load_timing
 
 set block [ord::get_db_block]
@@ -265,7 +265,7 @@ foreach {edge pattern} $spare_edge_ports {
 # ------------------------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------------------------
-set free [free_row_space $block $keepouts]
+set free [free_row_space $block $keepouts 1]
 
 # Cells of one group, widest first, then its tie cells
 set group_cells {}
@@ -326,15 +326,30 @@ proc build_group {number x y} {
   }
 }
 
+# The groups hold their packed sites and the logic around them is legalized
+# out of the way. The stage follows the tree and its repairs, and the later
+# stages move no unchanged cell, so the reach below is measured where the
+# registers stay.
+proc legalize_spares {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_spare $inst]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+}
+
 set number 0
 foreach centre $centres {
   lassign $centre x y
   build_group $number $x $y
   incr number
 }
+global_connect
+legalize_spares
 
 # ------------------------------------------------------------------------------
-# Reach from the placed cells
+# Reach from the legal cells
 # ------------------------------------------------------------------------------
 # A register still out of reach gets a group at the candidate within half the
 # reach of it that reaches the most registers still out of reach
@@ -376,16 +391,16 @@ for {set round 0} {$round < 60} {incr round} {
   lappend centres [list $x $y "register"]
   build_group $number $x $y
   incr number
+  legalize_spares
 }
 if {[llength $missing] > 0} {
   error "[llength $missing] registers are still more than $spare_reach um from a group"
 }
 
 # ------------------------------------------------------------------------------
-# Legalization and protection
+# Protection
 # ------------------------------------------------------------------------------
 global_connect
-detailed_placement
 check_placement -verbose
 
 set spare_insts {}
