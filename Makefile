@@ -668,13 +668,17 @@ early:
 SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("files", {}); print(" ".join(files.values()))' 2>/dev/null)
 
 # The project's own checks follow the command's run, and every one of them
-# runs whatever the others gave. SIGNOFF_FLAGS may add --record.
+# runs whatever the others gave. SIGNOFF_FLAGS may add --record. The
+# metal-only rehearsal runs beside the command on PROOF_CORES of its own; its
+# make steps end within its first minutes, long before the own checks start
+# theirs in the same build folder.
 OWN_CHECKS    := latency latency-fault stream-time-fault bist-faults bist-faults-fault bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault metal-eco-read-fault metal-eco-mux-fault bist-power bist-power-fault \
                  handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells
 SIGNOFF_FLAGS ?=
+PROOF_CORES   := 4
 
 signoff: handoff
 	$(call require,FINAL_TARGET)
@@ -682,13 +686,19 @@ signoff: handoff
 	@for file in $(SIGNOFF_FILES); do \
 	    [[ -f $$file ]] || { echo "signoff: $$file is missing"; exit 1; }; \
 	done
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
+	$(MAKE) --no-print-directory metal-eco-proof SIGNOFF_CORES=$(PROOF_CORES) > $(BUILD)/signoff/metal-eco-proof.log 2>&1 & \
+	proof=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	failed=""; \
 	for check in signoff-base $(OWN_CHECKS); do \
 	    echo "=== signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	echo "=== signoff: make metal-eco-proof ($(BUILD)/signoff/metal-eco-proof.log)"; \
+	wait $$proof || failed="$$failed metal-eco-proof"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|ok|cells|line)' $(BUILD)/signoff/metal-eco-proof.log || true; \
 	echo "signoff: the command exited $$status; base grade and own checks failed:$${failed:- none}"; \
 	(( status == 0 )) && [[ -z $$failed ]]
 
@@ -696,11 +706,12 @@ signoff: handoff
 # Base grade
 # ------------------------------------------------------------------------------
 # The routed block of the 130 MHz grade is timed at 115 MHz with sign-off's
-# timing, power and IR checks, from a copy of design.json at 8.695 ns
+# timing, power and IR checks, and its bench runs on the RTL and on the
+# netlists at that period, from a copy of design.json at 8.695 ns
 BASE_DIR     := $(BUILD)/base-grade
 BASE_CONFIG  := signoff/cachalote_base.toml
 BASE_PERIOD  := 8.695
-BASE_CHECKS  := lock,timing,power,ir
+BASE_CHECKS  := lock,timing,power,ir,bench,gatesim
 
 .PHONY: signoff-base
 $(BASE_DIR)/design.json: design.json
