@@ -800,12 +800,14 @@
   // ---------------------------------------------------------------------------
   // Run: a count driven past 65535 in one long window
   // ---------------------------------------------------------------------------
+  // The window must hold 65,600 fe_clk cycles after the start offset at either
+  // grade, which is 213,209 cycles at 7.692 ns. 240,000 leaves 12% to spare.
   task automatic run_saturation();
-    model_config c = base_config(196608, 255, 255, 4'hF);
+    model_config c = base_config(240000, 255, 255, 4'hF);
     epoch_info e;
     longint start;
     c.thresh = {32'd20000, 32'd20000, 32'd20000};
-    watchdog_ns = 6.0e6;
+    watchdog_ns = 7.0e6;
     power_up();
     load_config(c);
     plan_exports('{0});
@@ -1005,6 +1007,44 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run outside the regression: 4 ms windows at the fast grade
+  // ---------------------------------------------------------------------------
+  task automatic run_window();
+    model_config c = base_config(520000, 1, 3, 4'h7);
+    epoch_info e;
+    c.m2     = {12'd200, 12'd300, 12'd400};
+    c.floor  = {16'h0080, 16'h0060, 16'h0040};
+    c.thresh = {32'd23040, 32'd17280, 32'd8640};
+    watchdog_ns = 4.0 * 520000.0 * core_period + 3.0e6;
+    power_up();
+    load_config(c);
+    plan_exports('{0, 2});
+    planned_closes = 4;
+    harmless_band = 3;
+    dropped_share = 15;
+    band_weight = '{3, 3, 2, 1};
+    random_sources(3);
+    source_share = 180;
+    traffic_rate = 1000;
+    enable_block();
+    wait_in_window(0, 0.01);
+    traffic_on = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      wait_in_window(k, 0.5);
+      random_sources(2 + k % 3);
+    end
+    wait_close(2);
+    finish_enable(2);
+
+    e = current_epoch();
+    if (e.closes < 3 || latency_frames < 3)
+      fail($sformatf("bench: %0d windows closed and %0d report latencies measured, 3 of each expected",
+                     e.closes, latency_frames));
+    note($sformatf("%0d windows of %0d cycles closed, %0d events accepted, largest report latency %0d cycles",
+                   e.closes, e.window, accepted_total, int'($ceil(latency_max / core_period))));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Selection
   // ---------------------------------------------------------------------------
   initial begin
@@ -1024,6 +1064,7 @@
       "bist":       run_bist();
       "long":       run_long();
       "floor":      run_floor();
+      "window":     run_window();
       "bist_fault": run_bist_fault();
       default: fail($sformatf("no run named %s", test_name));
     endcase
