@@ -24,7 +24,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 7.692},
+    {"port": "core_clk", "period_ns": 7.692, "target_ns": 7.692},
     {"port": "fe_clk", "period_ns": 25.0, "target_ns": 25.0},
     {"port": "ahb_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
