@@ -143,31 +143,35 @@ $(BENCH_DIR)/passed: $(BUILD)/stamps/bench
 .PHONY: bench
 bench: $(BENCH_DIR)/passed
 
-# Every run of the bench at the 130 MHz grade's core period. The saturation
-# run drives 65,600 events into one pixel within a window of 196,608 core
-# cycles, which needs a core period of 8.34 ns or more at one event per
-# fe_clk cycle, so it fails at 7.692 ns; this target is a listed miss and
-# stays out of make signoff.
-FAST_GRADE_PERIOD_NS := 7.692
-BENCH_FAST_DIR       := $(BUILD)/bench-130
+# $(call bench_list,RTL FILES,LIST)
+define bench_list
+printf '%s\n' -DFUNCTIONAL $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_MODELS) \
+    $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(1) $(BENCH_FILES) > $(2)
+endef
 
-.PHONY: bench-130
-bench-130: $(BENCH_DIR)/passed
-	rm -rf $(BENCH_FAST_DIR)
-	mkdir -p $(BENCH_FAST_DIR)
+# Every run of the bench at the base grade's core period
+BASE_PERIOD    := 8.695
+BENCH_BASE_DIR := $(BUILD)/bench-base
+
+.PHONY: bench-base
+bench-base: $(MACRO_SET)
+	rm -rf $(BENCH_BASE_DIR)
+	mkdir -p $(BENCH_BASE_DIR)
+	@[[ -n "$(BENCH_RUNS)" ]] || { echo "bench-base: design.json lists no run"; exit 1; }
+	$(call bench_list,$(RTL_FILES),$(BENCH_BASE_DIR)/files.f)
 	@failed=0; \
 	run() { \
-	    local log=$(BENCH_FAST_DIR)/run_$$2.log status=0; \
-	    $(SIMULATOR) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $$2 \
-	        $$1 +period_ns=$(FAST_GRADE_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	    local log=$(BENCH_BASE_DIR)/run_$$2.log status=0; \
+	    $(SIMULATOR) -f $(BENCH_BASE_DIR)/files.f --top $(BENCH_TOP) --seed $$2 \
+	        $$1 +period_ns=$(BASE_PERIOD) > $$log 2>&1 || status=$$?; \
 	    if (( status == 0 )) && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	        echo "bench-130: $$1 passed"; \
+	        echo "bench-base: $$1 passed"; \
 	    else \
-	        echo "bench-130: $$1 FAILED (exit $$status, $$log)"; grep -m 3 'ERROR\|BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	        echo "bench-base: $$1 FAILED (exit $$status, $$log)"; grep -m 3 'ERROR\|BENCH FAIL' $$log; failed=$$((failed + 1)); \
 	    fi; \
 	}; \
 	$(foreach run,$(BENCH_RUNS),run "$(BENCH_PLUSARGS_$(run))" $(run);) \
-	echo "bench-130: $$failed runs failed at $(FAST_GRADE_PERIOD_NS) ns"; \
+	echo "bench-base: $$failed runs failed at $(BASE_PERIOD) ns"; \
 	(( failed == 0 ))
 
 # Default stack factors of 16 and 16, 257 windows: too long for CI
@@ -218,6 +222,48 @@ bench-floor-fault: $(BENCH_DIR)/passed
 	@grep -Eq '^ERROR .* frame [0-9]+ status: expected 0x[0-9a-f]*[0-9a-f]{2}' $(FLOOR_FAULT_DIR)/floor.log
 	@grep -q '^BENCH FAIL' $(FLOOR_FAULT_DIR)/floor.log
 	@echo "bench-floor-fault: the run fails on a stack that leaves its floor"
+
+# Three windows of 520,000 cycles, 4 ms at the fast grade, with events across
+# every close and two exports, checked against the model as the runs of
+# design.json are. About 15 ms of core time keeps it out of design.json.
+WINDOW_DIR       := $(BUILD)/bench-window
+WINDOW_FAULT_DIR := $(BUILD)/bench-window-fault
+WINDOW_ARGS      := +test=window +seed=1 +period_ns=$(MAIN_PERIOD_NS)
+
+.PHONY: bench-window bench-window-fault
+bench-window: $(MACRO_SET)
+	rm -rf $(WINDOW_DIR)
+	mkdir -p $(WINDOW_DIR)
+	$(call bench_list,$(RTL_FILES),$(WINDOW_DIR)/files.f)
+	@status=0; start=$$SECONDS; \
+	$(SIMULATOR) -f $(WINDOW_DIR)/files.f --top $(BENCH_TOP) --seed 1 $(WINDOW_ARGS) \
+	    > $(WINDOW_DIR)/window.log 2>&1 || status=$$?; \
+	grep -E '^(NOTE .*windows of|ERROR|BENCH)' $(WINDOW_DIR)/window.log | head -n 6 || true; \
+	echo "bench-window: exit $$status after $$((SECONDS - start)) s"; \
+	(( status == 0 )) && grep -Eq '^NOTE .* [3-9] windows of 520000 cycles closed' $(WINDOW_DIR)/window.log && \
+	    grep -q '^BENCH PASS' $(WINDOW_DIR)/window.log && ! grep -q 'BENCH FAIL' $(WINDOW_DIR)/window.log
+
+# A copy of frame control whose windows are one cycle short must fail the
+# same run on the first record after close 0, and on the export of frame 2,
+# two cycles early against that of frame 0.
+bench-window-fault: $(MACRO_SET)
+	rm -rf $(WINDOW_FAULT_DIR)
+	mkdir -p $(WINDOW_FAULT_DIR)
+	sed "s/window_m1 <= window - 20'd1;/window_m1 <= window - 20'd2;/" rtl/frame_ctrl.sv \
+	    > $(WINDOW_FAULT_DIR)/frame_ctrl.sv
+	@! cmp -s rtl/frame_ctrl.sv $(WINDOW_FAULT_DIR)/frame_ctrl.sv
+	$(call bench_list,$(patsubst rtl/frame_ctrl.sv,$(WINDOW_FAULT_DIR)/frame_ctrl.sv,$(RTL_FILES)),$(WINDOW_FAULT_DIR)/files.f)
+	@grep -qx '$(WINDOW_FAULT_DIR)/frame_ctrl.sv' $(WINDOW_FAULT_DIR)/files.f
+	$(SIMULATOR) -f $(WINDOW_FAULT_DIR)/files.f --top $(BENCH_TOP) --seed 1 $(WINDOW_ARGS) \
+	    > $(WINDOW_FAULT_DIR)/window.log 2>&1 || true
+	@grep -E '^(ERROR|BENCH)' $(WINDOW_FAULT_DIR)/window.log | head -n 4 || true
+	@awk '/record timing: record 0x[0-9a-f]+ offered [0-9]+ cycles after close 0, before any the model gives/ \
+	    { if ($$10 >= 520000) found = 1 } END { exit !found }' $(WINDOW_FAULT_DIR)/window.log \
+	    || { echo "bench-window-fault: no record after close 0 came before the model's"; exit 1; }
+	@grep -q 'export of frame 2 began 1039998 cycles after that of frame 0, expected 1040000' $(WINDOW_FAULT_DIR)/window.log \
+	    || { echo "bench-window-fault: the export of frame 2 was not found two cycles early"; exit 1; }
+	@grep -q '^BENCH FAIL' $(WINDOW_FAULT_DIR)/window.log
+	@echo "bench-window-fault: the run fails on windows one cycle short"
 
 # ------------------------------------------------------------------------------
 # Memory test on faulty banks
@@ -669,7 +715,7 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 
 # The project's own checks follow the command's run, and every one of them
 # runs whatever the others gave. SIGNOFF_FLAGS may add --record.
-OWN_CHECKS    := latency latency-fault stream-time-fault bist-faults bist-faults-fault bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
+OWN_CHECKS    := bench-base bench-window bench-window-fault latency latency-fault stream-time-fault bist-faults bist-faults-fault bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault metal-eco-read-fault metal-eco-mux-fault bist-power bist-power-fault \
@@ -699,7 +745,6 @@ signoff: handoff
 # timing, power and IR checks, from a copy of design.json at 8.695 ns
 BASE_DIR     := $(BUILD)/base-grade
 BASE_CONFIG  := signoff/cachalote_base.toml
-BASE_PERIOD  := 8.695
 BASE_CHECKS  := lock,timing,power,ir
 
 .PHONY: signoff-base
@@ -718,7 +763,7 @@ signoff-base: $(BASE_DIR)/design.json
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
+CI_STEPS := signoff-function bench-base bench-window withdrawn latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
             floorplan-check scan-shift-placed scan-shift-ordered equiv-order
 
 .PHONY: ci
