@@ -13,7 +13,7 @@ BIST_POWER_HARNESS   := tb/power/power_window.sv
 BIST_POWER_MACRO     := RM_IHPSG13_1P_512x64_c2_bm_bist
 BIST_POWER_VCD       := $(BIST_POWER_DIR)/activity.vcd
 BIST_POWER_LOG       := $(BIST_POWER_DIR)/simulation.log
-BIST_POWER_PERIOD_NS  = $(FAST_GRADE_PERIOD_NS)
+BIST_POWER_PERIOD_NS  = $(MAIN_PERIOD_NS)
 
 # The window is the March C- of BIST_POWER_BANK, which the harness finds at
 # the macro pins as that bank takes over from the one before it. Bank 4
