@@ -27,9 +27,8 @@ vars = { CACHALOTE_GRADE = "130" }
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
-# design.json gives the bench the base grade's 8.695 ns, at which every run of
-# the locked bench passes; the workload that gives power runs at the fast
-# grade's period, which the first +period_ns sets
+# The workload that gives power runs at the fast grade's period, as
+# design.json gives it to every run of the bench
 [power]
 workload = "test=workload +period_ns=7.692"
 
