@@ -811,9 +811,9 @@ failed are in the table below.
        enable. The RTL keeps one reset value, since it serves both
        grades, and a strap input would change the ports.
      - The window length in cycles is compared with the reference model
-       by the locked bench's stream checks, in sign-off at 8.695 ns and in
-       ``make bench-130`` at 7.692 ns, where the saturation run fails for
-       a cause of its own (specification section 13.7).
+       by the locked bench's stream checks, in sign-off at 7.692 ns and in
+       ``make bench-base`` at 8.695 ns, and with WINDOW at 520,000 at
+       7.692 ns by ``make bench-window`` (integration notes, section 12.3).
    * - D2
      - The balancing only adds buffers, so a bank at 2.26 to 2.38 ns could
        not be brought 0.3 ns ahead of a latest group at 2.44 ns; and the

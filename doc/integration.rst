@@ -586,10 +586,10 @@ the lock of the testbench and limits, the outline goal and the nine rebuilt
 views; frozen, levels, faults and record had nothing to judge. The base
 grade's run on the same routed block (``make signoff-base``) passed
 sign-off's timing, power and IR checks at 8.695 ns. Every own check passed,
-and each of their fault targets failed as it must. The locked bench runs at
-8.695 ns in sign-off; at 7.692 ns its saturation run fails and the other
-nine pass (section 12.1). The rehearsal of a metal-only change passed again
-on the new layout.
+and each of their fault targets failed as it must. The locked bench ran at
+8.695 ns in that sign-off; at 7.692 ns its saturation run failed and the
+other nine passed (section 12.1). The rehearsal of a metal-only change
+passed again on the new layout.
 
 The run record is runs/r21_signoff.rst. Run r19 timed release 1.3's layout
 at 7.692 ns (runs/r19_grade_130.rst), and run r20 was the first whole run of
@@ -719,12 +719,14 @@ command that continuous integration calls (.ci/run).
    * - command
      - result
    * - ``make ci``
-     - The test command: lock, design, bench and mutation sign-off, the
-       withdrawn shape at link, the latency bench, the four-state reset
-       check of the RTL, synthesis, the layout through the clock tree stage,
-       equivalence, the early sign-off, the floorplan check, the scan shift
-       of the placed netlist and of the clock-ordered chains, and the proof
-       of the clock-ordered netlist against the placed one.
+     - The test command: lock, design, bench and mutation sign-off, every
+       bench run at the base grade's 8.695 ns, the run of 4 ms windows at
+       7.692 ns, the withdrawn shape at link, the latency bench, the
+       four-state reset check of the RTL, synthesis, the layout through the
+       clock tree stage, equivalence, the early sign-off, the floorplan
+       check, the scan shift of the placed netlist and of the clock-ordered
+       chains, and the proof of the clock-ordered netlist against the
+       placed one.
    * - ``make synth``
      - The netlist and the cell count by unit in build/synth/.
    * - ``make bench``
@@ -752,10 +754,13 @@ command that continuous integration calls (.ci/run).
      - The base grade: sign-off's timing, power and IR checks of the routed
        block at 115 MHz (signoff/cachalote_base.toml), in
        build/signoff/base/.
-   * - ``make bench-130``
-     - Every bench run at the 130 MHz grade's 7.692 ns. It is a listed miss,
-       since the saturation run fails at that period (section 12.1), and
-       not part of ``make signoff``.
+   * - ``make bench-base``
+     - Every bench run at the base grade's 8.695 ns, as ``make bench`` runs
+       them at design.json's 7.692 ns.
+   * - ``make bench-window``
+     - The run outside design.json that writes 520,000 to WINDOW at
+       7.692 ns and checks three 4 ms windows against the model
+       (section 12.3), with its fault target ``bench-window-fault``.
    * - ``make latency``
      - Every bank access against the reference model's cycles
        (specification section 2.5).
@@ -830,7 +835,8 @@ Each own check has a fault target (``latency-fault``,
 ``clock_report_fault``, ``gating_report_fault``, ``check_floorplan_fault``,
 ``eco-proof-fault``, ``spare_report_fault``, ``metal-eco-fault``,
 ``metal-eco-read-fault``, ``scan-shift-spare-fault``,
-``handoff-check-fault``, ``bench-floor-fault``) that passes only if the
+``handoff-check-fault``, ``bench-floor-fault``, ``bench-window-fault``)
+that passes only if the
 check fails on a bad input. build/ is a scratch folder. Every stage redoes
 itself when the content of its inputs changes, and not when only their
 dates do.
@@ -838,23 +844,22 @@ dates do.
 12 Known limits
 ===============
 
-Each item below is open or a known weakness of the block, with its reason.
-signoff/pending holds the rows that sign-off reads.
+Each item below is open or a known weakness of the block, with its reason,
+except items 12.1 and 12.3, which are closed and say how. signoff/pending
+holds the rows that sign-off reads.
 
 12.1 Locked bench at 130 MHz
 ----------------------------
 
-Nine of the locked bench's ten runs pass at 7.692 ns, and the saturation
-run fails (``make bench-130``, run r20). The run drives 65,600 events into
-one pixel, one per fe_clk cycle, and expects the band count to saturate
-within a window of 196,608 core cycles, which lasts long enough only at a
-core period of 8.34 ns or more. At 7.692 ns the window holds at most 60,480
-events and shadow_sat stays 0, as the specification asks (specification
-section 13.7). Sign-off therefore runs the bench at the base grade's
-8.695 ns (design.json's period), where every run passes, with the timing
-target at 7.692 ns and the power workload run at 7.692 ns. signoff/pending
-lists it as the project's row bench_130mhz. The claim that the bench holds
-at any period because it counts cycles does not hold for this run.
+Closed. Up to release 1.5 the saturation run failed at 7.692 ns, because its
+window of 196,608 core cycles could not hold the 65,600 events that must
+saturate a band count, so sign-off ran the bench at the base grade's
+8.695 ns. The run now writes 240,000 to WINDOW, which holds the events at
+either grade (specification section 13.7), and design.json gives the bench
+7.692 ns. In the development runs of release 1.6 every run of the bench
+passed at 7.692 ns (``make bench``, and sign-off's own bench with
+``--only design,bench``) and at 8.695 ns (``make bench-base``). ``make ci``
+and ``make signoff`` run both periods.
 
 12.2 Clock skew margin
 ----------------------
@@ -866,10 +871,18 @@ that loads a leaf has 56 ps before the clock script fails.
 12.3 WINDOW at 130 MHz
 ----------------------
 
-At 130 MHz the WINDOW reset value gives 3.538 ms windows, so software must
-write 520,000 (section 1.1; interface document, section 4.1; design review,
-case D1). No test writes 520,000 at 7.692 ns. The bench checks the window
-length in cycles against the model.
+Closed. At 130 MHz the WINDOW reset value gives 3.538 ms windows, so
+software must write 520,000 (section 1.1; interface document, section 4.1;
+design review, case D1). ``make bench-window`` writes 520,000 at 7.692 ns
+and closes three windows with events across every close and two exports,
+and checks each frame, record and record time against the model as the
+other runs do. In the development runs of release 1.6 it closed 3 windows
+with 577,577 events, every one of its 149 records came in the cycle that
+the model gives, and the largest report latency was 45,240 cycles. Its
+fault target ``make bench-window-fault`` runs the same run on a copy of
+frame control whose windows are one cycle short. It failed as it must, on
+the first record after close 0 and on the export of frame 2, which began
+two cycles early.
 
 12.4 Synchronizer MTBF
 ----------------------
@@ -1080,7 +1093,9 @@ case 1).
 The bench runs take 52 s in all in sign-off's simulator (run r13; 75 s in
 r15, 64 s in r18 and 87 s in r21, the last two with other runs beside
 them), over the 40 s above which the command notes that gatesim and mutants
-are slow.
+are slow. At 7.692 ns, with the saturation run's window of 240,000 cycles,
+they took 102 s in the development runs of release 1.6 (``signoff run``
+with ``--only design,bench``).
 
 12.25 Models of the checks
 --------------------------

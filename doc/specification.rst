@@ -1841,17 +1841,23 @@ script on the test's activity (section 14.10).
 ------------------------------
 
 The locked bench counts cycles, and its checks follow the reference model
-cycle by cycle, but one run depends on the ratio of the clocks. The
-saturation run drives 65,600 events into one pixel within a window of
-196,608 core cycles, at most one event per fe_clk cycle, and expects the
-band count to saturate in that window. This needs 65,600 x 25 ns = 1.64 ms,
-a core period of at least 8.34 ns, so at 7.692 ns the window closes first
-and the run fails on the missing shadow_sat flag (run r20). The block
-behaves as specified, since a window of 196,608 cycles at 130 MHz holds at
-most 60,480 events. design.json therefore gives the bench the base grade's
-8.695 ns, at which every run passes, and the timing target of 7.692 ns.
-``make bench-130`` runs every bench run at 7.692 ns and stays a listed
-miss for the saturation run.
+cycle by cycle, but the saturation run depends on the ratio of the clocks.
+It drives 65,600 events into one pixel, at most one per fe_clk cycle, and
+expects the band count to saturate within one window. That takes 65,600 x 25
+ns = 1.64 ms, or 213,209 cycles at 7.692 ns, and the events start up to
+about 600 cycles after the window opens and stop about 100 cycles before it
+closes. The run therefore writes 240,000 to WINDOW, which lasts 1.846 ms at
+7.692 ns and 2.087 ms at 8.695 ns, and leaves about 26,000 cycles (12%) to
+spare at the fast grade. With a window of 196,608 cycles the run failed at
+7.692 ns on the missing shadow_sat flag (run r20). Its second enable writes
+110,000 to WINDOW and must drop more than 32,768 events in the first window,
+which holds about 33,600 events at 7.692 ns.
+
+design.json gives the bench the fast grade's 7.692 ns, so sign-off's bench,
+gate-level runs and power activity run at 130 MHz. Every run of the bench
+passes at 7.692 ns (``make bench``) and at 8.695 ns (``make bench-base``).
+``make bench-window`` writes 520,000 to WINDOW at 7.692 ns and checks three
+4 ms windows with events against the model.
 
 13.8 Sign-off of both grades
 ----------------------------

@@ -42,12 +42,13 @@ run's commit. Run r25 is the whole sign-off of commit a8856c8, release 1.5,
 at 130 MHz, with the base grade's run on the same layout. Every figure of
 this README comes from r25 unless the table names another.
 
-**Closed:** every target below but three, the memory test of release 1.5, the
+**Closed:** every target below but two, the memory test of release 1.5, the
 power and gating targets of release 1.1, the scan order, capture and ECO cell targets of release 1.3, the
 130 MHz grade and the base grade on its layout (release 1.4), the outline of
-the RTL freeze, the hand-off views and their read-back. **Open:** the spare
-reach (150.5 um against 150 um), the metal-only rehearsal on this layout
-(not finished) and the locked bench at 7.692 ns, with the items below.
+the RTL freeze, the hand-off views and their read-back, and in the
+development of release 1.6 the locked bench at 7.692 ns and the 4 ms window
+at 130 MHz. **Open:** the spare reach (150.5 um against 150 um) and the
+metal-only rehearsal on this layout (not finished), with the items below.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -68,7 +69,8 @@ reach (150.5 um against 150 um), the metal-only rehearsal on this layout
 | sustained input | at most 1.0 fe_clk cycle per event | 1.000 | r25 bench |
 | window close to frame record | under 48,000 cycles | 45,007 (346 us at 130 MHz, 391 us at 115 MHz) | r25 bench |
 | record timing and store port latencies | as the model and the earlier architecture | every record of every bench run; every access at all ten banks (integration notes, section 3) | r25 |
-| locked bench at 7.692 ns (release 1.4) | every run passes | 10 of 11; the saturation run cannot fill its 196,608-cycle window below 8.34 ns (open items) | `make bench-130` on the release's bench |
+| locked bench at 7.692 ns (release 1.4) | every run passes | 11 of 11 at 7.692 ns, design.json's period, and 11 of 11 at 8.695 ns; the saturation run's window is 240,000 cycles (10 of 11 at 7.692 ns with 196,608 in release 1.5) | `make bench`, `make bench-base`, development runs of release 1.6 |
+| WINDOW at 520,000, 130 MHz | three 4 ms windows with events against the model | 3 windows, 577,577 events, every record in the model's cycle, report latency 45,240 cycles; its fault target (windows one cycle short) failed | `make bench-window`, development runs of release 1.6 |
 | coverage | 90% of lines and branches | 98.61% of lines, 96.31% of branches | r25 |
 | mutants | caught by the bench | 86.7%, 26 of 30 (control 90.0%, 18 of 20); six survivors (open items) | r25 |
 | power, workload, typical corner | at most 38 mW | 33.5 mW at 130 MHz (clock network 13.5 mW, banks 3.6 mW); 30.5 mW at 115 MHz | r25 |
@@ -93,9 +95,7 @@ Each line is open or a known weakness; the integration notes, section 12
 (Known limits), give each in full. signoff/pending holds the rows that
 sign-off reads.
 
-- Bench at 130 MHz: the saturation run fails at 7.692 ns, so sign-off runs the bench at 8.695 ns (integration notes, section 12.1).
 - Skew 0.544 ns against the 0.6 ns limit leaves a metal-only change 56 ps (integration notes, section 12.2).
-- At 130 MHz software must write 520,000 to WINDOW; no test does (integration notes, section 12.3).
 - Synchronizer MTBF not computed: the kit gives no metastability constants (integration notes, section 12.4).
 - Base grade checked for timing, power and IR alone, verdict PARTIAL by design (integration notes, section 12.5).
 - Size 45,115 cells against the planned 31,000; the specification corrects the plan (integration notes, section 12.6).
@@ -135,6 +135,7 @@ checker, which [tools/README.rst](tools/README.rst) names.
 | `make ci` | the test command, which CI calls (.ci/run) |
 | `make synth` | netlist and cell count by unit in build/synth/ |
 | `make bench` | every bench run under the simulator |
+| `make bench-base` | every bench run at the base grade's 8.695 ns |
 | `make final` | every layout stage to the routed DEF, netlist and GDS in build/pnr/ |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run at 130 MHz, the base grade's run, then the project's own checks |
 | `make signoff-base` | the base grade's timing, power and IR checks at 115 MHz |
