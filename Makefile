@@ -149,9 +149,10 @@ printf '%s\n' -DFUNCTIONAL $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_MODEL
     $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(1) $(BENCH_FILES) > $(2)
 endef
 
-# Every run of the bench at the base grade's core period
+# Every run of the bench at the base grade's core period, BENCH_JOBS at a time
 BASE_PERIOD    := 8.695
 BENCH_BASE_DIR := $(BUILD)/bench-base
+BENCH_JOBS     := 4
 
 .PHONY: bench-base
 bench-base: $(MACRO_SET)
@@ -159,18 +160,25 @@ bench-base: $(MACRO_SET)
 	mkdir -p $(BENCH_BASE_DIR)
 	@[[ -n "$(BENCH_RUNS)" ]] || { echo "bench-base: design.json lists no run"; exit 1; }
 	$(call bench_list,$(RTL_FILES),$(BENCH_BASE_DIR)/files.f)
-	@failed=0; \
-	run() { \
-	    local log=$(BENCH_BASE_DIR)/run_$$2.log status=0; \
+	@launch() { \
+	    local status=0; \
 	    $(SIMULATOR) -f $(BENCH_BASE_DIR)/files.f --top $(BENCH_TOP) --seed $$2 \
-	        $$1 +period_ns=$(BASE_PERIOD) > $$log 2>&1 || status=$$?; \
-	    if (( status == 0 )) && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        $$1 +period_ns=$(BASE_PERIOD) > $(BENCH_BASE_DIR)/run_$$2.log 2>&1 || status=$$?; \
+	    echo $$status > $(BENCH_BASE_DIR)/run_$$2.status; \
+	}; \
+	$(foreach run,$(BENCH_RUNS),while (( $$(jobs -rp | wc -l) >= $(BENCH_JOBS) )); do wait -n || true; done; \
+	    launch "$(BENCH_PLUSARGS_$(run))" $(run) &) \
+	wait; \
+	failed=0; \
+	verdict() { \
+	    local log=$(BENCH_BASE_DIR)/run_$$2.log status=$$(cat $(BENCH_BASE_DIR)/run_$$2.status 2>/dev/null || echo missing); \
+	    if [[ $$status == 0 ]] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "bench-base: $$1 passed"; \
 	    else \
 	        echo "bench-base: $$1 FAILED (exit $$status, $$log)"; grep -m 3 'ERROR\|BENCH FAIL' $$log; failed=$$((failed + 1)); \
 	    fi; \
 	}; \
-	$(foreach run,$(BENCH_RUNS),run "$(BENCH_PLUSARGS_$(run))" $(run);) \
+	$(foreach run,$(BENCH_RUNS),verdict "$(BENCH_PLUSARGS_$(run))" $(run);) \
 	echo "bench-base: $$failed runs failed at $(BASE_PERIOD) ns"; \
 	(( failed == 0 ))
 
