@@ -525,31 +525,31 @@ bench's opens the gates more often and draws more.
 9 Spare cells
 =============
 
-The block holds 114 groups of spare cells for metal-only changes
-(specification section 12), placed before the clock tree and held in place
+The block holds 110 groups of spare cells for metal-only changes
+(specification section 12), placed after the clock tree and held in place
 since. Each group has the cells below; every input is tied low to one of
 the group's own three sg13g2_tielo cells and every output is open, so a
 spare flop sits in reset, unclocked and on no scan chain. The figures are
-those of the spare report of run r21 (``make spare_report``).
+those of the spare report of run r27 (``make spare_report``).
 
 ==================== ===== ==========
 cell                 count in block
 ==================== ===== ==========
-sg13g2_sdfrbpq_1     1     114
-sg13g2_mux2_1        1     114
-sg13g2_nand2_1       2     228
-sg13g2_nor2_1        1     114
-sg13g2_inv_1         1     114
-sg13g2_a21oi_1       1     114
-sg13g2_o21ai_1       1     114
-sg13g2_buf_2         1     114
-sg13g2_dlygate4sd3_1 1     114
-sg13g2_tielo         3     342
+sg13g2_sdfrbpq_1     1     110
+sg13g2_mux2_1        1     110
+sg13g2_nand2_1       2     220
+sg13g2_nor2_1        1     110
+sg13g2_inv_1         1     110
+sg13g2_a21oi_1       1     110
+sg13g2_o21ai_1       1     110
+sg13g2_buf_2         1     110
+sg13g2_dlygate4sd3_1 1     110
+sg13g2_tielo         3     330
 ==================== ===== ==========
 
-The 1,482 spare cells are 2.77% of the 53,431 placed cells. Every register
-lies within 150 um of a complete group (149.9 um at worst). Each bank channel
-holds three to five groups (37 in all), the spine 77, and the pins of each
+The 1,430 spare cells are 2.41% of the 59,346 placed cells. Every register
+lies within 150 um of a complete group (138.7 um at worst). Each bank channel
+holds three to five groups (40 in all), the spine 70, and the pins of each
 edge have a group within 100 um of their middle. The place of each group is
 listed by ``make spare_report`` in build/pnr/reports/spares_groups.tsv, and
 doc/layout_spares.png marks them on the routed layout.
@@ -561,7 +561,7 @@ The base layers of the block's GDS, its pins and its outline stay as they
 are, so the chip's base masks are unchanged. The chip then takes a new GDS,
 netlist and SPEF of the block, and a new timing view if the change touches a
 port's path. The stage was rehearsed on a planted change of one register and
-four gates in runs r15, r18 and r21 (specification section 12.7).
+four gates in runs r15, r18, r21 and r27 (specification section 12.7).
 
 10 Releases and RTL freeze
 ==========================
@@ -845,7 +845,7 @@ dates do.
 ===============
 
 Each item below is open or a known weakness of the block, with its reason,
-except items 12.1 and 12.3, which are closed and say how. signoff/pending
+except items 12.1, 12.3 and 12.27, which are closed and say how. signoff/pending
 holds the rows that sign-off reads.
 
 12.1 Locked bench at 130 MHz
@@ -864,9 +864,10 @@ and ``make signoff`` run both periods.
 12.2 Clock skew margin
 ----------------------
 
-The skew over every core_clk sink is 0.544 ns against the 0.6 ns limit,
-since the bank clock pins lead by design (section 5). A metal-only change
-that loads a leaf has 56 ps before the clock script fails.
+The skew over every core_clk sink is 0.516 ns against the 0.6 ns limit
+(run r27; 0.476 ns in r25), since the bank clock pins lead by design
+(section 5). A metal-only change that loads a leaf has 84 ps before the
+clock script fails.
 
 12.3 WINDOW at 130 MHz
 ----------------------
@@ -1006,9 +1007,15 @@ and four gates (specification section 12.7). A change at a bank input,
 whose hold needs several delay cells from more than one group, and a spare
 flop joined to a gated leaf were not rehearsed (design review, cases S1 and
 S7). The spare flop leaf rule that skips bank and gate clock nets was not
-seen to act, since the rehearsal's leaf has room (case D3). A group holds
-one flop and one delay cell and no antenna diode (section 9), so a larger
-change takes cells from neighbouring groups or needs new base layers.
+seen to act, since the rehearsal's leaf has room (case D3). On the layout of
+release 1.6 the reset net of the anchor register was full, and the stage
+joined the spare flop's reset to a net of the same reset tree one level
+higher, which the rehearsal's checks passed. Within 150 um of the anchor lies
+exactly one free spare of each kind that the patch uses, all of one group,
+so a second change near the north edge takes its cells from groups farther
+away or from a group that the first change left. A group holds one flop and
+one delay cell and no antenna diode (section 9), so a larger change takes
+cells from neighbouring groups or needs new base layers.
 
 12.14 Rebuild of a released base
 --------------------------------
@@ -1140,14 +1147,17 @@ The memory test has these known limits:
 12.27 Spare reach
 -----------------
 
-One register of 9,075 lies 150.5 um from the farthest cell of its nearest
-complete spare group, against the 150 um target of release 1.2 (run r25).
-Group centres chosen for 125 um left 151.1 um (run r23), and for 120 um
-150.5 um: the registers move in the legalization after the spare stage, and
-the group's cells spread further in the spine, denser since the memory
-test (60.8% utilization). No third layout was tried before the release.
-A metal-only change at that register takes a spare 0.5 um beyond the
-reach, or the next group.
+Closed. In release 1.5 one register lay 150.5 um from its nearest complete
+spare group, against the 150 um target (run r25). The spare stage then came
+before the clock tree, whose legalization moved 1,308 registers by up to
+31 um, and the groups, fitted into leftover gaps of the dense spine, spread
+to 20 x 19 um on average and 65 x 49 um at most. Since release 1.6 the stage
+follows the tree and its repairs, packs each group into the sites nearest
+its centre and moves the logic out of them, and measures the reach after
+that legalization; the route stage locks every cell that its repair leaves
+unchanged (specification section 12.4). In run r27 the 110 groups span
+13.4 x 13.8 um on average and every register lies within 138.7 um of a
+group.
 
 13 Memory test
 ==============

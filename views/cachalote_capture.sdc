@@ -17,9 +17,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.837       2.567      1.238       1.120
-# ahb_clk         3.149       2.850      1.327       1.201
-# fe_clk          3.267       2.955      1.344       1.216
+# core_clk        2.605       2.357      1.153       1.043
+# ahb_clk         2.920       2.642      1.233       1.116
+# fe_clk          3.049       2.759      1.254       1.135
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -60,42 +60,42 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  14.267 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.216 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.045 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.344 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  14.049 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.135 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.241 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.254 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 9.0, output min 0.0
-set_input_delay  -clock ahb_clk  -max  13.149 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.201 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.150 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.327 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.920 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.116 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.358 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.233 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.737 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   1.120 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   1.733 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.238 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.505 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   1.043 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   1.943 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.153 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Scan chains, core_clk, ahb_clk, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock core_clk -max  12.837 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock ahb_clk  -max  13.149 -add_delay [get_ports {scan_en scan_in[7]}]
-set_input_delay  -clock fe_clk   -max  13.267 -add_delay [get_ports {scan_en scan_in[6]}]
-set_input_delay  -clock core_clk -min   1.120 -add_delay [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock ahb_clk  -min   1.201 -add_delay [get_ports {scan_en scan_in[7]}]
-set_input_delay  -clock fe_clk   -min   1.216 -add_delay [get_ports {scan_en scan_in[6]}]
-set_output_delay -clock core_clk -max   7.433 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock ahb_clk  -max   7.150 [get_ports {scan_out[7]}]
-set_output_delay -clock fe_clk   -max   7.045 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min  -1.238 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock ahb_clk  -min  -1.327 [get_ports {scan_out[7]}]
-set_output_delay -clock fe_clk   -min  -1.344 [get_ports {scan_out[6]}]
+set_input_delay  -clock core_clk -max  12.605 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -max  12.920 -add_delay [get_ports {scan_en scan_in[7]}]
+set_input_delay  -clock fe_clk   -max  13.049 -add_delay [get_ports {scan_en scan_in[6]}]
+set_input_delay  -clock core_clk -min   1.043 -add_delay [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -min   1.116 -add_delay [get_ports {scan_en scan_in[7]}]
+set_input_delay  -clock fe_clk   -min   1.135 -add_delay [get_ports {scan_en scan_in[6]}]
+set_output_delay -clock core_clk -max   7.643 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -max   7.358 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -max   7.241 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min  -1.153 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -min  -1.233 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -min  -1.254 [get_ports {scan_out[6]}]
