@@ -1154,10 +1154,11 @@ before the clock tree, whose legalization moved 1,308 registers by up to
 to 20 x 19 um on average and 65 x 49 um at most. Since release 1.6 the stage
 follows the tree and its repairs, packs each group into the sites nearest
 its centre and moves the logic out of them, and measures the reach after
-that legalization; the route stage locks every cell that its repair leaves
-unchanged (specification section 12.4). In run r27 the 110 groups span
-13.4 x 13.8 um on average and every register lies within 138.7 um of a
-group.
+that legalization (specification section 12.4). In run r27 the 110 groups
+span 13.4 x 13.8 um on average and every register lies within 138.7 um of a
+group. The route stage's timing repair still moves registers after the
+spare stage, 177 by up to 3.8 um, which that margin covers but no rule of
+the flow bounds.
 
 13 Memory test
 ==============

@@ -1536,9 +1536,10 @@ database after the tree and its repairs:
   are then FIRM, and ``detailed_placement`` moves the logic out of their
   sites. The reach is measured after this legalization.
 - The route stage locks every cell that its repair leaves unchanged while it
-  legalizes the repair's buffers, as the ECO stage does for its hold cells,
-  so that no register moves after the spare stage unless the repair resizes
-  it.
+  legalizes the repair's buffers, as the ECO stage does for its hold cells.
+  The repair itself still moves and resizes cells: in run r27 it moved 177
+  registers by up to 3.8 um after the spare stage, within the reach's margin
+  of 11.3 um.
 - Every spare gate and tie cell is ``dont_touch``, so that no repair resizes,
   buffers or removes it. A ``dont_touch`` flop stops the tree builder, so the
   spare flops are not marked; no repair acts on them, since their clock is on
