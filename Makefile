@@ -721,16 +721,17 @@ early:
 # this target stops here, never with a pass.
 SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("files", {}); print(" ".join(files.values()))' 2>/dev/null)
 
-# The project's own checks follow the command's run, and every one of them
-# runs whatever the others gave. SIGNOFF_FLAGS may add --record. The
-# metal-only rehearsal runs beside the command on PROOF_CORES of its own; its
-# make steps end within its first minutes, long before the own checks start
-# theirs in the same build folder.
+# The project's own checks run beside the command, each whatever the others
+# gave, but the two closure path reports, which read the command's
+# extraction, and the base grade come after it. The metal-only rehearsal's
+# copies are built first; its sign-off then runs beside both on PROOF_CORES
+# of its own and takes no make step. SIGNOFF_FLAGS may add --record.
 OWN_CHECKS    := bench-base bench-window bench-window-fault latency latency-fault stream-time-fault bist-faults bist-faults-fault bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault metal-eco-read-fault metal-eco-mux-fault bist-power bist-power-fault \
                  handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells
+OWN_CHECKS_AFTER := closure-paths closure-paths-base
 SIGNOFF_FLAGS ?=
 PROOF_CORES   := 4
 
@@ -741,18 +742,28 @@ signoff: handoff
 	    [[ -f $$file ]] || { echo "signoff: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(BUILD)/signoff
-	@status=0; \
-	$(MAKE) --no-print-directory metal-eco-proof SIGNOFF_CORES=$(PROOF_CORES) > $(BUILD)/signoff/metal-eco-proof.log 2>&1 & \
-	proof=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
-	failed=""; \
-	for check in signoff-base $(OWN_CHECKS); do \
+	@status=0; failed=""; proof=""; \
+	$(MAKE) --no-print-directory metal-eco-proof-build || failed="$$failed metal-eco-proof"; \
+	if [[ -z $$failed ]]; then \
+	    $(MAKE) --no-print-directory metal-eco-proof-check SIGNOFF_CORES=$(PROOF_CORES) \
+	        > $(BUILD)/signoff/metal-eco-proof.log 2>&1 & proof=$$!; \
+	fi; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff/command.log 2>&1 & command=$$!; \
+	for check in $(filter-out $(OWN_CHECKS_AFTER),$(OWN_CHECKS)); do \
+	    echo "=== signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	wait $$command || status=$$?; \
+	echo "=== signoff: the command ($(BUILD)/signoff/command.log)"; \
+	cat $(BUILD)/signoff/command.log; \
+	for check in signoff-base $(OWN_CHECKS_AFTER); do \
 	    echo "=== signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "=== signoff: make metal-eco-proof ($(BUILD)/signoff/metal-eco-proof.log)"; \
-	wait $$proof || failed="$$failed metal-eco-proof"; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|ok|cells|line)' $(BUILD)/signoff/metal-eco-proof.log || true; \
+	if [[ -n $$proof ]]; then wait $$proof || failed="$$failed metal-eco-proof"; fi; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|ok|FAIL)' $(BUILD)/signoff/metal-eco-proof.log || true; \
 	echo "signoff: the command exited $$status; base grade and own checks failed:$${failed:- none}"; \
 	(( status == 0 )) && [[ -z $$failed ]]
 

@@ -93,7 +93,13 @@ PROOF_DIR    := $(BUILD)/metal-eco-proof
 PROOF_CONFIG := signoff/metal_eco_proof.toml
 PROOF_CHECKS := lock,frozen,equiv,rtl,routing,antenna,drc,lvs,slack,electrical,parasitics,corners,clocks,placement
 
-metal-eco-proof: $(LAYOUT_DIR)/fill.odb $(LAYOUT_DIR)/final.def $(MACRO_SET)
+# metal-eco-proof-build makes the copies; metal-eco-proof-check reads only
+# them and runs no make step, so make signoff can run it beside other targets.
+.PHONY: metal-eco-proof-build metal-eco-proof-check
+metal-eco-proof: metal-eco-proof-build
+	$(MAKE) --no-print-directory metal-eco-proof-check
+
+metal-eco-proof-build: $(LAYOUT_DIR)/fill.odb $(LAYOUT_DIR)/final.def $(MACRO_SET)
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/synth
 	cp -r rtl $(PROOF_DIR)/rtl
@@ -105,6 +111,10 @@ metal-eco-proof: $(LAYOUT_DIR)/fill.odb $(LAYOUT_DIR)/final.def $(MACRO_SET)
 	    resets=$(subst $(space),$(comma),$(RESET_PORTS)) $(addprefix $(PROOF_DIR)/,$(RTL_FILES)) \
 	    > $(PROOF_DIR)/synth/synth.log 2>&1 || { tail -20 $(PROOF_DIR)/synth/synth.log; exit 1; }
 	$(MAKE) --no-print-directory metal-eco METAL_ECO_DIR=$(PROOF_DIR)/layout
+
+metal-eco-proof-check:
+	@[[ -f $(PROOF_DIR)/layout/fill.odb && -f $(PROOF_DIR)/synth/$(TOP).v ]] \
+	    || { echo "metal-eco-proof-check: run make metal-eco-proof-build first"; exit 1; }
 	signoff run $(PROOF_CONFIG) --only $(PROOF_CHECKS) --out $(BUILD)/signoff/metal-eco-proof -j $(SIGNOFF_CORES)
 	LAYOUT_DIR=$(PROOF_DIR)/layout CLOCK_STAGE=fill $(ROUTER_RUN) flow/clock_report.tcl \
 	    > $(PROOF_DIR)/layout/logs/clock_report.log 2>&1 || { tail -20 $(PROOF_DIR)/layout/logs/clock_report.log; exit 1; }
