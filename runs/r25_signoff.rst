@@ -281,7 +281,10 @@ copy of r25's build folder, from 20:28 UTC, with signoff/metal_eco_proof.toml:
    PASS  clocks       33 of 33 items passed, 1434 s
 
 The rtl and DRC checks of the rehearsal were still running at 21:09 UTC,
-when this record was written, so the rehearsal is not recorded as passed.
+when this record was first written. Both passed later in the same run
+(rtl 7 of 7 at 2,573 s, DRC 3 of 3 at 2,572 s), so the rerun ended with 14
+of 14 checks passed; the release run's own rehearsal had stopped, and the
+release commit's patch is not the one that passed.
 
 Views
 =====
