@@ -54,3 +54,7 @@ EQUIVALENCE_NETLISTS := tools/equiv_netlists.sh threads=$(EQUIVALENCE_THREADS)
 # SIMULATOR_GATES takes the words of SIMULATOR. The cells run from their
 # functional models with every specify block left out, so flops start at X.
 SIMULATOR_GATES := $(SIMULATOR) -nospecify
+
+# EQUIVALENCE_RTL takes out= golden= candidate= top= macros= budget= clocks=
+# resets= cycles= hold= words, and proves one RTL equal to another from reset.
+EQUIVALENCE_RTL := tools/equiv_rtl.sh threads=$(EQUIVALENCE_THREADS)
