@@ -116,6 +116,7 @@ module cachalote_tb;
   `include "tb_stream.svh"
   `include "tb_control.svh"
   `include "tb_bist.svh"
+  `include "tb_dropped.svh"
   `include "tb_tests.svh"
 
 endmodule

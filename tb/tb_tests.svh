@@ -1025,6 +1025,7 @@
       "long":       run_long();
       "floor":      run_floor();
       "bist_fault": run_bist_fault();
+      "dropped":    run_dropped();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_ns(1000.0);
