@@ -622,6 +622,7 @@ scan-shift-fault: $(MACRO_SET)
 
 include tb/scan/scan_capture.mk
 include flow/bist_power.mk
+include tests/mutants.mk
 
 # ------------------------------------------------------------------------------
 # Unknown outputs after reset, four-state
@@ -673,7 +674,9 @@ OWN_CHECKS    := latency latency-fault stream-time-fault bist-faults bist-faults
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault metal-eco-read-fault metal-eco-mux-fault bist-power bist-power-fault \
-                 handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells
+                 handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells \
+                 equiv-mutant-peak equiv-mutant-peak-fault equiv-mutant-compare equiv-mutant-compare-fault \
+                 xcheck-hrdata-fault bench-dropped bench-dropped-fault bench-floor-mutant
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
@@ -719,7 +722,8 @@ signoff-base: $(BASE_DIR)/design.json
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
-            floorplan-check scan-shift-placed scan-shift-ordered equiv-order
+            floorplan-check scan-shift-placed scan-shift-ordered equiv-order \
+            equiv-mutant-peak equiv-mutant-compare equiv-mutant-compare-fault xcheck-hrdata-fault
 
 .PHONY: ci
 ci:

@@ -1,0 +1,180 @@
+# ------------------------------------------------------------------------------
+# mutants.mk                runs and proofs of the surviving mutants
+# ------------------------------------------------------------------------------
+MUTANT_DIR := $(BUILD)/mutants
+
+# $(call mutant_copy,SOURCE,SED SCRIPT,COPY): the copy must differ from SOURCE
+define mutant_copy
+@mkdir -p $(dir $(3))
+sed $(2) $(1) > $(3)
+@! cmp -s $(1) $(3) || { echo "$@: the sed left $(1) unchanged"; exit 1; }
+endef
+
+# $(call mutant_list,LIST,RTL FILES): the bench's sources for Verilator
+define mutant_list
+printf '%s\n' -DFUNCTIONAL $(addprefix -I,$(RTL_INC) $(BENCH_INC)) $(MACRO_MODELS) \
+    $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(2) $(BENCH_FILES) > $(1)
+endef
+
+# ------------------------------------------------------------------------------
+# Negative saturation of the 1.024 s stack
+# ------------------------------------------------------------------------------
+# Sign-off's mutant holds b_stack_sum[27] at 0 inside the negation alone, so
+# the floor saturates to -1. The run of bench-floor must fail on it as it
+# fails on its own fault. About 13 minutes, like bench-floor.
+FLOOR_MUTANT_DIR := $(MUTANT_DIR)/floor
+
+.PHONY: bench-floor-mutant
+bench-floor-mutant: $(MACRO_SET)
+	rm -rf $(FLOOR_MUTANT_DIR)
+	$(call mutant_copy,rtl/test_pipe.sv,'356s/{26{!b_stack_sum\[27\]}}/{26{!1'"'"'b0}}/',$(FLOOR_MUTANT_DIR)/test_pipe.sv)
+	@[[ $$(grep -c '{26{!1'"'"'b0}}' $(FLOOR_MUTANT_DIR)/test_pipe.sv) == 1 ]]
+	$(call mutant_list,$(FLOOR_MUTANT_DIR)/files.f,$(patsubst rtl/test_pipe.sv,$(FLOOR_MUTANT_DIR)/test_pipe.sv,$(RTL_FILES)))
+	$(call floor_build,$(FLOOR_MUTANT_DIR)/files.f,$(FLOOR_MUTANT_DIR))
+	$(FLOOR_MUTANT_DIR)/$(BENCH_TOP) $(FLOOR_ARGS) > $(FLOOR_MUTANT_DIR)/floor.log 2>&1 || true
+	@grep -E '^(ERROR|BENCH)' $(FLOOR_MUTANT_DIR)/floor.log | head -n 4 || true
+	@grep -Eq '^ERROR .* frame [0-9]+ status: expected 0x[0-9a-f]*[0-9a-f]{2}' $(FLOOR_MUTANT_DIR)/floor.log
+	@grep -q '^BENCH FAIL' $(FLOOR_MUTANT_DIR)/floor.log
+	@echo "bench-floor-mutant: the run of the stack floor fails on sign-off's mutant of test_pipe.sv line 356"
+
+# ------------------------------------------------------------------------------
+# DROPPED past 2^20
+# ------------------------------------------------------------------------------
+# Sign-off's mutant of the DROPPED decode reaches only read data bits 23:20:
+# a FRAME read returns DROPPED's bits there, and a DROPPED read returns 0.
+# The copy below gives both reads exactly that. The run drives DROPPED past
+# 2^20 (31 ms of core time at 7.692 ns) and is built by Verilator, as
+# bench-floor. Its two periods run side by side.
+DROPPED_DIR     := $(MUTANT_DIR)/dropped
+DROPPED_ARGS    := +test=dropped +seed=1
+DROPPED_PERIODS  = $(FAST_GRADE_PERIOD_NS) $(BASE_PERIOD)
+DROPPED_SED     := -e '162s/read_value\[23:0\]  = frame_number;/read_value[23:0]  = {dropped_total[23:20], frame_number[19:0]};/' \
+                   -e "163s/read_value        = dropped_total;/read_value        = {dropped_total[31:24], 4'd0, dropped_total[19:0]};/"
+
+.PHONY: bench-dropped bench-dropped-fault
+bench-dropped: $(MACRO_SET)
+	rm -rf $(DROPPED_DIR)/rtl
+	mkdir -p $(DROPPED_DIR)/rtl
+	$(call mutant_list,$(DROPPED_DIR)/rtl/files.f,$(RTL_FILES))
+	$(call floor_build,$(DROPPED_DIR)/rtl/files.f,$(DROPPED_DIR)/rtl)
+	@for period in $(DROPPED_PERIODS); do \
+	    $(DROPPED_DIR)/rtl/$(BENCH_TOP) $(DROPPED_ARGS) +period_ns=$$period \
+	        > $(DROPPED_DIR)/rtl/dropped_$$period.log 2>&1 & \
+	done; \
+	wait
+	@failed=0; \
+	for period in $(DROPPED_PERIODS); do \
+	    log=$(DROPPED_DIR)/rtl/dropped_$$period.log; \
+	    grep -E '^(NOTE .*DROPPED|ERROR|BENCH)' $$log || true; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "bench-dropped: passed at $$period ns"; \
+	    else \
+	        echo "bench-dropped: FAILED at $$period ns ($$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	(( failed == 0 ))
+
+bench-dropped-fault: $(MACRO_SET)
+	rm -rf $(DROPPED_DIR)/fault
+	$(call mutant_copy,rtl/regfile.sv,$(DROPPED_SED),$(DROPPED_DIR)/fault/regfile.sv)
+	@[[ $$(grep -c 'dropped_total\[23:20\], frame_number\[19:0\]\|4'"'"'d0, dropped_total\[19:0\]' \
+	    $(DROPPED_DIR)/fault/regfile.sv) == 2 ]] || { echo "$@: the copy lacks one of its two changes"; exit 1; }
+	$(call mutant_list,$(DROPPED_DIR)/fault/files.f,$(patsubst rtl/regfile.sv,$(DROPPED_DIR)/fault/regfile.sv,$(RTL_FILES)))
+	$(call floor_build,$(DROPPED_DIR)/fault/files.f,$(DROPPED_DIR)/fault)
+	$(DROPPED_DIR)/fault/$(BENCH_TOP) $(DROPPED_ARGS) +period_ns=$(MAIN_PERIOD_NS) \
+	    > $(DROPPED_DIR)/fault/dropped.log 2>&1 || true
+	@grep -E '^(NOTE .*DROPPED|ERROR|BENCH)' $(DROPPED_DIR)/fault/dropped.log | head -n 6 || true
+	@grep -Eq '^ERROR .* DROPPED idle: expected [0-9]+\.\.[0-9]+, seen [0-9]+' $(DROPPED_DIR)/fault/dropped.log
+	@grep -Eq '^ERROR .* read FRAME idle 0x008: expected' $(DROPPED_DIR)/fault/dropped.log
+	@grep -q '^BENCH FAIL' $(DROPPED_DIR)/fault/dropped.log
+	@echo "bench-dropped-fault: the run fails on the DROPPED and FRAME reads of sign-off's mutant of regfile.sv line 163"
+
+# ------------------------------------------------------------------------------
+# hrdata without its reset
+# ------------------------------------------------------------------------------
+# Sign-off's mutant leaves hrdata's flops with no reset. The copy takes the
+# reset out of their block alone, and the four-state check must then find
+# hrdata unknown after the resets, while every other output stays known.
+XCHECK_HRDATA_DIR := $(MUTANT_DIR)/hrdata
+XCHECK_HRDATA_SED := -e '/always_ff @(posedge read_clk or negedge ahb_rst_n)/,/^  end$$/{s/ or negedge ahb_rst_n//;s/if (!ahb_rst_n)/if (1'"'"'b0)/}'
+
+.PHONY: xcheck-hrdata-fault
+xcheck-hrdata-fault: $(MACRO_SET)
+	rm -rf $(XCHECK_HRDATA_DIR)
+	$(call mutant_copy,rtl/ahb_slave.sv,$(XCHECK_HRDATA_SED),$(XCHECK_HRDATA_DIR)/ahb_slave.sv)
+	@[[ $$(grep -c "always_ff @(posedge read_clk) begin\|if (1'b0) begin" $(XCHECK_HRDATA_DIR)/ahb_slave.sv) == 2 ]] \
+	    || { echo "$@: the copy lacks one of its two changes"; exit 1; }
+	@if XCHECK_SIMULATOR="$(SIMULATOR)" $(XCHECK_RUN) out=$(XCHECK_HRDATA_DIR)/run runs=together \
+	    $(XCHECK_MODELS) $(patsubst rtl/ahb_slave.sv,$(XCHECK_HRDATA_DIR)/ahb_slave.sv,$(RTL_FILES)) \
+	    > $(XCHECK_HRDATA_DIR)/run.txt 2>&1; then \
+	  cat $(XCHECK_HRDATA_DIR)/run.txt; echo "$@: the four-state check passed hrdata without its reset"; exit 1; \
+	fi
+	@grep -E '^together: XCHECK (hrdata|FAIL)' $(XCHECK_HRDATA_DIR)/run.txt || true
+	@grep -Eq '^together: XCHECK hrdata +ahb_clk +data .* unknown [1-9]' $(XCHECK_HRDATA_DIR)/run.txt
+	@[[ $$(grep -Ec '^together: XCHECK [a-z_0-9]+ .* unknown [1-9]' $(XCHECK_HRDATA_DIR)/run.txt) == 1 ]] \
+	    || { echo "$@: other outputs than hrdata were unknown"; exit 1; }
+	@echo "xcheck-hrdata-fault: the four-state check finds hrdata unknown without its reset"
+
+# ------------------------------------------------------------------------------
+# Proofs from reset
+# ------------------------------------------------------------------------------
+# Each survivor below is proved equal to the release RTL by the equivalence
+# checker, in mode reset, at the level of its module: rst_n low for two
+# ticks of clk, as the core reset synchronizer gives it at least, and scan_en
+# held at 0. The module's inputs are otherwise free, so each proof also
+# covers every state that the rest of the block can give them.
+# $(call mutant_proof,NAME,MODULE FILES,COPIED FILE,SED SCRIPT,TOP,CHECK)
+define mutant_proof
+rm -rf $(MUTANT_DIR)/$(1)
+$(call mutant_copy,$(3),$(4),$(MUTANT_DIR)/$(1)/$(notdir $(3)))
+@$(6) $(MUTANT_DIR)/$(1)/$(notdir $(3)) || { echo "$@: the copy lacks its change"; exit 1; }
+@printf '%s\n' $(2) > $(MUTANT_DIR)/$(1)/golden.f
+@printf '%s\n' $(patsubst $(3),$(MUTANT_DIR)/$(1)/$(notdir $(3)),$(2)) > $(MUTANT_DIR)/$(1)/candidate.f
+endef
+
+MUTANT_EQUIV = $(EQUIVALENCE_RTL) golden=$(MUTANT_DIR)/$(1)/golden.f candidate=$(MUTANT_DIR)/$(1)/candidate.f \
+               out=$(MUTANT_DIR)/$(1)/run top=$(2) macros=$(MACRO_DIR) budget=$(MUTANT_BUDGET) clocks=clk \
+               resets=rst_n=0 cycles=2 hold=scan_en=0
+MUTANT_BUDGET := 900
+
+# Sign-off's mutant sets bit 12 of the default arm of replay_odd's bank_word,
+# which only the idle timescale 3 selects. The fault sets the same bit in the
+# arm of timescale 2, which the replay reaches.
+PEAK_FILES      := rtl/cachalote_pkg.sv rtl/clk_gate.sv rtl/peak_find.sv
+PEAK_MUTANT_SED := "1179s/bank_word(sky_rdata, {replay_timescale, 1'b1});/(replay_timescale == 2'd3) ? 48'h0000_0000_1000 : bank_word(sky_rdata, {replay_timescale, 1'b1});/"
+PEAK_FAULT_SED  := "1179s/bank_word(sky_rdata, {replay_timescale, 1'b1});/bank_word(sky_rdata, {replay_timescale, 1'b1}) ^ ((replay_timescale == 2'd2) ? 48'h0000_0000_1000 : 48'h0);/"
+PEAK_MUTANT_CHECK := grep -qF "(replay_timescale == 2'd3) ? 48'h0000_0000_1000 : bank_word"
+PEAK_FAULT_CHECK  := grep -qF "((replay_timescale == 2'd2) ? 48'h0000_0000_1000 : 48'h0)"
+
+.PHONY: equiv-mutant-peak equiv-mutant-peak-fault
+equiv-mutant-peak: $(MACRO_SET)
+	$(call mutant_proof,peak,$(PEAK_FILES),rtl/peak_find.sv,$(PEAK_MUTANT_SED),peak_find,$(PEAK_MUTANT_CHECK))
+	$(call MUTANT_EQUIV,peak,peak_find)
+
+equiv-mutant-peak-fault: $(MACRO_SET)
+	$(call mutant_proof,peak-fault,$(PEAK_FILES),rtl/peak_find.sv,$(PEAK_FAULT_SED),peak_find,$(PEAK_FAULT_CHECK))
+	@status=0; $(call MUTANT_EQUIV,peak-fault,peak_find) > $(MUTANT_DIR)/peak-fault/run.txt 2>&1 || status=$$?; \
+	tail -n 2 $(MUTANT_DIR)/peak-fault/run.txt; \
+	(( status == 1 )) || { echo "$@: the proof gave exit $$status, not a difference"; exit 1; }
+	@echo "equiv-mutant-peak-fault: the proof finds the reachable bit, as it must"
+
+# Sign-off's mutant takes the reset off compare_read_q of one bank. The copy
+# of sram_if gives the flop a block of its own with no reset, and the fault
+# does the same to check_read_q, which loads a free input in reset.
+SRAM_IF_FILES      := rtl/cachalote_pkg.sv rtl/clk_gate.sv rtl/sram_512x64.sv rtl/sram_if.sv
+COMPARE_MUTANT_SED := -e "/^      compare_read_q  <= 1'b0;$$/d" -e '/^      compare_read_q  <= check_read_q;$$/d' \
+                      -e '/^  assign expected = /i\  always_ff @(posedge test_clk)\n    compare_read_q <= check_read_q;\n'
+COMPARE_FAULT_SED  := -e "/^      check_read_q    <= 1'b0;$$/d" -e '/^      check_read_q    <= test.select & ~test.we;$$/d' \
+                      -e '/^  assign expected = /i\  always_ff @(posedge test_clk)\n    check_read_q <= test.select \& ~test.we;\n'
+
+.PHONY: equiv-mutant-compare equiv-mutant-compare-fault
+equiv-mutant-compare: $(MACRO_SET)
+	$(call mutant_proof,compare,$(SRAM_IF_FILES),rtl/sram_if.sv,$(COMPARE_MUTANT_SED),sram_if,[[ $$(grep -c 'compare_read_q  <=' $(MUTANT_DIR)/compare/sram_if.sv) == 0 ]] && grep -q '^    compare_read_q <= check_read_q;$$')
+	$(call MUTANT_EQUIV,compare,sram_if)
+
+equiv-mutant-compare-fault: $(MACRO_SET)
+	$(call mutant_proof,compare-fault,$(SRAM_IF_FILES),rtl/sram_if.sv,$(COMPARE_FAULT_SED),sram_if,[[ $$(grep -c 'check_read_q    <=' $(MUTANT_DIR)/compare-fault/sram_if.sv) == 0 ]] && grep -q '^    check_read_q <= test.select & ~test.we;$$')
+	@status=0; $(call MUTANT_EQUIV,compare-fault,sram_if) > $(MUTANT_DIR)/compare-fault/run.txt 2>&1 || status=$$?; \
+	tail -n 2 $(MUTANT_DIR)/compare-fault/run.txt; \
+	(( status == 1 )) || { echo "$@: the proof gave exit $$status, not a difference"; exit 1; }
+	@echo "equiv-mutant-compare-fault: the proof finds check_read_q free after reset, as it must"
