@@ -70,7 +70,7 @@ reach (150.5 um against 150 um), the metal-only rehearsal on this layout
 | record timing and store port latencies | as the model and the earlier architecture | every record of every bench run; every access at all ten banks (integration notes, section 3) | r25 |
 | locked bench at 7.692 ns (release 1.4) | every run passes | 10 of 11; the saturation run cannot fill its 196,608-cycle window below 8.34 ns (open items) | `make bench-130` on the release's bench |
 | coverage | 90% of lines and branches | 98.61% of lines, 96.31% of branches | r25 |
-| mutants | caught by the bench | 86.7%, 26 of 30 (control 90.0%, 18 of 20); six survivors (open items) | r25 |
+| mutants | caught by the bench | 86.7%, 26 of 30 (control 90.0%, 18 of 20); six survivors, of which three fail own runs, two are proved equivalent from reset and one is open (integration notes, section 12.7) | r25; own targets of section 12.7 |
 | power, workload, typical corner | at most 38 mW | 33.5 mW at 130 MHz (clock network 13.5 mW, banks 3.6 mW); 30.5 mW at 115 MHz | r25 |
 | registers behind a clock gate | at least 75% | 97.0% (own report) | r25 |
 | memory test, good banks (release 1.5) | passes at RTL and at gate level | the bist run passes in sign-off's bench and gate-level runs (synthesized and routed netlists, three random starts and all ones) | r25 |
@@ -99,8 +99,8 @@ sign-off reads.
 - Synchronizer MTBF not computed: the kit gives no metastability constants (integration notes, section 12.4).
 - Base grade checked for timing, power and IR alone, verdict PARTIAL by design (integration notes, section 12.5).
 - Size 45,115 cells against the planned 31,000; the specification corrects the plan (integration notes, section 12.6).
-- Six surviving mutants, each with its reason (integration notes, section 12.7).
-- Mutation score 86.7%, at the bar of 26 of 30 (integration notes, section 12.8).
+- One surviving mutant with neither a failing run nor a proof, the end of export_on (integration notes, section 12.7).
+- Mutation score 86.7% in sign-off's check, at the bar of 26 of 30; its bench holds none of the new mutant runs (integration notes, section 12.8).
 - Clock-ordered scan chains add wire (integration notes, section 12.9).
 - The ECO stage mends hold only under its 0.1 ns margin (integration notes, section 12.10).
 - Scan capture misses the resets and is no fault-coverage measure; no ATPG; the memory test covers the banks (integration notes, section 12.11).
