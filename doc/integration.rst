@@ -946,7 +946,7 @@ for each proof.
      - none
      - none
      - open, see below
-     - 1,140 s, no answer
+     - 1,140 s and 1,106 s, no answer
    * - 111, rtl/sram_if.sv line 99, compare_read_q never reset
      - proof from reset, module sram_if
      - ``equiv-mutant-compare``, ``equiv-mutant-compare-fault``
@@ -1012,11 +1012,11 @@ frame record, which follows the export record, and an overrun clears
 export_on in both through export_flush. A run therefore has nothing to fail
 on, and the busy bit proposed for it cannot show the mutant. The reasoning
 does not follow the address gate of the frozen banks, which export_on also
-opens. corr_ctrl alone differs at its busy port, so a proof must take the
+opens. corr_ctrl alone can differ at its busy port, so a proof must take the
 whole block. The proof from reset over the whole block ended without an
 answer after 1,140 s (no relation between the registers was found), and a
 second one, with the registers that no reset sets chosen after the reset,
-was stopped for time.
+ended the same way after 1,106 s.
 
 12.8 Mutation score
 -------------------
