@@ -923,7 +923,7 @@ for each proof.
      - proof from reset, module peak_find
      - ``equiv-mutant-peak``, ``equiv-mutant-peak-fault``
      - equivalent; the same bit in the arm of timescale 2 differs
-     - 96 s, 456 s
+     - 96 s; fault 456 s and 627 s in two runs
    * - 3, rtl/test_pipe.sv line 356, b_stack_sum[27] at 0 inside
        ``!b_stack_sum[27]``
      - run of the stack floor
