@@ -928,8 +928,8 @@ for each proof.
        ``!b_stack_sum[27]``
      - run of the stack floor
      - ``bench-floor-mutant``
-     - not ended when this table was written
-     - over 62 min of run after a 9 min build
+     - fails on the status of frames 369 and 370 (sky_sat missing)
+     - 117 min, of which about 9 min build
    * - 10, rtl/ahb_slave.sv line 131, hrdata never reset
      - four-state run
      - ``xcheck-hrdata-fault``
@@ -999,7 +999,9 @@ run alone.
 ``bench-floor-mutant`` runs the stack floor run of ``bench-floor`` on a copy
 with sign-off's mutant 3. The copy gives the same logic as the copy of
 ``bench-floor-fault``, whose sed writes the constant in place of the whole
-negation.
+negation. Its run took 117 minutes beside other jobs, against the 16
+minutes that bench-floor took on release 1.0, and bench-floor itself was
+not run again on this release.
 
 Mutant 110 stays a survivor, equivalent by reasoning alone. It ends
 export_on in the first cycle in which the last word of an export waits

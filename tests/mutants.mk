@@ -21,7 +21,7 @@ endef
 # ------------------------------------------------------------------------------
 # Sign-off's mutant holds b_stack_sum[27] at 0 inside the negation alone, so
 # the floor saturates to -1. The run of bench-floor must fail on it as it
-# fails on its own fault. About 13 minutes, like bench-floor.
+# fails on its own fault. It took 117 minutes beside other jobs.
 FLOOR_MUTANT_DIR := $(MUTANT_DIR)/floor
 
 .PHONY: bench-floor-mutant
