@@ -1066,6 +1066,7 @@
       "floor":      run_floor();
       "window":     run_window();
       "bist_fault": run_bist_fault();
+      "dropped":    run_dropped();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_ns(1000.0);
