@@ -702,6 +702,17 @@ the checks run after it.
        netlists, the power and IR run of the test, the scan tests, the
        proofs, the rehearsal, the whole sign-off runs r23 and r25 and the
        base grade's run.
+   * - Release 1.6 (commits 3b4a5b1 to 0ef025f): the bench at 7.692 ns with
+       a saturation window of 240,000 cycles and new runs of its own
+       (window, dropped), the spare stage after the clock tree, the
+       rehearsal inside ``make signoff``, and make targets for the
+       surviving mutants. The RTL is unchanged.
+     - The bench ran at the base grade's period, the spare reach was missed
+       by 0.5 um, the rehearsal had not passed on release 1.5's layout, and
+       six mutants survived with reasons alone.
+     - Every bench run at both periods, the mutant runs and proofs, the
+       rehearsal, the whole sign-off run r27 and the base grade's run with
+       its bench and gate-level runs.
 
 The outline stays that of the freeze, since the floorplan takes the frozen
 cell area, not the netlist's (section 10.2).

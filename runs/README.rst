@@ -43,6 +43,7 @@ r22   7f1b0d1  tree     routed, slack    +0.406(9) 0.00     +0.111   10     0   
 r23   7f1b0d1  2de022a  whole sign-off   +0.406(9) 0.00     +0.111   n/a    0          45115 2.582 (4)    r23_signoff
 r24   7f1b0d1  818a1fd  stopped (10)     n/a       n/a      n/a      n/a    n/a        n/a   n/a          r23_signoff
 r25   7f1b0d1  a8856c8  whole sign-off   +0.403(9) 0.00     +0.101   n/a    0          45115 2.594 (4)    r25_signoff
+r26   7f1b0d1  tree     layout checks    +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r26_spare_stage
 ===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
