@@ -47,12 +47,13 @@ bench-floor-mutant: $(MACRO_SET)
 # bench-floor. Its two periods run side by side.
 DROPPED_DIR     := $(MUTANT_DIR)/dropped
 DROPPED_ARGS    := +test=dropped +seed=1
-DROPPED_PERIODS  = $(FAST_GRADE_PERIOD_NS) $(BASE_PERIOD)
+DROPPED_PERIODS  = $(MAIN_PERIOD_NS) $(BASE_PERIOD)
 DROPPED_SED     := -e '162s/read_value\[23:0\]  = frame_number;/read_value[23:0]  = {dropped_total[23:20], frame_number[19:0]};/' \
                    -e "163s/read_value        = dropped_total;/read_value        = {dropped_total[31:24], 4'd0, dropped_total[19:0]};/"
 
 .PHONY: bench-dropped bench-dropped-fault
 bench-dropped: $(MACRO_SET)
+	@[[ $(words $(DROPPED_PERIODS)) == 2 ]] || { echo "bench-dropped: two periods expected, got '$(DROPPED_PERIODS)'"; exit 1; }
 	rm -rf $(DROPPED_DIR)/rtl
 	mkdir -p $(DROPPED_DIR)/rtl
 	$(call mutant_list,$(DROPPED_DIR)/rtl/files.f,$(RTL_FILES))
