@@ -910,14 +910,15 @@ section 13.5).
 ---------------
 
 The base grade is timed on the same layout with sign-off's timing, power
-and IR checks alone, so its verdict is PARTIAL by design (specification
-section 13.8). The other checks do not depend on the period.
+and IR checks, and since release 1.6 its bench and gate-level runs at
+8.695 ns, so its verdict is PARTIAL by design (specification section 13.8).
+The other checks do not depend on the period.
 
 12.6 Planned size
 -----------------
 
 Synthesis gives 45,115 cells without the banks at 7.692 ns with the memory
-test (run r25), and gave 40,422 before it (run r21), against the planned
+test (runs r25 and r27), and gave 40,422 before it (run r21), against the planned
 31,000 (39,974 at 8.695 ns in runs r13 to r18, and 43,391 in run
 r10, before the gating removed the hold muxes). No lane count from 24 to 48
 comes nearer, so specification section 10 corrects the plan.
@@ -1051,9 +1052,10 @@ ended the same way after 1,106 s.
 The mutation score fell from 93.3% (control 100%) in run r10 to 90.0%
 (control 90.0%) in run r13, and to 86.7% (26 of 30, control 90.0%, 18 of
 20) in run r25, at the bar of 26 of 30. The draws differ because the RTL
-changed. The mutation check was not run again after the targets of section
-12.7. Their runs lie outside design.json and its bench, so sign-off's own
-score stays as run r25 gave it. Counted with those targets, the draw over
+changed. In run r27, with the bench at 7.692 ns, the check drew the same
+mutants and gave the same score and the same six survivors. The runs of
+section 12.7 lie outside design.json and its bench, so they do not raise
+sign-off's own score. Counted with those targets, the draw over
 all modules has 29 mutants that are not equivalent (mutant 0 is proved
 equivalent), and all 29 are caught. The control draw has 19 (mutant 111 is
 proved equivalent), of which 18 are caught and mutant 110 survives (94.7%).

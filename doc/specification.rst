@@ -1872,8 +1872,9 @@ passes at 7.692 ns (``make bench``) and at 8.695 ns (``make bench-base``).
 their default grade and design.json's timing target at 7.692 ns. The base grade is
 timed on the same routed block by ``make signoff-base``, with its own
 configuration (signoff/cachalote_base.toml). It runs sign-off's timing,
-power and IR checks in an output folder of its own, with the constraints at
-grade 115 and a copy of design.json with its target at 8.695 ns; the
+power, IR, bench and gate-level checks in an output folder of its own, with
+the constraints at grade 115 and a copy of design.json with its period and
+target at 8.695 ns; the
 workload's power then comes at 115 MHz. ``make closure-paths GRADE=115`` reports the base
 grade's paths. The hand-off carries the functional constraints of each grade
 (views/cachalote_func.sdc at 130 MHz and views/cachalote_func_115.sdc), and

@@ -44,6 +44,7 @@ r23   7f1b0d1  2de022a  whole sign-off   +0.406(9) 0.00     +0.111   n/a    0   
 r24   7f1b0d1  818a1fd  stopped (10)     n/a       n/a      n/a      n/a    n/a        n/a   n/a          r23_signoff
 r25   7f1b0d1  a8856c8  whole sign-off   +0.403(9) 0.00     +0.101   n/a    0          45115 2.594 (4)    r25_signoff
 r26   7f1b0d1  tree     layout checks    +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r26_spare_stage
+r27   7f1b0d1  0ef025f  whole sign-off   +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r27_signoff
 ===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.

@@ -1,16 +1,16 @@
 name,figure,value
 cachalote,bench_fe_cycles_per_event,1
-cachalote,bench_report_latency_cycles,45007
-cachalote,cell_area_um2,1.09315e+06
+cachalote,bench_report_latency_cycles,45081
+cachalote,cell_area_um2,1.08249e+06
 cachalote,core_area_um2,4.2479e+06
 cachalote,die_area_um2,4.3401e+06
 cachalote,excepted_endpoints,534
 cachalote,exceptions,13
-cachalote,hold_slack_ns,0.100615
+cachalote,hold_slack_ns,0.100764
 cachalote,max_delays_ns,7.692
 cachalote,period_ns,7.692
-cachalote,power_mw,33.5054
-cachalote,setup_slack_ns,0.403366
+cachalote,power_mw,31.803
+cachalote,setup_slack_ns,0.384538
 cachalote,synth_cells,45115
 cachalote,timed_endpoints,69362
-cachalote,wire_length_um,4.25885e+06
+cachalote,wire_length_um,4.22095e+06

@@ -13,7 +13,7 @@ AHB-Lite slave configures the block, and a memory BIST (March C-) tests the
 banks through it. Memory is ten RM_IHPSG13_1P_512x64
 macros, which replace the withdrawn 1024x64 two banks for one.
 
-![Routed layout of release 1.5, run r25](doc/layout.png)
+![Routed layout of release 1.6, run r27](doc/layout.png)
 
 ## Releases
 
@@ -25,12 +25,16 @@ macros, which replace the withdrawn 1024x64 two banks for one.
 | 1.3 | c8d1ebf | r18, SIGNOFF PASS, 30 checks passed | [runs/r18_signoff.rst](runs/r18_signoff.rst) |
 | 1.4 | aae0769 | r21, SIGNOFF PASS at 130 MHz, 30 checks passed; base grade 115 MHz, 11 timing, power and IR checks passed | [runs/r21_signoff.rst](runs/r21_signoff.rst) |
 | 1.5 | a8856c8 | r25, SIGNOFF PASS at 130 MHz, 30 checks passed; base grade 115 MHz, 11 timing, power and IR checks passed | [runs/r25_signoff.rst](runs/r25_signoff.rst) |
+| 1.6 | 0ef025f | r27, SIGNOFF PASS at 130 MHz, 30 checks passed; base grade 115 MHz, 13 timing, power, IR, bench and gate-level checks passed; every own check and the rehearsal passed | [runs/r27_signoff.rst](runs/r27_signoff.rst) |
 
 Each release is named by its commit; the repository holds no release tag.
-Release 1.5 adds the memory BIST of the ten banks (specification section
-14, integration notes section 13) to release 1.4, which is release 1.3
-closed at 130 MHz beside the 115 MHz base grade on the same layout. Its sign-off, the RTL freeze, the outline and the table
-of changes after freeze are in the integration notes, sections 10.1 to 10.3.
+Release 1.6 runs the bench at the signed 130 MHz grade and at 115 MHz,
+answers the surviving mutants with runs and proofs, places the spare groups
+after the clock tree, and runs the metal-only rehearsal inside the release
+run. Its RTL is release 1.5's, which added the memory BIST (specification
+section 14) to release 1.4, release 1.3 closed at 130 MHz beside the
+115 MHz base grade on the same layout. The releases, the RTL freeze and the
+changes after freeze are in the integration notes, sections 10.1 to 10.3.
 The chip takes the block as views ([views/](views/README.rst)), which
 `make handoff` builds; the note to the chip is
 [doc/integration.rst](doc/integration.rst).
@@ -38,56 +42,53 @@ The chip takes the block as views ([views/](views/README.rst)), which
 ## Targets
 
 Each figure names the run of runs/ that made it; the table of runs gives each
-run's commit. Run r25 is the whole sign-off of commit a8856c8, release 1.5,
-at 130 MHz, with the base grade's run on the same layout. Every figure of
-this README comes from r25 unless the table names another.
+run's commit. Run r27 is the whole sign-off of commit 0ef025f, release 1.6,
+at 130 MHz, with the base grade's run and the rehearsal on the same layout.
+Every figure of this README comes from r27 unless the table names another.
 
-**Closed:** every target below but two, the memory test of release 1.5, the
-power and gating targets of release 1.1, the scan order, capture and ECO cell targets of release 1.3, the
-130 MHz grade and the base grade on its layout (release 1.4), the outline of
-the RTL freeze, the hand-off views and their read-back, and in the
-development of release 1.6 the locked bench at 7.692 ns and the 4 ms window
-at 130 MHz. **Open:** the spare reach (150.5 um against 150 um) and the
-metal-only rehearsal on this layout (not finished), with the items below.
+**Closed:** every target below but the planned size, among them in release 1.6 the bench at
+7.692 ns and at 8.695 ns, the 4 ms window at 130 MHz, the spare reach and
+the rehearsal inside the release run. **Open:** the planned size and one
+surviving mutant without a run or proof, with the items below.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock setup at 130 MHz, slow corner 1.08 V 125 C | 7.692 ns, 0.261 ns uncertainty, 5% derate | +0.403 ns worst slack, extracted (sky2_0.rdata[0] into the peak finder; the bank reads of sky2_0 +0.412); 0 endpoints under 0.1 ns | r25 |
-| core clock setup at 115 MHz, same layout | 8.695 ns, 3% uncertainty, 5% derate; every timing check of sign-off | +1.406 ns; the base grade's timing, power and IR checks all pass | r25 base grade |
-| hold, every corner, every mode | 50 ps uncertainty, met | +0.101 ns at worst (fast corner, func, shift and capture) | r25 |
+| core clock setup at 130 MHz, slow corner 1.08 V 125 C | 7.692 ns, 0.261 ns uncertainty, 5% derate | +0.385 ns worst slack, extracted (the bank reads of sky2_0 into their capture flops); 0 endpoints under 0.1 ns | r27 |
+| core clock setup at 115 MHz, same layout | 8.695 ns, 3% uncertainty, 5% derate; every timing check of sign-off | +1.388 ns; the base grade's timing, power, IR, bench and gate-level checks all pass | r27 base grade |
+| hold, every corner, every mode | 50 ps uncertainty, met | +0.101 ns at worst (fast corner, func, shift and capture) | r27 |
 | placed slack before the first full pass | no worse than -0.435 ns | +0.35 ns | r02 |
-| fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in any mode | r25 |
-| scan capture at 25 MHz (release 1.3) | setup and hold met at the slow, typical and fast corners | setup +23.255 ns (slow), hold +0.101 ns (fast) | r25 |
-| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival, at both grades | sdc, constrained and slack checks pass at both grades | r25 |
-| clock gate enables | met at the slow corner against each gate's own clock, at both grades | sign-off's slack check at both grades | r25 |
-| outline, locked goal | die area 4,340,000 to 4,340,200 um2; 3:2 at 53% starting utilization | 4,340,101.5 um2 (2,551.50 x 1,701.00 um, 1.500), 52.92% at the floorplan | r25 |
-| clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns, each bank 0.1 ns ahead of its capture flops | 2.852 ns, 0.476 ns (own script, routed); bank leads 0.268 to 0.425 ns | r25 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r25 |
-| static IR drop | 3% per rail | 0.251% (3.01 mV) VDD, 0.326% (3.91 mV) VSS at 130 MHz; 0.232% and 0.289% at 115 MHz | r25 |
-| DRC, LVS | clean | clean (banks as black boxes) | r25 |
-| size | planned 31,000 cells, ceiling 62,000 | 45,115 synthesized without the banks (40,422 in r21; increase by unit in the run record), 60,388 placed; plan corrected | r25 |
-| sustained input | at most 1.0 fe_clk cycle per event | 1.000 | r25 bench |
-| window close to frame record | under 48,000 cycles | 45,007 (346 us at 130 MHz, 391 us at 115 MHz) | r25 bench |
-| record timing and store port latencies | as the model and the earlier architecture | every record of every bench run; every access at all ten banks (integration notes, section 3) | r25 |
-| locked bench at 7.692 ns (release 1.4) | every run passes | 11 of 11 at 7.692 ns, design.json's period, and 11 of 11 at 8.695 ns; the saturation run's window is 240,000 cycles (10 of 11 at 7.692 ns with 196,608 in release 1.5) | `make bench`, `make bench-base`, development runs of release 1.6 |
-| WINDOW at 520,000, 130 MHz | three 4 ms windows with events against the model | 3 windows, 577,577 events, every record in the model's cycle, report latency 45,240 cycles; its fault target (windows one cycle short) failed | `make bench-window`, development runs of release 1.6 |
-| coverage | 90% of lines and branches | 98.61% of lines, 96.31% of branches | r25 |
-| mutants | caught by the bench | 86.7%, 26 of 30 (control 90.0%, 18 of 20); six survivors, of which three fail own runs, two are proved equivalent from reset and one is open (integration notes, section 12.7) | r25; own targets of section 12.7 |
-| power, workload, typical corner | at most 38 mW | 33.5 mW at 130 MHz (clock network 13.5 mW, banks 3.6 mW); 30.5 mW at 115 MHz | r25 |
-| registers behind a clock gate | at least 75% | 97.0% (own report) | r25 |
-| memory test, good banks (release 1.5) | passes at RTL and at gate level | the bist run passes in sign-off's bench and gate-level runs (synthesized and routed netlists, three random starts and all ones) | r25 |
-| memory test, injected faults | each class found with its bank and address | stuck bit, transition, address decoder, one-order coupling and a stuck capture flop, each in its own bank, found with bank, address, element, background and bits, at RTL and on both netlists (`make bist-faults`, `bist-faults-gates`) | r25 |
-| memory test cycles | as planned, 10,240 a bank plus 4 | 102,404 for ten banks, 10,244 for one, as the model gives | r25 bench |
-| power during the memory test, typical corner | at most 38 mW at 130 MHz | 20.69 mW (bank under test 7.81 mW), own script on the test's activity | r25 |
-| IR drop during the memory test | 3% per rail | 0.59% (7.1 mV) VDD, 0.70% (8.4 mV) VSS (own script, grid fed at the strap ends) | r25 |
-| synchronizers at 130 MHz (release 1.4) | resolution time stated, MTBF where the kit allows | first links into core_clk as in the run record; no MTBF, since the kit gives no metastability constants | r25 |
-| spare cells (release 1.2) | 1% to 3% of the placed cells | 2.63%, 122 groups of 13 | r25 |
-| spare reach (release 1.2) | every register within 150 um of a complete group | **missed**: one register at 150.5 um (open items) | r25 |
-| spare spread (release 1.2) | a group in each channel, one within 100 um of each edge's pins | met (own report) | r25 |
-| metal-only change (release 1.2) | rehearsal passes sign-off with no cell added, moved or resized | rehearsal on the release 1.5 layout with the patch of commit 8d8d68f: lock, placement, antenna, equiv, frozen (cells added, removed, resized and moved 0), parasitics, electrical, slack, corners, routing, LVS and clocks passed; rtl and DRC were still running when this release landed (run record of r25); 14 of 14 passed on release 1.4 (r21) | r25 |
-| ECO cells that mend hold only on scan links (release 1.3) | at most 300 | 4, by `make hold_cells` | r25 |
-| cells added by the ECO stage (release 1.3) | at most 1,100 | 144; 120 on register data, 4 on scan data, 16 at bank inputs | r25 |
-| scan capture test (release 1.3) | passes, at least 16 patterns a domain, only unknowable bits masked | 32 patterns for each clock, 860,768 bits compared, no mismatch or unknown; 10,432 bits (1.20%) masked, all bank read data behind an open capture gate | r25 |
+| fabric 50 MHz, front end 40 MHz, scan shift 25 MHz | met | no negative slack in any mode | r27 |
+| scan capture at 25 MHz (release 1.3) | setup and hold met at the slow, typical and fast corners | setup +21.672 ns (slow), hold +0.101 ns (fast) | r27 |
+| port budgets: event 11 / 10 ns, AHB 10 / 9 ns, trigger 3.9 / 4.3 ns | from the mean clock arrival, at both grades | sdc, constrained and slack checks pass at both grades | r27 |
+| clock gate enables | met at the slow corner against each gate's own clock, at both grades | sign-off's slack check at both grades | r27 |
+| outline, locked goal | die area 4,340,000 to 4,340,200 um2; 3:2 at 53% starting utilization | 4,340,101.5 um2 (2,551.50 x 1,701.00 um, 1.500), 52.92% at the floorplan | r27 |
+| clock tree, every core_clk sink with the macros | insertion at most 3.0 ns, skew within 0.6 ns, each bank 0.1 ns ahead of its capture flops | 2.634 ns, 0.516 ns (own script, routed); bank leads 0.225 to 0.420 ns | r27 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | r27 |
+| static IR drop | 3% per rail | 0.18% (2.2 mV) VDD, 0.29% (3.5 mV) VSS at 130 MHz; 0.17% and 0.25% at 115 MHz | r27 |
+| DRC, LVS | clean | clean (banks as black boxes) | r27 |
+| size | planned 31,000 cells, ceiling 62,000 | 45,115 synthesized without the banks (the RTL of release 1.5), 59,346 placed; plan corrected | r27 |
+| sustained input | at most 1.0 fe_clk cycle per event | 1.000 at 7.692 ns | r27 bench |
+| window close to frame record | under 48,000 cycles | 45,081 at 7.692 ns (347 us at 130 MHz) | r27 bench |
+| record timing and store port latencies | as the model and the earlier architecture | every record of every bench run at both periods; every access at all ten banks (integration notes, section 3) | r27 |
+| bench at both grades (release 1.6) | every run passes at 7.692 ns and at 8.695 ns, on the RTL and at gate level | 11 of 11 in sign-off's bench and gate-level runs at 7.692 ns and in the base grade's at 8.695 ns; 11 of 11 in `make bench-base` | r27 |
+| WINDOW at 520,000, 130 MHz (release 1.6) | three 4 ms windows with events against the model | 3 windows, 577,577 events, every record in the model's cycle, report latency 45,240 cycles; its fault target (windows one cycle short) failed | r27 (`make bench-window`) |
+| coverage | 90% of lines and branches | 98.61% of lines, 96.31% of branches | r27 |
+| mutants | caught by the bench | 86.7%, 26 of 30 (control 90.0%, 18 of 20); six survivors, of which three fail own runs, two are proved equivalent from reset and one is open (integration notes, section 12.7) | r27; own targets of section 12.7 |
+| power, workload, typical corner | at most 38 mW | 31.8 mW at 130 MHz (registers 13.1 mW, clock tree 7.8 mW, banks 3.6 mW); 28.9 mW at 115 MHz | r27 |
+| registers behind a clock gate | at least 75% | 97.0% (own report) | r27 |
+| memory test, good banks (release 1.5) | passes at RTL and at gate level | the bist run passes in sign-off's bench and gate-level runs at both periods (synthesized and routed netlists, three random starts and all ones) | r27 |
+| memory test, injected faults | each class found with its bank and address | stuck bit, transition, address decoder, one-order coupling and a stuck capture flop, each in its own bank, found with bank, address, element, background and bits, at RTL and on both netlists (`make bist-faults`, `bist-faults-gates`) | r27 |
+| memory test cycles | as planned, 10,240 a bank plus 4 | 102,404 for ten banks, 10,244 for one, as the model gives | r27 bench |
+| power during the memory test, typical corner | at most 38 mW at 130 MHz | 19.12 mW (bank under test 7.81 mW), own script on the test's activity | r27 |
+| IR drop during the memory test | 3% per rail | 0.54% (6.4 mV) VDD, 0.68% (8.1 mV) VSS (own script, grid fed at the strap ends) | r27 |
+| synchronizers at 130 MHz (release 1.4) | resolution time stated, MTBF where the kit allows | first links into core_clk as in the run record of r21; no MTBF, since the kit gives no metastability constants | r27 |
+| spare cells (release 1.2) | 1% to 3% of the placed cells | 2.41%, 110 groups of 13 | r27 |
+| spare reach (release 1.2) | every register within 150 um of a complete group | 138.7 um at worst, measured on the routed block | r27 |
+| spare spread (release 1.2) | a group in each channel, one within 100 um of each edge's pins | met (own report) | r27 |
+| metal-only change (release 1.2) | rehearsal passes sign-off with no cell added, moved or resized | 14 of 14 checks passed inside the release run (frozen: cells added, removed, resized and moved 0); one free spare of each used kind within 150 um of the anchor | r27 |
+| ECO cells that mend hold only on scan links (release 1.3) | at most 300 | 5, by `make hold_cells` | r27 |
+| cells added by the ECO stage (release 1.3) | at most 1,100 | 92; 68 on register data, 5 on scan data, 17 at bank inputs | r27 |
+| scan capture test (release 1.3) | passes, at least 16 patterns a domain, only unknowable bits masked | 32 patterns for each clock, 861,024 bits compared, no mismatch or unknown; 10,176 bits (1.17%) masked, all bank read data behind an open capture gate | r27 |
 
 ## Open items
 
@@ -95,12 +96,12 @@ Each line is open or a known weakness; the integration notes, section 12
 (Known limits), give each in full. signoff/pending holds the rows that
 sign-off reads.
 
-- Skew 0.544 ns against the 0.6 ns limit leaves a metal-only change 56 ps (integration notes, section 12.2).
+- Skew 0.516 ns against the 0.6 ns limit leaves a metal-only change 84 ps (integration notes, section 12.2).
 - Synchronizer MTBF not computed: the kit gives no metastability constants (integration notes, section 12.4).
-- Base grade checked for timing, power and IR alone, verdict PARTIAL by design (integration notes, section 12.5).
+- Base grade checked for timing, power, IR, bench and gate-level runs alone, verdict PARTIAL by design (integration notes, section 12.5).
 - Size 45,115 cells against the planned 31,000; the specification corrects the plan (integration notes, section 12.6).
 - One surviving mutant with neither a failing run nor a proof, the end of export_on (integration notes, section 12.7).
-- Mutation score 86.7% in sign-off's check, at the bar of 26 of 30; its bench holds none of the new mutant runs (integration notes, section 12.8).
+- Mutation score 86.7% in sign-off's check at 7.692 ns, at the bar of 26 of 30; its bench holds none of the new mutant runs (integration notes, section 12.8).
 - Clock-ordered scan chains add wire (integration notes, section 12.9).
 - The ECO stage mends hold only under its 0.1 ns margin (integration notes, section 12.10).
 - Scan capture misses the resets and is no fault-coverage measure; no ATPG; the memory test covers the banks (integration notes, section 12.11).
@@ -118,9 +119,8 @@ sign-off reads.
 - evt_ready falls up to 3 fe_clk cycles after core_rst_n (integration notes, section 12.23).
 - Bench runs take over 40 s (integration notes, section 12.24).
 - DRC and LVS with banks as black boxes, static IR, power without glitches (integration notes, section 12.25).
+- The route stage's repair still moves registers by up to 3.8 um after the spare stage, within the reach's margin (integration notes, section 12.27).
 - Memory test: coverage gaps, faults injected outside sign-off, compare gates at the channel mouths, one bank a group, rtl check with its record registers listed as moved (integration notes, section 12.26).
-- Spare reach 150.5 um against 150 um for one register (integration notes, section 12.27).
-- Metal-only rehearsal on the release 1.5 layout not finished: the release run stopped on its patch, and the rerun's rtl and DRC checks were still running (runs/r25_signoff.rst, section Rehearsal).
 
 ## Building
 
@@ -137,8 +137,8 @@ checker, which [tools/README.rst](tools/README.rst) names.
 | `make bench` | every bench run under the simulator |
 | `make bench-base` | every bench run at the base grade's 8.695 ns |
 | `make final` | every layout stage to the routed DEF, netlist and GDS in build/pnr/ |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run at 130 MHz, the base grade's run, then the project's own checks |
-| `make signoff-base` | the base grade's timing, power and IR checks at 115 MHz |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run at 130 MHz with the project's own checks and the metal-only rehearsal beside it, then the base grade's run |
+| `make signoff-base` | the base grade's timing, power, IR, bench and gate-level checks at 115 MHz |
 | `make handoff` | the hand-off views in build/handoff/ |
 
 The integration notes, section 11, list what each of these runs and every
