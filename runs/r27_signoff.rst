@@ -253,7 +253,7 @@ survivor (mutants.csv number)       make target                           result
 =================================== ===================================== ==========================
 0 peak_find.sv:59, default arm      equiv-mutant-peak, -fault             equivalent from reset
                                                                           (module); fault differs
-3 test_pipe.sv:356, stack floor     bench-floor-mutant (not in the run)   FLOOR_RESULT
+3 test_pipe.sv:356, stack floor     bench-floor-mutant (not in the run)   see below                 
 10 ahb_slave.sv:131, hrdata reset   xcheck-hrdata-fault                   hrdata unknown, fails
 29 regfile.sv:163, DROPPED 23:20    bench-dropped, -fault                 passes; copy fails on
                                                                           FRAME and DROPPED reads
@@ -264,6 +264,11 @@ survivor (mutants.csv number)       make target                           result
 111 sram_if.sv:99, compare_read_q   equiv-mutant-compare, -fault          equivalent from reset
                                                                           (module); fault differs
 =================================== ===================================== ==========================
+
+``make bench-floor-mutant`` takes about two hours and stays out of the
+release run. It failed as it must at 8.695 ns in the development of this
+release (integration notes, section 12.7); its run at 7.692 ns on commit
+96fb839, started at 00:07 UTC beside this run, FLOOR_STATUS.
 
 Rehearsal
 =========
