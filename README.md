@@ -81,7 +81,7 @@ surviving mutant without a run or proof, with the items below.
 | memory test cycles | as planned, 10,240 a bank plus 4 | 102,404 for ten banks, 10,244 for one, as the model gives | r27 bench |
 | power during the memory test, typical corner | at most 38 mW at 130 MHz | 19.12 mW (bank under test 7.81 mW), own script on the test's activity | r27 |
 | IR drop during the memory test | 3% per rail | 0.54% (6.4 mV) VDD, 0.68% (8.1 mV) VSS (own script, grid fed at the strap ends) | r27 |
-| synchronizers at 130 MHz (release 1.4) | resolution time stated, MTBF where the kit allows | first links into core_clk as in the run record of r21; no MTBF, since the kit gives no metastability constants | r27 |
+| synchronizers at 130 MHz (release 1.4) | resolution time stated, MTBF where the kit allows | first links into core_clk in `make closure-paths` (6.1 ns or more at 130 MHz); no MTBF, since the kit gives no metastability constants | r27 |
 | spare cells (release 1.2) | 1% to 3% of the placed cells | 2.41%, 110 groups of 13 | r27 |
 | spare reach (release 1.2) | every register within 150 um of a complete group | 138.7 um at worst, measured on the routed block | r27 |
 | spare spread (release 1.2) | a group in each channel, one within 100 um of each edge's pins | met (own report) | r27 |
