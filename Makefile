@@ -194,10 +194,14 @@ bench-long: $(BENCH_DIR)/passed
 # 524,288 cycles with an event in every fe_clk cycle, about 1.7 s of core time
 # that no run of the bench can reach. The simulator of the other runs ran out
 # of its own heap on this one (tools/README.rst), so this run is built by
-# Verilator, as sign-off builds benches. It takes about 13 minutes.
+# Verilator, as sign-off builds benches. It took 13 to 16 minutes alone and
+# about two hours beside other jobs. The 371 windows reach the floor only at
+# the base grade's period: at 7.692 ns a window holds fewer fe_clk cycles, and
+# the stack ended at -59,819,786, above -2^26 (the mutant's run on commit
+# 96fb839), so the run keeps 8.695 ns until it is sized for both grades.
 FLOOR_DIR       := $(BUILD)/bench-floor
 FLOOR_FAULT_DIR := $(BUILD)/bench-floor-fault
-FLOOR_ARGS      := +test=floor +seed=1 +period_ns=$(MAIN_PERIOD_NS)
+FLOOR_ARGS      := +test=floor +seed=1 +period_ns=$(BASE_PERIOD)
 
 # $(call floor_build,FILE LIST,FOLDER)
 define floor_build
