@@ -1025,9 +1025,14 @@ run alone.
 ``bench-floor-mutant`` runs the stack floor run of ``bench-floor`` on a copy
 with sign-off's mutant 3. The copy gives the same logic as the copy of
 ``bench-floor-fault``, whose sed writes the constant in place of the whole
-negation. Its run took 117 minutes beside other jobs, against the 16
-minutes that bench-floor took on release 1.0, and bench-floor itself was
-not run again on this release.
+negation. Its run at 8.695 ns took 117 minutes beside other jobs, against
+the 16 minutes that bench-floor took on release 1.0, and bench-floor itself
+was not run again on this release. The floor run is sized for 8.695 ns: at
+7.692 ns its 371 windows hold fewer fe_clk cycles, and in the mutant's run at
+that period the stack ended at -59,819,786, above its floor, so the run
+failed on a check that the release RTL fails too (record of r27). The three
+floor targets therefore run at 8.695 ns. A floor run sized for 7.692 ns
+(about 420 windows) was not written.
 
 Mutant 110 stays a survivor, equivalent by reasoning alone. It ends
 export_on in the first cycle in which the last word of an export waits

@@ -268,7 +268,15 @@ survivor (mutants.csv number)       make target                           result
 ``make bench-floor-mutant`` takes about two hours and stays out of the
 release run. It failed as it must at 8.695 ns in the development of this
 release (integration notes, section 12.7); its run at 7.692 ns on commit
-96fb839, started at 00:07 UTC beside this run, FLOOR_STATUS.
+96fb839, started at 00:07 UTC beside this run, ended BENCH FAIL after 96
+minutes, but not on the check that catches the mutant: the stack of pixel 44
+ended at -59,819,786, above its floor of -2^26, since at 7.692 ns the 371
+windows hold fewer fe_clk cycles than the run was sized for. The floor run
+therefore does not reach the floor at the signed grade, with or without the
+mutant. Commit b770afb runs bench-floor, bench-floor-fault and
+bench-floor-mutant at 8.695 ns again, where the development run of the
+mutant failed as it must; none of the three was run again on that commit.
+Sizing the run for 7.692 ns is left open (integration notes, section 12.7).
 
 Rehearsal
 =========

@@ -118,6 +118,7 @@ sign-off reads.
 - The random bench run drives fe_clk above 40 MHz (integration notes, section 12.22).
 - evt_ready falls up to 3 fe_clk cycles after core_rst_n (integration notes, section 12.23).
 - Bench runs take over 40 s (integration notes, section 12.24).
+- The stack floor run reaches the floor only at 8.695 ns, so its mutant is caught at the base grade alone (integration notes, section 12.7).
 - DRC and LVS with banks as black boxes, static IR, power without glitches (integration notes, section 12.25).
 - The route stage's repair still moves registers by up to 3.8 um after the spare stage, within the reach's margin (integration notes, section 12.27).
 - Memory test: coverage gaps, faults injected outside sign-off, compare gates at the channel mouths, one bank a group, rtl check with its record registers listed as moved (integration notes, section 12.26).
