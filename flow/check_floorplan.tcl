@@ -23,6 +23,13 @@ set required_chains       {core_clk 6 fe_clk 1 ahb_clk 1}
 set required_west         {sg_a0 sg_a1 sg_b0 sg_b1 sky2_0}
 set required_east         {sky0_0 sky0_1 sky1_0 sky1_1 sky2_1}
 
+# The compact derivative keeps the released width and spine under a height
+# and area ceiling, in place of the 3:2 outline at 53% utilization
+set required_width        2551.50
+set required_max_height   1528.0
+set required_max_area     3900000.0
+set required_spine        921.0
+
 proc check {condition message} {
   if {[uplevel 1 [list expr $condition]]} {
     puts "ok    $message"
@@ -51,12 +58,19 @@ set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 # ------------------------------------------------------------------------------
 # Outline and utilization
 # ------------------------------------------------------------------------------
-check {$target_utilization == $required_utilization && $aspect_ratio == $required_aspect} \
-  "settings aim at $required_utilization utilization in a $required_aspect outline"
+set compact [expr {$outline_name eq "compact"}]
+if {$compact} {
+  check {abs($die_w - $required_width) <= $grid} [format "outline %.2f um wide, the released width" $die_w]
+  check {$die_h <= $required_max_height} [format "outline %.2f um high, at most %.0f" $die_h $required_max_height]
+  check {$die_w * $die_h <= $required_max_area} \
+    [format "die area %.0f um2, at most %.0f" [expr {$die_w * $die_h}] $required_max_area]
+} else {
+  check {$target_utilization == $required_utilization && $aspect_ratio == $required_aspect} \
+    "settings aim at $required_utilization utilization in a $required_aspect outline"
+  check {abs($die_w - $required_aspect * $die_h) <= $grid} \
+    [format "outline %.2f x %.2f um is 3:2 (width / height %.4f)" $die_w $die_h [expr {$die_w / $die_h}]]
+}
 check {$macro_halo >= $required_keep_out} "settings keep $macro_halo um around the banks"
-
-check {abs($die_w - $required_aspect * $die_h) <= $grid} \
-  [format "outline %.2f x %.2f um is 3:2 (width / height %.4f)" $die_w $die_h [expr {$die_w / $die_h}]]
 
 set macros {}
 set macro_area 0.0
@@ -77,9 +91,13 @@ if {$planned_cells eq "NULL" || $planned_macros eq "NULL"} {
   check 0 "the floorplan recorded its cell and macro areas"
 } else {
   set utilization [expr {([$planned_macros getValue] + [$planned_cells getValue]) / $core_area}]
-  check {abs($utilization - $required_utilization) <= $required_tolerance} \
-    [format "utilization at the floorplan %.2f%% is %.0f%% +/- %.0f" [expr {100 * $utilization}] \
-      [expr {100 * $required_utilization}] [expr {100 * $required_tolerance}]]
+  if {$compact} {
+    puts [format "note  utilization at the floorplan %.2f%%" [expr {100 * $utilization}]]
+  } else {
+    check {abs($utilization - $required_utilization) <= $required_tolerance} \
+      [format "utilization at the floorplan %.2f%% is %.0f%% +/- %.0f" [expr {100 * $utilization}] \
+        [expr {100 * $required_utilization}] [expr {100 * $required_tolerance}]]
+  }
   check {abs([$planned_macros getValue] - $macro_area) < 1.0} \
     [format "macro area %.0f um2 is the floorplan's" $macro_area]
 }
@@ -167,6 +185,10 @@ set east_low  [box_um $block [[find_macro $block sky1_0] getBBox]]
 set spine_llx [lindex [box_um $block [[find_macro $block sg_a0] getBBox]] 2]
 set spine_urx [lindex [box_um $block [[find_macro $block sky0_0] getBBox]] 0]
 set east_column_llx $spine_urx
+if {$compact} {
+  set spine [expr {$spine_urx - $spine_llx - 2 * $macro_halo}]
+  check {$spine >= $required_spine} [format "spine of %.2f um between the halos, at least %.0f" $spine $required_spine]
+}
 
 set top_level [routing_level $max_signal_layer]
 set misplaced {}

@@ -353,7 +353,7 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # The builder balances each tap's tree and each gated net's tree on its own,
 # not against each other. Each group of registers that is clocked early by
-# more than half a stage against the latest group therefore gets buffers
+# more than balance_share of a stage against the latest group therefore gets buffers
 # ahead of it, one a round: ahead of a tap's tree or a gate's clock pin.
 # The fe_clk and ahb_clk trees join in too, because in shift mode the tester
 # drives the three clocks in phase and the crossings are timed for hold.
@@ -425,7 +425,7 @@ for {set round 0} {$round < $balance_stages} {incr round} {
   foreach group $groups {
     lassign $group target kind place registers
     set before [mean_arrival $registers]
-    if {[dict get $aim $target] - $before < 0.5 * [dict get $stage_delay $target]} {
+    if {[dict get $aim $target] - $before < $balance_share * [dict get $stage_delay $target]} {
       continue
     }
     regsub -all {\W} [plain_name $target] _ name

@@ -42,15 +42,30 @@ set row_h     [microns $block [$site getHeight]]
 set site_w    [microns $block [$site getWidth]]
 set mx        $core_inset_x
 set my        $core_inset_y
-set core_goal [expr {($macro_area + $cell_area) / $target_utilization}]
-set b         [expr {2.0 * $mx + $aspect_ratio * 2.0 * $my}]
-set c         [expr {4.0 * $mx * $my - $core_goal}]
-set die_h     [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
+if {$outline_width eq ""} {
+  set core_goal [expr {($macro_area + $cell_area) / $target_utilization}]
+  set b         [expr {2.0 * $mx + $aspect_ratio * 2.0 * $my}]
+  set c         [expr {4.0 * $mx * $my - $core_goal}]
+  set die_h     [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
 
-set rows      [expr {round(($die_h - 2.0 * $my) / $row_h)}]
-set core_h    [expr {$rows * $row_h}]
-set die_h     [expr {$core_h + 2.0 * $my}]
-set die_w     [expr {$aspect_ratio * $die_h}]
+  set rows      [expr {round(($die_h - 2.0 * $my) / $row_h)}]
+  set core_h    [expr {$rows * $row_h}]
+  set die_h     [expr {$core_h + 2.0 * $my}]
+  set die_w     [expr {$aspect_ratio * $die_h}]
+} else {
+  # Fixed width, and the rows of the taller column's slots
+  set rows 0
+  foreach column [list $west_column $east_column] {
+    set column_rows 0
+    foreach bank $column {
+      incr column_rows [dict get $slot_rows $bank]
+    }
+    set rows [expr {max($rows, $column_rows)}]
+  }
+  set core_h    [expr {$rows * $row_h}]
+  set die_h     [expr {$core_h + 2.0 * $my}]
+  set die_w     $outline_width
+}
 set core_w    [snap_down [expr {$die_w - 2.0 * $mx}] $site_w]
 
 set core_llx  $mx
@@ -86,32 +101,58 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # the bottom with the channel above it.
 set macro_w [microns $block [[[find_macro $block [lindex $west_column 0]] getMaster] getWidth]]
 set macro_h [microns $block [[[find_macro $block [lindex $west_column 0]] getMaster] getHeight]]
-set slot    [snap_down [expr {$core_h / 5.0}] $row_h]
-set channel [snap_down [expr {$slot - $macro_h}] $row_h]
-if {$channel < $channel_min} {
-  error [format "channel of %.2f um is under %.2f um: the core is too low for the columns" \
-    $channel $channel_min]
-}
-puts [format "slot %.2f um, channel %.2f um" $slot $channel]
 
 set west_x $core_llx
 set east_x [expr {$core_llx + [snap_down [expr {$core_w - $macro_w}] $site_w]}]
 
-foreach bank $west_column {
-  set k [expr {4 - [lsearch -exact $west_column $bank]}]
-  set y [expr {$core_lly + $k * $slot + $channel}]
-  set inst [find_macro $block $bank]
-  place_macro -macro_name [$inst getName] -location [list $west_x $y] \
-    -orientation $west_orientation -exact
-  $inst setPlacementStatus FIRM
-}
-foreach bank $east_column {
-  set k [expr {4 - [lsearch -exact $east_column $bank]}]
-  set y [expr {$core_lly + $k * $slot}]
-  set inst [find_macro $block $bank]
-  place_macro -macro_name [$inst getName] -location [list $east_x $y] \
-    -orientation $east_orientation -exact
-  $inst setPlacementStatus FIRM
+if {[dict size $slot_rows] == 0} {
+  set slot    [snap_down [expr {$core_h / 5.0}] $row_h]
+  set channel [snap_down [expr {$slot - $macro_h}] $row_h]
+  if {$channel < $channel_min} {
+    error [format "channel of %.2f um is under %.2f um: the core is too low for the columns" \
+      $channel $channel_min]
+  }
+  puts [format "slot %.2f um, channel %.2f um" $slot $channel]
+
+  foreach bank $west_column {
+    set k [expr {4 - [lsearch -exact $west_column $bank]}]
+    set y [expr {$core_lly + $k * $slot + $channel}]
+    set inst [find_macro $block $bank]
+    place_macro -macro_name [$inst getName] -location [list $west_x $y] \
+      -orientation $west_orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+  foreach bank $east_column {
+    set k [expr {4 - [lsearch -exact $east_column $bank]}]
+    set y [expr {$core_lly + $k * $slot}]
+    set inst [find_macro $block $bank]
+    place_macro -macro_name [$inst getName] -location [list $east_x $y] \
+      -orientation $east_orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+} else {
+  # Slots stacked from the south edge, in rows. A west bank stands at the top
+  # of its slot with its channel below, an east bank at the bottom with its
+  # channel above, as in the uniform columns.
+  set macro_rows [expr {int(ceil($macro_h / $row_h - 1e-9))}]
+  foreach column [list $west_column $east_column] x [list $west_x $east_x] \
+      orientation [list $west_orientation $east_orientation] {
+    set below 0
+    foreach bank [lreverse $column] {
+      set slot_row_count [dict get $slot_rows $bank]
+      set channel [expr {($slot_row_count - $macro_rows) * $row_h}]
+      if {$channel < $channel_min} {
+        error [format "channel of %s of %.2f um is under %.2f um" $bank $channel $channel_min]
+      }
+      set offset [expr {$column eq $west_column ? $slot_row_count - $macro_rows : 0}]
+      set y [expr {$core_lly + ($below + $offset) * $row_h}]
+      set inst [find_macro $block $bank]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+      $inst setPlacementStatus FIRM
+      puts [format "%-7s slot of %d rows, channel %.2f um, at y %.2f um" $bank $slot_row_count $channel $y]
+      incr below $slot_row_count
+    }
+  }
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -13,6 +13,10 @@ proc setting_from_env {name default} {
 }
 
 set design_name   cachalote
+
+# Outline of the build: the released block, or a derivative whose outline
+# settings stand in flow/outline_NAME.tcl, read last
+set outline_name  [setting_from_env LAYOUT_OUTLINE released]
 set platform_dir  [setting_from_env PLATFORM_DIR [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
 set layout_dir    [setting_from_env LAYOUT_DIR build/pnr]
 set netlist_file  [setting_from_env NETLIST     build/synth/cachalote.v]
@@ -149,6 +153,10 @@ set gate_buffer            sg13g2_buf_4
 set gate_buffer_delay      0.1
 set balance_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_stages         32
+
+# A group gets another stage while it is early by more than this share of
+# its last stage's delay
+set balance_share          0.5
 
 # Each bank's clock pin is balanced this far ahead of the latest register
 # group, for the read path at 130 MHz (useful skew)
@@ -411,4 +419,15 @@ proc snap_down {value step} {
 
 proc is_spare {inst} {
   return [string match "${::spare_prefix}*" [$inst getName]]
+}
+
+# ------------------------------------------------------------------------------
+# Derivative
+# ------------------------------------------------------------------------------
+# A fixed outline (die width, and bank slots in rows from south to north) in
+# place of the frozen 3:2 outline
+set outline_width          ""
+set slot_rows              {}
+if {$outline_name ne "released"} {
+  source flow/outline_$outline_name.tcl
 }
