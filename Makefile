@@ -7,7 +7,19 @@ SHELL         := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-BUILD    := build
+# OUTLINE picks the layout: the released block in build/, or a derivative
+# (compact) in build/OUTLINE/ with its outline settings and sign-off level
+OUTLINE ?= released
+ifeq ($(OUTLINE),released)
+BUILD := build
+LEVEL := cachalote
+else
+BUILD := build/$(OUTLINE)
+LEVEL := cachalote_$(OUTLINE)
+endif
+LAYOUT_OUTLINE := $(OUTLINE)
+export LAYOUT_OUTLINE
+
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 FLOW_HOME ?= /opt/orfs/flow
@@ -32,7 +44,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CORES  := 4
 SDC            := constraints/$(TOP).sdc
 
@@ -711,7 +723,7 @@ xcheck-fault: $(MACRO_SET)
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-.PHONY: signoff-function early signoff
+.PHONY: signoff-function early signoff signoff-level
 
 # Locked files, design.json, the bench and its mutants in the sign-off simulator
 signoff-function:
@@ -731,18 +743,42 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 # extraction, and the base grade come after it. The metal-only rehearsal's
 # copies are built first; its sign-off then runs beside both on PROOF_CORES
 # of its own and takes no make step. SIGNOFF_FLAGS may add --record.
-OWN_CHECKS    := bench-base bench-window bench-window-fault latency latency-fault stream-time-fault bist-faults bist-faults-fault bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck xcheck-fault \
+# The checks of the RTL alone run with the released level only, and those of
+# a layout with every level.
+RTL_CHECKS    := bench-base bench-window bench-window-fault latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl \
+                 equiv-mutant-peak equiv-mutant-peak-fault equiv-mutant-compare equiv-mutant-compare-fault \
+                 xcheck-hrdata-fault bench-dropped bench-dropped-fault
+LAYOUT_CHECKS := bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck-netlist xcheck-fault \
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault metal-eco-read-fault metal-eco-mux-fault bist-power bist-power-fault \
-                 handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells \
-                 equiv-mutant-peak equiv-mutant-peak-fault equiv-mutant-compare equiv-mutant-compare-fault \
-                 xcheck-hrdata-fault bench-dropped bench-dropped-fault
+                 handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells
+OWN_CHECKS    := $(if $(filter released,$(OUTLINE)),$(RTL_CHECKS) released-unchanged released-unchanged-fault) $(LAYOUT_CHECKS)
 OWN_CHECKS_AFTER := closure-paths closure-paths-base
 SIGNOFF_FLAGS ?=
 PROOF_CORES   := 4
 
-signoff: handoff
+# Each level to GDS and its whole sign-off, the levels side by side
+SIGNOFF_LEVELS := released compact
+
+signoff:
+	@pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    folder=$$([[ $$level == released ]] && echo build || echo build/$$level); \
+	    mkdir -p $$folder/signoff; \
+	    echo "=== signoff: level $$level ($$folder/signoff/level.log)"; \
+	    $(MAKE) --no-print-directory signoff-level OUTLINE=$$level > $$folder/signoff/level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(SIGNOFF_LEVELS); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    folder=$$([[ $$level == released ]] && echo build || echo build/$$level); \
+	    echo "=== signoff: level $$level"; cat $$folder/signoff/level.log; \
+	done; \
+	echo "signoff: levels failed:$${failed:- none}"; \
+	[[ -z $$failed ]]
+
+signoff-level: handoff
 	$(call require,FINAL_TARGET)
 	$(MAKE) --no-print-directory $(FINAL_TARGET)
 	@for file in $(SIGNOFF_FILES); do \
@@ -755,7 +791,7 @@ signoff: handoff
 	    $(MAKE) --no-print-directory metal-eco-proof-check SIGNOFF_CORES=$(PROOF_CORES) \
 	        > $(BUILD)/signoff/metal-eco-proof.log 2>&1 & proof=$$!; \
 	fi; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff/command.log 2>&1 & command=$$!; \
 	for check in $(filter-out $(OWN_CHECKS_AFTER),$(OWN_CHECKS)); do \
 	    echo "=== signoff: make $$check"; \
@@ -771,8 +807,43 @@ signoff: handoff
 	echo "=== signoff: make metal-eco-proof ($(BUILD)/signoff/metal-eco-proof.log)"; \
 	if [[ -n $$proof ]]; then wait $$proof || failed="$$failed metal-eco-proof"; fi; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|ok|FAIL)' $(BUILD)/signoff/metal-eco-proof.log || true; \
-	echo "signoff: the command exited $$status; base grade and own checks failed:$${failed:- none}"; \
+	echo "signoff: $(LEVEL): the command exited $$status; base grade and own checks failed:$${failed:- none}"; \
 	(( status == 0 )) && [[ -z $$failed ]]
+
+# ------------------------------------------------------------------------------
+# Released layout unchanged
+# ------------------------------------------------------------------------------
+# The released block's routed DEF, netlist and GDS must equal those that run
+# r27 built from commit 0ef025f, whose sha256sum is runs/r27_layout.sha256.
+# The check must fail on a copy of the netlist with one instance renamed.
+RELEASED_SUMS      := runs/r27_layout.sha256
+RELEASED_FAULT_DIR := $(BUILD)/released-unchanged-fault
+
+# $(call released_compare,FOLDER)
+define released_compare
+grep -v '^#' $(RELEASED_SUMS) | sed 's#  #  $(1)/#' | sha256sum --check --strict
+endef
+
+.PHONY: released-unchanged released-unchanged-fault
+released-unchanged: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	@[[ $(OUTLINE) == released ]] || { echo "$@: the sums are those of the released block"; exit 1; }
+	@$(call released_compare,$(LAYOUT_DIR))
+	@echo "released-unchanged: the routed DEF, netlist and GDS equal those of run r27"
+
+released-unchanged-fault: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	rm -rf $(RELEASED_FAULT_DIR)
+	mkdir -p $(RELEASED_FAULT_DIR)
+	cp $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(RELEASED_FAULT_DIR)/
+	sed '0,/^ *sg13g2_[a-z0-9_]* [^ ]/s/^\( *sg13g2_[a-z0-9_]*\) \([^ ]\)/\1 renamed_\2/' $(LAYOUT_DIR)/final.v \
+	    > $(RELEASED_FAULT_DIR)/final.v
+	@! cmp -s $(LAYOUT_DIR)/final.v $(RELEASED_FAULT_DIR)/final.v || { echo "$@: the copy is unchanged"; exit 1; }
+	@if $(call released_compare,$(RELEASED_FAULT_DIR)) > $(RELEASED_FAULT_DIR)/check.log 2>&1; then \
+	  echo "released-unchanged-fault: the check passed a changed netlist"; exit 1; \
+	fi
+	@grep -q 'final.v: FAILED$$' $(RELEASED_FAULT_DIR)/check.log
+	@grep -q 'final.def: OK$$' $(RELEASED_FAULT_DIR)/check.log
+	@cat $(RELEASED_FAULT_DIR)/check.log
+	@echo "released-unchanged-fault: the check failed on the changed netlist, as it must"
 
 # ------------------------------------------------------------------------------
 # Base grade
@@ -781,7 +852,7 @@ signoff: handoff
 # timing, power and IR checks, and its bench runs on the RTL and on the
 # netlists at that period, from a copy of design.json at 8.695 ns
 BASE_DIR     := $(BUILD)/base-grade
-BASE_CONFIG  := signoff/cachalote_base.toml
+BASE_CONFIG  := signoff/$(LEVEL)_base.toml
 BASE_CHECKS  := lock,timing,power,ir,bench,gatesim
 
 .PHONY: signoff-base
@@ -800,9 +871,17 @@ signoff-base: $(BASE_DIR)/design.json
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := signoff-function bench-base bench-window withdrawn latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
+# The compact derivative goes through global placement, its early sign-off
+# and its floorplan check. The base grade's bench and the 4 ms window run in
+# make signoff only.
+CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
             floorplan-check scan-shift-placed scan-shift-ordered equiv-order \
-            equiv-mutant-peak equiv-mutant-compare equiv-mutant-compare-fault xcheck-hrdata-fault
+            equiv-mutant-peak equiv-mutant-compare equiv-mutant-compare-fault xcheck-hrdata-fault \
+            compact-$(PLACE_TARGET) compact-early compact-floorplan-check
+
+# compact-TARGET makes TARGET for the compact derivative
+compact-%:
+	$(MAKE) --no-print-directory $* OUTLINE=compact
 
 .PHONY: ci
 ci:

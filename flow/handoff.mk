@@ -3,11 +3,11 @@
 # ------------------------------------------------------------------------------
 # ROUTER_RUN comes from tools/tools.mk and LAYOUT_DIR from flow/layout.mk.
 
-HANDOFF_DIR       := build/handoff
+HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_LOGS      := $(HANDOFF_DIR)/logs
-HANDOFF_CHECK_DIR := build/handoff-check
-HANDOFF_FAULT_DIR := build/handoff-check-fault
+HANDOFF_CHECK_DIR := $(BUILD)/handoff-check
+HANDOFF_FAULT_DIR := $(BUILD)/handoff-check-fault
 EXTRACT_RUN       ?= openroad -no_splash -no_init -threads 4 -exit
 HANDOFF_TOP       := cachalote
 HANDOFF_MODES     := func shift capture
@@ -25,7 +25,7 @@ HANDOFF_NAME_slow := slow_1p08V_125C
 HANDOFF_NAME_typ  := typ_1p20V_25C
 HANDOFF_NAME_fast := fast_1p32V_m40C
 
-HANDOFF_COMMON  := flow/settings.tcl flow/handoff_settings.tcl
+HANDOFF_COMMON  := $(LAYOUT_COMMON) flow/handoff_settings.tcl
 HANDOFF_ROUTED  := $(LAYOUT_DIR)/fill.odb
 HANDOFF_HELPER  := /opt/signoff/sdc.tcl
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(HANDOFF_NAME_$(corner)).spef)

@@ -4,9 +4,11 @@
 # ROUTER_RUN, the router's command line that runs one Tcl script, comes from
 # tools/tools.mk.
 
-LAYOUT_DIR ?= build/pnr
-NETLIST    ?= build/synth/cachalote.v
-MACRO_DIR  ?= build/macros
+# Set here, not taken from the environment, since a level's make exports them
+# to the make of another level; the command line still overrides them
+LAYOUT_DIR := $(BUILD)/pnr
+NETLIST    := $(BUILD)/synth/cachalote.v
+MACRO_DIR  := $(BUILD)/macros
 FUNC_SDC   ?= constraints/cachalote.sdc
 IMAGE_RUN  ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 GDS_RUN    ?= klayout -b
@@ -15,7 +17,7 @@ export LAYOUT_DIR NETLIST MACRO_DIR FUNC_SDC
 
 LAYOUT_LOGS   := $(LAYOUT_DIR)/logs
 FINAL_TARGET  := final
-LAYOUT_COMMON := flow/settings.tcl
+LAYOUT_COMMON := flow/settings.tcl $(filter-out flow/outline_released.tcl,flow/outline_$(OUTLINE).tcl)
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -157,14 +159,16 @@ $(SPARE_MARKS): $(LAYOUT_DIR)/fill.odb
 
 .PHONY: spare-image
 spare-image: $(LAYOUT_DIR)/layout_spares.png
-	$(SHRINK_RUN) $< -colors 64 PNG8:doc/layout_spares.png
+	$(SHRINK_RUN) $< -colors 64 PNG8:doc/layout_spares$(DOC_IMAGE_SUFFIX).png
 
-# The README's picture: the routed layout, 800 pixels across in 64 colours
-SHRINK_RUN ?= convert
+# The README's picture: the routed layout, 800 pixels across in 64 colours,
+# doc/layout_compact.png for the compact derivative
+SHRINK_RUN       ?= convert
+DOC_IMAGE_SUFFIX := $(if $(filter released,$(OUTLINE)),,_$(OUTLINE))
 
 .PHONY: doc-image
 doc-image: $(LAYOUT_DIR)/layout_final.png
-	$(SHRINK_RUN) $< -resize 800x -colors 64 PNG8:doc/layout.png
+	$(SHRINK_RUN) $< -resize 800x -colors 64 PNG8:doc/layout$(DOC_IMAGE_SUFFIX).png
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -280,8 +284,8 @@ check_floorplan_fault: $(LAYOUT_DIR)/place.odb
 # A copy of the routed database is held to a hold margin of 0.2 ns, which it
 # misses at the fast corner. The stage must repair it so that its check of the
 # result passes, and the same check must fail on the copy with the stage skipped.
-ECO_PROOF_DIR    := build/eco-proof
-ECO_FAULT_DIR    := build/eco-proof-fault
+ECO_PROOF_DIR    := $(BUILD)/eco-proof
+ECO_FAULT_DIR    := $(BUILD)/eco-proof-fault
 ECO_PROOF_MARGIN := 0.2
 
 .PHONY: eco-proof eco-proof-fault
@@ -322,8 +326,8 @@ eco-proof-fault: $(LAYOUT_DIR)/route.odb
 # each clock at the slow, typical and fast corners
 # GRADE gives the speed grade, 130 or 115 MHz
 GRADE        ?= 130
-CLOSURE_DIR  := build/closure$(if $(filter 130,$(GRADE)),,_$(GRADE))
-CLOSURE_SPEF ?= build/signoff/cachalote/parasitics
+CLOSURE_DIR  := $(BUILD)/closure$(if $(filter 130,$(GRADE)),,_$(GRADE))
+CLOSURE_SPEF ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 
 .PHONY: closure-paths closure-paths-base
 closure-paths-base:

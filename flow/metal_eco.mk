@@ -90,7 +90,7 @@ metal-eco-mux-fault: $(LAYOUT_DIR)/fill.odb
 # check, and the patch on a copy of the routed database, signed off with the
 # frozen table against the database before the patch.
 PROOF_DIR    := $(BUILD)/metal-eco-proof
-PROOF_CONFIG := signoff/metal_eco_proof.toml
+PROOF_CONFIG := signoff/metal_eco_proof$(if $(filter released,$(OUTLINE)),,_$(OUTLINE)).toml
 PROOF_CHECKS := lock,frozen,equiv,rtl,routing,antenna,drc,lvs,slack,electrical,parasitics,corners,clocks,placement
 
 # metal-eco-proof-build makes the copies; metal-eco-proof-check reads only
