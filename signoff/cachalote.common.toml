@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # cachalote.common.toml     ports, scan and crossings of every run
 # ------------------------------------------------------------------------------
-include = "signoff/cachalote.limits.toml"
+# Each configuration includes its level's locked limits beside this file
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the locked limits

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # cachalote.toml            sign-off of the cachalote block
 # ------------------------------------------------------------------------------
-include = "signoff/cachalote.common.toml"
+include = ["signoff/cachalote.limits.toml", "signoff/cachalote.common.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------

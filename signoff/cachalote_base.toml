@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # cachalote_base.toml       base grade, 115 MHz, on the routed block
 # ------------------------------------------------------------------------------
-include = "signoff/cachalote.common.toml"
+include = ["signoff/cachalote.limits.toml", "signoff/cachalote.common.toml"]
 design  = "build/base-grade/design.json"
 
 # ------------------------------------------------------------------------------

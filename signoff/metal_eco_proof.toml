@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # metal_eco_proof.toml      sign-off of the rehearsed metal-only change
 # ------------------------------------------------------------------------------
-include = "signoff/cachalote.common.toml"
+include = ["signoff/cachalote.limits.toml", "signoff/cachalote.common.toml"]
 design  = "build/metal-eco-proof/design.json"
 
 # ------------------------------------------------------------------------------
