@@ -317,11 +317,17 @@ metal-eco-proof-build`` made from the release layout:
    ok    bank sky2_1 leads its 64 capture flops by 0.420 ns, at least 0.100 ns
 
 The stage's report, with the count of free spares of each used kind within
-the patch's reach of 150 um of the anchor:
+the patch's reach of 150 um of the anchor (lines of
+build/metal-eco-proof/layout/reports/metal_eco.rpt of run r27's build, which
+was kept, read after the release):
 
 ::
 
-
+   line 7: anchor u_ahb_slave.hresp$_DFFE_PN0P_
+   line 8: 1 free sg13g2_sdfrbpq_1 within 150 um of the anchor, 0 once flag is taken
+   line 9: 1 free sg13g2_nor2_1 within 150 um of the anchor, 0 once flag_nor is taken
+   line 10: 1 free sg13g2_inv_1 within 150 um of the anchor, 0 once flag_inv is taken
+   line 25: 1 free sg13g2_mux2_1 within 150 um of the anchor, 0 once read_mux is taken
 
 Exactly one free cell of each used kind lies within reach, all in group
 105, 12 to 32 um from the anchor. The anchor's reset net had no free place,
