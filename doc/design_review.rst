@@ -1014,3 +1014,62 @@ column register is still empty; the multiplexer in shift and capture; the
 cycle count of 10,240 a bank plus 4; the first failure across columns and
 bank boundaries; the multiplexer's setup and hold at 7.692 ns; and a group
 of one bank.
+
+9 Review of the compact derivative plan
+=======================================
+
+The plan for the compact derivative (specification section 15) was reviewed
+once, before its floorplan was written, by working cases through it with
+only the requirements, the whole plan and the released figures in hand. The
+three findings are in the table below, and the plan and the derivative
+carry the fix of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R16
+     - A 3:2 outline of 3.64 mm2 at 65% starting utilization gave a core
+       of 2,298.72 x 1,523.34 um and a spine 689 um wide, 1.006 mm2 after
+       the channel mouths, so the released 0.93 to 1.00 mm2 of spine logic
+       would stand at 92% to 99% density; moving logic into the channels
+       instead would put hundreds of nets through mouths of about 350
+       tracks.
+     - serious
+     - The derivative keeps the released width and spine and gives up
+       height in the channels, to a die of 3.896 mm2 (1,527.12 um high).
+       Each channel's height is derived from its nets and tracks
+       (specification section 15.2).
+     - Run r28: the spine at 65.7% density after placement, global route
+       at placement with 6 gcells over capacity, none at a mouth, and the
+       mouths at 58% to 70% of their tracks; run r29, the derivative's
+       whole sign-off.
+   * - R17
+     - With the core clock limit at 7.692 ns the base grade's run at
+       8.695 ns fails the sdc check, and the released limits carry the
+       released die goal.
+     - medium
+     - The derivative's limits keep the core clock limit at 8.695 ns, as
+       the released limits do, and replace the die goal by a ceiling of
+       3,900,000 um2. Both of its configurations include them, and the
+       130 MHz grade comes from design.json and the constraints.
+     - ``signoff validate`` on the locked file; the derivative's base
+       grade in run r29.
+   * - R18
+     - Shared settings (halo, spare reach, utilization, frozen cell area)
+       feed every stage, so a change for the derivative could alter the
+       released GDS while the nine views still rebuild equal, and a later
+       metal-only change of the released block would rebuild against a
+       different base.
+     - medium
+     - Every outline setting of the derivative stands in
+       flow/outline_compact.tcl, which only its build reads. The released
+       block's routed DEF, netlist and GDS are held to the sums of run
+       r27's build by ``make released-unchanged``.
+     - Run r29: the released block's DEF, netlist and GDS built from the
+       release commit equal those of r27 (commit 0ef025f).

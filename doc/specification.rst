@@ -2220,3 +2220,163 @@ is the earliest failure.
 Sign-off's bench reaches nothing inside the design, so its gate-level runs
 test the good banks and the CHECK test, and ``make bist-faults-gates`` runs
 the injected faults on the synthesized and the final netlist.
+
+15 Compact derivative
+=====================
+
+15.1 Outline
+------------
+
+The derivative ``cachalote_compact`` is the released block in less height,
+for a second focal-plane chip. It has the same RTL, ports, clocks, modes,
+speed grades and targets as the released block, and its die area is
+limited to 3,900,000 um2 at the released width of 2,551.50 um, so it is at
+most 1,528 um high. The released block stays as it is, and every setting
+that depends on the outline stands in flow/outline_compact.tcl, which only
+the derivative's build reads (``make ... OUTLINE=compact``, in
+build/compact/).
+
+The height comes out of the channels, not the spine. About 0.91 mm2 of the
+placed cells stand in the spine, so a narrower spine would raise its density
+from about 64% to over 90%. With the width kept, the two bank columns keep
+their x positions and the spine between the halos keeps its 921.76 um. The
+outline follows from the bank slots of section 15.2.
+
+::
+
+   core rows = 398 (a column of slots, section 15.2) x 3.78 um = 1,504.44 um
+   core      = 2,531.04 x 1,504.44 um = 3.808 mm2
+   die       = 2,551.50 x 1,527.12 um = 3.896 mm2  (10.08 um and 11.34 um margins)
+   spine     = 1,736.32 - 814.56 = 921.76 um between the halos
+
+At the floorplan the macros and the frozen cell area of section 6.1 fill
+59.0% of the core, against 52.9% in the released block.
+
+15.2 Channel heights
+--------------------
+
+Each column holds five slots, a bank of 51 rows (191.34 um) and its
+channel, stacked from the south edge as in section 6.2. A channel must
+hold its rows of cells and carry the nets through its mouth into the spine.
+
+The rows are not the limit. After both halos a channel of 107.28 um leaves
+67 um, or 17 rows, for cells. The two rows of capture flops, the hold cells
+at the bank inputs (at most 49 a channel in the released block) and up to
+five spare groups fill fewer than five of them. The memory test's column
+registers stand in the spine in front of the middle channels (section 14.9).
+
+The nets bind. A net from the channel to the spine crosses the slot's
+inner edge on a horizontal layer. Over the channel that is Metal3 or Metal5,
+over the bank only Metal5, because the bank's abstract blocks Metal3. With
+the global router's layer adjustments (Metal3 0.5, Metal5 0.15) a slot
+offers
+
+::
+
+   tracks = h x (0.50 + 0.85) / 0.42 + 191.34 x 0.85 / 0.42
+          = 3.21 h + 387           (h the gap between the banks, in um)
+
+The nets through each mouth were counted on the released block's placed
+database (run r27, flow/channel_nets.tcl): from 416 (``sky2_0``) to 520
+(``sky1_0``), with 492 at ``sg_a1``. The derivative's own placement
+(run r28) puts 535 through the ``sky1_0`` mouth, and that count is used
+below. Its busiest slots ran at 58% to 62% of
+their tracks, and release 1.6's global-route overflow (35 gcells, record of
+run r26) lay entirely in the vertical direction at the inner ends of the
+``sg_b0``, ``sg_b1``, ``sky1_0`` and ``sky1_1`` channels, where the column
+registers stand, with none across a mouth. A slot is therefore sized for
+at most 75% of its tracks, which leaves room for the hold cells and
+buffers that the later stages add (the released counts grew by up to 11%
+from placement to the final layout).
+
+::
+
+   h >= (N / 0.75 - 387) / 3.21
+
+   sky1_0  N = 535 (derivative)  h >= 102 um
+   sg_a1   N = 492               h >=  84 um
+   others  N <= 480              h >=  79 um
+
+Equal slots of 79 rows (298.62 um) give a gap of 107.28 um, above every
+channel's need, in 395 rows. The 1,528 um ceiling leaves three rows more,
+which go to the two busiest channels, ``sg_a1`` (event pins) and
+``sky1_0`` (trigger pins and a column register), as slots of 82 rows with
+a gap of 118.62 um. On the derivative's placed database (run r28) the
+mouths carry 419 to 535 nets, at 58% to 70% of their tracks.
+
+The channel heights, as the floorplan script gives them, are in this table.
+The channel is the gap below a west bank or above an east bank, less one
+site row of rounding at the core edge.
+
+======== ====== ======== =========== ============ ======
+bank     column slot     channel     gap (um)     nets
+======== ====== ======== =========== ============ ======
+``sg_a0``  west  79 rows  105.84 um   107.28       450
+``sg_a1``  west  82 rows  117.18 um   118.62       492
+``sg_b0``  west  79 rows  105.84 um   107.28       460
+``sg_b1``  west  79 rows  105.84 um   107.28       440
+``sky2_0`` west  79 rows  105.84 um   105.84       419
+``sky0_0`` east  79 rows  105.84 um   107.28       450
+``sky0_1`` east  79 rows  105.84 um   107.28       477
+``sky1_0`` east  82 rows  117.18 um   118.62       535
+``sky1_1`` east  79 rows  105.84 um   107.28       464
+``sky2_1`` east  79 rows  105.84 um   107.28       462
+======== ====== ======== =========== ============ ======
+
+15.3 Macros and pins
+--------------------
+
+The banks keep the released columns, orders and orientations. Their lower
+left corners in die coordinates, as the floorplan script placed them in
+run r28, are given in this table.
+
+========== ====== ====== =========== ============ ==========
+macro      column orient x (um)      y (um)       pins face
+========== ====== ====== =========== ============ ==========
+``sg_a0``  west   R0     10.08       1,323.00     south
+``sg_a1``  west   R0     10.08       1,024.38     south
+``sg_b0``  west   R0     10.08       714.42       south
+``sg_b1``  west   R0     10.08       415.80       south
+``sky2_0`` west   R0     10.08       117.18       south
+``sky0_0`` east   MX     1,756.32    1,217.16     north
+``sky0_1`` east   MX     1,756.32    918.54       north
+``sky1_0`` east   MX     1,756.32    608.58       north
+``sky1_1`` east   MX     1,756.32    309.96       north
+``sky2_1`` east   MX     1,756.32    11.34        north
+========== ====== ====== =========== ============ ==========
+
+Every pin keeps its released edge and place by the rules of section 6.3,
+which the floorplan script applies by query: the event pins in the mouth of
+the ``sg_a1`` channel, the trigger pins in the mouth of the ``sky1_0``
+channel, core_clk and core_rst_n at the northeast corner, the register
+interface on the north edge and the scan ports on the south edge over the
+spine's middle half.
+
+15.4 Grid, clock tree and spares
+--------------------------------
+
+The supply grid keeps the layers, strap widths and pitches of section 8,
+and its straps reach the smaller core. The clock trunk, the hub at the
+spine's centre and a tap at the mouth of each channel are placed by query
+as in section 7, so they move with the channels. The balance of the tree
+groups gives one more stage to a group that is early by more than 0.3 of
+its last stage, where the released block stops at half a stage: at half a
+stage the clock pin of ``sky0_0``, the bank nearest the clock pin, stayed
+61 ps early and the skew over every sink came to 0.588 ns, against 0.510 ns
+with the derivative's setting (run r28). The spare groups
+keep the rules of section 12: a reach of 150 um, a group in each channel
+and one within 100 um of each edge's pins.
+
+15.5 Sign-off
+-------------
+
+The derivative has its own limits, those of the released block with the
+die-area goal replaced by the ceiling of 3,900,000 um2, and the same core
+clock limit of 8.695 ns, so that one limits file serves its 130 MHz grade
+(signoff/cachalote_compact.toml) and its 115 MHz base grade
+(signoff/cachalote_compact_base.toml) on the same layout. Its metal-only
+rehearsal is signed off by signoff/metal_eco_proof_compact.toml. Its
+hand-off views stand in views/compact/. The project's floorplan check holds
+the derivative to the released width, the height and area ceilings and the
+spine width instead of the 3:2 outline at 53% utilization, and to the same
+keep-outs, pin sides, orientations, chains and layers.
