@@ -45,6 +45,7 @@ r24   7f1b0d1  818a1fd  stopped (10)     n/a       n/a      n/a      n/a    n/a 
 r25   7f1b0d1  a8856c8  whole sign-off   +0.403(9) 0.00     +0.101   n/a    0          45115 2.594 (4)    r25_signoff
 r26   7f1b0d1  tree     layout checks    +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r26_spare_stage
 r27   7f1b0d1  0ef025f  whole sign-off   +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r27_signoff
+r28   7f1b0d1  tree     routed (11)      +0.32     0.00     +0.12    41     0          45115 2.569 (4)    r28_compact_layout
 ===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
@@ -109,3 +110,8 @@ lane count.
 Note (10): Started from commit 818a1fd and stopped after seven minutes,
 before its layout was done, since the spare reach of r23 needed a new
 layout (record of r23).
+
+Note (11): The compact derivative (specification section 15), its second
+layout, with the flow's own extraction at 7.692 ns (slow setup, fast hold);
+the placed layout's global route left 6 gcells over capacity, the route
+stage's 41.
