@@ -208,9 +208,8 @@ bench-long: $(BENCH_DIR)/passed
 # of its own heap on this one (tools/README.rst), so this run is built by
 # Verilator, as sign-off builds benches. It took 13 to 16 minutes alone and
 # about two hours beside other jobs. The 371 windows reach the floor only at
-# the base grade's period: at 7.692 ns a window holds fewer fe_clk cycles, and
-# the stack ended at -59,819,786, above -2^26 (the mutant's run on commit
-# 96fb839), so the run keeps 8.695 ns until it is sized for both grades.
+# the base grade's period, since at 7.692 ns a window holds fewer fe_clk
+# cycles; bench-floor-130 below sizes the same run for 7.692 ns.
 FLOOR_DIR       := $(BUILD)/bench-floor
 FLOOR_FAULT_DIR := $(BUILD)/bench-floor-fault
 FLOOR_ARGS      := +test=floor +seed=1 +period_ns=$(BASE_PERIOD)
@@ -246,6 +245,24 @@ bench-floor-fault: $(BENCH_DIR)/passed
 	@grep -Eq '^ERROR .* frame [0-9]+ status: expected 0x[0-9a-f]*[0-9a-f]{2}' $(FLOOR_FAULT_DIR)/floor.log
 	@grep -q '^BENCH FAIL' $(FLOOR_FAULT_DIR)/floor.log
 	@echo "bench-floor-fault: the run fails on a stack that leaves its floor"
+
+# The stack passes -2^26 about 161,240 events a window at 7.692 ns, so the
+# first saturated frame is 416 and three more windows hold the floor.
+FLOOR_WINDOWS_130 := 420
+FLOOR_130_DIR     := $(BUILD)/bench-floor-130
+FLOOR_130_ARGS    := +test=floor +seed=1 +period_ns=$(MAIN_PERIOD_NS) +floor_windows=$(FLOOR_WINDOWS_130)
+
+.PHONY: bench-floor-130
+bench-floor-130: $(MACRO_SET)
+	rm -rf $(FLOOR_130_DIR)
+	mkdir -p $(FLOOR_130_DIR)
+	$(call bench_list,$(RTL_FILES),$(FLOOR_130_DIR)/files.f)
+	$(call floor_build,$(FLOOR_130_DIR)/files.f,$(FLOOR_130_DIR))
+	@status=0; start=$$SECONDS; \
+	$(FLOOR_130_DIR)/$(BENCH_TOP) $(FLOOR_130_ARGS) > $(FLOOR_130_DIR)/floor.log 2>&1 || status=$$?; \
+	grep -E '^(NOTE .*(driven down|saturated stack|records offered)|ERROR|BENCH)' $(FLOOR_130_DIR)/floor.log || true; \
+	echo "bench-floor-130: exit $$status after $$((SECONDS - start)) s"; \
+	grep -q '^BENCH PASS' $(FLOOR_130_DIR)/floor.log && ! grep -q 'BENCH FAIL' $(FLOOR_130_DIR)/floor.log
 
 # Three windows of 520,000 cycles, 4 ms at the fast grade, with events across
 # every close and two exports, checked against the model as the runs of

@@ -37,6 +37,24 @@ bench-floor-mutant: $(MACRO_SET)
 	@grep -q '^BENCH FAIL' $(FLOOR_MUTANT_DIR)/floor.log
 	@echo "bench-floor-mutant: the run of the stack floor fails on sign-off's mutant of test_pipe.sv line 356"
 
+# The same mutant at the signed grade, over the windows of bench-floor-130
+FLOOR_MUTANT_130_DIR := $(MUTANT_DIR)/floor-130
+
+.PHONY: bench-floor-mutant-130
+bench-floor-mutant-130: $(MACRO_SET)
+	rm -rf $(FLOOR_MUTANT_130_DIR)
+	$(call mutant_copy,rtl/test_pipe.sv,'356s/{26{!b_stack_sum\[27\]}}/{26{!1'"'"'b0}}/',$(FLOOR_MUTANT_130_DIR)/test_pipe.sv)
+	@[[ $$(grep -c '{26{!1'"'"'b0}}' $(FLOOR_MUTANT_130_DIR)/test_pipe.sv) == 1 ]]
+	$(call mutant_list,$(FLOOR_MUTANT_130_DIR)/files.f,$(patsubst rtl/test_pipe.sv,$(FLOOR_MUTANT_130_DIR)/test_pipe.sv,$(RTL_FILES)))
+	$(call floor_build,$(FLOOR_MUTANT_130_DIR)/files.f,$(FLOOR_MUTANT_130_DIR))
+	@start=$$SECONDS; \
+	$(FLOOR_MUTANT_130_DIR)/$(BENCH_TOP) $(FLOOR_130_ARGS) > $(FLOOR_MUTANT_130_DIR)/floor.log 2>&1 || true; \
+	grep -E '^(ERROR|BENCH)' $(FLOOR_MUTANT_130_DIR)/floor.log | head -n 4 || true; \
+	echo "bench-floor-mutant-130: run of $$((SECONDS - start)) s"
+	@grep -Eq '^ERROR .* frame [0-9]+ status: expected 0x[0-9a-f]*[0-9a-f]{2}' $(FLOOR_MUTANT_130_DIR)/floor.log
+	@grep -q '^BENCH FAIL' $(FLOOR_MUTANT_130_DIR)/floor.log
+	@echo "bench-floor-mutant-130: the run of the stack floor fails on sign-off's mutant of test_pipe.sv line 356 at $(MAIN_PERIOD_NS) ns"
+
 # ------------------------------------------------------------------------------
 # DROPPED past 2^20
 # ------------------------------------------------------------------------------
