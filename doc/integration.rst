@@ -730,14 +730,20 @@ command that continuous integration calls (.ci/run).
    * - command
      - result
    * - ``make ci``
-     - The test command: lock, design, bench and mutation sign-off, every
-       bench run at the base grade's 8.695 ns, the run of 4 ms windows at
-       7.692 ns, the withdrawn shape at link, the latency bench, the
-       four-state reset check of the RTL, synthesis, the layout through the
-       clock tree stage, equivalence, the early sign-off, the floorplan
-       check, the scan shift of the placed netlist and of the clock-ordered
-       chains, and the proof of the clock-ordered netlist against the
-       placed one.
+     - The test command: lock, design, bench and mutation sign-off, the
+       withdrawn shape at link, the latency bench, the four-state reset
+       check of the RTL, synthesis, the layout through the clock tree stage,
+       equivalence, the early sign-off, the floorplan check, the scan shift
+       of the placed netlist and of the clock-ordered chains, the proof of
+       the clock-ordered netlist against the placed one, the mutant proofs,
+       and the compact derivative through placement with its early sign-off
+       and floorplan check. The base grade's bench and the window run are
+       in ``make signoff`` only.
+   * - ``make TARGET OUTLINE=compact``
+     - Any layout, hand-off, check or sign-off target for the compact
+       derivative (section 14), in build/compact/, with
+       flow/outline_compact.tcl and the derivative's configurations;
+       ``make compact-TARGET`` does the same.
    * - ``make synth``
      - The netlist and the cell count by unit in build/synth/.
    * - ``make bench``
@@ -759,8 +765,16 @@ command that continuous integration calls (.ci/run).
        ``GRADE=115`` (or ``make closure-paths-base``) gives the base grade
        in build/closure_115/.
    * - ``make signoff``
-     - Every level from a clean checkout to GDS, the whole sign-off run at
-       130 MHz, the base grade's run, then the project's own checks below.
+     - Both levels, the released block and the compact derivative, side by
+       side, each from a clean checkout to GDS with its whole sign-off run at
+       130 MHz, its own checks and rehearsal beside it, then its base grade's
+       run (``make signoff-level`` for one level; logs in
+       build/signoff/level.log and build/compact/signoff/level.log). The
+       checks of the RTL alone run with the released level.
+   * - ``make released-unchanged``
+     - The released block's routed DEF, netlist and GDS against the sums of
+       run r27's build of release 1.6 (runs/r27_layout.sha256), with its
+       fault target ``released-unchanged-fault``.
    * - ``make signoff-base``
      - The base grade: sign-off's timing, power and IR checks of the routed
        block at 115 MHz (signoff/cachalote_base.toml), in
@@ -777,9 +791,10 @@ command that continuous integration calls (.ci/run).
        (specification section 2.5).
    * - ``make bench-floor``
      - The run outside the regression that drives the 1.024 s stack to its
-       negative floor over 371 windows, with its fault target
+       negative floor over 371 windows at 8.695 ns, with its fault target
        ``bench-floor-fault`` (16 minutes each; not part of ``make
-       signoff``).
+       signoff``). ``make bench-floor-130`` and ``bench-floor-mutant-130``
+       run it at 7.692 ns over 420 windows.
    * - ``make scan-shift``
      - Patterns through the eight chains of the routed netlist, from X.
        Unused spare flops (every input tied, output open) are listed apart,
@@ -849,7 +864,8 @@ Each own check has a fault target (``latency-fault``,
 ``handoff-check-fault``, ``bench-floor-fault``, ``bench-window-fault``,
 ``bench-floor-mutant``, ``bench-dropped-fault``, ``xcheck-hrdata-fault``,
 ``equiv-mutant-peak-fault``, ``equiv-mutant-compare-fault``,
-``metal-eco-mux-fault``) that passes only if the check fails on a bad
+``metal-eco-mux-fault``, ``released-unchanged-fault``,
+``bench-floor-mutant-130``) that passes only if the check fails on a bad
 input. build/ is a scratch folder. Every stage redoes
 itself when the content of its inputs changes, and not when only their
 dates do.
@@ -1343,3 +1359,66 @@ read capture register. It does not cover data retention, neighbourhood
 pattern faults, the byte mask and read timing pins (tied), the macros' own
 BIST port (tied), and the functional side of the input multiplexer
 (specification section 14.3).
+
+14 Compact derivative
+=====================
+
+The compact derivative ``cachalote_compact`` is the same block in a die of
+2,551.50 x 1,527.12 um (3.896 mm2), for a chip with less height. Its RTL,
+ports, clocks, modes, speed grades, registers and latencies are those of
+the released block, and its views have the same cell name (cachalote) and
+file names, in views/compact/. ``make handoff OUTLINE=compact`` builds
+every view of it, the GDS, netlists and SPEF among them, into
+build/compact/handoff/. The banks keep their columns, orders, orientations
+and x positions, and the height is lost in the channels (specification
+section 15).
+
+14.1 Pins
+---------
+
+Every pin keeps its released edge, layer and shape. The positions that
+differ from section 4 are those of the two pin groups in the channel
+mouths, which follow the banks. They are given in this table, in die
+coordinates, from the derivative's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``evt_data[31:0]``, evt_ready, evt_valid, fe_clk, fe_rst_n
+     - west
+     - Metal3
+     - y from 926.94 to 1,003.38
+   * - ahb_clk, ahb_rst_n and the AHB-Lite pins
+     - north
+     - Metal4
+     - x from 1,047.84 to 1,503.36, at y 1,527.12
+   * - core_rst_n, core_clk
+     - north
+     - Metal4
+     - x 2,517.12 and 2,520.96, at the northeast corner
+   * - ``trg_data[31:0]``, trg_last, trg_ready, trg_valid
+     - east
+     - Metal3
+     - y from 821.10 to 897.54
+   * - scan_en, test_mode, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - Metal4
+     - x from 1,057.92 to 1,493.28
+
+14.2 Use
+--------
+
+The chip takes the derivative exactly as the released block: the same
+clocks and their budgets, the same supply straps on TopMetal1 (over the
+shorter height), TopMetal2 free, the same 20 um clearance in front of the
+pin groups, and the same scan procedure with the derivative's own chain
+order (views/compact/cachalote_scan_chains.txt). Its Liberty views and
+standalone SDC files carry its own arcs and clock arrivals, so the chip must
+time it with the views of views/compact/, never with the released ones.
+Its figures are in the README's table of the derivative and in the record
+of its whole sign-off.
