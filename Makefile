@@ -246,8 +246,10 @@ bench-floor-fault: $(BENCH_DIR)/passed
 	@grep -q '^BENCH FAIL' $(FLOOR_FAULT_DIR)/floor.log
 	@echo "bench-floor-fault: the run fails on a stack that leaves its floor"
 
-# The stack passes -2^26 about 161,240 events a window at 7.692 ns, so the
-# first saturated frame is 416 and three more windows hold the floor.
+# At 7.692 ns the stack falls about 161,240 a window, so a stack as long as
+# the run would first saturate in frame 416. The locked bench's stack spans
+# 371 windows (F1 7, F2 53) and restarts there, so both runs fail on frame 372
+# and stay in as a listed miss (signoff/pending, floor_130).
 FLOOR_WINDOWS_130 := 420
 FLOOR_130_DIR     := $(BUILD)/bench-floor-130
 FLOOR_130_ARGS    := +test=floor +seed=1 +period_ns=$(MAIN_PERIOD_NS) +floor_windows=$(FLOOR_WINDOWS_130)

@@ -713,6 +713,14 @@ the checks run after it.
      - Every bench run at both periods, the mutant runs and proofs, the
        rehearsal, the whole sign-off run r27 and the base grade's run with
        its bench and gate-level runs.
+   * - Release 1.7 (commits 5f2707d to fa87f94): the compact derivative
+       (section 14) in its own build, outline settings and configurations;
+       ``make signoff`` runs both levels; the floor runs at 7.692 ns. The
+       RTL and the released layout are unchanged.
+     - A second chip takes the block with less height.
+     - The whole sign-off run r29 of both levels, with their base grades,
+       own checks and rehearsals, and the released layout's sums against
+       r27's.
 
 The outline stays that of the freeze, since the floorplan takes the frozen
 cell area, not the netlist's (section 10.2).
@@ -794,7 +802,8 @@ command that continuous integration calls (.ci/run).
        negative floor over 371 windows at 8.695 ns, with its fault target
        ``bench-floor-fault`` (16 minutes each; not part of ``make
        signoff``). ``make bench-floor-130`` and ``bench-floor-mutant-130``
-       run it at 7.692 ns over 420 windows.
+       run it at 7.692 ns over 420 windows; both fail, a listed miss
+       (section 12.7).
    * - ``make scan-shift``
      - Patterns through the eight chains of the routed netlist, from X.
        Unused spare flops (every input tied, output open) are listed apart,
@@ -864,8 +873,7 @@ Each own check has a fault target (``latency-fault``,
 ``handoff-check-fault``, ``bench-floor-fault``, ``bench-window-fault``,
 ``bench-floor-mutant``, ``bench-dropped-fault``, ``xcheck-hrdata-fault``,
 ``equiv-mutant-peak-fault``, ``equiv-mutant-compare-fault``,
-``metal-eco-mux-fault``, ``released-unchanged-fault``,
-``bench-floor-mutant-130``) that passes only if the check fails on a bad
+``metal-eco-mux-fault``, ``released-unchanged-fault``) that passes only if the check fails on a bad
 input. build/ is a scratch folder. Every stage redoes
 itself when the content of its inputs changes, and not when only their
 dates do.
@@ -1047,8 +1055,22 @@ was not run again on this release. The floor run is sized for 8.695 ns: at
 7.692 ns its 371 windows hold fewer fe_clk cycles, and in the mutant's run at
 that period the stack ended at -59,819,786, above its floor, so the run
 failed on a check that the release RTL fails too (record of r27). The three
-floor targets therefore run at 8.695 ns. A floor run sized for 7.692 ns
-(about 420 windows) was not written.
+floor targets therefore run at 8.695 ns.
+
+``bench-floor-130`` and ``bench-floor-mutant-130`` run the same floor run at
+7.692 ns with ``+floor_windows=420``, which would put the first saturated
+frame at 416 in a stack as long as the run. They fail, and stay in as a
+listed miss (signoff/pending, floor_130). The floor run of the locked bench
+fixes F1 at 7 and F2 at 53, so its 1.024 s stack spans 371 windows and
+restarts at frame 371, in the model as in the RTL. At 7.692 ns those 371
+windows reach -59,819,786 at most, and no window count reaches -2^26 in one
+stack: past 371 the restart's background update sets the variance past the
+16-bit code's limit, frame 371 is flagged saturated, and frame 372 leaves
+that flag, which the run reports as an error. The mutant's run fails on the
+same errors and not on the frame status that shows the mutant, so mutant
+test_pipe:356 stays caught at 8.695 ns alone. A longer stack (F2 of 60, or
+F2 from a plusarg) needs a bench change, and the bench is locked. The two
+runs on the release commit (run r29) took @FLOOR_TIMES@.
 
 Mutant 110 stays a survivor, equivalent by reasoning alone. It ends
 export_on in the first cycle in which the last word of an export waits
@@ -1283,6 +1305,31 @@ span 13.4 x 13.8 um on average and every register lies within 138.7 um of a
 group. The route stage's timing repair still moves registers after the
 spare stage, 177 by up to 3.8 um, which that margin covers but no rule of
 the flow bounds.
+
+12.28 Two levels side by side
+-----------------------------
+
+``make signoff`` runs the released block and the compact derivative side by
+side, each with its command, own checks and rehearsal. In run r29, at five
+cores for each command and two for each rehearsal, with two floor runs
+beside it, the machine's 47 GB ran out once and the kernel stopped the
+compact rehearsal's sign-off (a 5.8 GB process) after its routing check.
+Everything else passed. The rehearsal's sign-off was then run again alone
+on the same build of the release commit (``make metal-eco-proof-check
+OUTLINE=compact``), and its result is in the record of r29. A later run
+should leave out other jobs or run the levels one after the other.
+
+12.29 Compact derivative
+------------------------
+
+The derivative's worst setup path at 130 MHz is inside ``u_peak_find``
+(+0.434 ns), 8 ps ahead of the bank reads of ``sky2_0``, where the released
+block's worst path is the bank read. Its route stage's global route left 41
+gcells over capacity, against 35 in the released block, in the eastern
+spine in front of the ``sky1_0`` channel, with detailed routing clean. Its
+tree balance gives a group another stage at 0.3 of a stage rather than half
+(specification section 15.4), a setting that only its build reads. Its
+views are not interchangeable with the released ones.
 
 13 Memory test
 ==============

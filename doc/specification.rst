@@ -2236,9 +2236,10 @@ that depends on the outline stands in flow/outline_compact.tcl, which only
 the derivative's build reads (``make ... OUTLINE=compact``, in
 build/compact/).
 
-The height comes out of the channels, not the spine. About 0.91 mm2 of the
-placed cells stand in the spine, so a narrower spine would raise its density
-from about 64% to over 90%. With the width kept, the two bank columns keep
+The height comes out of the channels, not the spine. The released block
+holds 0.91 mm2 of cells in its spine after placement and 0.99 mm2 in the
+final layout (run r27), so a narrower spine would raise its density from
+about 64% to over 90%. With the width kept, the two bank columns keep
 their x positions and the spine between the halos keeps its 921.76 um. The
 outline follows from the bank slots of section 15.2.
 
