@@ -14,3 +14,18 @@ cachalote,setup_slack_ns,0.384538
 cachalote,synth_cells,45115
 cachalote,timed_endpoints,69362
 cachalote,wire_length_um,4.22095e+06
+cachalote_compact,bench_fe_cycles_per_event,1
+cachalote_compact,bench_report_latency_cycles,45081
+cachalote_compact,cell_area_um2,1.06803e+06
+cachalote_compact,core_area_um2,3.8078e+06
+cachalote_compact,die_area_um2,3.89645e+06
+cachalote_compact,excepted_endpoints,534
+cachalote_compact,exceptions,13
+cachalote_compact,hold_slack_ns,0.105244
+cachalote_compact,max_delays_ns,7.692
+cachalote_compact,period_ns,7.692
+cachalote_compact,power_mw,30.2192
+cachalote_compact,setup_slack_ns,0.434136
+cachalote_compact,synth_cells,45115
+cachalote_compact,timed_endpoints,69362
+cachalote_compact,wire_length_um,4.08613e+06
