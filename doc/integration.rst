@@ -896,7 +896,9 @@ either grade (specification section 13.7), and design.json gives the bench
 7.692 ns. In the development runs of release 1.6 every run of the bench
 passed at 7.692 ns (``make bench``, and sign-off's own bench with
 ``--only design,bench``) and at 8.695 ns (``make bench-base``). ``make ci``
-and ``make signoff`` run both periods.
+runs the bench at 7.692 ns in sign-off's function checks, and ``make
+signoff`` runs both periods (the base grade's bench moved out of CI in
+release 1.7, to keep CI within 45 minutes).
 
 12.2 Clock skew margin
 ----------------------
