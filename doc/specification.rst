@@ -2306,8 +2306,9 @@ a gap of 118.62 um. On the derivative's placed database (run r28) the
 mouths carry 419 to 535 nets, at 58% to 70% of their tracks.
 
 The channel heights, as the floorplan script gives them, are in this table.
-The channel is the gap below a west bank or above an east bank, less one
-site row of rounding at the core edge.
+The channel is the slot less the bank's 51 rows. The gap between two banks
+is 1.44 um more, since a bank is 191.34 um high, and the gap of ``sky2_0``
+ends at the core edge.
 
 ======== ====== ======== =========== ============ ======
 bank     column slot     channel     gap (um)     nets
