@@ -1072,7 +1072,8 @@ that flag, which the run reports as an error. The mutant's run fails on the
 same errors and not on the frame status that shows the mutant, so mutant
 test_pipe:356 stays caught at 8.695 ns alone. A longer stack (F2 of 60, or
 F2 from a plusarg) needs a bench change, and the bench is locked. The two
-runs on the release commit (run r29) took @FLOOR_TIMES@.
+runs on the release commit, beside run r29, took 6,780 and 6,748 s
+after their builds (record of r29).
 
 Mutant 110 stays a survivor, equivalent by reasoning alone. It ends
 export_on in the first cycle in which the last word of an export waits
