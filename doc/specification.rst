@@ -1782,7 +1782,7 @@ Every class meets 130 MHz already, but the bank read path does so by only
 
 The trigger port budgets are absolute: 7.692 - 0.261 - 3.9 = 3.53 ns stay
 inside the block for trg_ready at the output stage's registers, and
-7.692 - 0.261 - 4.3 = 3.13 ns for the clock-to-output of the trg_ register
+7.692 - 0.261 - 4.3 = 3.13 ns for the clock-to-output of the ``trg_*`` registers
 and its wire to the pin. trg_ready also enables the port and skid gates,
 whose clock pins lead the registers, so the formula of section 11.5 leaves
 (7.692 - 0.261 - 3.9 - 0.2 - 0.6) / 1.05 = 2.6 ns at the gates, and 5.4 ns
@@ -2310,20 +2310,20 @@ The channel is the slot less the bank's 51 rows. The gap between two banks
 is 1.44 um more, since a bank is 191.34 um high, and the gap of ``sky2_0``
 ends at the core edge.
 
-======== ====== ======== =========== ============ ======
-bank     column slot     channel     gap (um)     nets
-======== ====== ======== =========== ============ ======
-``sg_a0``  west  79 rows  105.84 um   107.28       450
-``sg_a1``  west  82 rows  117.18 um   118.62       492
-``sg_b0``  west  79 rows  105.84 um   107.28       460
-``sg_b1``  west  79 rows  105.84 um   107.28       440
-``sky2_0`` west  79 rows  105.84 um   105.84       419
-``sky0_0`` east  79 rows  105.84 um   107.28       450
-``sky0_1`` east  79 rows  105.84 um   107.28       477
-``sky1_0`` east  82 rows  117.18 um   118.62       535
-``sky1_1`` east  79 rows  105.84 um   107.28       464
-``sky2_1`` east  79 rows  105.84 um   107.28       462
-======== ====== ======== =========== ============ ======
+========== ====== ======== =========== ============ ======
+bank       column slot     channel     gap (um)     nets
+========== ====== ======== =========== ============ ======
+``sg_a0``  west   79 rows  105.84 um   107.28       450
+``sg_a1``  west   82 rows  117.18 um   118.62       492
+``sg_b0``  west   79 rows  105.84 um   107.28       460
+``sg_b1``  west   79 rows  105.84 um   107.28       440
+``sky2_0`` west   79 rows  105.84 um   105.84       419
+``sky0_0`` east   79 rows  105.84 um   107.28       450
+``sky0_1`` east   79 rows  105.84 um   107.28       477
+``sky1_0`` east   82 rows  117.18 um   118.62       535
+``sky1_1`` east   79 rows  105.84 um   107.28       464
+``sky2_1`` east   79 rows  105.84 um   107.28       462
+========== ====== ======== =========== ============ ======
 
 15.3 Macros and pins
 --------------------

@@ -46,7 +46,7 @@ r25   7f1b0d1  a8856c8  whole sign-off   +0.403(9) 0.00     +0.101   n/a    0   
 r26   7f1b0d1  tree     layout checks    +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r26_spare_stage
 r27   7f1b0d1  0ef025f  whole sign-off   +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r27_signoff
 r28   7f1b0d1  tree     routed (11)      +0.32     0.00     +0.12    41     0          45115 2.569 (4)    r28_compact_layout
-r29   7f1b0d1  fa87f94  whole sign-off   +0.434(12)0.00     +0.105   41     0          45115 2.569 (4)    r29_signoff
+r29   7f1b0d1  fa87f94  whole sign-off   +0.434(c) 0.00     +0.105   41     0          45115 2.569 (4)    r29_signoff
 ===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
@@ -117,5 +117,5 @@ layout, with the flow's own extraction at 7.692 ns (slow setup, fast hold);
 the placed layout's global route left 6 gcells over capacity, the route
 stage's 41.
 
-Note (12): The compact derivative's whole sign-off at 7.692 ns. The same run
+Note (c): The compact derivative's whole sign-off at 7.692 ns. The same run
 signed off the released block, whose layout and figures equal r27's.
