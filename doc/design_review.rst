@@ -311,6 +311,18 @@ failing case, and the last column names the test or run that covers it.
        interface and the worst paths into and out of the banks, on
        sign-off's extraction.
      - The record of run r10.
+   * - 6
+     - A plateau of equal E gave a trigger on its first pixel in raster
+       order: each compare of a neighbour pair was one >=, which the later
+       pixel lost on a tie and the earlier one won. The local-maximum test
+       of the reference (section 5.1.6, inequality 5.3) is strict.
+     - medium
+     - The peak finder keeps a pixel only if its E is greater than that of
+       every interior neighbour: an equality term beside each compare
+       removes both pixels of an equal pair (specification section 3.5).
+     - ``make model-check`` (plateau cases expect no trigger, strict maxima
+       one) and bench run ``peaks`` (frame 1's flat 2x2 blocks), which
+       fails on the earlier peak finder.
 
 4 Review of the clock gating plan
 =================================

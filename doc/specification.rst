@@ -43,8 +43,10 @@ the background over the 30 x 30 interior of the 32 x 32 sky and keeps flagged
 local maxima above a threshold. This follows the 3x3 mean filter and the
 comparison with nine times the reference in "Uma Arquitetura para Aplicações
 em Processamento de Imagens: um Estudo em Hardware/Software", sections 5.1.4,
-5.1.4.1 and 5.4.1.5. Its local-maximum test extends that of section 5.1.6 to
-the eight neighbours of a pixel.
+5.1.4.1 and 5.4.1.5. Its local-maximum test extends the strict test of
+section 5.1.6 (inequality 5.3) to the eight neighbours of a pixel: a pixel
+is kept only if it is greater than each of them, so a plateau of equal
+values gives no trigger.
 
 Trigger records, one frame record per frame and, on request, the frozen
 shadowgram leave on the trigger stream. Configuration and status are reached
@@ -412,10 +414,10 @@ just written for this frame:
 
 * flag'(r, c) = 1,
 * E(r, c) > THRESH[t], compared as signed values at full width,
-* E(r, c) > E(r', c') for each interior neighbour (r', c') that precedes
-  (r, c) in raster order, and E(r, c) >= E(r', c') for each one that follows
-  it. Neighbours are the eight pixels around (r, c), and those outside the
-  interior take no part.
+* E(r, c) > E(r', c') for each interior neighbour (r', c'). Neighbours are
+  the eight pixels around (r, c), and those outside the interior take no
+  part. A neighbour with an equal E removes both pixels, so a plateau of
+  equal values gives no trigger.
 
 Triggers are reported per timescale in raster order. Only the first 160 of a
 timescale are reported, and the rest are counted. The peak finder works on

@@ -371,9 +371,7 @@ package cachalote_model;
               int cn = c + dc;
               if ((dr != 0 || dc != 0) && rn >= 1 && rn <= SIDE - 2 && cn >= 1 && cn <= SIDE - 2) begin
                 int sn = rn * SIDE + cn;
-                if (sn < s && !(energy[s] > energy[sn]))
-                  peak = 1'b0;
-                if (sn > s && !(energy[s] >= energy[sn]))
+                if (!(energy[s] > energy[sn]))
                   peak = 1'b0;
               end
             end

@@ -120,16 +120,24 @@ module cachalote_model_check;
     bit [31:0] words [$];
     int found;
 
-    // bright (5,5) with plateau: first in raster order of the plateau wins
+    // bright (5,5) on a flat sky: its 3x3 sums form a plateau with no strict maximum
     reference = blank();
     reference.sky[0][5 * 32 + 5] = word_pack(1, 0, 0, 100);
     reference.sky[0][4 * 32 + 4] = word_pack(1, 0, 0, 0);
     found = reference.find_peaks(0, words, 7);
-    expect_equal("plateau count", found, 1);
-    expect_equal("plateau header", words[0], 32'h1000_0007);
-    expect_equal("plateau pixel", words[1], 132);
-    expect_equal("plateau energy", words[2], 1600);
-    expect_equal("plateau stack", words[3], 0);
+    expect_equal("plateau count", found, 0);
+
+    // a background of one count around (5,5) leaves it the strict maximum
+    for (int dr = -1; dr <= 1; dr++)
+      for (int dc = -1; dc <= 1; dc++)
+        if (dr != 0 || dc != 0)
+          reference.sky[0][(5 + dr) * 32 + 5 + dc][46:27] = 20'd16;
+    found = reference.find_peaks(0, words, 7);
+    expect_equal("maximum count", found, 1);
+    expect_equal("maximum header", words[0], 32'h1000_0007);
+    expect_equal("maximum pixel", words[1], 165);
+    expect_equal("maximum energy", words[2], 1600);
+    expect_equal("maximum stack", words[3], 100);
 
     // strict threshold
     words.delete();
@@ -137,19 +145,23 @@ module cachalote_model_check;
     found = reference.find_peaks(0, words, 7);
     expect_equal("threshold equal", found, 0);
 
-    // background on the plateau's first pixel moves the peak on
+    // more background on (5,5) moves the peak to its flagged neighbour
     words.delete();
     reference.cfg.thresh[0] = 0;
-    reference.sky[0][4 * 32 + 4] = word_pack(1, 0, 20'd16, 0);
-    reference.sky[0][4 * 32 + 5] = word_pack(1, 0, 0, 0);
+    reference.sky[0][5 * 32 + 5][46:27] = 20'd32;
+    reference.sky[0][5 * 32 + 6] = word_pack(1, 0, 0, 0);
     found = reference.find_peaks(0, words, 7);
     expect_equal("moved count", found, 1);
-    expect_equal("moved pixel", words[1], 133);
+    expect_equal("moved pixel", words[1], 166);
 
-    // interior corner next to a bright border pixel, timescale 2
+    // interior corner next to a bright border pixel, timescale 2, its
+    // interior neighbours on a background of one count
     reference = blank();
     reference.sky[2][0] = word_pack(0, 0, 0, -1000);
     reference.sky[2][33] = word_pack(1, 0, 0, 0);
+    reference.sky[2][34] = word_pack(0, 0, 20'd16, 0);
+    reference.sky[2][65] = word_pack(0, 0, 20'd16, 0);
+    reference.sky[2][66] = word_pack(0, 0, 20'd16, 0);
     reference.cfg.thresh[2] = 32'hFFFF_FFFF;
     found = reference.find_peaks(2, words, 24'hABCDEF);
     expect_equal("corner below threshold", found, 0);
@@ -219,23 +231,29 @@ module cachalote_model_check;
     for (int k = 0; k < 30; k++)
       reference.shadow[1] = shadow_add(reference.shadow[1], 2, overflow);
     expect_equal("shadow word", reference.shadow[1], 64'h0000_001E_0000_0000);
+    // dips at (0,4) and (3,2) leave (1,2) above its later neighbours
+    for (int k = 0; k < 10; k++) begin
+      reference.shadow[1020] = shadow_add(reference.shadow[1020], 0, overflow);
+      reference.shadow[926]  = shadow_add(reference.shadow[926], 0, overflow);
+    end
 
     result = reference.run_frame(1, 0, 1, 17, 0, 0);
-    expect_equal("sky 0", reference.sky_value[0], -70);
-    expect_equal("sky 1023", reference.sky_value[1023], 70);
-    expect_equal("sky 5", reference.sky_value[5], 130);
+    expect_equal("sky 0", reference.sky_value[0], -50);
+    expect_equal("sky 1023", reference.sky_value[1023], 90);
+    expect_equal("sky 4", reference.sky_value[4], 130);
+    expect_equal("sky 5", reference.sky_value[5], 150);
     expect_equal("export size", result.export_words.size(), 2050);
     expect_equal("export pixel 1 high", result.export_words[4], 30);
     expect_equal("export end", result.export_words[2049], 32'h4000_0000);
     expect_equal("frame header", result.frame_words[0], 32'h2000_0000);
     expect_equal("frame status", result.frame_words[2], 32'h0000_0062);
     expect_equal("frame dropped", result.frame_words[3], 17);
-    // flat sky of 130 with a dip at (0,0): (1,2) is the first strict maximum
+    // flat sky of 150 with dips at (0,0), (0,4) and (3,2): (1,2) is the only strict maximum
     expect_equal("frame triggers", result.found[0], 1);
     expect_equal("frame counts", result.frame_words[1], 1);
     expect_equal("frame trigger pixel", result.trigger_words[1], 34);
-    expect_equal("frame trigger energy", result.trigger_words[2], 16 * 9 * 130);
-    expect_equal("frame trigger stack", result.trigger_words[3], 130);
+    expect_equal("frame trigger energy", result.trigger_words[2], 16 * 9 * 150);
+    expect_equal("frame trigger stack", result.trigger_words[3], 150);
 
     // second frame closes timescale 1
     result = reference.run_frame(0, 0, 0, 0, 0, 0);

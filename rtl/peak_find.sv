@@ -794,6 +794,10 @@ module peak_find
   logic        use_this;
   logic        compare_a;
   logic        compare_b;
+  logic        equal_a;
+  logic        equal_b;
+  logic        strict_a;
+  logic        strict_b;
   logic [2:0]  next_current;
   logic [2:0]  next_pending;
   logic        decide;
@@ -812,27 +816,46 @@ module peak_find
 
     compare_a = 1'b0;
     compare_b = 1'b0;
+    equal_a   = 1'b0;
+    equal_b   = 1'b0;
     case (iteration_step)
       3'd1: begin
         compare_a = prev_column[0].excess >= this_column[0].excess;
+        equal_a   = prev_column[0].excess == this_column[0].excess;
         compare_b = prev_column[0].excess >= this_column[1].excess;
+        equal_b   = prev_column[0].excess == this_column[1].excess;
       end
       3'd2: begin
         compare_a = prev_column[1].excess >= this_column[1].excess;
+        equal_a   = prev_column[1].excess == this_column[1].excess;
         compare_b = this_column[0].excess >= prev_column[1].excess;
+        equal_b   = this_column[0].excess == prev_column[1].excess;
       end
       3'd3: begin
         compare_a = prev_column[1].excess >= this_column[2].excess;
+        equal_a   = prev_column[1].excess == this_column[2].excess;
         compare_b = this_column[0].excess >= this_column[1].excess;
+        equal_b   = this_column[0].excess == this_column[1].excess;
       end
       3'd4: begin
         compare_a = prev_column[2].excess >= this_column[2].excess;
+        equal_a   = prev_column[2].excess == this_column[2].excess;
         compare_b = this_column[1].excess >= prev_column[2].excess;
+        equal_b   = this_column[1].excess == prev_column[2].excess;
       end
       default: begin
         compare_a = this_column[1].excess >= this_column[2].excess;
+        equal_a   = this_column[1].excess == this_column[2].excess;
       end
     endcase
+
+    // Each compare sets the earlier pixel of its pair in raster order against
+    // the later one. The later pixel stays a candidate only while it is
+    // strictly greater (compare 0), and the earlier one only while it is
+    // strictly greater too (compare 1 and the values differ), so a pair of
+    // equal values removes both and a plateau gives no trigger.
+    strict_a = compare_a && !equal_a;
+    strict_b = compare_b && !equal_b;
 
     // cross compares count only with both columns interior
     next_current = current;
@@ -852,42 +875,42 @@ module peak_find
         decide_row   = 2'd0;
         decide_flag  = prev_column[0].flag;
         decide_above = prev_column[0].above;
-        decide_final = pending[0] && (!use_this || (compare_a && compare_b));
+        decide_final = pending[0] && (!use_this || (strict_a && strict_b));
       end
       3'd2: begin
         if (use_prev && use_this) begin
           next_current[1] = current[1] && !compare_a;
-          next_current[0] = current[0] && compare_b;
-          next_pending[1] = pending[1] && compare_a && !compare_b;
+          next_current[0] = current[0] && strict_b;
+          next_pending[1] = pending[1] && strict_a && !compare_b;
         end
       end
       3'd3: begin
         if (use_prev && use_this)
           next_current[2] = current[2] && !compare_a;
         if (use_this) begin
-          next_current[0] = next_current[0] && compare_b;
+          next_current[0] = next_current[0] && strict_b;
           next_current[1] = next_current[1] && !compare_b;
         end
         decide       = use_prev;
         decide_row   = 2'd1;
         decide_flag  = prev_column[1].flag;
         decide_above = prev_column[1].above;
-        decide_final = pending[1] && (!use_this || compare_a);
+        decide_final = pending[1] && (!use_this || strict_a);
       end
       3'd4: begin
         if (use_prev && use_this) begin
           next_current[2] = current[2] && !compare_a;
-          next_current[1] = current[1] && compare_b;
+          next_current[1] = current[1] && strict_b;
         end
         decide       = use_prev && job_base == 5'd27;
         decide_row   = 2'd2;
         decide_flag  = prev_column[2].flag;
         decide_above = prev_column[2].above;
-        decide_final = pending[2] && (!use_this || (compare_a && !compare_b));
+        decide_final = pending[2] && (!use_this || (strict_a && !compare_b));
       end
       3'd5: begin
         if (use_this) begin
-          next_current[1] = current[1] && compare_a;
+          next_current[1] = current[1] && strict_a;
           next_current[2] = current[2] && !compare_a;
         end
       end
