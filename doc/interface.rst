@@ -259,9 +259,9 @@ checks gets its ERROR response at once. Any other transfer has wait states
 (hreadyout at 0) in its data phase until it is answered. It is passed to the
 core through the register bridge, unless the written value is out of range,
 which is found after at least one wait state. The number of wait states
-depends on the phase of the clocks and on a mask move still running (section
-4.5), and it is at most 32. A write is answered only after the core has
-carried it out, so the next access observes it.
+depends on the phase of the clocks, and it is at most 32. A write is
+answered only after the core has carried it out, so the next access observes
+it.
 
 The responses are given in this table. hrdata is valid only in the OKAY cycle
 of a read. At other times its value is not specified, but it is never
@@ -411,10 +411,11 @@ CTRL       0      enable       1 runs the block, 0 stops it (section 4.3)
 CTRL       1      export_arm   1 arms an export at the next close, cleared by hardware
                                when the export is taken, 0 disarms
 STATUS     0      busy         1 from an enable until the block is idle again
-STATUS     1      clearing     1 while the clear sweeps of an enable run
+STATUS     1      clearing     1 while a clear sweep runs: the sweeps of an enable, and
+                               the clear of the frozen pair after each frame's last pass
 STATUS     2      window_open  1 while a window is open
 STATUS     3      sky_sat      sticky, a sky value, stack or code saturated
-STATUS     4      shadow_sat   sticky, a band count saturated
+STATUS     4      shadow_sat   sticky, an event lost its increment at a full band count
 STACK      7:0    F1           base windows per 64 ms stack, 1 to 255
 STACK      15:8   F2           64 ms stacks per 1.024 s stack, 1 to 255
 ========== ====== ============ =========================================================
@@ -426,8 +427,9 @@ Writing CTRL with enable at 1 while enable is 0, busy is 0 and no memory
 test runs (section 4.6) starts the block as section 4.1 of the specification describes. busy rises in the cycle
 the write takes effect, and clearing is 1 until the clear sweeps of all ten
 banks have ended. The sticky flags, FRAME, DROPPED and OVERRUN are cleared at
-that point. CTRL.export_arm is not changed by an enable, so an export armed
-while the block was stopped is taken at the first close.
+that point. The write that sets enable writes export_arm too, so an export
+armed while the block was stopped is taken at the first close only if that
+write keeps bit 1 at 1.
 
 Writing enable at 1 while enable is already 1 leaves the block running and
 is answered OKAY, and export_arm takes the written value. This is how an
@@ -456,7 +458,8 @@ it never mixes two values.
 
 sky_sat is set by a saturation of a lane value, of a stack, or of a mean or
 variance code. The saturation of E in a trigger record does not set it.
-shadow_sat is set when a band count saturates at 65,535.
+shadow_sat is set by an event whose band count is already 65,535, so that
+its increment is lost. A count that only reaches 65,535 does not set it.
 
 4.5 Mask data port
 ------------------
@@ -464,16 +467,18 @@ shadow_sat is set when a band count saturates at 65,535.
 The mask is held in a ring of 32 words of 32 bits. Mask bit i is bit (i mod
 32) of word (i div 32), and MASKPTR names the word that the next MASK access
 reaches. A write to MASK replaces that word with hwdata, a read returns it,
-and either advances MASKPTR by 1 modulo 32. The ring needs 32 core cycles to
-move by one word. An access that follows a MASK access is carried out only
-after that move, so the mask is complete when an enable that follows the
+and either advances MASKPTR by 1 modulo 32. The ring moves by a whole word in
+the core cycle in which the access is carried out, so the next access sees
+the new MASKPTR, and the mask is complete when an enable that follows the
 last MASK write takes effect.
 
 MASK can be read and written only while enable and busy are both 0. At any
 other time a MASK access gets ERROR and leaves the ring and MASKPTR as they
 are, so nothing can move the ring while the correlator uses it. An enable
-rotates the ring back to word 0 before the first window opens, so the
-correlator uses the mask as written even after a read left MASKPTR elsewhere.
+rotates the ring back to word 0, so the correlator uses the mask as written
+even after a read left MASKPTR elsewhere. The rewind takes (32 - MASKPTR) mod
+32 core cycles, at most 31, and ends inside the 512-cycle clear sweeps of the
+enable. The first window therefore opens after the sweeps for every MASKPTR.
 MASKPTR is specified only while busy is 0, and it is 0 when busy falls.
 
 core_rst_n sets MASKPTR to 0 but does not reset the ring, whose content and
@@ -700,17 +705,19 @@ The status word of frame n's record is laid out as in this table.
 bits     field        meaning
 ======== ============ =========================================================
 0        overrun      frame n-1 overran at the close of window n
-1        export_cut   the export of frame n-1 was cut
+1        export_cut   the clear cut the export of frame n-1 (section 5.6)
 2        cap          a timescale found more than 160 triggers in frame n
 3        sky_sat      a sky saturation occurred in frame n
-4        shadow_sat   a band count saturated in window n
+4        shadow_sat   an event of window n lost its increment at a full band
+                      count (section 4.4)
 5        export       frame n carries an export
 8:6      closing      closing[2:0] of frame n
 31:9     zero         0
 ======== ============ =========================================================
 
 Bits 0 and 1 report on frame n-1. They are 0 in frame 0, and flags left
-pending by a stop are dropped at the next enable.
+pending by a stop are dropped at the next enable. An export cut only by an
+overrun shows in bit 0 alone.
 
 5.6 Overrun and cut records
 ---------------------------
@@ -718,23 +725,27 @@ pending by a stop are dropped at the next enable.
 Frame n-1 overruns when its frame record has not been sent by the close of
 window n. A record counts as sent when its last word is taken, and a last
 word taken in the close cycle itself counts as sent. With trg_ready held high
-a frame never overruns. At an overrun:
+a frame never overruns. The overrun acts at the port two cycles after the
+close cycle, as follows:
 
-* A record of frame n-1 whose word on the port is not its last word is cut.
-  That word is completed, and an abort word follows as the record's last
-  word. The rest of the record is dropped.
-* A record whose last word is on the port is whole. It ends when that word
-  is taken, with no abort word.
-* The records of frame n-1 not yet started are dropped.
-* OVERRUN is incremented, and frame n's frame record has status bit 0 set.
+* A record of frame n-1 whose word on the port in that cycle is not its last
+  word is cut. That word is completed, and an abort word follows as the
+  record's last word. The rest of the record is dropped.
+* A record whose last word is on the port in that cycle is whole. It ends
+  when that word is taken, with no abort word.
+* The records of frame n-1 not started by then are dropped.
+* OVERRUN is incremented, and frame n's frame record has status bit 0 set,
+  even when the frame record of frame n-1 ends whole.
 
 The frozen shadowgram is cleared right after the last pass of its frame. If
 the export has not read every pixel by then, the export record is cut. It
 carries the data words of the pixels already read, which are the first 2k
 data words of the full record for some k from 0 to 1,023, and then an abort
 word in place of the rest and of the end word. The next frame's record has
-status bit 1 set. An export that has read every pixel is complete and ends
-with its end word, however long trg_ready stays low.
+status bit 1 set. The export reads at most six pixels ahead of the data words
+taken at the port, so a cut export carries at most 12 data words more than
+were taken by the time the clear starts. An export that has read every pixel
+is complete and ends with its end word, however long trg_ready stays low.
 
 A record is ended by at most one abort word. When an overrun meets an export
 record that was already cut, the word on the port is completed and the abort
@@ -813,6 +824,14 @@ order that the ports cannot set, the table says the order is free.
        in that close cycle.
      - Overrun. The record ends normally when the word is taken, with no
        abort word.
+   * - The status word of frame n-1's frame record is taken in the close
+       cycle of window n.
+     - Overrun, counted in OVERRUN and status bit 0. The last word follows,
+       and the record ends whole with no abort word.
+   * - The header of frame n-1's frame record is taken in the close cycle of
+       window n.
+     - Overrun. With trg_ready high, words 1 and 2 are sent in the next two
+       cycles, and the abort word follows them.
    * - An export is cut while its words wait at the port.
      - The words of the pixels already read are sent, then the abort word.
    * - An export cut and an overrun report on the same frame.

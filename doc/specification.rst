@@ -188,8 +188,10 @@ banks before the first window opens (section 4.1).
 -------------------
 
 A shadowgram word holds the four band counts of one pixel. Each count is
-unsigned and saturates at 65,535, which sets the sticky flag ``shadow_sat``.
-The fields are listed in this table.
+unsigned and saturates at 65,535. The sticky flag ``shadow_sat`` is set by an
+event whose band count is already 65,535, so that its increment is lost. A
+count that only reaches 65,535 does not set it. The fields are listed in this
+table.
 
 ======== ======== ========================
 bits     field    code
@@ -452,8 +454,9 @@ takes effect, ``busy`` rises, the stack counters, the frame number, DROPPED,
 OVERRUN and the sticky flags are reset, and three jobs start together: the
 clear sweep of the four shadowgram banks (512 cycles), the clear sweep of the
 six sky banks (512 cycles), and the rewind of the mask ring to word 0. The
-rewind takes ((32 - MASKPTR) mod 32) x 32 cycles, at most 992. The first
-window opens in the cycle after the last of the three ends.
+ring moves a whole word in one cycle, so the rewind takes (32 - MASKPTR) mod
+32 cycles, at most 31, and ends inside the sweeps. The first window opens in
+the cycle after the sweeps end, for every MASKPTR.
 
 Window n is open for WINDOW cycles. Its last cycle is the close cycle C(n).
 At the close the pair swaps, and window n+1 opens in cycle C(n) + 1.
@@ -574,6 +577,10 @@ core_clk     115 MHz      25 MHz        25 MHz        core
 fe_clk       40 MHz       25 MHz        25 MHz        front end of ``evt_fifo``
 ahb_clk      50 MHz       25 MHz        25 MHz        ``ahb_slave``, bridge side
 ============ ============ ============= ============= ==========================
+
+Each clock may run slower than its func frequency. The event rate of section
+4.5 and the wait-state bound of section 3.1 of the interface document hold at
+the func frequencies.
 
 The correlator lanes and the mask ring are clocked through ``clk_gate``,
 which instantiates sg13g2_slgcp_1 with its test enable driven by scan_en. The
