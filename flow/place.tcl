@@ -92,6 +92,29 @@ foreach bank [concat $west_column $east_column] {
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# Cells that a pin drives, looking through the buffers and inverters that
+# timing-driven placement puts on a net, whatever their names
+proc loads_through_buffers {pin} {
+  set loads {}
+  set driver [$pin getInst]
+  foreach sink [[$pin getNet] getITerms] {
+    set cell [$sink getInst]
+    if {$cell eq $driver || ![$sink isInputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[loads_through_buffers $output]
+        }
+      }
+    } else {
+      lappend loads $cell
+    }
+  }
+  return $loads
+}
+
 # ------------------------------------------------------------------------------
 # Memory test cells
 # ------------------------------------------------------------------------------
@@ -117,12 +140,8 @@ foreach bank [concat $west_column $east_column] {
         continue
       }
       lassign [$flop getLocation] flop_x flop_y
-      foreach sink [[[$flop findITerm Q] getNet] getITerms] {
-        set cell [$sink getInst]
-        if {$cell eq $flop || ![$sink isInputSignal] || [is_scan_flop [$cell getMaster]]} {
-          continue
-        }
-        if {[string match "u_*" [plain_name [$cell getName]]]} {
+      foreach cell [loads_through_buffers [$flop findITerm Q]] {
+        if {[is_scan_flop [$cell getMaster]] || [string match "u_*" [plain_name [$cell getName]]]} {
           continue
         }
         lassign [$cell getLocation] x y
