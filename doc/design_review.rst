@@ -112,13 +112,13 @@ by their ``+test=`` argument.
        delay, skew or write-back latency, and a report latency that included
        the export.
      - low
-     - Taken: the report latency ends at the frame record's last word, and
-       the export goes ahead of the records. Not taken: the cell limit is a
-       ceiling at twice the planned count, because synthesis settings alone move the
-       count by half, and the project holds 31,000 by its own count. The
-       clock script measures insertion delay and skew because the sign-off
-       command leaves out the macro clock pins. The write-back cannot be
-       seen at the ports, so an RTL assertion checks it.
+     - Taken: the report latency ends at the frame record's last word, the
+       export goes ahead of the records, and the locked limits set the
+       planned 31,000 cells, which sign-off's size check takes to a ceiling
+       of 46,500 (1.5 times). Not taken as limits: insertion delay and skew,
+       which the clock script measures because the sign-off command leaves
+       out the macro clock pins. The write-back cannot be seen at the
+       ports, so an RTL assertion checks it.
      - signoff lock and validate on the limits, the clock script on the
        routed database of run r09 (1.915 ns of insertion and 0.367 ns of
        skew over every core_clk sink with the macro clock pins, at the slow

@@ -984,8 +984,9 @@ gate stands at the centre of its registers and is fed from its nearest tap
 (section 11.4). A tree that ends early against the latest one
 gets buffers ahead of its tap or gate, each sized to bring it nearest the
 latest tree. The bank clock pins are taken off the net before the tree is
-built, since the builder clocked them about 1 ns ahead of the registers,
-and each is then hung on the leaf buffer of its nearest ungated register.
+built, since the builder clocked them about 1 ns ahead of the registers.
+Each is then driven by a buffer of its own beside the pin, fed from the tap
+of its bank's channel, and balanced as a group of its own (section 11.4).
 
 Insertion delay must be at most 3.0 ns at the slow corner, and skew within
 0.6 ns over every core_clk sink, macro clock pins included. Both are measured
@@ -1093,8 +1094,9 @@ removed the hold muxes of the gated registers, brought it to 39,984
 that exceed their first estimates are the peak finder (13,379 cells against
 3,000), which replays the rows that hold triggers so that records leave in
 raster order without a record store, and the test pipe (7,848 against 5,000),
-whose variance update and excess test need wide products. The locked ceiling
-of 62,000 cells is not affected.
+whose variance update and excess test need wide products. The locked limits
+set the planned 31,000 cells, and sign-off's size check allows 1.5 times
+that: a ceiling of 46,500 synthesized cells.
 
 11 Clock gating
 ===============

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                      # ceiling, twice the planned 31,000 cells
+cells = 31000                      # planned size; sign-off allows 1.5 times it
 
 [limits]
 ir_drop_pct = 3.0                  # static drop on each rail
