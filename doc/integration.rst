@@ -1282,13 +1282,6 @@ The memory test has these known limits:
 - Power and IR drop were measured over one bank's window (``sky0_0``), with
   the kit's typical macro model, which has no data dependence, and without
   glitches.
-- Sign-off's rtl check found the next states of the 21 registers of the
-  first-failure record (column_seen_q, failed_q, first_east_q, first_q)
-  different from the RTL's in freely chosen matching states (run r23). The
-  equivalence checker proves the placed netlist equal to the RTL, and the
-  bench's check test reads the record at gate level, so the sign-off
-  configuration lists those registers under ``[[retimed]]``. What
-  synthesis changed in their next-state logic was not analysed.
 - The mutant of ``sram_if`` that leaves compare_read_q without a reset
   survives sign-off's mutation check. It is proved equivalent from reset at
   the level of the module, under the assumptions of section 12.7.

@@ -314,8 +314,8 @@ module mem_bist
   // Each takes the OR of its banks' mismatch bits while it is still zero, so
   // it keeps the bits of the column's first failing read.
   logic [63:0] column_bits_q [2];
-  logic        column_seen_q [2];
-  logic        column_new    [2];
+  logic [1:0]  column_seen_q;
+  logic [1:0]  column_new;
 
   for (genvar column = 0; column < 2; column++) begin : g_fail
     logic        bits_clk;

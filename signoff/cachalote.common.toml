@@ -127,12 +127,3 @@ names  = ["evt_data[22]", "evt_data[23]", "evt_data[24]", "evt_data[25]", "evt_d
           "evt_data[27]", "evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]",
           "htrans[0]"]
 reason = "bits 31 to 22 of an event carry the front end's time tag, which the block does not use; htrans[0] only tells SEQ from NONSEQ, which the slave answers alike"
-
-# The rtl check compares register by register from freely chosen matching
-# states, and finds the next states of the memory test's first-failure record
-# different from the RTL's. The equivalence checker, which lets registers
-# start in any state that serves, proves the placed netlist equal to the RTL
-# (make equiv), and the bench's check test reads the record at gate level.
-[[retimed]]
-registers = ["u_mem_bist.column_seen_q*", "u_mem_bist.failed_q", "u_mem_bist.first_east_q", "u_mem_bist.first_q*"]
-reason    = "the first-failure record of the memory test differs register by register from freely chosen states; the equivalence checker proves the placed netlist equal to the RTL, and the bench's check test reads the record at gate level"

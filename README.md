@@ -148,7 +148,7 @@ sign-off reads.
 - Both levels side by side in `make signoff` ran out of memory once (r29): the compact rehearsal was run again alone on the same build (integration notes, section 12.28).
 - DRC and LVS with banks as black boxes, static IR, power without glitches (integration notes, section 12.25).
 - The route stage's repair still moves registers by up to 3.8 um after the spare stage, within the reach's margin (integration notes, section 12.27).
-- Memory test: coverage gaps, faults injected outside sign-off, compare gates at the channel mouths, one bank a group, rtl check with its record registers listed as moved (integration notes, section 12.26).
+- Memory test: coverage gaps, faults injected outside sign-off, compare gates at the channel mouths, one bank a group (integration notes, section 12.26).
 
 ## Building
 
