@@ -744,9 +744,10 @@ xcheck-fault: $(MACRO_SET)
 # ------------------------------------------------------------------------------
 .PHONY: signoff-function early signoff signoff-level
 
-# Locked files, design.json, the bench and its mutants in the sign-off simulator
+# Locked files, design.json, the bench, its mutants and its coverage in the
+# sign-off simulator
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
 
 # Constraints and taps on the placed design
 early:
@@ -772,7 +773,7 @@ LAYOUT_CHECKS := bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
                  spare_report spare_report_fault metal-eco-fault metal-eco-read-fault metal-eco-mux-fault bist-power bist-power-fault \
                  handoff-check handoff-check-fault closure-paths closure-paths-base hold_cells
-OWN_CHECKS    := $(if $(filter released,$(OUTLINE)),$(RTL_CHECKS) released-unchanged released-unchanged-fault) $(LAYOUT_CHECKS)
+OWN_CHECKS    := $(if $(filter released,$(OUTLINE)),$(RTL_CHECKS)) $(LAYOUT_CHECKS)
 OWN_CHECKS_AFTER := closure-paths closure-paths-base
 SIGNOFF_FLAGS ?=
 PROOF_CORES   := 4
@@ -832,9 +833,11 @@ signoff-level: handoff
 # ------------------------------------------------------------------------------
 # Released layout unchanged
 # ------------------------------------------------------------------------------
-# The released block's routed DEF, netlist and GDS must equal those that run
-# r27 built from commit 0ef025f, whose sha256sum is runs/r27_layout.sha256.
-# The check must fail on a copy of the netlist with one instance renamed.
+# At release 1.7 (commit fa87f94) the released block's routed DEF, netlist
+# and GDS had to equal those that run r27 built from commit 0ef025f, whose
+# sha256sum is runs/r27_layout.sha256; the check must fail on a copy of the
+# netlist with one instance renamed. Release 1.8 lays the block out anew, so
+# these two targets run at that commit alone and make signoff leaves them out.
 RELEASED_SUMS      := runs/r27_layout.sha256
 RELEASED_FAULT_DIR := $(BUILD)/released-unchanged-fault
 
