@@ -160,8 +160,8 @@ MUTANT_BUDGET := 900
 # which only the idle timescale 3 selects. The fault sets the same bit in the
 # arm of timescale 2, which the replay reaches.
 PEAK_FILES      := rtl/cachalote_pkg.sv rtl/clk_gate.sv rtl/peak_find.sv
-PEAK_MUTANT_SED := "1179s/bank_word(sky_rdata, {replay_timescale, 1'b1});/(replay_timescale == 2'd3) ? 48'h0000_0000_1000 : bank_word(sky_rdata, {replay_timescale, 1'b1});/"
-PEAK_FAULT_SED  := "1179s/bank_word(sky_rdata, {replay_timescale, 1'b1});/bank_word(sky_rdata, {replay_timescale, 1'b1}) ^ ((replay_timescale == 2'd2) ? 48'h0000_0000_1000 : 48'h0);/"
+PEAK_MUTANT_SED := "1202s/bank_word(sky_rdata, {replay_timescale, 1'b1});/(replay_timescale == 2'd3) ? 48'h0000_0000_1000 : bank_word(sky_rdata, {replay_timescale, 1'b1});/"
+PEAK_FAULT_SED  := "1202s/bank_word(sky_rdata, {replay_timescale, 1'b1});/bank_word(sky_rdata, {replay_timescale, 1'b1}) ^ ((replay_timescale == 2'd2) ? 48'h0000_0000_1000 : 48'h0);/"
 PEAK_MUTANT_CHECK := grep -qF "(replay_timescale == 2'd3) ? 48'h0000_0000_1000 : bank_word"
 PEAK_FAULT_CHECK  := grep -qF "((replay_timescale == 2'd2) ? 48'h0000_0000_1000 : 48'h0)"
 
