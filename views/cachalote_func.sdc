@@ -17,9 +17,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.605       2.357      1.153       1.043
-# ahb_clk         2.920       2.642      1.233       1.116
-# fe_clk          3.049       2.759      1.254       1.135
+# core_clk        2.457       2.223      1.091       0.987
+# ahb_clk         2.782       2.517      1.177       1.065
+# fe_clk          2.838       2.568      1.165       1.054
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -56,10 +56,10 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  14.049 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.135 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.241 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.254 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  13.838 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.054 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.432 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.165 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
@@ -68,19 +68,19 @@ set_output_delay -clock fe_clk   -min  -1.254 [get_ports {evt_ready}]
 # The fabric releases ahb_rst_n from a register of its own on ahb_clk,
 # so its release is timed as recovery and removal with the AHB input
 # budget.
-set_input_delay  -clock ahb_clk  -max  12.920 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.116 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.358 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.233 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.782 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.065 [get_ports {ahb_rst_n haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.483 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.177 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.505 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   1.043 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   1.943 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.153 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.357 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   0.987 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   2.077 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.091 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs

@@ -17,9 +17,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.605       2.357      1.153       1.043
-# ahb_clk         2.920       2.642      1.233       1.116
-# fe_clk          3.049       2.759      1.254       1.135
+# core_clk        2.457       2.223      1.091       0.987
+# ahb_clk         2.782       2.517      1.177       1.065
+# fe_clk          2.838       2.568      1.165       1.054
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -59,42 +59,42 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  14.049 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   1.135 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.241 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.254 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  13.838 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.054 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.432 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.165 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 9.0, output min 0.0
-set_input_delay  -clock ahb_clk  -max  12.920 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.116 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.358 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.233 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.782 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.065 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.483 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.177 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.505 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   1.043 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   1.943 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.153 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.357 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   0.987 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   2.077 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.091 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Scan chains, core_clk, ahb_clk, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock core_clk -max  12.605 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock ahb_clk  -max  12.920 [get_ports {scan_in[7]}]
-set_input_delay  -clock fe_clk   -max  13.049 [get_ports {scan_in[6]}]
-set_input_delay  -clock core_clk -min   1.043 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock ahb_clk  -min   1.116 [get_ports {scan_in[7]}]
-set_input_delay  -clock fe_clk   -min   1.135 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -max   7.643 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock ahb_clk  -max   7.358 [get_ports {scan_out[7]}]
-set_output_delay -clock fe_clk   -max   7.241 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min  -1.153 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock ahb_clk  -min  -1.233 [get_ports {scan_out[7]}]
-set_output_delay -clock fe_clk   -min  -1.254 [get_ports {scan_out[6]}]
+set_input_delay  -clock core_clk -max  12.457 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -max  12.782 [get_ports {scan_in[7]}]
+set_input_delay  -clock fe_clk   -max  12.838 [get_ports {scan_in[6]}]
+set_input_delay  -clock core_clk -min   0.987 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -min   1.065 [get_ports {scan_in[7]}]
+set_input_delay  -clock fe_clk   -min   1.054 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max   7.777 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -max   7.483 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -max   7.432 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min  -1.091 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -min  -1.177 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -min  -1.165 [get_ports {scan_out[6]}]

@@ -17,9 +17,9 @@
 # only as far as the chip's clock tree moves with it.
 #
 # clock       slow late  slow early  fast late  fast early   (ns)
-# core_clk        2.469       2.234      1.095       0.991
-# ahb_clk         2.683       2.427      1.135       1.027
-# fe_clk          2.700       2.443      1.097       0.993
+# core_clk        2.430       2.199      1.081       0.978
+# ahb_clk         2.691       2.435      1.139       1.031
+# fe_clk          2.749       2.487      1.112       1.006
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -59,42 +59,42 @@ set_timing_derate -late 1.05
 # Event stream, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 11.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock fe_clk   -max  13.700 [get_ports {evt_data[*] evt_valid}]
-set_input_delay  -clock fe_clk   -min   0.993 [get_ports {evt_data[*] evt_valid}]
-set_output_delay -clock fe_clk   -max   7.557 [get_ports {evt_ready}]
-set_output_delay -clock fe_clk   -min  -1.097 [get_ports {evt_ready}]
+set_input_delay  -clock fe_clk   -max  13.749 [get_ports {evt_data[*] evt_valid}]
+set_input_delay  -clock fe_clk   -min   1.006 [get_ports {evt_data[*] evt_valid}]
+set_output_delay -clock fe_clk   -max   7.513 [get_ports {evt_ready}]
+set_output_delay -clock fe_clk   -min  -1.112 [get_ports {evt_ready}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave, ahb_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 9.0, output min 0.0
-set_input_delay  -clock ahb_clk  -max  12.683 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay  -clock ahb_clk  -min   1.027 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_output_delay -clock ahb_clk  -max   6.573 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock ahb_clk  -min  -1.135 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  -clock ahb_clk  -max  12.691 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay  -clock ahb_clk  -min   1.031 [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_output_delay -clock ahb_clk  -max   6.565 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock ahb_clk  -min  -1.139 [get_ports {hrdata[*] hreadyout hresp}]
 
 # ------------------------------------------------------------------------------
 # Trigger stream, core_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 3.9, input min 0.0, output max 4.3, output min 0.0
-set_input_delay  -clock core_clk -max   6.369 [get_ports {trg_ready}]
-set_input_delay  -clock core_clk -min   0.991 [get_ports {trg_ready}]
-set_output_delay -clock core_clk -max   2.066 [get_ports {trg_data[*] trg_last trg_valid}]
-set_output_delay -clock core_clk -min  -1.095 [get_ports {trg_data[*] trg_last trg_valid}]
+set_input_delay  -clock core_clk -max   6.330 [get_ports {trg_ready}]
+set_input_delay  -clock core_clk -min   0.978 [get_ports {trg_ready}]
+set_output_delay -clock core_clk -max   2.101 [get_ports {trg_data[*] trg_last trg_valid}]
+set_output_delay -clock core_clk -min  -1.081 [get_ports {trg_data[*] trg_last trg_valid}]
 
 # ------------------------------------------------------------------------------
 # Scan chains, core_clk, ahb_clk, fe_clk
 # ------------------------------------------------------------------------------
 # Budgets (ns): input max 10.0, input min 0.0, output max 10.0, output min 0.0
-set_input_delay  -clock core_clk -max  12.469 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock ahb_clk  -max  12.683 [get_ports {scan_in[7]}]
-set_input_delay  -clock fe_clk   -max  12.700 [get_ports {scan_in[6]}]
-set_input_delay  -clock core_clk -min   0.991 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock ahb_clk  -min   1.027 [get_ports {scan_in[7]}]
-set_input_delay  -clock fe_clk   -min   0.993 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -max   7.766 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock ahb_clk  -max   7.573 [get_ports {scan_out[7]}]
-set_output_delay -clock fe_clk   -max   7.557 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -min  -1.095 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock ahb_clk  -min  -1.135 [get_ports {scan_out[7]}]
-set_output_delay -clock fe_clk   -min  -1.097 [get_ports {scan_out[6]}]
+set_input_delay  -clock core_clk -max  12.430 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -max  12.691 [get_ports {scan_in[7]}]
+set_input_delay  -clock fe_clk   -max  12.749 [get_ports {scan_in[6]}]
+set_input_delay  -clock core_clk -min   0.978 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  -clock ahb_clk  -min   1.031 [get_ports {scan_in[7]}]
+set_input_delay  -clock fe_clk   -min   1.006 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -max   7.801 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -max   7.565 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -max   7.513 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -min  -1.081 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock ahb_clk  -min  -1.139 [get_ports {scan_out[7]}]
+set_output_delay -clock fe_clk   -min  -1.112 [get_ports {scan_out[6]}]
