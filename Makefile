@@ -767,7 +767,7 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 # a layout with every level.
 RTL_CHECKS    := bench-base bench-window bench-window-fault latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl \
                  equiv-mutant-peak equiv-mutant-peak-fault equiv-mutant-compare equiv-mutant-compare-fault \
-                 xcheck-hrdata-fault bench-dropped bench-dropped-fault
+                 xcheck-hrdata-fault xcheck-odd xcheck-odd-fault bench-dropped bench-dropped-fault
 LAYOUT_CHECKS := bist-faults-gates scan-shift scan-shift-fault scan-shift-spare-fault xcheck-netlist xcheck-fault \
                  scan-capture scan-capture-fault equiv-order-fault equiv-final equiv-final-fault clock_report clock_report_fault gating_report gating_report_fault \
                  floorplan-check check_floorplan_fault eco-proof eco-proof-fault \
@@ -899,7 +899,7 @@ signoff-base: $(BASE_DIR)/design.json
 CI_STEPS := signoff-function withdrawn latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl synth $(PLACE_TARGET) equiv early \
             floorplan-check scan-shift-placed scan-shift-ordered equiv-order \
             equiv-mutant-peak equiv-mutant-compare equiv-mutant-compare-fault xcheck-hrdata-fault \
-            compact-$(PLACE_TARGET) compact-early compact-floorplan-check
+            xcheck-odd xcheck-odd-fault compact-$(PLACE_TARGET) compact-early compact-floorplan-check
 
 # compact-TARGET makes TARGET for the compact derivative
 compact-%:

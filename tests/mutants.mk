@@ -197,3 +197,53 @@ equiv-mutant-compare-fault: $(MACRO_SET)
 	tail -n 2 $(MUTANT_DIR)/compare-fault/run.txt; \
 	(( status == 1 )) || { echo "$@: the proof gave exit $$status, not a difference"; exit 1; }
 	@echo "equiv-mutant-compare-fault: the proof finds check_read_q free after reset, as it must"
+
+# ------------------------------------------------------------------------------
+# odd_column without its reset
+# ------------------------------------------------------------------------------
+# Sign-off's mutant takes the reset off odd_column, the column counter of the
+# find's odd slots. A job start clears it, and before the first job slot_odd
+# stays 0 and no find read is issued, so its value after reset is never seen.
+# The copy gives the counter a block of its own with no reset, and the
+# four-state runs, through reset and one frame with its jobs, must keep every
+# output known. The fault also leaves out the clear at a job start, so the
+# first job counts from an unknown column, never ends, and the frame's record
+# never comes: the check must fail. The proof from reset of the copy
+# (equiv-mutant-odd, 900 s) ends with no answer.
+ODD_BLOCK       := '/^  \/\/ Find: read data$$/i\  always_ff @(posedge job_clk)\n    if (rst_n \&\& !frame_reset) begin\n      if (job_start)\n        odd_column <= '"'"'0;\n      else if (slot_advance \&\& find_grant \&\& slot_odd \&\& odd_row == 3'"'"'d4)\n        odd_column <= odd_column + 4'"'"'d1;\n    end\n'
+ODD_FAULT_BLOCK := '/^  \/\/ Find: read data$$/i\  always_ff @(posedge job_clk)\n    if (rst_n \&\& !frame_reset) begin\n      if (slot_advance \&\& find_grant \&\& slot_odd \&\& odd_row == 3'"'"'d4)\n        odd_column <= odd_column + 4'"'"'d1;\n    end\n'
+ODD_SED         := -e "/^      odd_column    <= '0;$$/d" -e "/^        odd_column    <= '0;$$/d" \
+                   -e "/^            odd_column <= odd_column + 4'd1;$$/d"
+ODD_CHECK        = [[ $$(grep -c 'odd_column *<=' $(MUTANT_DIR)/$(1)/peak_find.sv) == $(2) ]] && grep -q '^  always_ff @(posedge job_clk)$$'
+
+ODD_DIR := $(MUTANT_DIR)/odd
+
+# The proof from reset of the copy; it ends with no answer (exit 2), so it
+# stands outside make signoff and CI
+.PHONY: equiv-mutant-odd
+equiv-mutant-odd: $(MACRO_SET)
+	$(call mutant_proof,odd/proof,$(PEAK_FILES),rtl/peak_find.sv,$(ODD_SED) -e $(ODD_BLOCK),peak_find,$(call ODD_CHECK,odd/proof,2))
+	$(call MUTANT_EQUIV,odd/proof,peak_find)
+
+.PHONY: xcheck-odd xcheck-odd-fault
+xcheck-odd: $(MACRO_SET)
+	rm -rf $(ODD_DIR)/copy
+	$(call mutant_copy,rtl/peak_find.sv,$(ODD_SED) -e $(ODD_BLOCK),$(ODD_DIR)/copy/peak_find.sv)
+	@$(call ODD_CHECK,odd/copy,2) $(ODD_DIR)/copy/peak_find.sv || { echo "$@: the copy lacks its change"; exit 1; }
+	XCHECK_SIMULATOR="$(SIMULATOR)" $(XCHECK_RUN) out=$(ODD_DIR)/copy/run runs="together frame" \
+	    $(XCHECK_MODELS) $(patsubst rtl/peak_find.sv,$(ODD_DIR)/copy/peak_find.sv,$(RTL_FILES))
+	@echo "xcheck-odd: every output stays known through reset and a frame with odd_column unknown at power-up"
+
+xcheck-odd-fault: $(MACRO_SET)
+	rm -rf $(ODD_DIR)/fault
+	$(call mutant_copy,rtl/peak_find.sv,$(ODD_SED) -e $(ODD_FAULT_BLOCK),$(ODD_DIR)/fault/peak_find.sv)
+	@$(call ODD_CHECK,odd/fault,1) $(ODD_DIR)/fault/peak_find.sv || { echo "$@: the copy lacks its change"; exit 1; }
+	@if XCHECK_SIMULATOR="$(SIMULATOR)" $(XCHECK_RUN) out=$(ODD_DIR)/fault/run runs=frame \
+	    $(XCHECK_MODELS) $(patsubst rtl/peak_find.sv,$(ODD_DIR)/fault/peak_find.sv,$(RTL_FILES)) \
+	    > $(ODD_DIR)/fault/run.txt 2>&1; then \
+	  cat $(ODD_DIR)/fault/run.txt; echo "$@: the four-state check passed the counter without its clear"; exit 1; \
+	fi
+	@grep -E '^frame: XCHECK (FAIL|ERROR)' $(ODD_DIR)/fault/run.txt | head -n 4 || true
+	@grep -q '^frame: XCHECK ERROR .* no frame record within' $(ODD_DIR)/fault/run.txt
+	@grep -q '^frame: XCHECK FAIL' $(ODD_DIR)/fault/run.txt
+	@echo "xcheck-odd-fault: the four-state check fails when the first job counts from an unknown column, as it must"
