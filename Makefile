@@ -761,8 +761,9 @@ SIGNOFF_FILES := $(shell python3 -c 'import tomllib; files = tomllib.load(open("
 # The project's own checks run beside the command, each whatever the others
 # gave, but the two closure path reports, which read the command's
 # extraction, and the base grade come after it. The metal-only rehearsal's
-# copies are built first; its sign-off then runs beside both on PROOF_CORES
-# of its own and takes no make step. SIGNOFF_FLAGS may add --record.
+# copies are built first, and its sign-off runs last, on PROOF_CORES, since
+# with both levels side by side four sign-offs at once overran the
+# machine's 48 GB. SIGNOFF_FLAGS may add --record.
 # The checks of the RTL alone run with the released level only, and those of
 # a layout with every level.
 RTL_CHECKS    := bench-base bench-window bench-window-fault latency latency-fault stream-time-fault bist-faults bist-faults-fault xcheck-rtl \
@@ -805,12 +806,8 @@ signoff-level: handoff
 	    [[ -f $$file ]] || { echo "signoff: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(BUILD)/signoff
-	@status=0; failed=""; proof=""; \
+	@status=0; failed=""; \
 	$(MAKE) --no-print-directory metal-eco-proof-build || failed="$$failed metal-eco-proof"; \
-	if [[ -z $$failed ]]; then \
-	    $(MAKE) --no-print-directory metal-eco-proof-check SIGNOFF_CORES=$(PROOF_CORES) \
-	        > $(BUILD)/signoff/metal-eco-proof.log 2>&1 & proof=$$!; \
-	fi; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff/command.log 2>&1 & command=$$!; \
 	for check in $(filter-out $(OWN_CHECKS_AFTER),$(OWN_CHECKS)); do \
@@ -825,7 +822,10 @@ signoff-level: handoff
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "=== signoff: make metal-eco-proof ($(BUILD)/signoff/metal-eco-proof.log)"; \
-	if [[ -n $$proof ]]; then wait $$proof || failed="$$failed metal-eco-proof"; fi; \
+	if [[ $$failed != *metal-eco-proof* ]]; then \
+	    $(MAKE) --no-print-directory metal-eco-proof-check SIGNOFF_CORES=$(PROOF_CORES) \
+	        > $(BUILD)/signoff/metal-eco-proof.log 2>&1 || failed="$$failed metal-eco-proof"; \
+	fi; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|ok|FAIL)' $(BUILD)/signoff/metal-eco-proof.log || true; \
 	echo "signoff: $(LEVEL): the command exited $$status; base grade and own checks failed:$${failed:- none}"; \
 	(( status == 0 )) && [[ -z $$failed ]]
