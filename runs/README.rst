@@ -47,6 +47,8 @@ r26   7f1b0d1  tree     layout checks    +0.385(9) 0.00     +0.101   35     0   
 r27   7f1b0d1  0ef025f  whole sign-off   +0.385(9) 0.00     +0.101   35     0          45115 2.583 (4)    r27_signoff
 r28   7f1b0d1  tree     routed (11)      +0.32     0.00     +0.12    41     0          45115 2.569 (4)    r28_compact_layout
 r29   7f1b0d1  fa87f94  whole sign-off   +0.434(c) 0.00     +0.105   41     0          45115 2.569 (4)    r29_signoff
+r30   1daa40a  tree     routed (12)      +0.383(9) 0.00     +0.110   9      0          45696 2.581 (4)    r30_strict_peak
+r31   1daa40a  3fa640b  whole sign-off   +0.383(d) 0.00     +0.110   9      0          45696 2.581 (4)    r31_signoff
 ===== ======== ======== ================ ========= ======== ======== ====== ========== ===== ============ ================
 
 Note (1): Synthesis estimate with wires by fan-out, before any repair.
@@ -119,3 +121,13 @@ stage's 41.
 
 Note (c): The compact derivative's whole sign-off at 7.692 ns. The same run
 signed off the released block, whose layout and figures equal r27's.
+
+Note (12): Development layouts of both levels on the strict peak finder and
+the packed column flags, with sign-off's slack, electrical, corners and
+clocks checks alone; the row gives the released block's figures, which the
+release run r31 repeated on the same DEF. The compact derivative: +0.439
+ns, hold +0.097 ns, 24 gcells, 2.577 mm2.
+
+Note (d): Both levels' whole sign-off at 7.692 ns, each SIGNOFF PASS; the
+row gives the released block's figures. The compact derivative: setup
++0.439 ns, hold +0.097 ns, route-stage overflow 24 gcells, 2.577 mm2.
