@@ -1080,8 +1080,9 @@ carry the fix of each.
        different base.
      - medium
      - Every outline setting of the derivative stands in
-       flow/outline_compact.tcl, which only its build reads. The released
-       block's routed DEF, netlist and GDS are held to the sums of run
-       r27's build by ``make released-unchanged``.
-     - Run r29: the released block's DEF, netlist and GDS built from the
-       release commit equal those of r27 (commit 0ef025f).
+       flow/outline_compact.tcl, which only its build reads. In release
+       1.7 the released block's routed DEF, netlist and GDS were held to
+       the sums of run r27's build by ``make released-unchanged``, which
+       runs at commit fa87f94; release 1.8 lays both levels out anew.
+     - Run r29: the released block's DEF, netlist and GDS built from
+       commit fa87f94 equal those of r27 (commit 0ef025f).

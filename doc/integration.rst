@@ -24,15 +24,15 @@ timing, clock and size figures.
 One layout serves two speed grades, which differ only in the core clock.
 The fast grade is the one the layout is closed at; the base grade is timed
 on the same routed block by its own sign-off run. Both are given in this
-table, with the figures of run r21 (slow corner for setup, typical corner
-for power).
+table, with the released block's figures of run r31 (slow corner for
+setup, typical corner for power).
 
 ============ ========== ============ ============= ============ ============
 grade        core_clk   functional   WINDOW for    setup slack  workload
              period     SDC          4 ms                       power
 ============ ========== ============ ============= ============ ============
-130 MHz      7.692 ns   func.sdc     520,000       +0.445 ns    30.7 mW
-115 MHz      8.695 ns   func_115.sdc 460,000       +1.448 ns    28.0 mW
+130 MHz      7.692 ns   func.sdc     520,000       +0.383 ns    30.7 mW
+115 MHz      8.695 ns   func_115.sdc 460,000       +1.386 ns    27.9 mW
 ============ ========== ============ ============= ============ ============
 
 WINDOW resets to 460,000 cycles, a 4 ms window at 115 MHz. At 130 MHz that
@@ -275,13 +275,16 @@ the mean insertion delay below, and it can take the spread as the block's
 own skew.
 
 The table gives the late arrival of the rising edge from each clock pin at
-the registers and at the bank clock pins, with the 5% derate, on sign-off's
-extraction of run r21 (``make closure-paths``). The bank clock pins lead
-the registers by design (specification section 13.3).
+the registers and at the bank clock pins, with the SDC's 5% derate, on
+sign-off's extraction of run r31 (``make closure-paths``), for the released
+block and, after the slash, the compact derivative. The bank clock pins lead
+the registers by design (specification section 13.3). The hand-off SDC
+takes the arrival at the register nearest the mean (core_clk 2.457 ns late
+at the slow corner, views/cachalote_func.sdc).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 14 10 13 13 13 13
+   :widths: 12 10 12 9 14 14 14 15
 
    * - clock
      - corner
@@ -291,110 +294,113 @@ the registers by design (specification section 13.3).
      - mean (ns)
      - max (ns)
      - spread (ns)
-
    * - core_clk
      - slow
      - registers
-     - 8,195
-     - 2.437
-     - 2.532
-     - 2.682
-     - 0.245
+     - 8,588
+     - 2.362 / 2.342
+     - 2.458 / 2.431
+     - 2.587 / 2.618
+     - 0.225 / 0.276
    * -
      -
      - banks
      - 10
-     - 2.103
-     - 2.194
-     - 2.233
-     - 0.130
+     - 2.097 / 2.068
+     - 2.130 / 2.104
+     - 2.216 / 2.128
+     - 0.119 / 0.060
    * -
      - typical
      - registers
-     - 8,195
-     - 1.574
-     - 1.632
-     - 1.725
-     - 0.151
+     - 8,588
+     - 1.529 / 1.530
+     - 1.592 / 1.577
+     - 1.656 / 1.680
+     - 0.127 / 0.150
    * -
      -
      - banks
      - 10
-     - 1.356
-     - 1.413
-     - 1.444
-     - 0.088
+     - 1.353 / 1.335
+     - 1.377 / 1.363
+     - 1.426 / 1.384
+     - 0.074 / 0.049
    * -
      - fast
      - registers
-     - 8,195
-     - 1.075
-     - 1.115
-     - 1.173
-     - 0.098
+     - 8,588
+     - 1.043 / 1.040
+     - 1.091 / 1.081
+     - 1.137 / 1.137
+     - 0.094 / 0.097
    * -
      -
      - banks
      - 10
-     - 0.942
-     - 0.980
-     - 1.009
-     - 0.067
+     - 0.939 / 0.926
+     - 0.958 / 0.950
+     - 0.987 / 0.970
+     - 0.049 / 0.044
    * - fe_clk
      - slow
      - registers
      - 388
-     - 2.755
-     - 2.865
-     - 2.915
-     - 0.159
+     - 2.800 / 2.632
+     - 2.837 / 2.747
+     - 2.917 / 2.802
+     - 0.117 / 0.170
    * -
      - typical
      - registers
      - 388
-     - 1.722
-     - 1.789
-     - 1.818
-     - 0.097
+     - 1.748 / 1.646
+     - 1.763 / 1.704
+     - 1.813 / 1.737
+     - 0.065 / 0.092
    * -
      - fast
      - registers
      - 388
-     - 1.166
-     - 1.194
-     - 1.211
-     - 0.045
+     - 1.151 / 1.080
+     - 1.166 / 1.111
+     - 1.199 / 1.128
+     - 0.047 / 0.049
    * - ahb_clk
      - slow
      - registers
      - 99
-     - 2.792
-     - 2.834
-     - 2.873
-     - 0.081
+     - 2.732 / 2.668
+     - 2.780 / 2.694
+     - 2.840 / 2.719
+     - 0.107 / 0.051
    * -
      - typical
      - registers
      - 99
-     - 1.737
-     - 1.768
-     - 1.795
-     - 0.058
+     - 1.706 / 1.664
+     - 1.736 / 1.683
+     - 1.762 / 1.700
+     - 0.055 / 0.036
    * -
      - fast
      - registers
      - 99
-     - 1.163
-     - 1.193
-     - 1.212
-     - 0.050
+     - 1.153 / 1.127
+     - 1.173 / 1.139
+     - 1.188 / 1.151
+     - 0.035 / 0.023
 
 Most core_clk registers stand behind clock gates (specification section
 11), and the tree balances the gated registers, the ungated ones and the
-bank clock pins together, with the banks 0.3 ns ahead: over every core_clk
-sink the project's clock script measured an insertion delay of 2.546 ns and
-a skew of 0.544 ns at the slow corner in run r21 (without the derate), and
-each bank led its own capture flops by 0.249 to 0.472 ns. The three clocks are
+bank clock pins together, with the banks 0.3 ns ahead. Each bank clock pin
+has a buffer of its own beside it, fed from the tap of its bank's channel
+(specification section 7). The project's clock script takes the same late,
+derated arrivals over every core_clk sink, on the router's own extraction of
+the routed database, which is lighter than sign-off's at the slow corner.
+In run r31 it measured an insertion delay of 2.489 ns and a skew of 0.491
+ns (compact 2.465 and 0.496 ns), and each bank led its own capture flops by
+0.180 to 0.386 ns (compact 0.252 to 0.451 ns). The three clocks are
 asynchronous to one another, and every crossing inside the block runs
 through its own synchronizers, so the chip needs no relation between them.
 
@@ -721,6 +727,20 @@ the checks run after it.
      - The whole sign-off run r29 of both levels, with their base grades,
        own checks and rehearsals, and the released layout's sums against
        r27's.
+   * - Release 1.8 (commits 98e1b1d to 3fa640b): the peak finder keeps a
+       pixel only if its E is strictly greater than that of every interior
+       neighbour (specification section 3.5); the memory test's column
+       flags are packed vectors; placement finds the compare cells through
+       buffers; the locked limits plan 31,000 cells. New layouts of both
+       levels; synthesis gives 45,696 cells without the banks.
+     - A plateau of equal E gave a trigger on its first pixel, where the
+       reference's test is strict (design review, section 3, case 6). The
+       rtl check paired the west column flag with the east one (run r30)
+       and needed a ``[[retimed]]`` entry.
+     - ``make model-check`` and the ``peaks`` run, every bench run at both
+       periods, the rtl check without the entry, the whole sign-off run
+       r31 of both levels with their base grades and own checks, and the
+       rehearsals run again on its build.
 
 The outline stays that of the freeze, since the floorplan takes the frozen
 cell area, not the netlist's (section 10.2).
@@ -775,14 +795,16 @@ command that continuous integration calls (.ci/run).
    * - ``make signoff``
      - Both levels, the released block and the compact derivative, side by
        side, each from a clean checkout to GDS with its whole sign-off run at
-       130 MHz, its own checks and rehearsal beside it, then its base grade's
-       run (``make signoff-level`` for one level; logs in
+       130 MHz and its own checks beside it, then its base grade's run and
+       last its rehearsal (``make signoff-level`` for one level; logs in
        build/signoff/level.log and build/compact/signoff/level.log). The
        checks of the RTL alone run with the released level.
    * - ``make released-unchanged``
-     - The released block's routed DEF, netlist and GDS against the sums of
-       run r27's build of release 1.6 (runs/r27_layout.sha256), with its
-       fault target ``released-unchanged-fault``.
+     - At commit fa87f94 (release 1.7) alone: the released block's routed
+       DEF, netlist and GDS against the sums of run r27's build of release
+       1.6 (runs/r27_layout.sha256), with its fault target
+       ``released-unchanged-fault``. Release 1.8 lays the block out anew,
+       so ``make signoff`` leaves both out.
    * - ``make signoff-base``
      - The base grade: sign-off's timing, power and IR checks of the routed
        block at 115 MHz (signoff/cachalote_base.toml), in
@@ -873,7 +895,8 @@ Each own check has a fault target (``latency-fault``,
 ``handoff-check-fault``, ``bench-floor-fault``, ``bench-window-fault``,
 ``bench-floor-mutant``, ``bench-dropped-fault``, ``xcheck-hrdata-fault``,
 ``equiv-mutant-peak-fault``, ``equiv-mutant-compare-fault``,
-``metal-eco-mux-fault``, ``released-unchanged-fault``) that passes only if the check fails on a bad
+``xcheck-odd-fault``, ``metal-eco-mux-fault``) that passes only if the check
+fails on a bad
 input. build/ is a scratch folder. Every stage redoes
 itself when the content of its inputs changes, and not when only their
 dates do.
@@ -903,10 +926,10 @@ release 1.7, to keep CI within 45 minutes).
 12.2 Clock skew margin
 ----------------------
 
-The skew over every core_clk sink is 0.516 ns against the 0.6 ns limit
-(run r27; 0.476 ns in r25), since the bank clock pins lead by design
-(section 5). A metal-only change that loads a leaf has 84 ps before the
-clock script fails.
+The skew over every core_clk sink is 0.491 ns against the 0.6 ns limit
+(run r31; compact 0.496 ns), since the bank clock pins lead by design
+(section 5). A metal-only change that loads a leaf has 109 ps (compact
+104 ps) before the clock script fails.
 
 12.3 WINDOW at 130 MHz
 ----------------------
@@ -943,21 +966,25 @@ The other checks do not depend on the period.
 12.6 Planned size
 -----------------
 
-Synthesis gives 45,115 cells without the banks at 7.692 ns with the memory
-test (runs r25 and r27), and gave 40,422 before it (run r21), against the planned
-31,000 (39,974 at 8.695 ns in runs r13 to r18, and 43,391 in run
-r10, before the gating removed the hold muxes). No lane count from 24 to 48
-comes nearer, so specification section 10 corrects the plan.
-signoff/pending lists it as the project's own row.
+Synthesis gives 45,696 cells without the banks at 7.692 ns with the strict
+peak finder (run r31), 45,115 before it (runs r25 to r29) and 40,422 before
+the memory test (run r21), against the planned 31,000 (39,974 at 8.695 ns
+in runs r13 to r18, and 43,391 in run r10, before the gating removed the
+hold muxes). No lane count from 24 to 48 comes nearer, so specification
+section 10 corrects the plan. Sign-off's size check, which counts 43,137
+cells without buffers and ties against its ceiling of 46,500 (1.5 times the
+planned count), passes; signoff/pending lists the planned size as the
+project's own row.
 
 12.7 Surviving mutants
 ----------------------
 
-Six mutants survived sign-off's mutation check in run r25, four of the 30
-drawn over all modules and two of the 20 in control logic. Five are
+Seven mutants survived sign-off's mutation check in run r31, four of the
+30 drawn over all modules and three of the 20 in control logic. Five are
 answered by a run that fails on a copy of the RTL with exactly that change,
-or by a proof from reset that the change is equivalent, and one stays open,
-as the table below gives. Every copy is written by sed into build/mutants at each run, and
+or by a proof from reset that the change is equivalent; one (103) by
+four-state runs of a copy that keep every output known, with its proof from
+reset undecided; and one stays open, as the table below gives. Every copy is written by sed into build/mutants at each run, and
 each target stops if its sed left the text unchanged. The times are wall
 times of one run each, beside other jobs on the machine, with two threads
 for each proof.
@@ -965,7 +992,7 @@ for each proof.
 .. list-table::
    :header-rows: 1
 
-   * - mutant (run r25)
+   * - mutant (run r31)
      - answer
      - make target
      - result
@@ -993,6 +1020,14 @@ for each proof.
      - passes at 7.692 ns and 8.695 ns; fails on the DROPPED and FRAME reads
        of the copy
      - 11 min 26 s, of which 9 min build; fault 13 min 28 s
+   * - 103, rtl/peak_find.sv line 436, odd_column never reset
+     - four-state runs of a copy without the reset; proof from reset,
+       module peak_find
+     - ``xcheck-odd``, ``xcheck-odd-fault``; ``equiv-mutant-odd``
+     - every output known through reset and a frame; the fault copy, with
+       no clear at a job start, never ends its first job; the proof ended
+       with no answer
+     - 20 s, 28 s; proof 900 s
    * - 110, rtl/corr_ctrl.sv line 490, export_take inverted in
        ``export_take && exp_last``
      - none
@@ -1035,6 +1070,18 @@ four-state check fails on hrdata and on no other output. The bench reads
 hrdata only in the OKAY cycle of a read, as the interface document
 specifies, and sign-off's mutation check starts such flops at a known value,
 so no bench run can see it.
+
+Mutant 103 leaves odd_column, the column counter of the find's odd slots,
+without its reset. Every job start clears it, and before the first job
+slot_odd stays 0 and no find read is issued, so its value after reset is
+never read. ``xcheck-odd`` runs the four-state check (together and frame
+runs) on a copy whose counter has a block of its own with no reset: every
+output stays known. ``xcheck-odd-fault`` also takes out the clear at a job
+start: the first job then counts from an unknown column, never ends, and
+the run fails with no frame record. ``equiv-mutant-odd``, the proof from
+reset of the copy in the manner of mutants 0 and 111, ended with no answer
+after 900 s (the checker found no relation between the registers), so the
+mutant's equivalence rests on the runs and on this reasoning.
 
 Mutant 29 gives read data bits 23:20 of DROPPED to a FRAME read, in place of
 FRAME's own bits, and 0 to a DROPPED read, and the copy's register file
@@ -1099,12 +1146,16 @@ The mutation score fell from 93.3% (control 100%) in run r10 to 90.0%
 (control 90.0%) in run r13, and to 86.7% (26 of 30, control 90.0%, 18 of
 20) in run r25, at the bar of 26 of 30. The draws differ because the RTL
 changed. In run r27, with the bench at 7.692 ns, the check drew the same
-mutants and gave the same score and the same six survivors. The runs of
-section 12.7 lie outside design.json and its bench, so they do not raise
-sign-off's own score. Counted with those targets, the draw over
-all modules has 29 mutants that are not equivalent (mutant 0 is proved
-equivalent), and all 29 are caught. The control draw has 19 (mutant 111 is
-proved equivalent), of which 18 are caught and mutant 110 survives (94.7%).
+mutants and gave the same score and the same six survivors. In run r31, on
+the strict peak finder, the draw over all modules gave the same score and
+survivors, and the control draw 85.0% (17 of 20), with mutant 103 a new
+survivor. The runs of section 12.7 lie outside design.json and its bench,
+so they do not raise sign-off's own score. Counted with those targets, the
+draw over all modules has 29 mutants that are not equivalent (mutant 0 is
+proved equivalent), and all 29 are caught. The control draw has 19 that
+are not proved equivalent (mutant 111 is), of which 17 are caught; mutant
+110 survives, and mutant 103 is equivalent by four-state runs and
+reasoning alone (89.5%, or 94.4% with 103 taken as equivalent).
 
 12.9 Scan chain wire
 --------------------
@@ -1217,10 +1268,10 @@ was tried.
 12.20 Compare points of the rtl check
 -------------------------------------
 
-The rtl check proves all but 74 of 28,928 compare points in run r21 (76 in
-r18), and on the rehearsal's changed RTL all but 254 of 28,931 in r21 (70
-in r18). Those points, the test pipe multipliers and the mean, rest on its
-20,000 random cycles.
+The rtl check proves all but 250 of 30,107 compare points in run r31, most
+of them the peak finder's 3x3 sums (block_sum), and all but 75 of 30,111
+on the compact derivative, the test pipe's products. Those points rest on
+its 20,000 random cycles.
 
 12.21 Proof of the routed netlist
 ---------------------------------
@@ -1296,33 +1347,35 @@ before the clock tree, whose legalization moved 1,308 registers by up to
 to 20 x 19 um on average and 65 x 49 um at most. Since release 1.6 the stage
 follows the tree and its repairs, packs each group into the sites nearest
 its centre and moves the logic out of them, and measures the reach after
-that legalization (specification section 12.4). In run r27 the 110 groups
-span 13.4 x 13.8 um on average and every register lies within 138.7 um of a
-group. The route stage's timing repair still moves registers after the
-spare stage, 177 by up to 3.8 um, which that margin covers but no rule of
-the flow bounds.
+that legalization (specification section 12.4). In run r31 every register
+lies within 138.7 um of one of the 109 groups (compact: 138.9 um, 106
+groups). The route stage's timing repair still moves registers after the
+spare stage (177 by up to 3.8 um in run r27), which that margin covers but
+no rule of the flow bounds.
 
 12.28 Two levels side by side
 -----------------------------
 
 ``make signoff`` runs the released block and the compact derivative side by
-side, each with its command, own checks and rehearsal. In run r29, at five
-cores for each command and two for each rehearsal, with two floor runs
-beside it, the machine's 47 GB ran out once and the kernel stopped the
-compact rehearsal's sign-off (a 5.8 GB process) after its routing check.
-Everything else passed. The rehearsal's sign-off was then run again alone
-on the same build of the release commit (``make metal-eco-proof-check
-OUTLINE=compact``), and its result is in the record of r29. A later run
-should leave out other jobs or run the levels one after the other.
+side, each with its command and own checks. Up to release 1.8 each level's
+rehearsal sign-off ran beside its command, four sign-offs at once, and the
+machine's 47 GB ran out in both release runs: in r29 (with two floor runs
+beside it) the kernel stopped the compact rehearsal, and in r31 (with
+nothing beside it) the released one, while the compact one was paused and
+then ended. The commands and every other check passed, and the rehearsals
+were run again on the same build of the release commit (``make
+metal-eco-proof-check``), as their records give. Since commit aa14975 the
+rehearsal's sign-off runs after the level's command and base grade, so at
+most two sign-offs run at once; no whole run has been made with that order
+yet.
 
 12.29 Compact derivative
 ------------------------
 
-The derivative's worst setup path at 130 MHz is inside ``u_peak_find``
-(+0.434 ns), 8 ps ahead of the bank reads of ``sky2_0``, where the released
-block's worst path is the bank read. Its route stage's global route left 41
-gcells over capacity, against 35 in the released block, in the eastern
-spine in front of the ``sky1_0`` channel, with detailed routing clean. Its
+The derivative's worst setup path at 130 MHz is the bank read of
+``sky2_1`` (+0.439 ns), and its peak finder has +0.492 ns (run r31). Its
+route stage's global route left 24 gcells over capacity, against 9 in the
+released block, with detailed routing clean. Its
 tree balance gives a group another stage at 0.3 of a stage rather than half
 (specification section 15.4), a setting that only its build reads. Its
 views are not interchangeable with the released ones.
