@@ -105,4 +105,8 @@ of each level gave the views committed in 3fa640b, which the release run
 rebuilds. A proof from reset of sign-off's mutant that takes the reset off
 odd_column (``equiv-mutant-odd``, mode reset, 900 s) ended with no answer,
 and the same proof with unset registers taken as unseen found the release
-module's own unreset data registers seen at rec_excess.
+module's own unreset data registers seen at rec_excess. The four-state runs
+of the copy (``xcheck-odd``, together and frame) kept every output known in
+20 s, and those of the copy without the clear at a job start
+(``xcheck-odd-fault``) failed with no frame record within 160,000 core
+cycles, as they must.
