@@ -1027,7 +1027,7 @@ for each proof.
      - every output known through reset and a frame; the fault copy, with
        no clear at a job start, never ends its first job; the proof ended
        with no answer
-     - 20 s, 28 s; proof 900 s
+     - 20 s, 28 s; proof 900 s, and 3,000 s in a second run
    * - 110, rtl/corr_ctrl.sv line 490, export_take inverted in
        ``export_take && exp_last``
      - none
@@ -1080,7 +1080,8 @@ output stays known. ``xcheck-odd-fault`` also takes out the clear at a job
 start: the first job then counts from an unknown column, never ends, and
 the run fails with no frame record. ``equiv-mutant-odd``, the proof from
 reset of the copy in the manner of mutants 0 and 111, ended with no answer
-after 900 s (the checker found no relation between the registers), so the
+after 900 s and again with a budget of 3,000 s (the checker found no
+relation between the registers), so the
 mutant's equivalence rests on the runs and on this reasoning.
 
 Mutant 29 gives read data bits 23:20 of DROPPED to a FRAME read, in place of
